@@ -1,0 +1,427 @@
+Kamsack-LPM interface
+=====================
+
+Kamsack-LPM takes two keys per ``lookup_clk`` cycle, one in each lane, and
+returns each key's longest-prefix-match result 108 cycles later on the result
+port of the same lane. Software fills the trie and the default routes through
+a 32-bit AHB-Lite slave on ``fabric_clk``. This note gives what is seen at the
+ports and registers of the top, ``kamsack_lpm``, and of the hardened slice,
+``lpm_slice``. The trie, the node word and the pipeline are described in the
+specification.
+
+Top ports
+---------
+
+All inputs are sampled and all outputs are driven on the rising edge of the
+clock named in the table. Every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - function
+   * - ``lookup_clk``
+     - in
+     - 1
+     -
+     - lookup clock, 1.2 GHz
+   * - ``lookup_rst_n``
+     - in
+     - 1
+     - ``lookup_clk``
+     - lookup domain reset, active low, synchronized inside
+   * - ``keyN_valid``
+     - in
+     - 1
+     - ``lookup_clk``
+     - a key is offered in lane N this cycle (N is 0 or 1)
+   * - ``keyN_addr``
+     - in
+     - 128
+     - ``lookup_clk``
+     - destination address, bit 127 first on the wire (IPv4 in bits 127:96)
+   * - ``keyN_net``
+     - in
+     - 4
+     - ``lookup_clk``
+     - network ID, selects one of 16 routing instances
+   * - ``keyN_tag``
+     - in
+     - 12
+     - ``lookup_clk``
+     - returned unchanged with the result
+   * - ``resN_valid``
+     - out
+     - 1
+     - ``lookup_clk``
+     - a result is presented in lane N this cycle
+   * - ``resN_tag``
+     - out
+     - 12
+     - ``lookup_clk``
+     - the key's tag
+   * - ``resN_next_hop``
+     - out
+     - 20
+     - ``lookup_clk``
+     - next-hop index of the longest match, or of the network's default route
+   * - ``resN_hit``
+     - out
+     - 1
+     - ``lookup_clk``
+     - some trie level matched; clear when the default route was returned
+   * - ``resN_corrected``
+     - out
+     - 1
+     - ``lookup_clk``
+     - a single-bit error was corrected in a node this lookup read
+   * - ``resN_uncorrectable``
+     - out
+     - 1
+     - ``lookup_clk``
+     - a node this lookup read had an uncorrectable error
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz, asynchronous to ``lookup_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - ``fabric_clk``
+     - fabric domain reset, active low, synchronized inside
+   * - ``ahb_sel``
+     - in
+     - 1
+     - ``fabric_clk``
+     - HSEL
+   * - ``ahb_addr``
+     - in
+     - 12
+     - ``fabric_clk``
+     - HADDR
+   * - ``ahb_trans``
+     - in
+     - 2
+     - ``fabric_clk``
+     - HTRANS
+   * - ``ahb_write``
+     - in
+     - 1
+     - ``fabric_clk``
+     - HWRITE
+   * - ``ahb_size``
+     - in
+     - 3
+     - ``fabric_clk``
+     - HSIZE
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - ``fabric_clk``
+     - HWDATA
+   * - ``ahb_ready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - HREADY, the bus's ready
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - ``fabric_clk``
+     - HREADYOUT
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - ``fabric_clk``
+     - HRDATA
+   * - ``ahb_resp``
+     - out
+     - 1
+     - ``fabric_clk``
+     - HRESP, 1 for ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - held high in every test mode; the reset pins then act directly
+   * - ``scan_in``
+     - in
+     - 10
+     - both
+     - chain inputs; chains 0 to 7 pass through every slice, 8 is the
+       top's lookup-domain chain and 9 its fabric-domain chain
+   * - ``scan_out``
+     - out
+     - 10
+     - both
+     - chain outputs, low in functional mode
+
+Lookups
+-------
+
+A key is taken when ``keyN_valid`` is high at a rising edge of ``lookup_clk``.
+There is no back-pressure: every key that the key port samples gets exactly
+one result. The key sampled at edge *n* appears on the result port of the same
+lane after edge *n* + 107, so that the next stage samples it at edge
+*n* + 108. The latency is 108 cycles for every lookup, with or without node
+writes in flight.
+
+The result fields keep their last value while ``resN_valid`` is low. After a
+lookup reset every result output is low until the first result.
+
+The lookup walks the trie of its network (see the specification) and returns:
+
+* ``resN_next_hop``: the result of the deepest node on the key's path whose
+  network map has the key's network bit set, or the network's default route
+  if there is none;
+* ``resN_hit``: set when a node matched;
+* ``resN_corrected``: set when any node read by this lookup had a single-bit
+  error, which was corrected and the corrected word used;
+* ``resN_uncorrectable``: set when a node read by this lookup had an
+  uncorrectable error. The walk stops at that node, and the result is that of
+  the levels above it.
+
+Node writes
+-----------
+
+Software stages a node in ``NODE_LO``, ``NODE_HI`` and ``NODE_ADDR`` and writes
+``COMMIT``. The encoder adds the check bits, and the entry joins the write
+FIFO (4 entries). A default-route write joins the same FIFO, so that all
+writes take effect in commit order.
+
+In the lookup domain the head of the FIFO is written into both lanes' copies
+of the table. A node write needs an empty slot in each lane: a cycle in which
+that lane's key port did not take a key. Each lane takes the head in its own
+first empty slot, and the entry retires when both lanes have taken it. In a
+cycle where only one lane has an empty slot and that lane has already taken
+the head, the key of the other lane is moved into the empty lane and the head
+is written into the lane that the key left. The result of the moved key is
+moved back before it leaves, so it appears on its own lane's result port with
+the same 108-cycle latency. A slot in which both lanes are empty serves both
+lanes at once.
+
+Request ordering:
+
+* A write and a lookup on one node. In each lane, lookups that entered the
+  key port before the write's slot read the old word, and lookups after it read
+  the new word. A key moved into the other lane counts in its own lane's order.
+* The two lanes' write slots. Between the two slots of one entry the lanes can
+  answer differently for the same key. The next entry is not started in either
+  lane until both lanes have taken the head. An entry therefore retires within
+  two empty slots counted over both lanes (one, when both lanes are empty in
+  the same cycle) after it reaches the head.
+* Default-route writes and lookups. A default route is applied at the ingress
+  in the cycle in which it is the head, with no slot, in both lanes at once.
+  Keys in the ingress stage in that cycle read the old route and every later
+  key reads the new one.
+* ``STATUS.PENDING`` reads 0 once every committed entry has retired. Every key
+  that the key port samples after such a read sees all those writes.
+* FIFO full. A commit to a full FIFO holds the bus with wait states until an
+  entry retires. If the write path enters reset meanwhile, the commit ends
+  with an ERROR response and is dropped.
+* Every lookup slot is taken (keys in both lanes every cycle). Writes then
+  wait. The engine still takes two keys per cycle.
+
+Registers
+---------
+
+The slave decodes ``ahb_addr[11:0]``. Only word transfers
+(``ahb_size`` = 2) at word-aligned addresses are accepted. Any other size, a
+misaligned address, an address not in the table and a write to a read-only
+register end with the two-cycle ERROR response and have no effect. Every
+accepted access has no wait state, except ``COMMIT`` and ``DEFAULT`` on a full
+FIFO and the counter reads, which wait for the lookup domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``STATUS``
+     - RW1C, RO
+     - 0x1
+     - [0] ``REWRITE`` (write 1 to clear); [1] ``READY``; [2] ``PENDING``;
+       [3] ``FULL``
+   * - 0x004
+     - ``NODE_LO``
+     - RW
+     - 0
+     - [31:0] node data bits 31:0
+   * - 0x008
+     - ``NODE_HI``
+     - RW
+     - 0
+     - [23:0] node data bits 55:32
+   * - 0x00C
+     - ``NODE_ADDR``
+     - RW
+     - 0
+     - [9:0] node address, [20:16] trie level
+   * - 0x010
+     - ``INJECT``
+     - RW
+     - 0
+     - [5:0] word bit A, [6] flip A, [13:8] word bit B, [14] flip B
+   * - 0x014
+     - ``COMMIT``
+     - WO
+     -
+     - any write queues a node write of the staged node
+   * - 0x018
+     - ``DEFAULT``
+     - WO
+     -
+     - [19:0] next hop, [27:24] network; a write queues a default-route write
+   * - 0x020
+     - ``COUNT0``
+     - RO, read clears
+     - 0
+     - [15:0] corrected results on lane 0, [31:16] uncorrectable results on
+       lane 0
+   * - 0x024
+     - ``COUNT1``
+     - RO, read clears
+     - 0
+     - the same for lane 1
+
+Unused bits read as zero and are ignored on write. ``COMMIT`` and ``DEFAULT``
+read as zero. ``ahb_rdata`` is zero in every cycle except the last cycle of a
+read's data phase with an OKAY response.
+
+* ``REWRITE`` is set by a fabric reset (its reset value) and by every lookup
+  reset. It tells software that the table may hold writes that reached one
+  lane only, or a parent whose child write was lost, and must be rewritten.
+  A write of 1 clears it unless a lookup reset is in progress in that cycle.
+* ``READY`` is 1 when the write path and the lookup domain are both out of
+  reset. While it is 0, ``COMMIT``, ``DEFAULT``, ``COUNT0`` and ``COUNT1``
+  end with an ERROR response and have no effect. Other registers work.
+* ``PENDING`` is 1 while the FIFO holds an entry that has not retired.
+* ``FULL`` is 1 while the FIFO holds 4 entries.
+* ``INJECT`` flips the chosen bits of the 64-bit encoded word of every node
+  commit while the flip bit is set (bit positions as in the node word table of
+  the specification). Flipping one bit gives a correctable word, two different
+  bits an uncorrectable one. It does not apply to default routes.
+* The counters are 16 bits wide and stop at 0xFFFF. Each result port counts
+  its results that have the flag set. A read returns both counts of a lane
+  and clears them. An increment in the cycle in which the lookup domain takes
+  the count is not in the returned value and is kept in the cleared counter.
+
+Resets
+------
+
+Both reset pins are active low and are synchronized inside by two flip-flops
+in their own clock domain, with both clocks running. Each must be held low for
+at least two cycles of its own clock. Below, edge 0 is the first rising edge of
+the clock at which the reset pin is sampled high.
+
+Lookup reset (``lookup_rst_n`` alone):
+
+* The lookup domain is reset: the key port, the pipeline in every slice, the
+  default routes (to next hop 0), the egress, the error counters and the
+  lookup side of the write FIFO. The node memories keep their contents.
+* The reset travels down the slice chain one cycle per slice with the records,
+  so every slice leaves reset before any lookup reaches it.
+* Keys sampled before edge 12 are dropped, and the key sampled at edge 12 is
+  the first to be taken. The result ports show no valid result from before the
+  reset.
+* Node writes in flight in the pipeline and all entries in the FIFO are
+  dropped. ``REWRITE`` is set, and the write path stays in reset, with
+  ``READY`` at 0, until both domains have acknowledged the reset (see below).
+
+Fabric reset (``fabric_rst_n`` alone):
+
+* The AHB slave, the staging registers and the write side of the FIFO are
+  reset. While the fabric domain is in reset the slave takes no transfer and
+  drives ``ahb_readyout`` high, ``ahb_resp`` low and ``ahb_rdata`` zero.
+  The first address phase taken is the one sampled at edge 2.
+* The FIFO is emptied on both sides, and so is the counter read handshake.
+  An entry that one lane has taken and the other has not is dropped, so the
+  lanes can differ until software rewrites that node. ``REWRITE`` comes out of
+  reset set.
+* The lookup pipeline and the counters keep running.
+
+Either reset reaches the other domain through a request that is held until the
+other domain has acknowledged it, however short the reset pulse. Both sides of
+the FIFO and of the counter handshake stay in reset until that exchange ends,
+so the FIFO pointers never disagree. ``READY`` rises after it ends.
+
+With ``test_mode`` high the synchronizers are bypassed and each reset pin acts
+directly on its domain.
+
+Slice ports
+-----------
+
+Each slice takes a record bundle from the previous stage on its ``in_`` ports
+and drives the bundle to the next stage on its ``out_`` ports, one register to
+one register. The ``out_`` ports come straight from the slice's launch
+registers and the ``in_`` ports go straight to its capture registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (``in_`` and ``out_``)
+     - bits
+     - function
+   * - ``valid``
+     - 2
+     - a lookup record in lane 0 (bit 0) or lane 1 (bit 1)
+   * - ``key0``, ``key1``
+     - 128 each
+     - key, rotated left by 16 bits at each slice's output
+   * - ``net0``, ``net1``
+     - 4 each
+     - network ID
+   * - ``tag0``, ``tag1``
+     - 12 each
+     - tag
+   * - ``node0``, ``node1``
+     - 10 each
+     - node address at the slice's first level
+   * - ``live``
+     - 2
+     - the lookup is still descending
+   * - ``best0``, ``best1``
+     - 20 each
+     - best match so far
+   * - ``hit``, ``corrected``, ``uncorrectable``
+     - 2 each
+     - flags so far, lane 0 in bit 0
+   * - ``swap``
+     - 1
+     - the lanes' keys were exchanged at the ingress
+   * - ``write_lane``
+     - 2
+     - a node write in lane 0 (bit 0) or lane 1 (bit 1)
+   * - ``write_level``
+     - 5
+     - relative level of the write; the slice writes levels 0 to 3 and passes
+       the level on reduced by 4
+   * - ``write_node``
+     - 10
+     - node address of the write
+   * - ``write_word``
+     - 64
+     - the encoded node word
+   * - ``rst_n``
+     - 1
+     - forwarded lookup reset, active low
+
+That is 441 signals a direction. The other slice ports are ``lookup_clk``,
+``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+A record's fields other than ``valid`` are meaningful only while its valid bit
+is set, and the write fields only while a ``write_lane`` bit is set. A lane
+never carries a lookup and a write in the same cycle.

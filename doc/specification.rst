@@ -1,0 +1,281 @@
+Kamsack-LPM specification
+=========================
+
+Kamsack-LPM is the longest-prefix-match engine of one 1.6 Tb/s ingress
+pipeline. It looks up two 128-bit keys per cycle of ``lookup_clk`` at 1.2 GHz,
+which covers the 2.38 G lookups/s of 64-byte frames at line rate. Each key
+carries a network ID, one of 16 virtual routing instances, and all 16 share
+one merged trie with a 4-bit stride. A lookup walks the 32 levels of the trie,
+each level a pipeline stage with its own memory, as in "FPGA-based Router
+Virtualization: A Power Perspective" (Section V-D, Pipelined IP lookup).
+
+The design has two levels. The slice, ``lpm_slice``, is a hardened partition
+holding four trie levels for both lanes. Eight identical slices,
+``u_slice0`` to ``u_slice7``, form a chain through the top, ``kamsack_lpm``,
+which holds the key ingress, the default routes, the AHB-Lite slave with the
+write FIFO and the check-bit encoder, and the result egress with the error
+counters. The ports and registers are in the interface note.
+
+The trie
+--------
+
+Every network's prefixes are expanded to the next multiple of 4 bits, so that
+a prefix of length 4(L+1) ends at a node of level L. Where two prefixes of one
+network expand onto the same node, the longer original prefix wins. A prefix
+of length 0 is the network's default route, held at the ingress.
+
+Level 0 has a single block of 16 nodes, addressed by the key's first nibble
+(``key[127:124]``). A node with children points to a block of 16 nodes at the
+next level, and level L selects the child by nibble L+1, so the next node
+address is ``{child block, nibble}`` with no adder. Level 31 has no next
+nibble. Its nodes' child valid bit is ignored.
+
+A node has a prefix for network n when bit n of its network map is set. The
+results of the networks with a prefix at the node are stored in order of
+network number from the node's result base, so network n's result is
+``result base + popcount(map[n-1:0])``.
+
+Each level keeps a copy of its nodes for each lane, ``NODES_PER_LEVEL`` = 512
+nodes a copy, in two banks of 256 words. Bank ``b`` holds node addresses
+``256b`` to ``256b+255``. Address bits above the level's size are ignored.
+
+Node word
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 19:0
+     - result base
+     - next-hop index of the first network with a prefix here
+   * - 35:20
+     - network map
+     - bit 20+n is set when network n has a prefix at this node
+   * - 36
+     - child valid
+     - the node has a child block at the next level
+   * - 42:37
+     - child block
+     - block index at the next level
+   * - 55:43
+     - reserved
+     - written as zero, covered by the check bits
+   * - 63:56
+     - check
+     - SEC-DED check bits c0 to c7
+
+Bits 55:0 are the data bits d0 to d55. The code is a Hsiao SEC-DED code, an
+extended Hamming code whose columns all have odd weight, so that the syndrome
+decides between no error, one error and two errors without a separate overall
+parity. Its 56 data columns are the 56 sets of three bits out of eight,
+taken in lexicographic order: d0 is {0,1,2}, d1 is {0,1,3}, and so on to d55,
+which is {5,6,7}. Check bit ck is the XOR of every data bit whose set contains
+k, so every check bit covers 21 data bits.
+
+On a read, syndrome bit k is the stored ck XOR the XOR of the stored data bits
+whose set contains k.
+
+* A zero syndrome means no error.
+* A syndrome of weight 1 is an error in a check bit. The data are used as read
+  and the word counts as corrected.
+* A syndrome of weight 3 names the data bit whose set it equals. That bit is
+  inverted and the word counts as corrected.
+* Any other syndrome (weight 2, 4, 5, 6, 7 or 8) is uncorrectable.
+
+Lookup step
+-----------
+
+A record carries the key, the network ID, the tag, the node address, a live
+bit, the best match with its hit flag, and the corrected and uncorrectable
+flags. The ingress starts it at the level-0 node ``{0, key[127:124]}`` with
+live set and the network's default route as best match, with hit clear.
+
+At each level, for a live record:
+
+#. the node word is read and checked;
+#. if the word is uncorrectable, the uncorrectable flag is set and live is
+   cleared, and nothing else changes;
+#. otherwise, if the word was corrected the corrected flag is set, and the
+   corrected word is used from here on;
+#. if map bit ``net`` is set, the best match becomes
+   ``result base + popcount(map[net-1:0])`` (modulo 2\ :sup:`20`) and hit is
+   set;
+#. if child valid is set, the node address becomes ``{child block, next
+   nibble}``, else live is cleared.
+
+A record that is not live passes the level unchanged and does not enable the
+level's memory. The result is the best match with its flags after level 31.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - cycles
+   * - key port register and ingress stage
+     - 2
+   * - each slice, hop capture register and four levels of three
+     - 13, so 104 for eight
+   * - egress capture register and result port register
+     - 2
+   * - total
+     - 108 of the 116 allowed
+
+Every record moves one stage per cycle, whether valid or not, so every lookup
+sees exactly the same latency. The 8 spare cycles are kept as a reserve.
+
+A level takes three cycles.
+
+#. The node-address register drives the memory, which registers the address.
+   The record moves into a register beside the memory, with the bank select.
+#. The selected bank's word is registered together with its syndrome and with
+   the popcount of the raw map bits below the network.
+#. The syndrome is decoded and the word corrected. The count is adjusted by one
+   when the corrected bit is a map bit below the network's bit. The child is
+   selected, and the best match is updated. This ends in the next level's
+   node-address register.
+
+Each level finishes within its own three cycles, so a hop carries only the
+record and never a partial sum. The slice's capture register is the node
+address register of its first level, and the last level's third cycle ends in
+the launch register, which drives the ``out_`` ports.
+
+The slice has no parameter set from outside and no position input, so all
+eight copies are one hardened block. The record is made independent of the
+slice's position instead:
+
+* Slice level j (0 to 3) selects the child by input key bits
+  ``[123-4j:120-4j]``, so a slice reads bits 123:108. The key leaves the slice
+  rotated left by 16 bits, and after eight slices it is in its original order.
+* A node write carries its level relative to the slice. A slice writes levels
+  0 to 3 and passes the level on reduced by 4, modulo 32.
+
+Write slots
+-----------
+
+A node write travels down a lane in a slot that carries no lookup, with the
+write fields shared by the lanes and a write enable for each lane. When it
+reaches its level it writes that lane's copy in the level's first cycle, in
+place of a read. Lookups ahead of it in the lane read the old word and lookups
+behind it the new one.
+
+The ingress decides the slots each cycle from the key port's two valid bits
+and from the head of the write FIFO, with a taken bit for each lane.
+
+* Both lanes empty: every lane that has not taken the head takes it.
+* One lane empty, and that lane has not taken the head: it takes it.
+* One lane empty, and that lane has taken the head but the other has not: the
+  other lane's key is moved into the empty lane, the swap bit is set, and the
+  head is written in the lane the key left.
+* Both lanes busy: no write.
+
+The entry retires when both taken bits are set. A default-route entry at the
+head is applied to the ingress's table in one cycle and retires at once. The
+swap bit travels with the record, and the egress exchanges the two lanes'
+results back when it is set.
+
+Without the swap, a lane that is never empty would never take the head, the
+FIFO would fill and every later commit would hold the bus for as long as the
+traffic lasts. With it, each entry retires within two empty slots counted
+over both lanes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``lookup_clk``
+     - ``func``
+     - 0.8333 ns
+     - 25 ps
+     - 10 ps
+   * - ``fabric_clk``
+     - ``func``
+     - 2.0 ns
+     - 60 ps
+     - 10 ps
+   * - both
+     - ``shift``
+     - 10 ns
+     - as in ``func``
+     - 10 ps
+
+The clocks are asynchronous. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% OCV and extracted parasitics.
+
+Every pipeline stage's record registers are on a clock gate
+(``lpm_clock_gate``, the kit's ICG cell) enabled by the stage's incoming valid
+bit or by reset, so that every register on a gated clock sees its reset. The
+valid bits themselves are on the free clock. The write fields are gated by
+the incoming write enables or reset.
+
+Resets
+------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous one. Valid bits, write enables, the forwarded reset, the
+FIFO pointers, handshakes, counters, default routes, the AHB slave and every
+top output register are reset. Data registers behind a valid bit are not.
+
+Each reset pin has a two-flop synchronizer (``lpm_reset_sync``) in its own
+domain, bypassed by ``test_mode``. The lookup reset then starts the forwarded
+reset, a register in the ingress's launch stage that drives ``in_rst_n`` of
+``u_slice0``. Each slice registers ``in_rst_n`` once, resets its own logic
+from that register and drives it to ``out_rst_n``. The egress captures
+``out_rst_n`` of ``u_slice7``, and the key port and the egress stay in reset
+until that capture register reads 1. With the pin sampled high at edge 0, the
+synchronizer releases after edge 1, the forwarded reset reaches ``u_slice0``'s
+register at edge 3 and ``u_slice7``'s at edge 10, the egress sees it at edge
+11, and the key port samples its first key at edge 12.
+
+The write FIFO and the counter handshake sit between the domains. Each domain
+turns its own reset into a request flag that stays set until the other domain
+has synchronized it and echoed it back. Each domain keeps its side of the FIFO
+and of the handshake in reset while its own reset, its own request, the echo
+of its request or the other domain's synchronized request is active. A new
+request waits until the echo of the previous one has fallen. So even a reset
+pulse of two cycles clears both sides, and neither side leaves reset before
+the other has entered it.
+
+The fabric domain sees the lookup domain through a synchronized busy flag
+(lookup reset, its request, or the key port waiting for the forwarded reset).
+While that flag or the fabric side's own FIFO reset is set, ``READY`` is 0 and
+commits and counter reads end in ERROR. A lookup reset, seen through the same
+flag, sets ``REWRITE``.
+
+Write path
+----------
+
+Software stages a node and commits it. The encoder (``lpm_secded_encode``)
+adds the check bits, ``INJECT`` flips the chosen bits, and the 80-bit entry
+(kind, level, node address, word) enters the FIFO, four entries deep, with
+Gray-coded pointers and two-flop synchronizers. The storage is written on
+``fabric_clk`` and read by the lookup domain only at the entry named by its
+synchronized pointers. Default routes travel as entries of their own kind.
+
+The error counters sit at the egress in the lookup domain. A counter read in
+the fabric domain raises a request, the lookup domain takes both counts of the
+lane into a holding register, clears them and acknowledges, and the fabric
+domain then takes the holding register, whose value is stable by then.
+
+Test
+----
+
+The design is full scan with 8 chains in the slice, threaded through the
+slices in chain order, so top chains 0 to 7 pass every slice. Chain 8 holds
+the top's lookup-domain flip-flops and chain 9 its fabric-domain ones. No
+chain ends on a synchronizer's first stage. The clock gates take ``scan_en``
+as their test enable. In shift mode both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` high. Scan ports are declared in the RTL with
+outputs tied low and are stitched after placement.

@@ -1,0 +1,18 @@
+// Behavioural model of the kit's integrated clock gate for local simulation.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // Transparent while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
