@@ -1,0 +1,16 @@
+// Clock gate on the kit's integrated clock gate cell.
+module lpm_clock_gate (
+  input  clock,
+  input  enable,
+  input  test_enable,
+  output gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
