@@ -204,7 +204,9 @@ def main_cases(rng):
     updates.append(model.Write.node(0, root[1], data | (1 << (model.MAP_SHIFT + 7)) | 0x0BEEF))
     keys = []
     for node in (first, second, third, root):
-        keys += keys_through(rng, trie, node[0], node[1], 32)
+        networks = networks_at(trie, *node) + ([7] if node == root else [])
+        keys += keys_through(rng, trie, node[0], node[1], 24, networks)
+        keys += keys_through(rng, trie, node[0], node[1], 8)
     below = [node for node in trie.data
              if node[0] > second[0] and model.fields(trie.data[node])["map"]
              and trie.path_of[node] >> (4 * (node[0] - second[0])) == trie.path_of[second]]
@@ -327,6 +329,7 @@ def small_cases(rng):
     trie = model.Trie(prefixes, result_start=0xC0000, default_start=0x00100)
     level_zero = (0, trie.address_of(0, 0xF))
     writes, memory = load(trie, {level_zero: model.inject_value(58)})
+    assert trie.data[(0, 0)] == 0
     write_writes("small_load.hex", writes)
     target = (3, trie.address_of(3, 0x2001))
     data = trie.data[target]
