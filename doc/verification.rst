@@ -1,0 +1,196 @@
+Kamsack-LPM verification
+========================
+
+The top, ``kamsack_lpm``, is verified by a self-checking testbench,
+``kamsack_lpm_tb``, that compares every result with a reference model. Both
+were written from the specification and the interface note, not from the RTL.
+The bench fills the trie over AHB-Lite as software would, drives both key lanes
+and checks every result port, every bus response and every register read
+against what the interface note allows.
+
+Reference model
+---------------
+
+``model/lpm_model.py`` is plain Python 3. It builds the merged trie from a
+prefix list of 16 networks as the specification's section The trie describes,
+encodes each node word with the Hsiao code of section Node word, applies the
+flips that ``INJECT`` asks for, and walks a lookup level by level through the
+stored words, with the syndrome decode and the lookup step of section Lookup
+step. Every clean lookup is also checked against a plain longest-prefix search
+of the prefix list, so the trie builder and the walk check each other.
+``python3 model/lpm_model.py`` runs an exhaustive test of the code (every
+single flip corrected, every double flip detected on random words).
+
+``python3 model/make_cases.py`` writes every file in ``tests/cases`` from the
+prefix lists, bit for bit the same on each run. Two prefix lists are generated
+there with a fixed seed and say so in their first line (``main``, ``deep``),
+and two are written by hand (``small``, ``errors``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``NAME_load.hex``
+     - table writes in commit order: default routes, then nodes from level 31
+       up, with the ``INJECT`` value for each
+   * - ``NAME_writes.hex``
+     - later writes, each with the number of the table version it creates
+   * - ``NAME_keys.hex``
+     - keys (network, address)
+   * - ``NAME_expect.hex``
+     - result of each key in each table version (uncorrectable, corrected,
+       hit, next hop)
+
+The first line of each file holds its entry count (the version count for
+``_expect``). A write only makes a new version when some key's result changes,
+so writes to blocks that no pointer reaches yet share a version.
+
+How the bench checks
+--------------------
+
+* Every key taken gets exactly one result, in order, on its own lane, with
+  its tag, 108 cycles after the edge that sampled it. The latency is measured
+  per result, printed as ``FIGURE latency_min_cycles`` and
+  ``FIGURE latency_max_cycles``, and must be 108.
+* Each key carries the set of table versions it may see: from the last
+  version known to have retired (a ``STATUS`` read with ``READY`` set and
+  ``PENDING`` clear) to the last commit accepted. A run can narrow the set
+  further where it knows more, for example while no lane has an empty slot.
+* Across results we keep every pair of lane versions still possible. Each lane
+  moves forward only, the two lanes are never more than one version apart, and
+  a default route is never seen by one lane alone. A result that no pair
+  explains fails the run.
+* A lookup reset returns every default route to next hop 0. Until software has
+  written them again, the bench expects next hop 0 for every result without a
+  hit.
+* While ``resN_valid`` is low the result fields must hold, and after a lookup
+  reset they must stay zero until the first result. ``scan_out`` must stay
+  zero, and no output may be unknown.
+* Every bus cycle is checked: ``ahb_readyout`` high, ``ahb_resp`` low and
+  ``ahb_rdata`` zero outside a data phase, ``ahb_rdata`` zero except in the
+  last cycle of an OKAY read, ERROR always two cycles long, and the expected
+  response and read data of every transfer. During a fabric reset the slave
+  outputs must be idle.
+* The bench counts corrected and uncorrectable results per result port. The
+  sum of all ``COUNT0`` and ``COUNT1`` reads must never exceed that count and
+  must equal it once traffic has drained.
+
+A run passes when its last line is ``BENCH PASS``. Each failure prints a line
+starting ``BENCH FAIL`` with the time, the lane, the key and the edge, and the
+run stops after ten failures or 200 ns after the first. Every run has a
+watchdog (60 us of simulated time, ``+watchdog_ns=`` changes it).
+
+Runs
+----
+
+Every run is selected by ``+test=NAME`` and honours ``+period_ns=`` for
+``lookup_clk``. ``fabric_clk`` runs at 2.0 ns from an offset of 0.291 ns, so
+the two clocks drift against each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+     - cases
+   * - ``workload``
+     - 3,000 cycles of random keys in both lanes every cycle over the main
+       table (55 blocks, 16 networks, IPv6 and IPv4). Prints
+       ``FIGURE lookups_per_cycle`` (must be at least 1.984) and
+       ``FIGURE traffic_start_ns`` and ``traffic_end_ns`` for the power window.
+     - throughput, power
+   * - ``nibble``
+     - keys that differ from one deep key in one nibble, at every level 0 to
+       31, each with a different result. The deep table also has a child
+       pointer with its ignored upper bit set, nodes written through the
+       aliased upper address bit, reserved bits set, and a level-31 node with
+       child valid set.
+     - R2
+   * - ``alternate``
+     - line rate with each lane idle once in 126 cycles, the lanes never idle
+       together, while ten updates are committed back to back. Checks the
+       write order and the wait bound.
+     - R1
+   * - ``swap``
+     - lane 0 never idle and lane 1 idle once in 63 cycles, so every write
+       needs the lane swap. Same checks as ``alternate``, and the FIFO must
+       drain.
+     - second review (a)
+   * - ``fifo_full``
+     - four commits with no empty slot fill the FIFO, the fifth holds the bus
+       until slots return, and the updates land in commit order.
+     - FIFO full
+   * - ``lookup_reset``
+     - three lookup resets in mid-traffic: 60 cycles, with ``READY`` low,
+       ERROR for ``COMMIT``, ``DEFAULT``, ``COUNT0`` and ``COUNT1``, and a
+       write of 1 that must not clear ``REWRITE``; two cycles with a full FIFO
+       and a held commit that must end in ERROR, after which no dropped entry
+       may appear; two cycles with a commit, a counter read and keys in the
+       first cycle after the reset.
+     - R4, R5, second review (c)
+   * - ``fabric_reset``
+     - one lane takes an entry and the other does not, then a fabric reset
+       alone. Transfers at edges 0 and 1 must be ignored, ``REWRITE`` reads
+       1, the staging registers read 0, and the lane that missed the entry must
+       keep the old word through later empty slots until software rewrites it.
+     - R4, second review (b)
+   * - ``rewrite``
+     - a child block at level 21 and then its parent at level 20, a lookup
+       reset of two cycles right behind them, ``REWRITE`` read back, the table
+       rewritten and ``REWRITE`` cleared. Keys through the parent are sent only
+       after the rewrite.
+     - R7
+   * - ``errors``
+     - single and double flips through ``INJECT`` at levels 0 to 13: map bits
+       below, at and above the network, result base, child valid, child block,
+       reserved and check bits, and double flips below single ones. Counters
+       are read during traffic and after it, with exact totals. ``INJECT`` set
+       during a default-route write must not change it.
+     - bit errors, counters
+   * - ``registers``
+     - read-back of every RW field, ERROR for unmapped, misaligned, wrong size
+       and read-only accesses with no effect, IDLE transfers, transfers to
+       another slave with wait states, reset values after a fabric reset, and
+       ``REWRITE`` cleared only by a write of 1.
+     - bus rules
+
+Cases R3, R6 and R8 to R10 of the design review are covered by timing, the
+four-state simulation and the layout checks, not by this bench. The bench's
+check for unknown outputs means nothing in Verilator, which has two states.
+
+Running it
+----------
+
+From the project root, with the simulation models of the SRAM and clock gate::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module kamsack_lpm_tb \
+        -Itb tb/kamsack_lpm_tb.sv rtl/*.v tb/models/*.v -Mdir build/tb/obj -o kamsack_lpm_tb
+    build/tb/obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
+
+All ten runs take about 3 seconds together on the RTL.
+
+Points the bench decides
+------------------------
+
+The interface note leaves a few outcomes open. The bench accepts these and no
+others.
+
+* A lookup reset stops results about three cycles after the pin is sampled
+  low. Results sampled up to three edges after that edge may still appear and
+  must then be correct. Later ones must not appear.
+* A commit or counter read in the first fabric cycle after a lookup reset of
+  two cycles may end in ERROR or OKAY, because ``READY`` may not have fallen
+  yet. An accepted commit must still be dropped, and a counter read must
+  return zero. ``READY`` must then read 0 at least once and may only rise
+  after the key port has left reset.
+* A commit taken at edge 2 after a fabric reset may end in ERROR or OKAY.
+* After a fabric reset, ``STATUS.READY`` may read 0 or 1 at edge 2.
+
+Not checked
+-----------
+
+* Counter saturation at 0xFFFF, which needs 65,535 flagged results.
+* ``INJECT`` with both flips on the same bit, which the interface note does not
+  define.
+* BUSY and SEQ transfers, and scan.
