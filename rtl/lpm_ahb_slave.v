@@ -29,7 +29,7 @@ module lpm_ahb_slave (
 
   // COUNTER READ
   output            count_wait,
-  output reg        count_lane,
+  output            count_lane,
   input             count_done,
   input      [31:0] count_data
 );
@@ -159,14 +159,12 @@ module lpm_ahb_slave (
       state <= STATE_IDLE;
       phase_index <= 4'd0;
       phase_default <= 1'b0;
-      count_lane <= 1'b0;
       ahb_readyout <= 1'b1;
       ahb_resp <= 1'b0;
       ahb_rdata <= 32'd0;
     end else if (ahb_readyout) begin
       phase_index <= index;
       phase_default <= (index == INDEX_DEFAULT);
-      count_lane <= index[0];
       ahb_rdata <= 32'd0;
       if (~address_phase) begin
         state <= STATE_IDLE;
@@ -225,5 +223,6 @@ module lpm_ahb_slave (
   end
 
   assign count_wait = (state == STATE_COUNT_WAIT);
+  assign count_lane = phase_index[0];
 
 endmodule

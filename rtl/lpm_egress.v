@@ -123,27 +123,32 @@ module lpm_egress (
   wire result0_clk;
   wire result1_clk;
 
+  // The capture already holds back every record until the returned reset
+  // is seen, so these registers need only the synchronized reset.
+  wire result0 = lane0_valid & lookup_reset_n;
+  wire result1 = lane1_valid & lookup_reset_n;
+
   always @(posedge lookup_clk) begin
-    res0_valid <= lane0_valid & ~port_hold;
-    res1_valid <= lane1_valid & ~port_hold;
+    res0_valid <= result0;
+    res1_valid <= result1;
   end
 
   lpm_clock_gate u_result0_gate (
     .clock       (lookup_clk),
-    .enable      (lane0_valid | port_hold),
+    .enable      (lane0_valid | ~lookup_reset_n),
     .test_enable (scan_en),
     .gated_clock (result0_clk)
   );
 
   lpm_clock_gate u_result1_gate (
     .clock       (lookup_clk),
-    .enable      (lane1_valid | port_hold),
+    .enable      (lane1_valid | ~lookup_reset_n),
     .test_enable (scan_en),
     .gated_clock (result1_clk)
   );
 
   always @(posedge result0_clk) begin
-    if (port_hold) begin
+    if (~lookup_reset_n) begin
       res0_tag <= 12'd0;
       res0_next_hop <= 20'd0;
       res0_hit <= 1'b0;
@@ -159,7 +164,7 @@ module lpm_egress (
   end
 
   always @(posedge result1_clk) begin
-    if (port_hold) begin
+    if (~lookup_reset_n) begin
       res1_tag <= 12'd0;
       res1_next_hop <= 20'd0;
       res1_hit <= 1'b0;
@@ -175,8 +180,9 @@ module lpm_egress (
   end
 
   // ERROR COUNTERS
-  // A count taken by a snapshot restarts from this cycle's increment, so no
-  // result is lost between two reads.
+  // Counted as the results enter the port registers, to keep the output
+  // flops free of other loads. A count taken by a snapshot restarts from this
+  // cycle's increment, so no result is lost between two reads.
   function [15:0] count_next;
     input [15:0] count;
     input        increment;
@@ -200,16 +206,16 @@ module lpm_egress (
   wire take1 = snapshot & snapshot_lane;
 
   always @(posedge lookup_clk) begin
-    if (port_hold) begin
+    if (~lookup_reset_n) begin
       corrected_count0 <= 16'd0;
       uncorrectable_count0 <= 16'd0;
       corrected_count1 <= 16'd0;
       uncorrectable_count1 <= 16'd0;
     end else begin
-      corrected_count0 <= count_next(corrected_count0, res0_valid & res0_corrected, take0);
-      uncorrectable_count0 <= count_next(uncorrectable_count0, res0_valid & res0_uncorrectable, take0);
-      corrected_count1 <= count_next(corrected_count1, res1_valid & res1_corrected, take1);
-      uncorrectable_count1 <= count_next(uncorrectable_count1, res1_valid & res1_uncorrectable, take1);
+      corrected_count0 <= count_next(corrected_count0, result0 & lane0_corrected, take0);
+      uncorrectable_count0 <= count_next(uncorrectable_count0, result0 & lane0_uncorrectable, take0);
+      corrected_count1 <= count_next(corrected_count1, result1 & lane1_corrected, take1);
+      uncorrectable_count1 <= count_next(uncorrectable_count1, result1 & lane1_uncorrectable, take1);
     end
   end
 

@@ -16,7 +16,7 @@ module lpm_write_fifo (
   input             retire,
   output reg        head_valid,
   output reg        head_default,
-  output     [78:0] head_entry
+  output reg [78:0] head_entry
 );
 
   reg  [79:0] storage [0:3];
@@ -76,7 +76,7 @@ module lpm_write_fifo (
   wire [2:0] read_count_next = read_count + {2'b00, advance};
   wire [2:0] read_gray_next = read_count_next ^ (read_count_next >> 1);
   wire       head_valid_next = ~lookup_freeze & (read_gray_next != write_gray_seen);
-  wire        head_kind_next = storage[read_count_next[1:0]][79];
+  wire [79:0] head_next = storage[read_count_next[1:0]];
 
   always @(posedge lookup_clk) begin
     if (lookup_clear) begin
@@ -88,13 +88,16 @@ module lpm_write_fifo (
     end
   end
 
-  // Head state is registered to keep the slot decision shallow. An entry is
-  // looked at only once the synchronized write pointer has passed it.
+  // The head is copied into registers to keep the slot decision and the
+  // default-route write shallow. An entry is copied only once the
+  // synchronized write pointer has passed it, so its storage is stable.
   always @(posedge lookup_clk) begin
     head_valid <= head_valid_next;
-    head_default <= head_valid_next & head_kind_next;
+    head_default <= head_valid_next & head_next[79];
   end
 
-  assign head_entry = storage[read_count[1:0]][78:0];
+  always @(posedge lookup_clk)
+    if (head_valid_next)
+      head_entry <= head_next[78:0];
 
 endmodule
