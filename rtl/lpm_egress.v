@@ -70,9 +70,11 @@ module lpm_egress (
   wire       capture0_clk;
   wire       capture1_clk;
 
+  // The swap bit is taken only beside a valid record, so that the swap-back
+  // select is known whenever both lanes are empty.
   always @(posedge lookup_clk) begin
     capture_valid <= tail_valid & {2{~port_hold}};
-    capture_swap <= tail_swap & ~port_hold;
+    capture_swap <= tail_swap & (|tail_valid) & ~port_hold;
   end
 
   lpm_clock_gate u_capture0_gate (
