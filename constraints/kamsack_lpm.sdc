@@ -1,0 +1,114 @@
+# MODE
+# Sign-off names the mode, func or shift. The flow names none and gets the functional clocks
+# with scan_en free, so that the shift paths are timed and get hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "unknown mode $mode"
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+  set lookup_period 10000
+  set fabric_period 10000
+} else {
+  set lookup_period 833.3
+  set fabric_period 2000
+}
+create_clock -name lookup_clk -period $lookup_period [get_ports lookup_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 25 [get_clocks lookup_clk]
+set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# TEST CONTROLS
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  # The tester holds both resets released while it shifts. With test_mode high they would
+  # otherwise reach every flop of their domain directly.
+  set_case_analysis 1 [get_ports {lookup_rst_n fabric_rst_n}]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set lookup_reference [at_mean_arrival lookup_clk]
+set fabric_reference [at_mean_arrival fabric_clk]
+
+# KEY PORT
+set key_ports [get_ports {key0_* key1_*}]
+set_input_delay {*}$lookup_reference -max 330 $key_ports
+set_input_delay {*}$lookup_reference -min 0 $key_ports
+
+# RESULT PORT
+# The next stage needs 415 ps, counted from our clock pin. The top's own clock tree may take
+# 250 ps to reach the result registers, so the outputs are held to the 665 ps that this leaves.
+set result_ports [get_ports {res0_* res1_*}]
+set_output_delay {*}$lookup_reference -max 665 $result_ports
+set_output_delay {*}$lookup_reference -min 0 $result_ports
+
+# AHB-LITE PORT
+set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_input_delay {*}$fabric_reference -max 1000 $ahb_inputs
+set_input_delay {*}$fabric_reference -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
+set_output_delay {*}$fabric_reference -max 1000 $ahb_outputs
+set_output_delay {*}$fabric_reference -min 0 $ahb_outputs
+
+# SCAN PORTS
+# Chains 0 to 8 shift on lookup_clk and chain 9 on fabric_clk. Outside shift mode no scan data
+# moves, and the ports only keep their paths within one period.
+if {$mode eq "shift"} {
+  set scan_delay 2000
+} else {
+  set scan_delay 0
+}
+set lookup_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set lookup_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$lookup_reference -max $scan_delay $lookup_scan_in
+set_input_delay {*}$lookup_reference -min 0 $lookup_scan_in
+set_output_delay {*}$lookup_reference -max $scan_delay $lookup_scan_out
+set_output_delay {*}$lookup_reference -min 0 $lookup_scan_out
+set_input_delay {*}$fabric_reference -max $scan_delay [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric_reference -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric_reference -max $scan_delay [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric_reference -min 0 [get_ports {scan_out[9]}]
+
+# The flow times scan_en as a slow input, so that it gets a buffer tree.
+if {$mode eq "flow"} {
+  set_input_delay {*}$lookup_reference -max 0 [get_ports scan_en]
+  set_input_delay {*}$lookup_reference -min 0 [get_ports scan_en]
+}
+
+# RESETS
+# Each reset pin feeds only its own two-flop synchronizer, so it is asynchronous to both
+# clocks. One lookup period bounds its wire, and a synchronizer needs no hold check.
+set_input_delay {*}$lookup_reference 0 [get_ports lookup_rst_n]
+set_input_delay {*}$fabric_reference 0 [get_ports fabric_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {lookup_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {lookup_rst_n fabric_rst_n}]
+
+# CROSSINGS
+# The write FIFO, the reset handshake and the counter handshake cross between the two clocks
+# through Gray pointers and two-flop synchronizers. One lookup period bounds the skew between
+# the bits of a pointer and the age of FIFO and holding-register data when the other side reads it.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks lookup_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks lookup_clk] -to [get_clocks fabric_clk]
+# The synchronizers settle these crossings, so hold between the clocks means nothing.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks lookup_clk]
+set_false_path -hold -from [get_clocks lookup_clk] -to [get_clocks fabric_clk]
