@@ -1,0 +1,49 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/kamsack_lpm
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = kamsack_lpm
+export DESIGN_NICKNAME = kamsack_lpm
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/kamsack_lpm/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc
+
+# LIBRARIES
+# The slices enter as hardened blocks, by the abstract of the slice's own layout.
+SLICE_LEF ?= $(PROJECT_ROOT)/build/flow/lpm_slice/lpm_slice.lef
+SLICE_LIB ?= $(PROJECT_ROOT)/build/flow/lpm_slice/lpm_slice_ss.lib
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
+
+# OUTLINE
+# Five slices and four channels span the width, with end margins for the corner hop and the
+# result outputs, and the die is the 2:1 bounding box of the L.
+export TOP_CHANNEL = 10.8
+export TOP_END_MARGIN = 15.12
+export TOP_EDGE_MARGIN = 10.8
+export TOP_CORE_INSET = 1.08
+TOP_DIE := $(shell awk -v c=$(TOP_CHANNEL) -v e=$(TOP_END_MARGIN) \
+  '$$1 == "SIZE" { w = 5 * $$2 + 4 * c + 2 * e; printf "%.3f %.3f", w, w / 2; exit }' $(SLICE_LEF))
+export DIE_AREA = 0 0 $(TOP_DIE)
+export CORE_AREA = $(TOP_CORE_INSET) $(TOP_CORE_INSET) \
+  $(shell echo $(TOP_DIE) | awk -v i=$(TOP_CORE_INSET) '{ printf "%.3f %.3f", $$1 - i, $$2 - i }')
+
+# FLOORPLAN
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PRE_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains.txt

@@ -1,0 +1,184 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set slice_master [[ord::get_db] findMaster lpm_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set channel $::env(TOP_CHANNEL)
+set end_margin $::env(TOP_END_MARGIN)
+set edge_margin $::env(TOP_EDGE_MARGIN)
+
+set site_width 0.054
+set row_height 0.27
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# NOTCH
+# The corner is rounded outward to the site and row grid, so that nothing of ours reaches
+# into the parser's area.
+set notch_x [expr {$core_x + floor((0.6 * $die_width - $core_x) / $site_width) * $site_width}]
+set notch_y [expr {$core_y + ceil((0.45 * $die_height - $core_y) / $row_height) * $row_height}]
+puts [format "Notch from x %.3f um and below y %.3f um" $notch_x $notch_y]
+
+odb::dbBlockage_create $block [to_dbu $notch_x] 0 [$die xMax] [to_dbu $notch_y]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer [to_dbu $notch_x] 0 [$die xMax] [to_dbu $notch_y]
+  }
+}
+
+# Rows stop ten sites short of the notch and start a row above it, so that no rail touches
+# the blocked layers.
+set row_end [to_dbu [expr {$notch_x - 10 * $site_width}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [to_dbu [expr {$notch_y + $row_height}]] || [$box xMax] <= $row_end} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites [expr {($row_end - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# SLICES
+# Lower row fills the leg with data running west, upper row fills the bar with data running
+# east. Both rows face the spine with their R0 north edge.
+set slice_places {
+  u_slice0 lower 3 MY
+  u_slice1 lower 2 MY
+  u_slice2 lower 1 MY
+  u_slice3 upper 1 MX
+  u_slice4 upper 2 MX
+  u_slice5 upper 3 MX
+  u_slice6 upper 4 MX
+  u_slice7 upper 5 MX
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lpm_slice" && [$inst getName] ni $slice_places} {
+    error "slice [$inst getName] has no place in the floorplan"
+  }
+}
+foreach {name row column orientation} $slice_places {
+  set x [expr {$end_margin + ($column - 1) * ($slice_width + $channel)}]
+  if {$row eq "lower"} {
+    set y $edge_margin
+  } else {
+    set y [expr {$die_height - $edge_margin - $slice_height}]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+set leg_end [expr {$end_margin + 3 * $slice_width + 2 * $channel}]
+if {$leg_end > $notch_x} {
+  error "the lower row ends at $leg_end um, past the notch at $notch_x um"
+}
+set spine_bottom [expr {$edge_margin + $slice_height}]
+set spine_top [expr {$die_height - $edge_margin - $slice_height}]
+puts [format "Spine from y %.3f to %.3f um, %.3f um above the notch" $spine_bottom $spine_top [expr {$spine_top - $notch_y}]]
+
+# REPEATER SITES
+# The corner hop from u_slice2 to u_slice3 crosses the spine at its west end. Its repeaters
+# are added by repair after placement, so the spine there is kept free of other logic by a
+# soft blockage that placement honours and legalization does not.
+set hop_width 48.0
+set keep_free [odb::dbBlockage_create $block [$core xMin] [to_dbu $spine_bottom] \
+  [to_dbu [expr {$end_margin + $hop_width}]] [to_dbu $spine_top]]
+$keep_free setSoft
+
+# RESULT PORT REGISTERS
+# The results leave on the north edge straight above the clock pin, at the top of the channel
+# between u_slice5 and u_slice6, and their registers sit right behind the pins. They are then
+# no farther from the clock pin than the slices' clock pins are, so the balanced tree reaches
+# them within its own insertion delay. In the north-east corner they would lie about 575 um
+# from the clock pin.
+set result_x [expr {$end_margin + 3 * $slice_width + 2.5 * $channel}]
+set result_region [odb::dbRegion_create $block result_port]
+odb::dbBox_create $result_region [to_dbu [expr {$result_x - 40.0}]] [to_dbu [expr {$die_height - $edge_margin}]] \
+  [to_dbu [expr {$result_x + 40.0}]] [$core yMax]
+$result_region setRegionType INCLUSIVE
+set result_group [odb::dbGroup_create $result_region result_port]
+foreach inst [$block getInsts] {
+  if {[string match {u_egress.res[01]_*} [$inst getName]]} {
+    $result_group addInst $inst
+  }
+}
+puts [format "Result port registers: %d at x %.3f um" [llength [$result_group getInsts]] $result_x]
+
+# PINS
+proc place_edge {names layer edge from to position} {
+  set count [llength $names]
+  set step [expr {($to - $from) / ($count > 1 ? $count - 1 : 1)}]
+  set depth 0.4
+  set index 0
+  foreach name $names {
+    set along [expr {$from + $index * $step}]
+    switch $edge {
+      south { place_pin -pin_name $name -layer $layer -location [list $along [expr {$position + $depth / 2}]] -pin_size [list 0.024 $depth] }
+      north { place_pin -pin_name $name -layer $layer -location [list $along [expr {$position - $depth / 2}]] -pin_size [list 0.032 $depth] }
+      west  { place_pin -pin_name $name -layer $layer -location [list [expr {$position + $depth / 2}] $along] -pin_size [list $depth 0.024] }
+    }
+    incr index
+  }
+}
+
+proc bus_bits {pattern} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend bits [$bterm getName]
+    }
+  }
+  return [lsort -dictionary -decreasing $bits]
+}
+
+# Keys enter on the south-facing edge above the notch with the lanes interleaved bit by bit,
+# which keeps the ingress lane swap short. The clock sits at the west end of that edge.
+set key_pins {lookup_clk lookup_rst_n}
+foreach field {valid addr net tag} {
+  foreach bit0 [bus_bits key0_$field*] bit1 [bus_bits key1_$field*] {
+    lappend key_pins $bit0 $bit1
+  }
+}
+# The pins stand clear of the notch blockage by the wide-metal spacing of M5.
+place_edge $key_pins M5 south [expr {$notch_x + 2.0}] [expr {$die_width - 4.0}] [expr {$notch_y + 0.096}]
+
+# Results leave on the north edge above their registers.
+set result_pins {}
+foreach lane {0 1} {
+  foreach field {valid tag next_hop hit corrected uncorrectable} {
+    lappend result_pins {*}[bus_bits res${lane}_$field*]
+  }
+}
+set result_span [expr {0.64 * ([llength $result_pins] - 1)}]
+place_edge $result_pins M7 north [expr {$result_x - $result_span / 2}] [expr {$result_x + $result_span / 2}] $die_height
+
+# The AHB-Lite slave, the fabric clock and the scan ports enter on the west edge of the spine.
+set west_pins {}
+foreach pattern {scan_en test_mode scan_in* scan_out* fabric_clk fabric_rst_n ahb_sel ahb_trans* ahb_write
+                 ahb_size* ahb_ready ahb_addr* ahb_wdata* ahb_readyout ahb_resp ahb_rdata*} {
+  lappend west_pins {*}[bus_bits $pattern]
+}
+set west_span [expr {0.48 * ([llength $west_pins] - 1)}]
+set west_middle [expr {($spine_bottom + $spine_top) / 2}]
+place_edge $west_pins M4 west [expr {$west_middle + $west_span / 2}] [expr {$west_middle - $west_span / 2}] 0.0
+
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no place on an edge"
+  }
+}

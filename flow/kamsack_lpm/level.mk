@@ -1,0 +1,31 @@
+# KAMSACK_LPM
+kamsack_lpm_TOP := kamsack_lpm
+kamsack_lpm_LEVEL_MK := flow/kamsack_lpm/level.mk
+kamsack_lpm_RTL := rtl/kamsack_lpm.v rtl/lpm_ingress.v rtl/lpm_egress.v rtl/lpm_write_fifo.v \
+  rtl/lpm_reset_sync.v rtl/lpm_sync.v rtl/lpm_reset_bridge.v rtl/lpm_count_bridge.v \
+  rtl/lpm_ahb_slave.v rtl/lpm_secded_encode.v rtl/lpm_clock_gate.v
+kamsack_lpm_CLOCKS := lookup_clk fabric_clk
+kamsack_lpm_SCAN_ENABLES := scan_en
+
+kamsack_lpm_SDC := constraints/kamsack_lpm.sdc
+kamsack_lpm_CHECK_MODES := func shift flow
+
+kamsack_lpm_CONFIG := flow/kamsack_lpm/config.mk
+kamsack_lpm_FLOORPLAN_FILES := flow/kamsack_lpm/floorplan.tcl flow/kamsack_lpm/pdn.tcl flow/scan_swap.tcl
+kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/scan_stitch.tcl
+
+# SLICE ABSTRACT
+# The slices are hardened blocks, seen through the abstract of the slice layout. The level
+# rules read the macro libraries both when they are built and when their recipes run, so the
+# slice view joins them for this level only and leaves them as they were for the next.
+SLICE_LEF ?= $(abspath $(BUILD))/flow/lpm_slice/lpm_slice.lef
+SLICE_LIB ?= $(abspath $(BUILD))/flow/lpm_slice/lpm_slice_ss.lib
+kamsack_lpm_KIT_MACRO_LIBS := $(KIT_MACRO_LIBS)
+KIT_MACRO_LIBS += $(SLICE_LIB)
+$(eval $(call level_rules,kamsack_lpm))
+KIT_MACRO_LIBS := $(kamsack_lpm_KIT_MACRO_LIBS)
+$(kamsack_lpm_DIR)/synth.v: KIT_MACRO_LEFS += $(SLICE_LEF)
+$(kamsack_lpm_DIR)/synth.v kamsack_lpm.equiv: KIT_MACRO_LIBS += $(SLICE_LIB)
+export SLICE_LEF SLICE_LIB
+$(kamsack_lpm_DIR)/synth.v: $(SLICE_LIB)
+$(kamsack_lpm_DIR)/2_floorplan.odb: $(SLICE_LEF)
