@@ -1,0 +1,83 @@
+{
+  "top": "lpm_slice",
+  "files": [
+    "rtl/lpm_clock_gate.v",
+    "rtl/lpm_sram.v",
+    "rtl/lpm_rank.v",
+    "rtl/lpm_secded_syndrome.v",
+    "rtl/lpm_secded_correct.v",
+    "rtl/lpm_level.v",
+    "rtl/lpm_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "lookup_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "in_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kamsack_lpm_tb",
+    "files": [
+      "rtl/lpm_sync.v",
+      "rtl/lpm_reset_sync.v",
+      "rtl/lpm_reset_bridge.v",
+      "rtl/lpm_count_bridge.v",
+      "rtl/lpm_secded_encode.v",
+      "rtl/lpm_write_fifo.v",
+      "rtl/lpm_ahb_slave.v",
+      "rtl/lpm_ingress.v",
+      "rtl/lpm_egress.v",
+      "rtl/kamsack_lpm.v",
+      "tb/kamsack_lpm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=nibble",
+      "+test=alternate",
+      "+test=swap",
+      "+test=fifo_full",
+      "+test=lookup_reset",
+      "+test=fabric_reset",
+      "+test=rewrite",
+      "+test=errors",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lpm_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lpm_slice/config.mk",
+    "sdc": [
+      "constraints/lpm_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA-based Router Virtualization: A Power Perspective"
+    ]
+  }
+}
