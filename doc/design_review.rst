@@ -27,7 +27,7 @@ Plan review
      - Each lane takes the FIFO head in its own empty slot, with a write
        enable per lane in the hop bundle. The interface note states that the
        lanes can differ between the two slots, and the wait bound.
-     - bench run ``test=slots``
+     - bench run ``alternate``
    * - R2
      - The top addresses level 0 by nibble 0, so level L selects by nibble
        L+1. A slice that uses key bits 127:112 takes the wrong branch from
@@ -36,7 +36,7 @@ Plan review
      - Slice level j selects by input bits [123-4j:120-4j]. Level 31's child
        valid is ignored. The model was written from the specification by
        another engineer than the RTL.
-     - bench run ``test=nibbles``
+     - bench run ``nibble``
    * - R3
      - A rank add deferred into the next level's first cycle crosses the hop
        at levels 3, 7 to 31, adding about 50 signals to every bundle.
@@ -53,7 +53,7 @@ Plan review
      - Each reset reaches the other domain, and both FIFO sides and the
        counter handshake are cleared together. While the lookup domain is in
        reset, commits and counter reads end in ERROR.
-     - bench run ``test=resets``
+     - bench runs ``lookup_reset`` and ``fabric_reset``
    * - R5
      - The top leaves reset about 9 cycles before ``u_slice7``. A 2-cycle
        reset lets up to 7 old records per lane leave as results, and a key
@@ -61,7 +61,7 @@ Plan review
      - medium
      - The key port and the egress stay in reset until the forwarded reset
        has come back from ``u_slice7``. The first key is taken at edge 12.
-     - bench run ``test=resets``
+     - bench run ``lookup_reset``
    * - R6
      - With no traffic during reset, a port register on a valid-gated clock
        never clocks, so its flags stay unknown after reset.
@@ -76,7 +76,7 @@ Plan review
      - medium
      - A lookup reset drops writes in flight and sets ``REWRITE``, which
        stays set until software clears it after rewriting the table.
-     - bench run ``test=rewrite``
+     - bench run ``rewrite``
    * - R8
      - Facing bank pairs put 278 nets into a 6 um channel with 218 usable M3
        and M5 tracks, and no net can leave sideways over the macros.
@@ -121,7 +121,7 @@ Cases found on the specification
      - When the only empty lane has already taken the head, the other lane's
        key moves into it and the head is written in the freed lane. A swap
        bit travels with the record, and the egress swaps the results back.
-     - bench run ``test=onelane``
+     - bench run ``swap``
    * - R12
      - Lane 0 has taken the head and lane 1 waits for an empty slot when
        ``fabric_rst_n`` alone is asserted. Lane 1's half of the write is lost,
@@ -130,7 +130,7 @@ Cases found on the specification
      - medium
      - ``REWRITE`` comes out of fabric reset set, as well as being set by a
        lookup reset, so software rewrites the table after either reset.
-     - bench run ``test=resets``
+     - bench run ``fabric_reset``
    * - R13
      - A two-cycle lookup reset can fall between two fabric edges. The read
        pointer clears and the write pointer stays, so the lookup side sees
@@ -140,7 +140,7 @@ Cases found on the specification
        echoes it back, and both FIFO sides and the handshake stay in reset
        until the exchange ends. Each reset pin needs two cycles of its own
        clock.
-     - bench run ``test=shortreset``
+     - bench run ``lookup_reset``
    * - R14
      - The 415 ps result output delay leaves 393 ps from the clock pin for
        clock latency, flop and output buffer, while the result registers lie
@@ -156,7 +156,7 @@ Cases found on the specification
      - low
      - A Hsiao code with odd-weight columns decides single and double errors
        from the syndrome alone, with 22 inputs per syndrome bit.
-     - bench run ``test=errors``, placed slice timing
+     - bench run ``errors``, placed slice timing
    * - R16
      - The plan gives no cycle at which keys are taken after a lookup reset,
        and the top has no ready output, so a parser cannot know when its keys
@@ -164,4 +164,4 @@ Cases found on the specification
      - medium
      - The interface note states that the key sampled at edge 12 after the
        reset pin is sampled high is the first taken.
-     - bench run ``test=resets``
+     - bench run ``lookup_reset``
