@@ -310,10 +310,18 @@ read's data phase with an OKAY response.
   end with an ERROR response and have no effect. Other registers work.
 * ``PENDING`` is 1 while the FIFO holds an entry that has not retired.
 * ``FULL`` is 1 while the FIFO holds 4 entries.
+* ``PENDING`` and ``FULL`` read 0 while the fabric side of the write path is
+  in reset, because its entries are being dropped.
+* ``READY`` is sampled in the address phase. A commit taken with ``READY`` at
+  1 whose write path enters reset before the entry is stored ends with OKAY and
+  is dropped with the FIFO. The reset that dropped it also sets ``REWRITE``.
+  A commit waiting on a full FIFO and a counter read check ``READY`` in every
+  wait cycle and end with ERROR when it falls.
 * ``INJECT`` flips the chosen bits of the 64-bit encoded word of every node
   commit while the flip bit is set (bit positions as in the node word table of
   the specification). Flipping one bit gives a correctable word, two different
-  bits an uncorrectable one. It does not apply to default routes.
+  bits an uncorrectable one. The two flips are XORed into the word, so both on
+  one bit leave it unchanged. It does not apply to default routes.
 * The counters are 16 bits wide and stop at 0xFFFF. Each result port counts
   its results that have the flag set. A read returns both counts of a lane
   and clears them. An increment in the cycle in which the lookup domain takes
@@ -324,7 +332,9 @@ Resets
 
 Both reset pins are active low and are synchronized inside by two flip-flops
 in their own clock domain, with both clocks running. Each must be held low for
-at least two cycles of its own clock. Below, edge 0 is the first rising edge of
+at least two cycles of its own clock. At power-up both must be held low
+together for at least 16 cycles of each clock, so that the exchange between
+the domains (below) starts from a known state. Below, edge 0 is the first rising edge of
 the clock at which the reset pin is sampled high.
 
 Lookup reset (``lookup_rst_n`` alone):
@@ -334,6 +344,9 @@ Lookup reset (``lookup_rst_n`` alone):
   lookup side of the write FIFO. The node memories keep their contents.
 * The reset travels down the slice chain one cycle per slice with the records,
   so every slice leaves reset before any lookup reaches it.
+* Lookups in flight are dropped. Results stop within three cycles after the
+  edge at which the pin is first sampled low, and a result that still appears
+  in that time is correct.
 * Keys sampled before edge 12 are dropped, and the key sampled at edge 12 is
   the first to be taken. The result ports show no valid result from before the
   reset.

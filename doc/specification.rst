@@ -241,12 +241,21 @@ register at edge 3 and ``u_slice7``'s at edge 10, the egress sees it at edge
 
 The write FIFO and the counter handshake sit between the domains. Each domain
 turns its own reset into a request flag that stays set until the other domain
-has synchronized it and echoed it back. Each domain keeps its side of the FIFO
-and of the handshake in reset while its own reset, its own request, the echo
-of its request or the other domain's synchronized request is active. A new
-request waits until the echo of the previous one has fallen. So even a reset
-pulse of two cycles clears both sides, and neither side leaves reset before
-the other has entered it.
+has synchronized it and echoed it back. Each domain freezes its side of the FIFO
+and of the handshake (no push or pop, taken bits and handshake cleared) while
+its own reset, its own request, the echo of its request or the other domain's
+synchronized request is active. It clears its FIFO pointers only while the
+other side is known to be frozen, that is while the echo of its own request or
+the other side's synchronized request is high, and drops its request one cycle
+after the clear. A new request waits until the echo of the previous one has
+fallen. So even a reset pulse of two cycles clears both sides, and no side
+zeroes its Gray pointer while the other still runs.
+
+A request is raised in the first cycle after the domain's own synchronized
+reset ends. The key port is held while the synchronized lookup reset is
+asserted, and after it until the egress has seen the forwarded reset go low
+and then come back high from ``u_slice7``, so a short reset cannot release it
+on the capture register's value from before the reset.
 
 The fabric domain sees the lookup domain through a synchronized busy flag
 (lookup reset, its request, or the key port waiting for the forwarded reset).
@@ -259,10 +268,27 @@ Write path
 
 Software stages a node and commits it. The encoder (``lpm_secded_encode``)
 adds the check bits, ``INJECT`` flips the chosen bits, and the 80-bit entry
-(kind, level, node address, word) enters the FIFO, four entries deep, with
-Gray-coded pointers and two-flop synchronizers. The storage is written on
-``fabric_clk`` and read by the lookup domain only at the entry named by its
-synchronized pointers. Default routes travel as entries of their own kind.
+enters the FIFO, four entries deep, with Gray-coded pointers and two-flop
+synchronizers. The storage is written on ``fabric_clk`` and read by the lookup
+domain only at the entry named by its synchronized pointers. The lookup side
+copies the head into registers of its own, which keeps the path from the
+storage out of the ingress cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - bit 79
+     - bits 78:64
+     - bits 63:0
+   * - node write
+     - 0
+     - level (78:74), node address (73:64)
+     - encoded word
+   * - default route
+     - 1
+     - zero
+     - network (23:20), next hop (19:0), other bits zero
 
 The error counters sit at the egress in the lookup domain. A counter read in
 the fabric domain raises a request, the lookup domain takes both counts of the
