@@ -1,4 +1,3 @@
-# Writes databases with one fault each, for the layout check to refuse.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set out $::env(FAULT_DIR)

@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+BUILD := build
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+include flow/kit.mk
+
+.PHONY: FORCE
+FORCE:
+
+# CONTENT DIGESTS
+# $(call digest,FILE,INPUTS,TEXT) rewrites FILE only when the content of the inputs or the
+# text changes, so a stage that depends on it reruns on content and not on dates.
+define digest
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# LAYOUT FLOW
+# The stock flow runs each stage unconditionally (its do- targets); this file decides when.
+# $(call layout_flow,LEVEL)
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  WORK_HOME=$(abspath $($(1)_DIR)) RESULTS_DIR=$(abspath $($(1)_DIR)) \
+  LOG_DIR=$(abspath $($(1)_DIR))/logs REPORTS_DIR=$(abspath $($(1)_DIR))/reports \
+  OBJECTS_DIR=$(abspath $($(1)_DIR))/objects
+
+# $(call write_def,DATABASE,DEF)
+define write_def
+	DATABASE=$(1) DEF=$(2).new $(LAYOUT_RUN) flow/write_def.tcl > $(2).log 2>&1
+	mv $(2).new $(2)
+endef
+
+# STAGES OF ONE LEVEL
+# $(call level_rules,LEVEL)
+define level_rules
+$(1)_DIR := $(BUILD)/flow/$(1)
+
+$$($(1)_DIR)/synth.inputs: FORCE
+	$$(call digest,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk $$($(1)_LEVEL_MK),$$($(1)_TOP))
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
+	$$(call synthesize,$(1))
+	$(PYTHON) scripts/cell_count.py $$($(1)_DIR)/synth.v > $$($(1)_DIR)/reports/synth_count.txt
+
+$$($(1)_DIR)/floorplan.inputs: FORCE
+	$$(call digest,$$@,$$($(1)_CONFIG) $$($(1)_FLOORPLAN_FILES) $$($(1)_SDC) flow/kit.mk,)
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/synth.v $$($(1)_DIR)/floorplan.inputs
+	rm -f $$($(1)_DIR)/1_* $$($(1)_DIR)/2_*
+	mkdir -p $$($(1)_DIR)/logs
+	$$(call layout_flow,$(1)) do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
+	  > $$($(1)_DIR)/logs/floorplan.log 2>&1 || { tail -40 $$($(1)_DIR)/logs/floorplan.log; exit 1; }
+	$$(call write_def,$$@,$$($(1)_DIR)/2_floorplan.def)
+
+$$($(1)_DIR)/place.inputs: FORCE
+	$$(call digest,$$@,$$($(1)_CONFIG) $$($(1)_PLACE_FILES),)
+
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/2_floorplan.odb $$($(1)_DIR)/place.inputs
+	rm -f $$($(1)_DIR)/3_*
+	$$(call layout_flow,$(1)) do-place do-3_6_place_repair_timing \
+	  > $$($(1)_DIR)/logs/place.log 2>&1 || { tail -40 $$($(1)_DIR)/logs/place.log; exit 1; }
+	cp $$($(1)_DIR)/3_6_place_repair_timing.odb $$@
+	$$(call write_def,$$@,$$($(1)_DIR)/3_place.def)
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and open supplies fail the stage.
+$$($(1)_DIR)/3_place.checked: $$($(1)_DIR)/3_place.odb flow/check_layout.tcl $$($(1)_SDC)
+	@for mode in $$($(1)_CHECK_MODES); do \
+	  DATABASE=$$< SDC=$$($(1)_SDC) MODE=$$$$mode LIBS='$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' RC_TCL=$(KIT_RC) \
+	  REPORT=$$($(1)_DIR)/reports/3_place_$$$$mode.txt PATHS=$$($(1)_DIR)/reports/3_place_$$$$mode.paths \
+	  $(LAYOUT_RUN) flow/check_layout.tcl > $$($(1)_DIR)/logs/3_place_check_$$$$mode.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/3_place_check_$$$$mode.log; exit 1; }; \
+	  cat $$($(1)_DIR)/reports/3_place_$$$$mode.txt; \
+	done
+	@DATABASE=$$($(1)_DIR)/3_5_place_dp.odb SDC=$$($(1)_SDC) MODE=func LIBS='$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' RC_TCL=$(KIT_RC) \
+	  REPORT=$$($(1)_DIR)/reports/3_5_place_dp_func.txt PATHS=$$($(1)_DIR)/reports/3_5_place_dp_func.paths \
+	  $(LAYOUT_RUN) flow/check_layout.tcl > $$($(1)_DIR)/logs/3_5_place_dp_check.log 2>&1
+	touch $$@
+
+# The layout check must refuse a layout or constraints with a known fault.
+$(1).check-faults: $$($(1)_DIR)/3_place.checked
+	rm -rf $$($(1)_DIR)/faults && mkdir -p $$($(1)_DIR)/faults
+	DATABASE=$$($(1)_DIR)/3_place.odb FAULT_DIR=$$($(1)_DIR)/faults \
+	  $(LAYOUT_RUN) tests/cases/layout_faults.tcl > $$($(1)_DIR)/faults/write.log 2>&1
+	sed 's/\[get_ports {out_\* /[get_ports {/' $$($(1)_SDC) > $$($(1)_DIR)/faults/no_output_delay.sdc
+	sed 's/\[get_ports {in_\* /[get_ports {in_* in_absent /' $$($(1)_SDC) > $$($(1)_DIR)/faults/unmatched.sdc
+	@for fault in macro_overlap.odb:$$($(1)_SDC) open_supply.odb:$$($(1)_SDC) \
+	    3_place.odb:faults/no_output_delay.sdc 3_place.odb:faults/unmatched.sdc; do \
+	  database=$$$${fault%%:*}; sdc=$$$${fault#*:}; \
+	  [ -f $$($(1)_DIR)/faults/$$$$database ] && database=faults/$$$$database; \
+	  [ -f $$$$sdc ] || sdc=$$($(1)_DIR)/$$$$sdc; \
+	  if DATABASE=$$($(1)_DIR)/$$$$database SDC=$$$$sdc MODE=func LIBS='$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' \
+	      RC_TCL=$(KIT_RC) REPORT=/dev/null PATHS=/dev/null $(LAYOUT_RUN) flow/check_layout.tcl > $$($(1)_DIR)/faults/check.log 2>&1; then \
+	    echo "layout check passed $$$$database with $$$$sdc, which has a fault"; exit 1; \
+	  fi; \
+	  echo "refused $$$$database with $$$$sdc: $$$$(grep -A1 FAILED $$($(1)_DIR)/faults/check.log | tail -1 | cut -c1-120)"; \
+	done
+
+.PHONY: $(1).synth $(1).floorplan $(1).check-faults $(1).place $(1).equiv $(1).slvt $(1).image $(1).channels
+$(1).synth: $$($(1)_DIR)/synth.v
+$(1).floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1).place: $$($(1)_DIR)/3_place.checked
+
+$(1).equiv: $$($(1)_DIR)/3_place.checked
+	$$(call prove_equivalence,$(1),$$($(1)_DIR)/3_place.odb)
+
+$(1).slvt: $$($(1)_DIR)/3_place.checked
+	$(PYTHON) scripts/slvt_share.py --limit 25 $$($(1)_DIR)/3_place.def
+
+# A global route of the placed design, to see how full the SRAM channels are
+$(1).channels: $$($(1)_DIR)/3_place.checked
+	DATABASE=$$($(1)_DIR)/3_place.odb CONGESTION=$$($(1)_DIR)/reports/3_route_trial.rpt \
+	  GUIDES=$$($(1)_DIR)/3_route_trial.guide $(LAYOUT_RUN) flow/route_trial.tcl > $$($(1)_DIR)/logs/route_trial.log 2>&1
+	$(PYTHON) scripts/channel_usage.py --def $$($(1)_DIR)/3_place.def --guides $$($(1)_DIR)/3_route_trial.guide
+
+$(1).image: $$($(1)_DIR)/3_place.checked
+	QT_QPA_PLATFORM=offscreen DEF=$$($(1)_DIR)/3_place.def IMAGE=$$($(1)_DIR)/3_place.png IMAGE_RESOLUTION=0.25 \
+	  LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)' \
+	  openroad -exit -no_init flow/save_image.tcl > $$($(1)_DIR)/logs/image.log 2>&1
+endef
+
+include $(wildcard flow/*/level.mk)

@@ -1,0 +1,65 @@
+# Times in ps and capacitances in fF, as in the ASAP7 libraries.
+
+# MODE
+# Sign-off names the mode, func or shift. The flow names none and gets the functional clock
+# with scan_en free, so that the shift paths are timed as well and get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "unknown mode $mode"
+}
+
+# LOOKUP CLOCK
+if {$mode eq "shift"} {
+  set lookup_period 10000
+} else {
+  set lookup_period 833.3
+}
+create_clock -name lookup_clk -period $lookup_period [get_ports lookup_clk]
+set_clock_uncertainty -setup 25 [get_clocks lookup_clk]
+set_clock_uncertainty -hold 10 [get_clocks lookup_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its own arcs take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# HOP PORTS
+# Of the 833 ps hop, 250 ps belong to each slice, counted from the mean clock arrival at its
+# registers, and the rest to the top wire. Each slice also keeps 40 ps at both ends for hold,
+# which the top spends on skew between slices. The same budgets hold in shift mode.
+source /opt/signoff/sdc.tcl
+set hop_period 833.3
+set slice_budget 250
+set slice_hold 40
+set hop_inputs [get_ports {in_* scan_in*}]
+set hop_outputs [get_ports {out_* scan_out*}]
+set outside [at_mean_arrival lookup_clk]
+set_input_delay {*}$outside -max [expr {$hop_period - 25 - $slice_budget}] $hop_inputs
+set_input_delay {*}$outside -min $slice_hold $hop_inputs
+set_output_delay {*}$outside -max [expr {$hop_period - 25 - $slice_budget}] $hop_outputs
+set_output_delay {*}$outside -min [expr {10 - $slice_hold}] $hop_outputs
+
+# SCAN ENABLE
+# The flow times scan_en as a slow input, so that it gets a buffer tree.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
+  set_input_delay {*}$outside -min $slice_hold [get_ports scan_en]
+}
+# Functional mode holds scan shift off.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Shift mode holds scan_en high, which also opens every clock gate.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}

@@ -1,0 +1,38 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/lpm_slice
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = lpm_slice
+export DESIGN_NICKNAME = lpm_slice
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/lpm_slice/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lpm_slice.sdc
+
+# LIBRARIES
+# Timing at the slow corner, with every flavour open to repair.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
+
+# FLOORPLAN
+export DIE_AREA = 0 0 155.952 174.96
+export CORE_AREA = 0 0 155.952 174.96
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.808
+export MACRO_ROWS_HALO_Y = 2.16
+export PRE_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_pins.tcl
+export SUPPLY_PIN_LAYER = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_chains.txt
