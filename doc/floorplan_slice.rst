@@ -1,0 +1,286 @@
+Slice floorplan
+===============
+
+The slice, ``lpm_slice``, is a rectangle of 155.952 x 174.96 um in R0, with its
+16 SRAMs in two rows and its logic in three horizontal bands around them. Data
+enter on the west edge and leave on the east edge, and every hop pin lies in the
+upper part of the slice, which faces the spine at the top. The scripts are in
+``flow/lpm_slice`` and ``flow``, and the constraints in
+``constraints/lpm_slice.sdc``. The top places every copy by this outline and pin
+table, so both stay fixed from here on.
+
+Outline
+-------
+
+The outline follows from 53% utilization, counted as sign-off counts it: cells,
+taps and macros over the core, which is the whole die.
+
+* Macros: 16 x 16.72 x 42.0 um = 11,236 um2.
+* Cells at the first synthesis: 16,495 cells besides the SRAMs, in 2,366 um2,
+  of which 6,177 are flip-flops. The scan swap adds 0.073 um2 to each flip-flop, about 450 um2, and
+  taps, port buffers and placement repair bring cells and taps to 3,225 um2.
+* Core: (11,236 + 3,225) / 0.53 = 27,285 um2.
+
+The width is set by the SRAM rows, eight macros flush with the west and east
+edges and four channels: 8 x 16.72 + 4 x 5.548 = 155.952 um, which is
+361 x 0.432 um. The height is 81 x 2.16 um = 174.96 um, 1.122 times the width,
+which fits the leg of the top's L. With these multiples every flipped copy lands
+on sites, rows and the M3 to M5 tracks. A copy flipped in x (MY) needs its left
+edge at 0.216 um past a multiple of 0.432 um, and a copy flipped in y (MX) its
+bottom edge at 1.08 um past a multiple of 2.16 um, for its pins to fall on the
+top's tracks.
+
+The placed slice measures 53.0% by the floorplan check.
+
+.. figure:: lpm_slice_placed.png
+   :width: 60%
+
+   The placed slice in R0, drawn by ``make lpm_slice.image``: SRAM rows in green,
+   cells in grey, the port register strips darker at the west and east edges.
+
+SRAM rows
+---------
+
+Each level keeps two banks per lane, and the two banks of one level and lane form
+a mirrored pair whose pins face a shared channel. Level 0 is at the west end and
+level 3 at the east end. Lane 0 is the upper row and lane 1 the lower row.
+
+A bank has its 64 read-data pins on the lower 18 um of its pin edge (in R0) and
+its 75 write-data, address and control pins on the upper 23 um. The upper row is
+in R0 and MY, so its read data face down, and the lower row is in MX and R180, so
+its read data face up. Read data therefore leave every channel toward the middle
+band, and address and write data toward the outer band beside their row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - bank 0 (west of its channel)
+     - bank 1 (east of its channel)
+   * - lane 0
+     - 116.64 to 158.64
+     - MY
+     - R0
+   * - lane 1
+     - 16.2 to 58.2
+     - R180
+     - MX
+
+The pair of level L starts at x = 38.988 L um, bank 0 spans 16.72 um from there,
+the channel 5.548 um, and bank 1 the next 16.72 um. Neighbouring pairs abut back
+to back. A flipped row starts 1.08 um past a multiple of 2.16 um, so that its
+pins land on M4 tracks.
+
+This leaves three bands of logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - contents
+   * - north
+     - 158.64 to 174.96
+     - lane 0 address and write logic, hop pins
+   * - middle
+     - 58.2 to 116.64
+     - read logic of both lanes, hop pins in its upper half
+   * - south
+     - 0 to 16.2
+     - lane 1 address and write logic
+
+Channels and keep-outs
+----------------------
+
+A channel is 5.548 um wide and 42 um long, with 154 M3 tracks and 115 M5 tracks.
+It carries only the wires of the two banks' pins. No net can leave it sideways,
+because M1 to M4 are blocked over the SRAMs (their own obstructions) and the
+slice has no M6.
+
+* Each channel is under a hard placement blockage, and the rows are cut across it
+  (a halo of 2.808 um on each side of a macro). Rows there would be too short for
+  taps.
+* The rows are also cut 2.16 um above and below each SRAM row, which keeps cells
+  off the macro edges and leaves the channel mouths free for the wires that fan
+  out of them.
+
+With the read data leaving through one mouth and the address and write data
+through the other, the plan puts at most about 150 nets across any level of a
+channel, 56% of its tracks. A trial global route of the placed slice
+(``make lpm_slice.channels``) reads 55% to 75% per layer instead, because the
+write word of each level is one register for both lanes. Its 64 wires reach the
+lower row's pins through the middle mouth, past the read data. The run record
+"First placement of the slice" has the figures.
+
+Pins
+----
+
+Hop inputs are on the west edge and hop outputs on the east edge, on M4, every
+second track (0.096 um), in the same order and at the same heights. The list
+fills the north band from the top, skips the upper SRAM row, and goes on down the
+upper half of the middle band. The scan inputs follow the hop inputs, and each
+scan output sits at the height of its scan input. Within a bus the most
+significant bit is the highest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (``in_`` west, ``out_`` east)
+     - first y (um)
+     - last y (um)
+   * - ``rst_n``
+     - 174.492
+     - 174.492
+   * - ``valid[1:0]``
+     - 174.396
+     - 174.300
+   * - ``swap``
+     - 174.204
+     - 174.204
+   * - ``write_lane[1:0]``
+     - 174.108
+     - 174.012
+   * - ``write_level[4:0]``
+     - 173.916
+     - 173.532
+   * - ``write_node[9:0]``
+     - 173.436
+     - 172.572
+   * - ``write_word[63:0]``
+     - 172.476
+     - 166.428
+   * - ``node0[9:0]``
+     - 166.332
+     - 165.468
+   * - ``net0[3:0]``
+     - 165.372
+     - 165.084
+   * - ``live[0]``
+     - 164.988
+     - 164.988
+   * - ``best0[19:0]``
+     - 164.892
+     - 163.068
+   * - ``hit[0]``
+     - 162.972
+     - 162.972
+   * - ``corrected[0]``
+     - 162.876
+     - 162.876
+   * - ``uncorrectable[0]``
+     - 162.780
+     - 162.780
+   * - ``tag0[11:0]``
+     - 162.684
+     - 161.628
+   * - ``key0[127:103]``
+     - 161.532
+     - 159.228
+   * - ``key0[102:0]``
+     - 116.172
+     - 106.380
+   * - ``node1[9:0]``
+     - 106.284
+     - 105.420
+   * - ``net1[3:0]``
+     - 105.324
+     - 105.036
+   * - ``live[1]``
+     - 104.940
+     - 104.940
+   * - ``best1[19:0]``
+     - 104.844
+     - 103.020
+   * - ``hit[1]``
+     - 102.924
+     - 102.924
+   * - ``corrected[1]``
+     - 102.828
+     - 102.828
+   * - ``uncorrectable[1]``
+     - 102.732
+     - 102.732
+   * - ``tag1[11:0]``
+     - 102.636
+     - 101.580
+   * - ``key1[127:0]``
+     - 101.484
+     - 89.292
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 89.196
+     - 88.524
+
+``lookup_clk`` and ``scan_en`` are on M5 at the north edge, at x = 77.964 um
+(the centre track) and 78.444 um.
+
+Port registers
+--------------
+
+The capture registers (those whose D comes straight from an ``in_`` port) sit in
+a strip from 2.16 to 10.8 um off the west edge, over the heights of the pins, and
+the launch registers (those that drive an ``out_`` port, directly or through one
+inverter) in the same strip at the east edge. Each strip is a placement region.
+The first 2.16 um at the edge stay outside it for the port buffers, which join no
+region, so that a hop input passes pin, buffer and register in that order.
+
+Hop budgets
+-----------
+
+A hop is one register-to-register path of 833 ps, less 25 ps of setup
+uncertainty. Each slice takes 250 ps of it, counted from the mean clock arrival
+at its registers, and the rest, 333 ps less the 5% OCV on it, is the top wire.
+The slice constraints therefore give every hop input and output a maximum delay
+of 833.3 - 25 - 250 = 558.3 ps outside the slice. For hold, each slice promises
+40 ps at its output (a minimum output delay of -30 ps, with the 10 ps of hold
+uncertainty) and assumes 40 ps at its input, and the top spends that margin on the
+skew between slices. The same budgets hold in shift mode.
+
+Power grid
+----------
+
+The grid ends on M5.
+
+* M1 and M2 rails follow the rows.
+* VDD and VSS straps on M5, 0.12 um wide with 0.072 um between them, repeat every
+  5.4 um from x = 1.2 um and run the full height, over the SRAMs too. They are the
+  slice's only supply pins. The top joins them from M6.
+* Each SRAM has its supply pins as M4 bars across the whole macro, one of each
+  net every 0.768 um. Every strap that crosses a bar joins it with a V4 via.
+
+The slice's share of the static IR drop is 1%, or 7 mV at the typical 0.7 V.
+The grids are sized for 3.4 mW a SRAM, which covers the 2.5 mW of the
+specification. That is 4.9 mA a macro. Each macro has 56 bars of each net under
+two or three straps, so at least 112 V4 vias of 11.8 ohm carry its current, about
+44 uA and 0.5 mV each. A cell rail is at most 2.7 um from a strap, and the M1 and
+M2 rails in parallel have about 28 ohm/um. Even if the logic drew 100 mW, each
+rail would carry about 2.8 uA/um, which gives 0.3 mV along the rail and 0.7 mV in
+the via stack up to M5. The drop has not been computed on the layout yet, because
+it needs the routed slice and its power.
+
+Scan
+----
+
+Every flip-flop becomes the scan flip-flop of its size and flavour after the
+floorplan (DFFHQNx1 to SDFHx1, and so on), under its own name. After global
+placement the flip-flops are dealt into 8 chains by height, equal within one, and
+each chain runs west to east through its band in 8 um columns that go
+alternately down and up. Chain k starts at ``scan_in[k]`` and ends at
+``scan_out[k]``.
+
+SDFH has only a QN output, so each link of a chain inverts. A chain of odd length
+ends in an inverter at its scan output, so that no chain inverts from input to
+output. The slice has no synchronizer, so no chain can end on one.
+
+Checks
+------
+
+``make lpm_slice.place`` fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or a supply pin off its net.
+``make lpm_slice.floorplan-check`` holds the placed slice to this note: outline
+and its multiples, utilization between 50% and 56%, SRAM orientations and facing
+pairs, channel blockages and empty channels and halos, pin edges, layers and
+heights, routing layers M2 to M5 with supply pins on M5 only, and the 8
+non-inverting chains that hold every flip-flop once. Both checks have targets
+(``lpm_slice.check-faults`` and ``lpm_slice.floorplan-check-faults``) that feed
+them layouts with a known fault, which they must refuse.
