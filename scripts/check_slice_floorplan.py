@@ -16,18 +16,35 @@ ORIENTATIONS = {0: {"N", "FN"}, 1: {"FS", "S"}}
 PINS_FACE_EAST = {"FN", "S"}
 
 
-def parse_lef_sizes(paths):
+def parse_lef(paths):
+    """Sizes of all cells, and the layers that each cell's obstructions cover whole."""
     sizes = {}
+    covered = {}
     for path in paths:
         macro = None
+        layer = None
+        in_obstruction = False
         with open(path) as lef:
             for line in lef:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
+                if not words:
+                    continue
+                if words[0] == "MACRO":
                     macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    covered[macro] = set()
+                elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif words[0] == "OBS":
+                    in_obstruction = True
+                elif in_obstruction and words[0] == "LAYER":
+                    layer = words[1]
+                elif in_obstruction and words[0] == "RECT":
+                    box = [float(value) for value in words[1:5]]
+                    if box[0] <= 0 and box[1] <= 0 and (box[2], box[3]) >= sizes[macro]:
+                        covered[macro].add(layer)
+                elif words[0] == "END" and in_obstruction:
+                    in_obstruction = False
+    return sizes, covered
 
 
 def parse_def(path):
@@ -128,7 +145,7 @@ def main():
     args = parser.parse_args()
     design = parse_def(args.def_path)
     settings = read_config(args.config)
-    sizes = parse_lef_sizes(args.lef)
+    sizes, covered = parse_lef(args.lef)
     failures = []
     notes = []
 
@@ -200,6 +217,8 @@ def main():
             check(srams[(level, 0, 0)][0] > srams[(level - 1, 0, 0)][0], f"level {level} is not east of level {level - 1}")
 
     # KEEP-OUTS
+    # M1 to M4 are closed over each SRAM by its own obstructions.
+    check({"M1", "M2", "M3", "M4"} <= covered.get(SRAM, set()), f"{SRAM} does not block M1 to M4 over its area")
     # Every channel is under a placement blockage and holds no cell, and no cell sits in the
     # halo above or below an SRAM row.
     for channel in channels:
