@@ -147,8 +147,15 @@ class PrefixList:
         self.defaults = {}
 
     @classmethod
-    def read(cls, path):
+    def read(cls, *paths):
         result = cls()
+        for path in paths:
+            result.read_lines(path)
+        assert sorted(result.defaults) == list(range(NETWORKS)), paths
+        return result
+
+    def read_lines(self, path):
+        result = self
         with open(path) as handle:
             for line in handle:
                 words = line.split("#")[0].split()
@@ -164,8 +171,6 @@ class PrefixList:
                     result.routes.append(Route(int(words[1]), value, length, int(words[3], 0)))
                 else:
                     raise ValueError("bad line in %s: %s" % (path, line))
-        assert sorted(result.defaults) == list(range(NETWORKS)), path
-        return result
 
     def longest_match(self, address, network):
         best = None
@@ -214,13 +219,16 @@ class Trie:
         self.block_of = {}
         self.blocks = [[] for _ in range(LEVELS)]
         self.blocks[0].append(None)
-        order = list(range(NODES_PER_LEVEL // 16))
+        # Blocks alternate between the two memory banks of a level
+        half = NODES_PER_LEVEL // 32
+        order = [index for pair in zip(range(half), range(half, 2 * half)) for index in pair]
         for level in range(1, LEVELS):
             above = sorted(path for parent_level, path in parents if parent_level == level - 1)
             assert len(above) <= len(order), "level %d is full" % level
             indices = list(order)
             if block_seed is not None:
-                random.Random(block_seed * 64 + level).shuffle(indices)
+                turn = 2 * random.Random(block_seed * 64 + level).randrange(half)
+                indices = indices[turn:] + indices[:turn]
             for number, path in enumerate(above):
                 self.block_of[(level - 1, path)] = indices[number]
                 self.blocks[level].append(path)

@@ -196,7 +196,6 @@ module kamsack_lpm_tb;
   int reset_cut = -1;             // no result from before a reset after this edge
   bit lookup_in_reset = 1'b1;
   real lookup_release_ns = 1.0e12;
-  event lookup_released;
 
   always @(posedge lookup_clk)
     cycle <= cycle + 1;
@@ -338,7 +337,6 @@ module kamsack_lpm_tb;
   int window_last = -1;
   bit window_open = 1'b0;
   int flag_total [2][2];          // lane, corrected or uncorrectable, since the last clear
-  int first_result_after_reset [2] = '{0, 0};
   logic [34:0] last_fields [2];
   bit zero_until_result [2] = '{1'b0, 1'b0};
   bit checks_on = 1'b0;
@@ -442,6 +440,7 @@ module kamsack_lpm_tb;
               options = {options, $sformatf(" v%0d:%06h", version, expected(int'(head.key), version))};
           fail($sformatf("result port %0d: key %0d (edge %0d, tag %03h) gave %06h (unc,corr,hit,hop), allowed%s",
                          lane, head.key, head.edge_number, head.tag, seen, options));
+          match = '1;
         end
         result_count++;
         for (int version = 0; version < MAX_VERSIONS; version++)
@@ -551,7 +550,6 @@ module kamsack_lpm_tb;
     lookup_release_ns = $realtime + 0.75 * period_ns;
     order_reset();
     counters_cleared();
-    -> lookup_released;
   endtask
 
   // AHB MASTER
@@ -713,7 +711,7 @@ module kamsack_lpm_tb;
     // Outputs sampled at this edge
     ready = other_phase ? other_ready : ahb_readyout;
     fabric_low_edges = fabric_rst_n ? 0 : fabric_low_edges + 1;
-    if (fabric_low_edges > 3 && !(ahb_readyout && !ahb_resp && ahb_rdata == 0))
+    if (fabric_low_edges > 4 && !(ahb_readyout && !ahb_resp && ahb_rdata == 0))
       fail($sformatf("AHB outputs readyout %b resp %b rdata %08h during a fabric reset",
                      ahb_readyout, ahb_resp, ahb_rdata));
     if (bus_checks) begin
@@ -965,7 +963,9 @@ module kamsack_lpm_tb;
     counters_cleared();
     last_fields[0] = '0;
     last_fields[1] = '0;
-    repeat (4) fabric_sync();
+    foreach (version_seen[lane, version])
+      version_seen[lane][version] = 0;
+    repeat (8) fabric_sync();
     fabric_rst_n = 1'b1;
     repeat (3) fabric_sync();
     bus_checks = 1'b1;

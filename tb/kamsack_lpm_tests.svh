@@ -6,7 +6,6 @@
   endfunction
 
   task automatic expect_retire_bound(real from_ns, int entries);
-    logic [31:0] status;
     real seen_ns;
     wait_retired(6000);
     seen_ns = $realtime;
@@ -123,8 +122,6 @@
 
   // LOOKUP RESET
   task automatic long_reset_bus();
-    logic [31:0] value;
-    logic resp;
     real release_ns;
     wait_status(1, 1'b0, 40, "READY did not fall in a lookup reset");
     write_register(STATUS, 32'h1);
@@ -258,8 +255,6 @@
     int commit;
     int first_id;
     int count_id;
-    logic [31:0] value;
-    logic resp;
     read_cases("small", "halfwrite", "halfwrite");
     start();
     load_table();
@@ -357,11 +352,15 @@
     read_register(INJECT, value, resp);
     if (value != 0)
       fail($sformatf("INJECT reads %08h after it was cleared", value));
-    set_traffic(80, 80);
+    sequential = 1'b1;
+    sequence_next[0] = 0;
+    sequence_next[1] = key_count / 2;
+    set_traffic(90, 90);
     repeat (8) begin
-      lookup_cycles(150);
+      lookup_cycles(key_count * 3 / 20);
       read_counters(1'b0);
     end
+    sequential = 1'b0;
     set_traffic(100, 100);
     repeat (30)
       read_counters(1'b0);
@@ -376,9 +375,6 @@
     logic [11:0] addresses [4] = '{NODE_LO, NODE_HI, NODE_ADDR, INJECT};
     logic [31:0] masks [4] = '{32'hFFFF_FFFF, 32'h00FF_FFFF, 32'h001F_03FF, 32'h0000_7F7F};
     logic [11:0] unmapped [6] = '{12'h01C, 12'h028, 12'h03C, 12'h100, 12'h800, 12'hFFC};
-    logic [31:0] value;
-    logic resp;
-    int id;
     read_cases("small", "registers", "registers");
     start();
     load_table();
@@ -448,7 +444,7 @@
     expect_status(4'b0010, 4'b1111, "after writing 1 to REWRITE");
 
     // A default route
-    id = queue_update(1);
+    void'(queue_update(1));
     bus_idle();
     wait_retired();
     lookup_cycles(300);
