@@ -43,6 +43,9 @@ The remaining miss is the bank select of the read mux. ``read_select[0]`` drives
 along the channel mouth (about 370 ps), and each AO32x1 then drives about 12 fF
 into the syndrome trees. A timing repair after detailed placement (the stock
 flow's post-placement repair step) sizes these cells and rebuilds the string.
+We also tried leaving all buffering to the step after global placement, so that
+the select net would be buffered on final places. That left -143.8 ps before the
+repair and 40.7 ps after it, against -45.0 and 48.4 ps, so it was dropped.
 
 .. list-table::
    :header-rows: 1
