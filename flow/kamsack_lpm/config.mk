@@ -45,5 +45,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains.txt

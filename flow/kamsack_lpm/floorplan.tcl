@@ -37,23 +37,6 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows stop ten sites short of the notch and start a row above it, so that no rail touches
-# the blocked layers.
-set row_end [to_dbu [expr {$notch_x - 10 * $site_width}]]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= [to_dbu [expr {$notch_y + $row_height}]] || [$box xMax] <= $row_end} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set origin [$row getOrigin]
-  set orient [$row getOrient]
-  set sites [expr {($row_end - [lindex $origin 0]) / [$site getWidth]}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
-}
-
 # SLICES
 # Lower row fills the leg with data running west, upper row fills the bar with data running
 # east. Both rows face the spine with their R0 north edge.
@@ -83,6 +66,73 @@ foreach {name row column orientation} $slice_places {
   [$block findInst $name] setPlacementStatus LOCKED
 }
 
+# ROWS
+# Rows stop ten sites short of the notch and start a row above it, so that no rail touches
+# the blocked layers. The channels between neighbours carry the hop wires from pin to pin
+# and get no rows.
+proc cut_rows_at {blocked} {
+  set block [ord::get_db_block]
+  set core_left [[$block getCoreArea] xMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach rect $blocked {
+      lassign $rect left bottom right top
+      if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
+        continue
+      }
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece from to
+        if {$to <= $left || $from >= $right} {
+          lappend kept $piece
+          continue
+        }
+        if {$from < $left} {
+          lappend kept [list $from $left]
+        }
+        if {$to > $right} {
+          lappend kept [list $right $to]
+        }
+      }
+      set pieces $kept
+    }
+    if {$pieces eq [list [list [$box xMin] [$box xMax]]]} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set orient [$row getOrient]
+    set y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece from to
+      set from [expr {$from + ($step - ($from - $core_left) % $step) % $step}]
+      set sites [expr {($to - $from) / $step}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$index $site $from $y $orient HORIZONTAL $sites $step
+        incr index
+      }
+    }
+  }
+}
+
+set blocked [list [list [to_dbu [expr {$notch_x - 10 * $site_width}]] 0 [$die xMax] [to_dbu [expr {$notch_y + $row_height}]]]]
+foreach {row columns} {lower {1 2} upper {1 2 3 4}} {
+  if {$row eq "lower"} {
+    set bottom $edge_margin
+  } else {
+    set bottom [expr {$die_height - $edge_margin - $slice_height}]
+  }
+  foreach column $columns {
+    set left [expr {$end_margin + $column * $slice_width + ($column - 1) * $channel}]
+    lappend blocked [list [to_dbu $left] [to_dbu $bottom] [to_dbu [expr {$left + $channel}]] [to_dbu [expr {$bottom + $slice_height}]]]
+  }
+}
+cut_rows_at $blocked
+
 set leg_end [expr {$end_margin + 3 * $slice_width + 2 * $channel}]
 if {$leg_end > $notch_x} {
   error "the lower row ends at $leg_end um, past the notch at $notch_x um"
@@ -100,24 +150,13 @@ set keep_free [odb::dbBlockage_create $block [$core xMin] [to_dbu $spine_bottom]
   [to_dbu [expr {$end_margin + $hop_width}]] [to_dbu $spine_top]]
 $keep_free setSoft
 
-# RESULT PORT REGISTERS
+# RESULT PORT
 # The results leave on the north edge straight above the clock pin, at the top of the channel
-# between u_slice5 and u_slice6, and their registers sit right behind the pins. They are then
-# no farther from the clock pin than the slices' clock pins are, so the balanced tree reaches
-# them within its own insertion delay. In the north-east corner they would lie about 575 um
-# from the clock pin.
+# between u_slice5 and u_slice6. Their registers are put right behind the pins after global
+# placement. They are then no farther from the clock pin than the slices' clock pins are, so
+# the balanced tree reaches them within its own insertion delay. In the north-east corner they
+# would lie about 575 um from the clock pin.
 set result_x [expr {$end_margin + 3 * $slice_width + 2.5 * $channel}]
-set result_region [odb::dbRegion_create $block result_port]
-odb::dbBox_create $result_region [to_dbu [expr {$result_x - 40.0}]] [to_dbu [expr {$die_height - $edge_margin}]] \
-  [to_dbu [expr {$result_x + 40.0}]] [$core yMax]
-$result_region setRegionType INCLUSIVE
-set result_group [odb::dbGroup_create $result_region result_port]
-foreach inst [$block getInsts] {
-  if {[string match {u_egress.res[01]_*} [$inst getName]]} {
-    $result_group addInst $inst
-  }
-}
-puts [format "Result port registers: %d at x %.3f um" [llength [$result_group getInsts]] $result_x]
 
 # PINS
 proc place_edge {names layer edge from to position} {

@@ -12,7 +12,7 @@ kamsack_lpm_CHECK_MODES := func shift flow
 
 kamsack_lpm_CONFIG := flow/kamsack_lpm/config.mk
 kamsack_lpm_FLOORPLAN_FILES := flow/kamsack_lpm/floorplan.tcl flow/kamsack_lpm/pdn.tcl flow/scan_swap.tcl
-kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/scan_stitch.tcl
+kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/global_place.tcl flow/kamsack_lpm/scan_stitch.tcl
 
 # SLICE ABSTRACT
 # The slices are hardened blocks, seen through the abstract of the slice layout. The level
@@ -20,9 +20,12 @@ kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/scan_stitch.tcl
 # slice view joins them for this level only and leaves them as they were for the next.
 SLICE_LEF ?= $(abspath $(BUILD))/flow/lpm_slice/lpm_slice.lef
 SLICE_LIB ?= $(abspath $(BUILD))/flow/lpm_slice/lpm_slice_ss.lib
+kamsack_lpm_KIT_MACRO_LEFS := $(KIT_MACRO_LEFS)
 kamsack_lpm_KIT_MACRO_LIBS := $(KIT_MACRO_LIBS)
+KIT_MACRO_LEFS += $(SLICE_LEF)
 KIT_MACRO_LIBS += $(SLICE_LIB)
 $(eval $(call level_rules,kamsack_lpm))
+KIT_MACRO_LEFS := $(kamsack_lpm_KIT_MACRO_LEFS)
 KIT_MACRO_LIBS := $(kamsack_lpm_KIT_MACRO_LIBS)
 $(kamsack_lpm_DIR)/synth.v: KIT_MACRO_LEFS += $(SLICE_LEF)
 $(kamsack_lpm_DIR)/synth.v kamsack_lpm.equiv: KIT_MACRO_LIBS += $(SLICE_LIB)
