@@ -3,3 +3,9 @@ slice synthesis,lpm_slice,synthesis,-62.1,-1886.3,,,not run,13599 (cells 2366),s
 slice placement with 25/41/25 um bands,lpm_slice,detailed placement,-484.3,-1698.6,30.9,,not run,27285 core,slice_first_placement.rst
 slice placement with 16/58/16 um bands,lpm_slice,detailed placement,-45.0,-589.2,31.3,,not run,27285 core,slice_first_placement.rst
 slice placement with placement repair,lpm_slice,placement repair,48.4,0.0,28.6,0 (trial global route),not run,27285 core (cells and taps 3225),slice_first_placement.rst
+top placement with the result port in the north-east corner,kamsack_lpm,detailed placement,48.6,0.0,19.1,,not run,379808 core,top_result_port.rst
+top placement with result registers fenced at the spine's east end and 665 ps outputs,kamsack_lpm,detailed placement,-74.3,-628.8,27.1,,not run,361215 core,top_result_port.rst
+top placement with the result port above the clock pin,kamsack_lpm,detailed placement,29.3,0.0,18.0,,not run,361215 core,top_result_port.rst
+top placement with inclusive spine regions,kamsack_lpm,detailed placement,-263.7,-13740.4,,,not run,361215 core,top_spine_fences.rst
+top placement with exclusive spine regions,kamsack_lpm,detailed placement,23.8,0.0,,,not run,361215 core,top_spine_fences.rst
+top placement without spine regions,kamsack_lpm,detailed placement,21.5,0.0,35.7,,not run,361215 core (top cells and taps 1504),top_spine_fences.rst

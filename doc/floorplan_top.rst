@@ -1,0 +1,352 @@
+Top floorplan
+=============
+
+The top, ``kamsack_lpm``, is an L. Eight copies of the hardened slice sit in two
+rows that face each other across a spine of top logic, the lower row in the leg
+and the upper row in the bar. The lower-right notch belongs to the ingress
+parser. Our tools need a rectangle, so the die is the 2:1 bounding box and the
+notch is blocked on every layer, with no row, cell, wire or strap of ours in it.
+The scripts are in ``flow/kamsack_lpm``, and the constraints are
+``constraints/kamsack_lpm.sdc``.
+
+Outline
+-------
+
+The slice sets the outline. Its outline is 155.952 x 174.96 um, and the sizes
+below are derived from it in the flow, so they follow the slice when it
+changes.
+
+* Five slices and four channels span the width, with an end margin at each
+  end: W = 5 x 155.952 + 4 x 10.8 + 2 x 15.12 = 853.2 um.
+* The bounding box is 2:1, so H = 426.6 um.
+* The notch takes 40% of the width and 45% of the height, x from 511.92 um and
+  y below 191.97 um. Both figures fall on the site and row grid.
+* The channels are 10.8 um (25 slice placement steps of 0.432 um), within the
+  12 um allowed. The end margins of 15.12 um hold the corner hop at the west and
+  the egress at the east. The margins along the north and south edges are
+  10.8 um.
+* The leg holds the lower row: its east slice ends at 504.60 um, 7.3 um short of
+  the notch, and its top at 185.76 um, 6.2 um under the notch's top edge.
+* The spine runs from y 185.76 to 240.84 um, 55.1 um tall, of which 48.9 um
+  lie above the notch.
+
+The core is the die less 1.08 um on each side. Rows stop ten sites short of
+the notch and start one row above it, so that no rail touches the blockage.
+
+Slices
+------
+
+Every slice faces the spine with its R0 north edge, so its hop pins and clock
+pin are on the side nearest the spine. The slices are flipped, never turned,
+and ``place_macro`` puts each flipped copy on the track grid, which moves the
+lower row 24 nm east of the upper one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - row, column from west
+     - orientation
+     - data
+     - lower-left corner (um)
+   * - ``u_slice0``
+     - lower, 3
+     - MY
+     - westward
+     - 348.648, 10.800
+   * - ``u_slice1``
+     - lower, 2
+     - MY
+     - westward
+     - 181.896, 10.800
+   * - ``u_slice2``
+     - lower, 1
+     - MY
+     - westward
+     - 15.144, 10.800
+   * - ``u_slice3``
+     - upper, 1
+     - MX
+     - eastward
+     - 15.120, 240.840
+   * - ``u_slice4``
+     - upper, 2
+     - MX
+     - eastward
+     - 181.872, 240.840
+   * - ``u_slice5``
+     - upper, 3
+     - MX
+     - eastward
+     - 348.624, 240.840
+   * - ``u_slice6``
+     - upper, 4
+     - MX
+     - eastward
+     - 515.376, 240.840
+   * - ``u_slice7``
+     - upper, 5
+     - MX
+     - eastward
+     - 682.128, 240.840
+
+Neighbours in a row abut across a 10.8 um channel, pin facing pin. The chain
+turns the corner at the west end, from the west edge of ``u_slice2`` across the
+spine to the west edge of ``u_slice3``. Its outermost bit runs about 250 um, on
+M6 and M7 over the west margin and the slices' west ends. Its repeaters go into
+the west end of the spine (see Spine).
+
+Spine
+-----
+
+The spine is left to placement, which follows the pins and the slice edges.
+The result registers alone are put in place by script (see Clock). From east to
+west the placed top holds:
+
+* the key port registers and the ingress along the notch's top edge, right
+  behind the key pins;
+* the launch registers around the spine's corner above ``u_slice0`` and in the
+  7.3 um strip between ``u_slice0`` and the notch, beside the slice's hop
+  inputs;
+* the egress capture registers between ``u_slice7`` and the result registers
+  (x 575 to 680 um), which splits the way from the last slice to the result
+  pins;
+* the result registers in the north margin above the channel between
+  ``u_slice5`` and ``u_slice6``;
+* the write FIFO, the AHB-Lite slave, the counter handshake and the error
+  counters together at x 330 to 375 um, west of the ingress.
+
+This differs from the plan in two places. The egress capture is no longer
+beside the east edge of ``u_slice7``, because the result port moved west, and
+the AHB-Lite slave and the FIFO's write side sit in the middle of the spine
+rather than at its west end. We tried exclusive fences for the fabric side at
+the west end and for the FIFO storage beside the ingress. Timing held, but a
+trial clock tree on that placement needed 16 levels instead of 6, and its
+latest register came at 486 ps instead of 280 ps, so the fences were dropped. The AHB paths keep
+over 150 ps of slack at their 2 ns period, and the middle of the spine carries
+no other logic.
+
+The west end of the spine is kept free for the corner hop's repeaters by a soft
+blockage from the core edge to x 63.12 um. The channels between neighbours
+have no rows, so that no cell lands between facing hop pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+     - place
+   * - ``lookup_clk``, ``lookup_rst_n``, keys
+     - south-facing edge above the notch
+     - M5
+     - x 513.9 to 849.2 um, 1.15 um apart, clock first at the west end
+   * - results
+     - north
+     - M7
+     - x 487.2 to 532.7 um, 0.64 um apart, centred on the channel between
+       ``u_slice5`` and ``u_slice6``
+   * - AHB-Lite, ``fabric_clk``, ``fabric_rst_n``, scan
+     - west
+     - M4
+     - y 187.1 to 239.4 um, 0.48 um apart, centred on the spine
+
+The key lanes are interleaved bit by bit (``key0_addr[127]``,
+``key1_addr[127]``, and so on), which keeps the ingress lane swap short. The key
+pins stand 96 nm above the notch's edge, clear of its blockage by the M5
+wide-metal spacing.
+
+Power grid
+----------
+
+The top's grid is on M8 and M9, and the slices end their own grid in M5 straps
+0.12 um wide, a pair every 5.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of a pair (um)
+   * - M1, M2
+     - rails of the top's rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps in the top's own area, joining the rails to M8
+     - 0.12
+     - 5.4
+   * - M8
+     - horizontal straps over everything but the notch
+     - 2.0
+     - 8.0
+   * - M9
+     - vertical straps, the supply pins
+     - 2.0
+     - 8.0
+
+M8 joins the slices' M5 straps wherever it crosses one of its own net, through
+stacked vias. M6 and M7 carry no strap, so the corner hop and the other top
+wires have them to themselves apart from those via stacks. The cut pitch of the
+stacks is set for the V6 and V8 spacing rules, which no DRC run has checked
+yet. Straps are cut at the notch's blockage.
+
+The bumps are on a 40 um grid, at x = 20 + 40 i and y = 20 + 40 j um. A bump
+is VDD when i + j is even and VSS when it is odd, so bumps of one net are
+56.6 um apart on the diagonal. Bumps whose 16 um pad would reach the die edge
+or the notch are left out. Each bump feeds its net's M9 straps where they pass
+under its pad, which at the 8 um pitch is two straps. The top's grid must hold
+the static drop to 2%, its share of the 3% budget. The drop has not been
+analysed yet.
+
+Clock
+-----
+
+The ``lookup_clk`` pin is at the west end of the key edge (x 513.9 um). This
+is close to the middle of the slices' clock pins, which lie along the spine at
+the centres of the slices' north edges from x 93 to 760 um. The farthest, on
+``u_slice2`` and ``u_slice3``, are 430 and 470 um away.
+
+The result port is the tight one. Its output delay of 415 ps leaves
+833 - 25 - 415 = 393 ps, counted from the clock pin, for the clock's latency to
+the result registers, the flop and the output path. In the north-east corner,
+where the plan had them, the result registers would lie about 575 um from the
+clock pin, and the clock alone could need about 345 ps to get there (case R14
+of the design review). We settle it as follows.
+
+* The result pins and registers move to the top of the channel between
+  ``u_slice5`` and ``u_slice6``, straight above the clock pin. The registers are
+  then about 230 um from the clock pin, closer than the far slices' clock pins,
+  and the tree reaches them within its own insertion delay. After global
+  placement a script puts each result register, and the buffers between it and
+  its pin, right behind the pin in the north margin.
+* The clock tree stage must bring the lookup clock to the top's own registers
+  with at most 250 ps of insertion at SS, and to every result register within
+  30 ps of their mean.
+* The result output delay in the constraints is 665 ps, the 415 ps of the next
+  stage plus the 250 ps of clock insertion. This holds the path from a result
+  register to its pin to 143 ps in every stage, and sign-off checks it too.
+  The limit asks for at least 415 ps.
+
+A trial tree built in a scratch copy of the placed top (default tree builder,
+SLVT buffers, clock wires at M5's resistance) gave these latencies at SS. They
+rest on the estimated wires and on a stand-in view of the slice with no
+insertion delay of its own, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - mean (ps)
+     - latest (ps)
+   * - result port
+     - 72
+     - 277.5
+     - 279.5
+   * - key port
+     - 290
+     - 249.7
+     - 253.9
+   * - launch to ``u_slice0``
+     - 413
+     - 252.8
+     - 257.0
+   * - egress capture
+     - 73
+     - 256.3
+     - 279.4
+   * - all of the top's own
+     - 1374
+     - 250.8
+     - 279.5
+
+The result registers are the latest sinks of that tree. At 279.5 ps, with the
+output path at 121.8 ps, the result port misses 393 ps against the clock pin by
+8 ps. The 250 ps rule brings it to 372 ps, so the tree stage must give the
+result registers a branch of their own up the channel, about 30 ps earlier than
+the trial. The slice clock pins came out between 101 and 269 ps in the same
+trial. The slice's own insertion will add to its pins' latency, and the top's
+registers must then be balanced against the slices' registers on the hops into
+``u_slice0`` and out of ``u_slice7``. If that pushes the top's tree past 250 ps,
+the launch registers get their own later branch, so that the step falls on the
+ingress-to-launch paths inside the top, where hold repair can pay for it.
+
+Note that counted from the clock pin the key port has the opposite concern:
+with 250 ps of insertion, keys that change at the clock pin's edge need about
+250 ps of hold. Sign-off counts both ports from the mean arrival at our
+registers, which assumes that the parser and the next stage are clocked at our
+insertion delay.
+
+Ports
+-----
+
+Drivers and loads at the top's ports, for sign-off and the flow alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver
+     - load
+   * - every input, clocks included
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - every output
+     -
+     - 4 fF
+
+The load is a receiving buffer and about 20 um of wire.
+
+Scan
+----
+
+Chains 0 to 7 pass through the slices and are wired in the RTL. The top's own
+flops become scan flops after the floorplan and are stitched after global
+placement: chain 8 through the lookup-domain flops and chain 9 through the
+fabric-domain flops, each in bands of eight rows from the top down. A chain of
+odd length ends in an inverter, so no chain inverts from ``scan_in`` to
+``scan_out``, and no chain ends on a synchronizer's first stage. Every
+``scan_out`` passes an AND gate with ``test_mode``, so that the outputs stay low
+in functional mode as the interface note says. The RTL's clock gates take
+``scan_en`` as their test enable.
+
+Placement
+---------
+
+The flow runs through detailed placement and writes a database and a DEF after
+floorplan and after placement. The figures below are at SS, with scan flops,
+clock gates, 5% OCV and the uncertainty in, with ideal clocks and estimated
+wires. The slice abstract was not ready, so the slices were seen through a
+stand-in of the same outline and pin sides that gives each side of a hop its
+budget of 250 ps. The hop figures are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top cells (taps aside)
+     - 8,023, 1,212 um2
+   * - tap and end cells
+     - 10,018, 292 um2
+   * - utilization (cells, taps and slices over the core)
+     - 60.9%
+   * - worst setup slack, functional mode
+     - +21.5 ps, a result output (121.8 ps of its 143 ps)
+   * - worst setup slack between registers
+     - +39.1 ps, FIFO storage to the FIFO head register
+   * - worst hop, corner from ``u_slice2`` to ``u_slice3``
+     - +69.2 ps against the slice's 250 ps
+   * - worst key input
+     - +93.5 ps
+   * - worst setup slack, shift mode
+     - +330 ps
+   * - worst hold slack, ideal clocks
+     - +35.7 ps
+
+The picture of the placed top is written by ``make kamsack_lpm.image``.
