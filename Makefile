@@ -74,8 +74,11 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/2_floorplan.odb $$($(1)_DIR)/place.inputs
 	cp $$($(1)_DIR)/3_6_place_repair_timing.odb $$@
 	$$(call write_def,$$@,$$($(1)_DIR)/3_place.def)
 
+$$($(1)_DIR)/check.inputs: FORCE
+	$$(call digest,$$@,flow/check_layout.tcl $$($(1)_SDC),$$($(1)_CHECK_MODES))
+
 # Unconstrained endpoints, constraints that match nothing, illegal macros and open supplies fail the stage.
-$$($(1)_DIR)/3_place.checked: $$($(1)_DIR)/3_place.odb flow/check_layout.tcl $$($(1)_SDC)
+$$($(1)_DIR)/3_place.checked: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/check.inputs
 	@for mode in $$($(1)_CHECK_MODES); do \
 	  DATABASE=$$< SDC=$$($(1)_SDC) MODE=$$$$mode LIBS='$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' RC_TCL=$(KIT_RC) \
 	  REPORT=$$($(1)_DIR)/reports/3_place_$$$$mode.txt PATHS=$$($(1)_DIR)/reports/3_place_$$$$mode.paths \
