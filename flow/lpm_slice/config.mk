@@ -36,3 +36,4 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_chains.txt
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl

@@ -11,7 +11,7 @@ lpm_slice_CHECK_MODES := func flow
 
 lpm_slice_CONFIG := flow/lpm_slice/config.mk
 lpm_slice_FLOORPLAN_FILES := flow/lpm_slice/floorplan.tcl flow/lpm_slice/pdn.tcl flow/scan_swap.tcl flow/supply_pins.tcl
-lpm_slice_PLACE_FILES := flow/scan_stitch.tcl
+lpm_slice_PLACE_FILES := flow/scan_stitch.tcl flow/dont_use.tcl
 
 $(eval $(call level_rules,lpm_slice))
 
