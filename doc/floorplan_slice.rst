@@ -17,9 +17,11 @@ taps and macros over the core, which is the whole die.
 
 * Macros: 16 x 16.72 x 42.0 um = 11,236 um2.
 * Cells at the first synthesis: 16,495 cells besides the SRAMs, in 2,366 um2,
-  of which 6,177 are flip-flops. The scan swap adds 0.073 um2 to each flip-flop, about 450 um2, and
-  taps, port buffers and placement repair bring cells and taps to 3,225 um2.
-* Core: (11,236 + 3,225) / 0.53 = 27,285 um2.
+  of which 6,177 are flip-flops. The scan swap adds 0.073 um2 to each
+  flip-flop, about 450 um2, and taps, port buffers and placement repair bring
+  cells and taps to 3,244 um2.
+* Core: (11,236 + 3,244) / 0.53 = 27,321 um2, which the outline below meets with
+  27,285 um2.
 
 The width is set by the SRAM rows, eight macros flush with the west and east
 edges and four channels: 8 x 16.72 + 4 x 5.548 = 155.952 um, which is
@@ -30,7 +32,7 @@ edge at 0.216 um past a multiple of 0.432 um, and a copy flipped in y (MX) its
 bottom edge at 1.08 um past a multiple of 2.16 um, for its pins to fall on the
 top's tracks.
 
-The placed slice measures 53.0% by the floorplan check.
+The placed slice measures 53.1% by the floorplan check.
 
 .. figure:: lpm_slice_placed.png
    :width: 60%
@@ -108,9 +110,10 @@ slice has no M6.
 With the read data leaving through one mouth and the address and write data
 through the other, the plan puts at most about 150 nets across any level of a
 channel, 56% of its tracks. A trial global route of the placed slice
-(``make lpm_slice.channels``) reads 55% to 75% per layer instead, because the
-write word of each level is one register for both lanes. Its 64 wires reach the
-lower row's pins through the middle mouth, past the read data. The run record
+(``make lpm_slice.channels``) reads 57% to 76% per layer instead, because the
+write word of each level is one register set for both lanes. Part of it sits in
+the middle band, so write data also enter the channels through the middle mouth,
+past the read data. The run record
 "First placement of the slice" has the figures.
 
 Pins

@@ -2,7 +2,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,reco
 slice synthesis,lpm_slice,synthesis,-62.1,-1886.3,,,not run,13599 (cells 2366),slice_synthesis.rst
 slice placement with 25/41/25 um bands,lpm_slice,detailed placement,-484.3,-1698.6,30.9,,not run,27285 core,slice_first_placement.rst
 slice placement with 16/58/16 um bands,lpm_slice,detailed placement,-45.0,-589.2,31.3,,not run,27285 core,slice_first_placement.rst
-slice placement with placement repair,lpm_slice,placement repair,48.4,0.0,28.6,0 (trial global route),not run,27285 core (cells and taps 3225),slice_first_placement.rst
+slice placement with placement repair and barred cells,lpm_slice,placement repair,48.4,0.0,28.6,0 (trial global route),not run,27285 core (cells and taps 3225),slice_first_placement.rst
+slice placement with placement repair,lpm_slice,placement repair,30.3,0.0,30.4,0 (trial global route),not run,27285 core (cells and taps 3244),slice_first_placement.rst
 top placement with the result port in the north-east corner,kamsack_lpm,detailed placement,48.6,0.0,19.1,,not run,379808 core,top_result_port.rst
 top placement with result registers fenced at the spine's east end and 665 ps outputs,kamsack_lpm,detailed placement,-74.3,-628.8,27.1,,not run,361215 core,top_result_port.rst
 top placement with the result port above the clock pin,kamsack_lpm,detailed placement,29.3,0.0,18.0,,not run,361215 core,top_result_port.rst

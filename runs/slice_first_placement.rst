@@ -62,19 +62,29 @@ repair and 40.7 ps after it, against -45.0 and 48.4 ps, so it was dropped.
      - -45.0
      - -589.2
      - 31.3
-   * - bands 16/58/16 um, after placement repair
+   * - bands 16/58/16 um, after placement repair, barred cells used
      - +48.4
      - 0
      - 28.6
+   * - bands 16/58/16 um, after placement repair
+     - +30.3
+     - 0
+     - 30.4
 
-After repair the worst path runs from ``levels[1].u_level.lanes[0].update_syndrome[6]``
-to ``levels[2].u_level.lanes[0].issue_best[18]``, the correction, rank adjust and
-result adder of level 1, with 20 cells and 48.4 ps to spare. The hop ports keep
-their 250 ps: the worst input path (to ``reset_n``) uses 139 ps of it and the worst
-output path (``lanes[0].key[127]`` to ``scan_out[1]``) 186 ps.
+The stock repair step reads no list of barred cells, and its first run put 7,217
+of the kit's smallest cells (``*xp*``), which the flow bars for congestion, into
+the slice. It now gets the flow's list first, and repairs with 2,852 resized and
+210 added cells instead of 18,090 and 350.
 
-Other figures of the placed slice: 18,312 cells, SLVT 9.8% of them, utilization
-53.0% as sign-off counts it, 8 chains of 772 or 773 flip-flops. The placed
+After repair the worst path runs from ``levels[0].u_level.lanes[1].update_syndrome[5]``
+to ``levels[1].u_level.lanes[1].issue_best[19]``: syndrome decode, correction, rank
+adjust, result adder and best-match select of level 0, 21 cells, with 30.3 ps to
+spare. The hop ports keep their 250 ps: the worst input path (to
+``levels[0].u_level.lanes[1].issue_valid``) uses 107 ps of it and the worst output
+path (to ``scan_out[0]``) 191 ps.
+
+Other figures of the placed slice: 18,253 cells, SLVT 5.7% of them, utilization
+53.1% as sign-off counts it, 8 chains of 772 or 773 flip-flops. The placed
 netlist is proved equal to the RTL with scan held off. The early sign-off run on
 the placed DEF passed its lock, placement, exceptions, constrained and sdc checks
 with port entries for the slice; without them its sdc check fails for lack of
@@ -83,25 +93,26 @@ budgets in the configuration.
 Channels
 --------
 
-A trial global route of the placed slice (M2 to M5, 0.25 adjustment) had 43 gcell
-edges over the adjusted capacity and none over the real one. The most nets across
-any level of a channel are 60% to 75% of its M3 tracks and 55% to 75% of its M5
-tracks, against the 60% that the plan allows:
+A trial global route of the placed slice (M2 to M5, 0.25 adjustment) reported no
+overflow. The most nets across any level of a channel are 63% to 74% of its M3
+tracks and 57% to 76% of its M5 tracks, against the 60% that the plan allows:
 
 ::
 
     channel x range      y range       M3 nets/tracks   M5 nets/tracks
-      94.70- 100.24 116.64-158.64    114/154  74.0%     78/115  67.8%
-      94.70- 100.24  16.20- 58.20    106/154  68.8%     70/115  60.9%
+      94.70- 100.24 116.64-158.64    114/154  74.0%     80/115  69.6%
+     133.68- 139.23 116.64-158.64    112/154  72.7%     87/115  75.7%
+      94.70- 100.24  16.20- 58.20    107/154  69.5%     71/115  61.7%
 
 In the upper row about 190 nets cross the middle mouth, where the plan has 128.
 The write word of each level is one register set (``issue_write_word``) for both
-lanes, so its 64 wires come into the upper channels from the middle band, past
-the read data, on their way to the lower row. A try that held the lane address
+lanes. The placer put 155 of its 256 bits in the north band, 101 in the middle
+band and none in the south band, so write data enter the channels through the
+middle mouth as well, past the read data. A try that held the lane address
 registers in the outer bands during global placement changed the fullest channel
-from 75% to 79% and left -330 ps before repair instead of -45 ps, so it was dropped. A copy of the
-issue-stage write fields for each lane, placed in that lane's outer band, would
-take the write data out of the shared mouth.
+from 75% to 79% and left -330 ps before repair instead of -45 ps, so it was
+dropped. A copy of the issue-stage write fields for each lane, placed in that
+lane's outer band, would take the write data out of the middle mouth.
 
 Not checked
 -----------

@@ -41,7 +41,7 @@ The node count moves the cell count by under 5%, because the cells are mostly th
 record registers, which carry the same bits whatever the table size. No setting
 in the allowed range comes near 25,000 cells. We keep 512: it is the planned
 value, it gives the planned 16 SRAMs and 11,236 um2 of macros, and the cell area
-after scan, taps and repair (3,225 um2) is close to the 3,600 um2 that the
+after scan, taps and repair (3,244 um2) is close to the 3,600 um2 that the
 outline was first estimated for. 1,024 would double the macros and the slice
 area for 5% more cells.
 
