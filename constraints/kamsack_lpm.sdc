@@ -26,15 +26,18 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
+  # Shift mode holds scan_en and test_mode high, which also opens every clock gate.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
   # The tester holds both resets released while it shifts. With test_mode high they would
   # otherwise reach every flop of their domain directly.
   set_case_analysis 1 [get_ports {lookup_rst_n fabric_rst_n}]
 } else {
+  # Outside shift mode test_mode is low, and the reset synchronizers are in use.
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "func"} {
+  # Functional mode holds scan shift off.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -50,34 +53,43 @@ source /opt/signoff/sdc.tcl
 set lookup_reference [at_mean_arrival lookup_clk]
 set fabric_reference [at_mean_arrival fabric_clk]
 
+# PORT BUDGETS
+# In shift mode every port gets a fifth of the 10 ns period. Outside it no scan data moves,
+# and the scan ports get 100 ps, which keeps their long paths within one period.
+if {$mode eq "shift"} {
+  set key_delay 2000
+  set result_delay 2000
+  set ahb_delay 2000
+  set scan_delay 2000
+} else {
+  set key_delay 330
+  # The next stage needs 415 ps, counted from our clock pin. The top's own clock tree may
+  # take 250 ps to reach the result registers, so the outputs are held to what this leaves.
+  set result_delay 665
+  set ahb_delay 1000
+  set scan_delay 100
+}
+
 # KEY PORT
 set key_ports [get_ports {key0_* key1_*}]
-set_input_delay {*}$lookup_reference -max 330 $key_ports
+set_input_delay {*}$lookup_reference -max $key_delay $key_ports
 set_input_delay {*}$lookup_reference -min 0 $key_ports
 
 # RESULT PORT
-# The next stage needs 415 ps, counted from our clock pin. The top's own clock tree may take
-# 250 ps to reach the result registers, so the outputs are held to the 665 ps that this leaves.
 set result_ports [get_ports {res0_* res1_*}]
-set_output_delay {*}$lookup_reference -max 665 $result_ports
+set_output_delay {*}$lookup_reference -max $result_delay $result_ports
 set_output_delay {*}$lookup_reference -min 0 $result_ports
 
 # AHB-LITE PORT
 set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay {*}$fabric_reference -max 1000 $ahb_inputs
+set_input_delay {*}$fabric_reference -max $ahb_delay $ahb_inputs
 set_input_delay {*}$fabric_reference -min 0 $ahb_inputs
 set ahb_outputs [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
-set_output_delay {*}$fabric_reference -max 1000 $ahb_outputs
+set_output_delay {*}$fabric_reference -max $ahb_delay $ahb_outputs
 set_output_delay {*}$fabric_reference -min 0 $ahb_outputs
 
 # SCAN PORTS
-# Chains 0 to 8 shift on lookup_clk and chain 9 on fabric_clk. Outside shift mode no scan data
-# moves, and the ports only keep their paths within one period.
-if {$mode eq "shift"} {
-  set scan_delay 2000
-} else {
-  set scan_delay 0
-}
+# Chains 0 to 8 shift on lookup_clk and chain 9 on fabric_clk.
 set lookup_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set lookup_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$lookup_reference -max $scan_delay $lookup_scan_in
@@ -89,10 +101,9 @@ set_input_delay {*}$fabric_reference -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$fabric_reference -max $scan_delay [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric_reference -min 0 [get_ports {scan_out[9]}]
 
-# The flow times scan_en as a slow input, so that it gets a buffer tree.
+# The flow times scan_en from the clock edge, so that it gets a buffer tree across the die.
 if {$mode eq "flow"} {
-  set_input_delay {*}$lookup_reference -max 0 [get_ports scan_en]
-  set_input_delay {*}$lookup_reference -min 0 [get_ports scan_en]
+  set_input_delay {*}$lookup_reference 0 [get_ports scan_en]
 }
 
 # RESETS
