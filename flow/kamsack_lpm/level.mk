@@ -32,3 +32,14 @@ $(kamsack_lpm_DIR)/synth.v kamsack_lpm.equiv: KIT_MACRO_LIBS += $(SLICE_LIB)
 export SLICE_LEF SLICE_LIB
 $(kamsack_lpm_DIR)/synth.v: $(SLICE_LIB)
 $(kamsack_lpm_DIR)/2_floorplan.odb: $(SLICE_LEF)
+
+# CLOCK TRIAL
+# A tree built on a copy of the placed top estimates the clock latency of its registers and
+# the result port's time counted from the clock pin.
+.PHONY: kamsack_lpm.clock-trial
+kamsack_lpm.clock-trial: $(kamsack_lpm_DIR)/3_place.checked
+	DATABASE=$(kamsack_lpm_DIR)/3_place.odb SDC=$(kamsack_lpm_SDC) RC_TCL=$(KIT_DIR)/setRC.tcl \
+	  LIBS='$(KIT_SS_LIBS) $(KIT_MACRO_LIBS) $(SLICE_LIB)' REPORT=$(kamsack_lpm_DIR)/reports/clock_trial.txt \
+	  $(LAYOUT_RUN) flow/kamsack_lpm/clock_trial.tcl > $(kamsack_lpm_DIR)/logs/clock_trial.log 2>&1 \
+	  || { tail -20 $(kamsack_lpm_DIR)/logs/clock_trial.log; exit 1; }
+	cat $(kamsack_lpm_DIR)/reports/clock_trial.txt
