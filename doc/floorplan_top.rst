@@ -232,9 +232,10 @@ of the design review). We settle it as follows.
   register to its pin to 143 ps in every stage, and sign-off checks it too.
   The limit asks for at least 415 ps.
 
-A trial tree built in a scratch copy of the placed top (default tree builder,
-SLVT buffers, clock wires at M5's resistance) gave these latencies at SS. They
-rest on the estimated wires and on a stand-in view of the slice with no
+``make kamsack_lpm.clock-trial`` builds a trial tree on a copy of the placed
+top (default tree builder, SLVT buffers, clock wires priced at M5) and reports
+the latencies at SS and the result port's time counted from the clock pin. The
+figures rest on estimated wires and on a stand-in view of the slice with no
 insertion delay of its own, so they are estimates.
 
 .. list-table::
@@ -246,31 +247,32 @@ insertion delay of its own, so they are estimates.
      - latest (ps)
    * - result port
      - 72
-     - 277.5
-     - 279.5
+     - 244.3
+     - 246.3
    * - key port
      - 290
-     - 249.7
-     - 253.9
+     - 230.0
+     - 237.8
    * - launch to ``u_slice0``
      - 413
-     - 252.8
-     - 257.0
+     - 230.3
+     - 239.4
    * - egress capture
      - 73
-     - 256.3
-     - 279.4
+     - 233.5
+     - 249.6
    * - all of the top's own
      - 1374
-     - 250.8
-     - 279.5
+     - 230.6
+     - 249.6
 
-The result registers are the latest sinks of that tree. At 279.5 ps, with the
-output path at 121.8 ps, the result port misses 393 ps against the clock pin by
-8 ps. The 250 ps rule brings it to 372 ps, so the tree stage must give the
-result registers a branch of their own up the channel, about 30 ps earlier than
-the trial. The slice clock pins came out between 101 and 269 ps in the same
-trial. The slice's own insertion will add to its pins' latency, and the top's
+The result port then takes 379.4 ps from the clock pin (``res1_next_hop[4]``),
+14 ps inside the 393 ps. The slice clock pins came out between 223 and 248 ps.
+The trial tree changes with the placement: on an earlier placement it put the
+result registers at 279.5 ps and missed by 8 ps, which is why the rule is stated
+for the tree stage rather than left to the default tree.
+
+The slice's own insertion will add to its pins' latency, and the top's
 registers must then be balanced against the slices' registers on the hops into
 ``u_slice0`` and out of ``u_slice7``. If that pushes the top's tree past 250 ps,
 the launch registers get their own later branch, so that the step falls on the
@@ -331,22 +333,22 @@ budget of 250 ps. The hop figures are therefore estimates.
    * - figure
      - value
    * - top cells (taps aside)
-     - 8,023, 1,212 um2
+     - 8,103, 1,220 um2
    * - tap and end cells
      - 10,018, 292 um2
    * - utilization (cells, taps and slices over the core)
-     - 60.9%
+     - 60.8%
    * - worst setup slack, functional mode
-     - +21.5 ps, a result output (121.8 ps of its 143 ps)
+     - +15.8 ps, a result output (127.5 ps of its 143 ps)
    * - worst setup slack between registers
-     - +39.1 ps, FIFO storage to the FIFO head register
+     - +60.4 ps, FIFO storage to the FIFO head register
    * - worst hop, corner from ``u_slice2`` to ``u_slice3``
      - +69.2 ps against the slice's 250 ps
    * - worst key input
-     - +93.5 ps
+     - +85.5 ps
    * - worst setup slack, shift mode
-     - +330 ps
+     - +266 ps
    * - worst hold slack, ideal clocks
-     - +35.7 ps
+     - +27.8 ps
 
 The picture of the placed top is written by ``make kamsack_lpm.image``.

@@ -10,3 +10,4 @@ top placement with the result port above the clock pin,kamsack_lpm,detailed plac
 top placement with inclusive spine regions,kamsack_lpm,detailed placement,-263.7,-13740.4,,,not run,361215 core,top_spine_fences.rst
 top placement with exclusive spine regions,kamsack_lpm,detailed placement,23.8,0.0,,,not run,361215 core,top_spine_fences.rst
 top placement without spine regions,kamsack_lpm,detailed placement,21.5,0.0,35.7,,not run,361215 core (top cells and taps 1504),top_spine_fences.rst
+top placement with 100 ps scan budgets outside shift mode,kamsack_lpm,detailed placement,15.8,0.0,27.8,,not run,361215 core (top cells and taps 1512),top_result_port.rst

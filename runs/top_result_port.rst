@@ -77,11 +77,18 @@ the register-to-pin path under 143 ps, and the top floorplan note states the
      - 121.8
      - 279.5
      - +21.5
+   * - the same, scan ports at 100 ps outside shift mode
+     - 665
+     - 127.5
+     - 246.3
+     - +15.8
 
 Open
 ----
 
-The trial tree leaves the result port 8 ps short against the clock pin
-(279.5 + 121.8 ps against 393 ps). The 250 ps rule closes it and must be met by
-the tree stage, which has not run. Every figure here rests on the stand-in
-abstract and on estimated wires.
+On the last placement the trial tree (``make kamsack_lpm.clock-trial``) gives
+the result port 379.4 ps from the clock pin, 14 ps inside 393 ps. On the one
+before it gave 401 ps, 8 ps over, with the same floorplan, so the default tree
+alone is not enough. The 250 ps rule must be met by the tree stage, which has
+not run. Every figure here rests on the stand-in abstract and on estimated
+wires.
