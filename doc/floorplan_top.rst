@@ -195,11 +195,14 @@ wires have them to themselves apart from those via stacks. The cut pitch of the
 stacks is set for the V6 and V8 spacing rules, which no DRC run has checked
 yet. Straps are cut at the notch's blockage.
 
-The bumps are on a 40 um grid, at x = 20 + 40 i and y = 20 + 40 j um. A bump
-is VDD when i + j is even and VSS when it is odd, so bumps of one net are
-56.6 um apart on the diagonal. Bumps whose 16 um pad would reach the die edge
-or the notch are left out. Each bump feeds its net's M9 straps where they pass
-under its pad, which at the 8 um pitch is two straps. The top's grid must hold
+The M9 straps of VSS are centred at x = 2.08 + 8 k um and those of VDD at
+x = 6.08 + 8 k um. The bumps are on a 40 um grid, at x = 20 + 40 i and
+y = 20 + 40 j um. A bump is VDD when i + j is even and VSS when it is odd, so
+bumps of one net are 56.6 um apart on the diagonal. Bumps whose 16 um pad would
+reach the core edge or the notch are left out, which leaves 85 bumps of each
+net. Each bump feeds its net's M9 straps where they pass under its pad, two
+straps at the 8 um pitch, so a bump at (20, 20) feeds VDD at x 14.08 and
+22.08 um. The top's grid must hold
 the static drop to 2%, its share of the 3% budget. The drop has not been
 analysed yet.
 
