@@ -43,3 +43,23 @@ kamsack_lpm.clock-trial: $(kamsack_lpm_DIR)/3_place.checked
 	  $(LAYOUT_RUN) flow/kamsack_lpm/clock_trial.tcl > $(kamsack_lpm_DIR)/logs/clock_trial.log 2>&1 \
 	  || { tail -20 $(kamsack_lpm_DIR)/logs/clock_trial.log; exit 1; }
 	cat $(kamsack_lpm_DIR)/reports/clock_trial.txt
+
+# FLOORPLAN CHECK
+.PHONY: kamsack_lpm.floorplan-check
+kamsack_lpm.floorplan-check: $(kamsack_lpm_DIR)/3_place.checked
+	DATABASE=$(kamsack_lpm_DIR)/3_place.odb CHAINS=$(kamsack_lpm_DIR)/reports/scan_chains.txt \
+	  $(LAYOUT_RUN) flow/kamsack_lpm/check_floorplan.tcl
+
+# The floorplan check must refuse a layout with a known fault.
+.PHONY: kamsack_lpm.floorplan-faults
+kamsack_lpm.floorplan-faults: $(kamsack_lpm_DIR)/3_place.checked
+	rm -rf $(kamsack_lpm_DIR)/floorplan_faults && mkdir -p $(kamsack_lpm_DIR)/floorplan_faults
+	DATABASE=$(kamsack_lpm_DIR)/3_place.odb FAULT_DIR=$(kamsack_lpm_DIR)/floorplan_faults \
+	  $(LAYOUT_RUN) tests/cases/top_floorplan_faults.tcl > $(kamsack_lpm_DIR)/floorplan_faults/write.log 2>&1
+	for fault in slice_turned cell_in_notch result_far open_scan; do \
+	  if DATABASE=$(kamsack_lpm_DIR)/floorplan_faults/$$fault.odb CHAINS=$(kamsack_lpm_DIR)/reports/scan_chains.txt \
+	      $(LAYOUT_RUN) flow/kamsack_lpm/check_floorplan.tcl > $(kamsack_lpm_DIR)/floorplan_faults/$$fault.log 2>&1; then \
+	    echo "floorplan check passed $$fault, which has a fault"; exit 1; \
+	  fi; \
+	  echo "refused $$fault: $$(grep -A1 FAILED $(kamsack_lpm_DIR)/floorplan_faults/$$fault.log | tail -1 | cut -c1-120)"; \
+	done
