@@ -134,3 +134,4 @@ $(1).image: $$($(1)_DIR)/3_place.checked
 endef
 
 include $(wildcard flow/*/level.mk)
+include ci.mk
