@@ -22,9 +22,11 @@ of the prefix list, so the trie builder and the walk check each other.
 single flip corrected, every double flip detected on random words).
 
 ``python3 model/make_cases.py`` writes every file in ``tests/cases`` from the
-prefix lists, bit for bit the same on each run. Two prefix lists are generated
-there with a fixed seed and say so in their first line (``main``, ``deep``),
-and two are written by hand (``small``, ``errors``).
+prefix lists, bit for bit the same on each run. Three prefix lists are
+generated there with a fixed seed and say so in their first line (``main``,
+``deep``, ``comb``), and two are written by hand (``small``, ``errors``).
+Child blocks are allocated alternately in the two memory banks of a level, so
+that a level with two or more blocks reads both banks.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +103,10 @@ the two clocks drift against each other.
        ``FIGURE traffic_start_ns`` and ``traffic_end_ns`` for the power window.
      - throughput, power
    * - ``nibble``
-     - keys that differ from one deep key in one nibble, at every level 0 to
-       31, each with a different result. The deep table also has a child
+     - keys that differ from a deep key in one nibble, at every level 0 to
+       31, each with a different result. Two deep paths give every level a
+       block in each memory bank, and every key is sent in both lanes. The
+       deep table also has a child
        pointer with its ignored upper bit set, nodes written through the
        aliased upper address bit, reserved bits set, and a level-31 node with
        child valid set.
@@ -144,7 +148,10 @@ the two clocks drift against each other.
    * - ``errors``
      - single and double flips through ``INJECT`` at levels 0 to 13: map bits
        below, at and above the network, result base, child valid, child block,
-       reserved and check bits, and double flips below single ones. Counters
+       reserved and check bits, and double flips below single ones. At every
+       level 0 to 31, side nodes hold three single data flips whose syndromes
+       together cover all eight bits, one check bit flip and one double flip,
+       each met alone by its keys. Every key is sent in both lanes. Counters
        are read during traffic and after it, with exact totals. ``INJECT`` set
        during a default-route write must not change it.
      - bit errors, counters

@@ -14,6 +14,10 @@ def path_of(address, level):
     return address >> (124 - 4 * level)
 
 
+def nibble_at(address, level):
+    return path_of(address, level) & 0xF
+
+
 def random_below(rng, value, length):
     if length >= 128:
         return value
@@ -267,6 +271,26 @@ def deep_cases(rng):
             keys.append((model.parse_address(text) | rng.getrandbits(96), network))
     clean_check(trie, memory, keys)
     write_keys("deep", keys, [[memory.lookup(a, n)] for a, n in keys])
+
+    # Writes no key reads, each beside the other path's node in the other bank, then the last two levels
+    updates = []
+    for level in range(1, model.LEVELS):
+        for own, other in ((base, second), (second, base)):
+            if nibble_at(own, level) == nibble_at(other, level):
+                continue
+            path = (path_of(own, level) & ~0xF) | nibble_at(other, level)
+            node = (level, trie.address_of(level, path))
+            data = trie.data[node] | (1 << (model.MAP_SHIFT + 14))
+            assert data != trie.data[node]
+            assert node[1] >> 8 != trie.address_of(level, path_of(other, level)) >> 8
+            updates += [model.Write.node(level, node[1], data)] * 2
+    for level in (30, 31):
+        node = (level, trie.address_of(level, path_of(base, level)))
+        updates.append(model.Write.node(level, node[1], (trie.data[node] & ~0xFFFFF) | (0x3C000 + level)))
+    numbers, expected = versions_of(memory.copy(), updates, keys)
+    assert numbers[-3] == 0 and numbers[-1] == 2, numbers
+    write_writes("nibble_writes.hex", updates, numbers)
+    write_keys("nibble", keys, expected)
 
     # A child block and then its parent, twice
     parent_path = path_of(base, 20) ^ 8

@@ -141,7 +141,7 @@ module kamsack_lpm_tb;
 
   // INPUT FILES
   logic [103:0] load_file [0:2047];
-  logic [103:0] update_file [0:63];
+  logic [103:0] update_file [0:255];
   logic [131:0] key_file [0:1024];
   logic [23:0] expect_file [0:16400];
   int load_count = 0;

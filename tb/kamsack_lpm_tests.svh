@@ -50,7 +50,7 @@
   endtask
 
   task automatic test_nibble();
-    read_cases("deep", "", "deep");
+    read_cases("deep", "nibble", "nibble");
     start();
     load_table();
     sequential = 1'b1;
@@ -60,6 +60,14 @@
     lookup_cycles(2 * key_count);
     sequential = 1'b0;
     set_traffic(100, 100);
+    lookup_cycles(300);
+
+    // Writes beside the deep paths, the last two at levels 30 and 31
+    set_traffic(80, 80);
+    for (int index = 1; index <= update_count; index++)
+      void'(queue_update(index));
+    bus_idle();
+    wait_retired();
     lookup_cycles(300);
     set_traffic(30, 30);
     lookup_cycles(200);
