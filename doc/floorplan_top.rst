@@ -326,32 +326,47 @@ Placement
 The flow runs through detailed placement and writes a database and a DEF after
 floorplan and after placement. The figures below are at SS, with scan flops,
 clock gates, 5% OCV and the uncertainty in, with ideal clocks and estimated
-wires. The slice abstract was not ready, so the slices were seen through a
-stand-in of the same outline and pin sides that gives each side of a hop its
-budget of 250 ps. The hop figures are therefore estimates.
+wires. The slice abstract was not ready. We placed the top first on a stand-in
+of the slice's outline and pin sides that gives each side of a hop its budget
+of 250 ps, then on an SS view written from the placed slice. Both are
+estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - stand-in slice
+     - view of the placed slice
    * - top cells (taps aside)
      - 8,103, 1,220 um2
+     - 8,635, 1,281 um2
    * - tap and end cells
+     - 10,018, 292 um2
      - 10,018, 292 um2
    * - utilization (cells, taps and slices over the core)
      - 60.8%
+     - 60.9%
    * - worst setup slack, functional mode
-     - +15.8 ps, a result output (127.5 ps of its 143 ps)
-   * - worst setup slack between registers
-     - +60.4 ps, FIFO storage to the FIFO head register
-   * - worst hop, corner from ``u_slice2`` to ``u_slice3``
-     - +69.2 ps against the slice's 250 ps
+     - +15.8 ps, a result output
+     - +33.2 ps, a result output
+   * - worst setup slack between the top's registers
+     - +60.4 ps, FIFO storage to FIFO head
+     - +121.0 ps, an error counter
+   * - worst hop
+     - +69.2 ps, corner into ``u_slice3``
+     - +155.1 ps, out of ``u_slice7``
    * - worst key input
      - +85.5 ps
+     - +135.9 ps
    * - worst setup slack, shift mode
      - +266 ps
+     - +281 ps
    * - worst hold slack, ideal clocks
      - +27.8 ps
+     - +22.4 ps
+
+The clock trial above ran on the stand-in. The view of the placed slice gives
+``lookup_clk`` the load of the slice's whole clock net (510 fF), so a trial tree
+on it means nothing until the slice has its own tree.
 
 The picture of the placed top is written by ``make kamsack_lpm.image``.
