@@ -55,14 +55,22 @@ foreach inst [$block getInsts] {
     error "slice [$inst getName] has no place in the floorplan"
   }
 }
+# A copy flipped in x needs its left edge 0.216 um past the 0.432 um grid, and a copy flipped
+# in y its bottom edge 1.08 um past the 2.16 um grid, for its pins to land on the top's tracks.
 foreach {name row column orientation} $slice_places {
   set x [expr {$end_margin + ($column - 1) * ($slice_width + $channel)}]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + 0.216}]
+  }
   if {$row eq "lower"} {
     set y $edge_margin
   } else {
     set y [expr {$die_height - $edge_margin - $slice_height}]
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  if {$orientation eq "MX" && abs(fmod($y - 1.08, 2.16)) > 0.001 && abs(fmod($y - 1.08, 2.16) - 2.16) > 0.001} {
+    error "$name at y $y um is off the 2.16 um grid of flipped slices"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus LOCKED
 }
 
@@ -127,7 +135,7 @@ foreach {row columns} {lower {1 2} upper {1 2 3 4}} {
     set bottom [expr {$die_height - $edge_margin - $slice_height}]
   }
   foreach column $columns {
-    set left [expr {$end_margin + $column * $slice_width + ($column - 1) * $channel}]
+    set left [expr {$end_margin + $column * $slice_width + ($column - 1) * $channel + ($row eq "lower" ? 0.216 : 0)}]
     lappend blocked [list [to_dbu $left] [to_dbu $bottom] [to_dbu [expr {$left + $channel}]] [to_dbu [expr {$bottom + $slice_height}]]]
   }
 }
