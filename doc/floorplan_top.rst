@@ -23,9 +23,9 @@ changes.
   y below 191.97 um. Both figures fall on the site and row grid.
 * The channels are 10.8 um (25 slice placement steps of 0.432 um), within the
   12 um allowed. The end margins of 15.12 um hold the corner hop at the west and
-  the egress at the east. The margins along the north and south edges are
+  the wires from the hop outputs of ``u_slice7`` at the east. The margins along the north and south edges are
   10.8 um.
-* The leg holds the lower row: its east slice ends at 504.60 um, 7.3 um short of
+* The leg holds the lower row: its east slice ends at 504.79 um, 7.1 um short of
   the notch, and its top at 185.76 um, 6.2 um under the notch's top edge.
 * The spine runs from y 185.76 to 240.84 um, 55.1 um tall, of which 48.9 um
   lie above the notch.
@@ -37,9 +37,10 @@ Slices
 ------
 
 Every slice faces the spine with its R0 north edge, so its hop pins and clock
-pin are on the side nearest the spine. The slices are flipped, never turned,
-and ``place_macro`` puts each flipped copy on the track grid, which moves the
-lower row 24 nm east of the upper one.
+pin are on the side nearest the spine. The slices are flipped, never turned.
+As the slice floorplan note requires, a copy flipped in x has its left edge
+0.216 um past the 0.432 um grid and a copy flipped in y its bottom edge 1.08 um
+past the 2.16 um grid, so the lower row sits 0.216 um east of the upper one.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +54,17 @@ lower row 24 nm east of the upper one.
      - lower, 3
      - MY
      - westward
-     - 348.648, 10.800
+     - 348.840, 10.800
    * - ``u_slice1``
      - lower, 2
      - MY
      - westward
-     - 181.896, 10.800
+     - 182.088, 10.800
    * - ``u_slice2``
      - lower, 1
      - MY
      - westward
-     - 15.144, 10.800
+     - 15.336, 10.800
    * - ``u_slice3``
      - upper, 1
      - MX
@@ -106,7 +107,7 @@ west the placed top holds:
 * the key port registers and the ingress along the notch's top edge, right
   behind the key pins;
 * the launch registers around the spine's corner above ``u_slice0`` and in the
-  7.3 um strip between ``u_slice0`` and the notch, beside the slice's hop
+  7.1 um strip between ``u_slice0`` and the notch, beside the slice's hop
   inputs;
 * the egress capture registers between ``u_slice7`` and the result registers
   (x 575 to 680 um), which splits the way from the last slice to the result
@@ -339,7 +340,7 @@ estimates.
      - view of the placed slice
    * - top cells (taps aside)
      - 8,103, 1,220 um2
-     - 8,635, 1,281 um2
+     - 8,827, 1,312 um2
    * - tap and end cells
      - 10,018, 292 um2
      - 10,018, 292 um2
@@ -348,22 +349,22 @@ estimates.
      - 60.9%
    * - worst setup slack, functional mode
      - +15.8 ps, a result output
-     - +33.2 ps, a result output
+     - +17.7 ps, a result output (125.6 ps of its 143 ps)
    * - worst setup slack between the top's registers
      - +60.4 ps, FIFO storage to FIFO head
-     - +121.0 ps, an error counter
+     - +111.8 ps, key port to launch register
    * - worst hop
      - +69.2 ps, corner into ``u_slice3``
-     - +155.1 ps, out of ``u_slice7``
+     - +202.5 ps, out of ``u_slice7``
    * - worst key input
      - +85.5 ps
-     - +135.9 ps
+     - +131.4 ps
    * - worst setup slack, shift mode
      - +266 ps
-     - +281 ps
+     - +228 ps
    * - worst hold slack, ideal clocks
      - +27.8 ps
-     - +22.4 ps
+     - +26.7 ps
 
 The clock trial above ran on the stand-in. The view of the placed slice gives
 ``lookup_clk`` the load of the slice's whole clock net (510 fF), so a trial tree

@@ -12,3 +12,4 @@ top placement with exclusive spine regions,kamsack_lpm,detailed placement,23.8,0
 top placement without spine regions,kamsack_lpm,detailed placement,21.5,0.0,35.7,,not run,361215 core (top cells and taps 1504),top_spine_fences.rst
 top placement with 100 ps scan budgets outside shift mode,kamsack_lpm,detailed placement,15.8,0.0,27.8,,not run,361215 core (top cells and taps 1512),top_result_port.rst
 top placement on views of the placed slice,kamsack_lpm,detailed placement,33.2,0.0,22.4,,not run,361215 core (top cells and taps 1573),top_slice_views.rst
+top placement on views of the placed slice with the lower row on its track grid,kamsack_lpm,detailed placement,17.7,0.0,26.7,,not run,361215 core (top cells and taps 1604),top_slice_views.rst

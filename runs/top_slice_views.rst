@@ -41,6 +41,12 @@ the result outputs stay the worst paths:
      - 8,103
      - 8,635
 
+The lower row then moved 0.216 um east, onto the track grid that the slice
+floorplan note gives for copies flipped in x. On the same views the worst
+setup slack became +17.7 ps (``res1_uncorrectable``, 125.6 ps of its 143 ps),
+the worst hop +202.5 ps and hold +26.7 ps. The result outputs move by some
+15 ps from one placement to the next.
+
 Failed or unchecked
 -------------------
 
