@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
     error "slice [$inst getName] has no place in the floorplan"
   }
 }
+
 # A copy flipped in x needs its left edge 0.216 um past the 0.432 um grid, and a copy flipped
 # in y its bottom edge 1.08 um past the 2.16 um grid, for its pins to land on the top's tracks.
 foreach {name row column orientation} $slice_places {
