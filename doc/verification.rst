@@ -106,10 +106,12 @@ the two clocks drift against each other.
      - keys that differ from a deep key in one nibble, at every level 0 to
        31, each with a different result. Two deep paths give every level a
        block in each memory bank, and every key is sent in both lanes. The
-       deep table also has a child
-       pointer with its ignored upper bit set, nodes written through the
-       aliased upper address bit, reserved bits set, and a level-31 node with
-       child valid set.
+       deep table also has a child pointer with its ignored upper bit set,
+       nodes written through the aliased upper address bit, reserved bits set,
+       and a level-31 node with child valid set. After the load, nodes beside
+       each path are written at the low address of the other path's node in
+       the other bank, and the path nodes at levels 30 and 31 are changed by
+       the last two writes, which must show once ``PENDING`` clears.
      - R2
    * - ``alternate``
      - line rate with each lane idle once in 126 cycles, the lanes never idle
@@ -201,3 +203,6 @@ Not checked
 * ``INJECT`` with both flips on the same bit, which the interface note does not
   define.
 * BUSY and SEQ transfers, and scan.
+* Clock gate enables that are on more often than needed, which change power
+  only, and the cycle in which the fabric side raises its reset request, which
+  changes nothing that the ports show. Sign-off's mutants of these survive.
