@@ -30,14 +30,14 @@ module lpm_ingress (
   output reg [3:0]   launch_net1,
   output reg [11:0]  launch_tag0,
   output reg [11:0]  launch_tag1,
-  output     [9:0]   launch_node0,
-  output     [9:0]   launch_node1,
-  output     [1:0]   launch_live,
+  output reg [9:0]   launch_node0,
+  output reg [9:0]   launch_node1,
+  output reg [1:0]   launch_live,
   output reg [19:0]  launch_best0,
   output reg [19:0]  launch_best1,
-  output     [1:0]   launch_hit,
-  output     [1:0]   launch_corrected,
-  output     [1:0]   launch_uncorrectable,
+  output reg [1:0]   launch_hit,
+  output reg [1:0]   launch_corrected,
+  output reg [1:0]   launch_uncorrectable,
   output reg         launch_swap,
   output reg [1:0]   launch_write_lane,
   output reg [4:0]   launch_write_level,
@@ -166,11 +166,19 @@ module lpm_ingress (
     .gated_clock (launch_write_clk)
   );
 
+  // A new record starts at the root block, still descending, with no flags. These fields
+  // have launch registers of their own so that every hop input of the first slice is
+  // driven by one register, as at every other hop.
   always @(posedge launch0_clk) begin
     launch_key0 <= swap ? port_addr1 : port_addr0;
     launch_net0 <= swap ? port_net1 : port_net0;
     launch_tag0 <= swap ? port_tag1 : port_tag0;
     launch_best0 <= swap ? port_route1 : port_route0;
+    launch_node0 <= {6'd0, swap ? port_addr1[127:124] : port_addr0[127:124]};
+    launch_live[0] <= 1'b1;
+    launch_hit[0] <= 1'b0;
+    launch_corrected[0] <= 1'b0;
+    launch_uncorrectable[0] <= 1'b0;
   end
 
   always @(posedge launch1_clk) begin
@@ -178,6 +186,11 @@ module lpm_ingress (
     launch_net1 <= swap ? port_net0 : port_net1;
     launch_tag1 <= swap ? port_tag0 : port_tag1;
     launch_best1 <= swap ? port_route0 : port_route1;
+    launch_node1 <= {6'd0, swap ? port_addr0[127:124] : port_addr1[127:124]};
+    launch_live[1] <= 1'b1;
+    launch_hit[1] <= 1'b0;
+    launch_corrected[1] <= 1'b0;
+    launch_uncorrectable[1] <= 1'b0;
   end
 
   always @(posedge launch_write_clk) begin
@@ -185,13 +198,5 @@ module lpm_ingress (
     launch_write_node <= head_entry[73:64];
     launch_write_word <= head_entry[63:0];
   end
-
-  // A new record starts at the root block, still descending, with no flags.
-  assign launch_node0 = {6'd0, launch_key0[127:124]};
-  assign launch_node1 = {6'd0, launch_key1[127:124]};
-  assign launch_live = 2'b11;
-  assign launch_hit = 2'b00;
-  assign launch_corrected = 2'b00;
-  assign launch_uncorrectable = 2'b00;
 
 endmodule
