@@ -147,9 +147,13 @@ Cases found on the specification
        about 575 um from the clock pin, which needs about 345 ps of clock
        alone.
      - medium
-     - The result port registers get a clock latency bound of their own, fed
-       from an early branch of the tree (top floorplan).
-     - top clock tree and port timing (*open*)
+     - The result pins and registers move to the north edge above the clock
+       pin, about 230 um from it. The top's tree may take at most 250 ps to its
+       registers, and the result outputs are constrained to 665 ps (415 + 250)
+       from the mean clock arrival. An early branch was not used, because it
+       would break the port skew bar.
+     - trial tree on the placed top (379 ps against 393); routed top timing
+       (*open*)
    * - R15
      - The plan's extended Hamming code puts a 64-input overall parity into
        the second cycle of every level, behind 240 ps of SRAM read.

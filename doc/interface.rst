@@ -13,7 +13,9 @@ Top ports
 ---------
 
 All inputs are sampled and all outputs are driven on the rising edge of the
-clock named in the table. Every output comes straight from a register.
+clock named in the table. Every output comes straight from a register. Timing
+assumes that a BUFx4 cell of the kit drives every input and that every output
+carries 4 fF.
 
 .. list-table::
    :header-rows: 1
