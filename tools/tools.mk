@@ -29,6 +29,8 @@ endef
 # EQUIVALENCE
 # $(call prove_equivalence,LEVEL,DATABASE). The checker refuses paths through links
 # and inputs in its own folder, so it runs in the resolved folder with inputs in in/.
+# With two clocks the proof needs control_rule off, which leaves glitches and crossings
+# to the crossing check of sign-off.
 define prove_equivalence
 	rm -rf $($(1)_DIR)/equiv
 	mkdir -p $($(1)_DIR)/equiv/in
@@ -50,6 +52,7 @@ define prove_equivalence
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$($(1)_CLOCKS))]"; \
+	  $(if $(word 2,$($(1)_CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: {$(subst $(space),$(comma) ,$(foreach pin,$($(1)_SCAN_ENABLES),$(pin):0))}" | sed 's/:0/: 0/g'; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
