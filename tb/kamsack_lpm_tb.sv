@@ -5,7 +5,7 @@ module kamsack_lpm_tb;
   localparam int LATENCY = 108;
   localparam int MAX_VERSIONS = 16;
   localparam real FABRIC_HALF_NS = 1.0;
-  localparam real AHB_LEAD_NS = 0.2;        // master drives this long before a fabric edge
+  localparam real AHB_SETUP_NS = 0.2;        // master drives this long before a fabric edge
   localparam real SYNC_MARGIN_NS = 12.0;    // retire seen on the bus after at most this
 
   // REGISTER MAP
@@ -627,7 +627,7 @@ module kamsack_lpm_tb;
     done_resp[slot] = resp;
     done_rdata[slot] = rdata;
     done_waits[slot] = waits;
-    done_ns[slot] = $realtime + AHB_LEAD_NS;
+    done_ns[slot] = $realtime + AHB_SETUP_NS;
     done_version[slot] = data_version;
     if (request.expect_resp == 2'(OKAY) && resp)
       fail($sformatf("AHB %s of %03h ended with ERROR", request.write ? "write" : "read", request.addr));
@@ -653,13 +653,13 @@ module kamsack_lpm_tb;
     @(posedge fabric_clk);
     forever begin
       @(negedge fabric_clk);
-      #(FABRIC_HALF_NS - AHB_LEAD_NS);
+      #(FABRIC_HALF_NS - AHB_SETUP_NS);
       fabric_step();
     end
   end
 
   task automatic fabric_step();
-    real edge_ns = $realtime + AHB_LEAD_NS;
+    real edge_ns = $realtime + AHB_SETUP_NS;
     bit ready;
     bit taken;
 

@@ -1,4 +1,4 @@
-  // HELPERS FOR THE RUNS
+  // COMMON STEPS OF THE RUNS
   function automatic void expect_no_wait(int first_id, int last_id, string what);
     for (int id = first_id; id <= last_id; id++)
       if (done[id % RING] && done_waits[id % RING] != 0)
