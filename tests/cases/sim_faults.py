@@ -33,7 +33,10 @@ def chains_of(args):
     modules = {}
     for path in args.netlist:
         modules.update(scan_chains.parse_netlist(path))
-    directions = scan_chains.parse_directions(args.models)
+    models = list(args.models)
+    if args.model_list:
+        models += open(args.model_list).read().split()
+    directions = scan_chains.parse_directions(models)
     top = modules[args.top]
     submodules = {name: module for name, module in modules.items() if name != args.top}
     summaries = {name: scan_chains.trace_module(module, directions, {}, {})
@@ -103,6 +106,24 @@ def scan_mixed(args):
     print(f"{args.out}: {one} moved to chain 9 and {two} to chain 8")
 
 
+def chain_length(args):
+    """One chain one flop longer in a copy of the chain report and of the bench parameters."""
+    os.makedirs(args.out, exist_ok=True)
+    report = open(args.report).read()
+    report = replace_once(report, r"^(chain " + str(args.chain) + r" (?:clock \S+ )?flops )(\d+)",
+                          lambda match: match.group(1) + str(int(match.group(2)) + 1), f"chain {args.chain} in the report")
+    open(os.path.join(args.out, "scan_chains.txt"), "w").write(report)
+    parameters = open(args.parameters).read()
+    line = re.search(r"^localparam int LENGTH \[CHAINS\] = '\{([^}]*)\};", parameters, re.M)
+    if not line:
+        sys.exit("cannot plant the fault: no LENGTH in the parameters")
+    lengths = [int(value) for value in line.group(1).split(",")]
+    lengths[args.chain] += 1
+    parameters = parameters.replace(line.group(1), ", ".join(str(value) for value in lengths))
+    open(os.path.join(args.out, "scan_chains.svh"), "w").write(parameters)
+    print(f"{args.out}: chain {args.chain} given {lengths[args.chain]} flops")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -116,10 +137,18 @@ def main():
         command = commands.add_parser(name)
         command.add_argument("--netlist", action="append", required=True, help="netlist, the one to change last")
         command.add_argument("--models", action="append", default=[])
+        command.add_argument("--model-list")
         command.add_argument("--top", required=True)
         command.add_argument("--chain", type=int, default=3)
         command.add_argument("--out", required=True)
         command.set_defaults(plant=plant)
+
+    length = commands.add_parser("chain_length")
+    length.add_argument("--report", required=True)
+    length.add_argument("--parameters", required=True)
+    length.add_argument("--chain", type=int, default=6)
+    length.add_argument("--out", required=True, help="folder for the copies")
+    length.set_defaults(plant=chain_length)
 
     args = parser.parse_args()
     args.plant(args)
