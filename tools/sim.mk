@@ -1,0 +1,145 @@
+# SIMULATION
+SIM_DIR := $(BUILD)/sim
+SIM_STAGE ?= 3_place
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM_EXE) sim --timescale 1ns/1ps --threads $(SIM_THREADS)
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+
+# The kit models only its RVT cells. The other flavours are copies under their own names.
+SIM_CELL_MODELS := $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SIM_SRAM_MODEL := tb/models/fakeram_256x64.v
+SIM_RTL := $(sort $(lpm_slice_RTL) $(kamsack_lpm_RTL)) tb/models/ICGx1_ASAP7_75t_R.v $(SIM_SRAM_MODEL)
+SIM_SLICES := u_slice0,u_slice1,u_slice2,u_slice3,u_slice4,u_slice5,u_slice6,u_slice7
+
+$(SIM_DIR)/models/cells.f: $(SIM_CELL_MODELS) tools/sim.mk
+	@[ -n "$(SIM_CELL_MODELS)" ] || { echo "no cell models in $(KIT_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(SIM_DIR)/models && mkdir -p $(SIM_DIR)/models
+	for model in $(SIM_CELL_MODELS); do \
+	  for flavour in $(KIT_VTS); do \
+	    copy=$(abspath $(SIM_DIR))/models/$${flavour}_$$(basename $$model); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $$copy; \
+	    echo $$copy >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+
+# NETLISTS
+# Written from the current database on every run, with the chain report of the same moment.
+$(SIM_DIR)/netlist/%.v: $(BUILD)/flow/%/$(SIM_STAGE).odb FORCE
+	@mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@.new $(LAYOUT_EXE) -exit -no_init -threads $(SIM_THREADS) flow/write_netlist.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	cp $(BUILD)/flow/$*/reports/scan_chains.txt $(SIM_DIR)/netlist/$*.chains.txt
+	mv $@.new $@
+
+SIM_NETLISTS := $(SIM_DIR)/netlist/lpm_slice.v $(SIM_DIR)/netlist/kamsack_lpm.v
+
+# FOUR-STATE RESET
+# $(call four_state,NAME,SOURCES,RUN)
+define four_state
+	@mkdir -p $(SIM_DIR)/four_state
+	printf '%s\n' $(abspath $(2)) $(abspath tb/four_state_tb.sv) > $(SIM_DIR)/four_state/$(1).f
+	$(3) -f $(SIM_DIR)/four_state/$(1).f --top four_state_tb > $(SIM_DIR)/four_state/$(1).log 2>&1 \
+	  || { grep -E 'FAIL|error' $(SIM_DIR)/four_state/$(1).log | head -30; echo "four-state $(1): failed"; exit 1; }
+	grep -q '^FOUR-STATE PASS' $(SIM_DIR)/four_state/$(1).log || { tail -20 $(SIM_DIR)/four_state/$(1).log; exit 1; }
+	sed -n '/ output /,$$p' $(SIM_DIR)/four_state/$(1).log
+endef
+
+.PHONY: four-state four-state-faults
+four-state: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
+	$(call four_state,rtl,$(SIM_RTL),$(SIM_RUN))
+	$(call four_state,netlist,$(shell cat $(SIM_DIR)/models/cells.f 2>/dev/null) $(SIM_SRAM_MODEL) $(SIM_NETLISTS),$(SIM_NETLIST_RUN))
+
+# The bench must refuse the RTL with the reset of one result flag removed.
+four-state-faults:
+	rm -rf $(SIM_DIR)/four_state_faults && mkdir -p $(SIM_DIR)/four_state_faults
+	$(PYTHON) tests/cases/sim_faults.py reset_removed --out $(SIM_DIR)/four_state_faults/rtl $(filter rtl/%,$(SIM_RTL))
+	printf '%s\n' $(abspath $(SIM_DIR)/four_state_faults/rtl)/*.v $(abspath $(filter tb/%,$(SIM_RTL)) tb/four_state_tb.sv) \
+	  > $(SIM_DIR)/four_state_faults/rtl.f
+	@if $(SIM_RUN) -f $(SIM_DIR)/four_state_faults/rtl.f --top four_state_tb > $(SIM_DIR)/four_state_faults/rtl.log 2>&1; then \
+	  echo "four-state bench passed the RTL without the reset of res0_hit"; exit 1; \
+	fi
+	@grep -q 'res0_hit is unknown' $(SIM_DIR)/four_state_faults/rtl.log \
+	  || { echo "four-state bench failed the faulty RTL, but not on res0_hit"; tail -20 $(SIM_DIR)/four_state_faults/rtl.log; exit 1; }
+	@echo "refused the RTL without the reset of res0_hit: $$(grep -m1 'res0_hit is unknown' $(SIM_DIR)/four_state_faults/rtl.log)"
+
+# SCAN SHIFT
+SIM_SCAN_MODELS = --model-list $(SIM_DIR)/models/cells.f --models $(SIM_SRAM_MODEL)
+SIM_SCAN_SLICE_NETLIST = --netlist $(SIM_DIR)/netlist/lpm_slice.v --top lpm_slice
+SIM_SCAN_SLICE = $(SIM_SCAN_SLICE_NETLIST) --report $(SIM_DIR)/netlist/lpm_slice.chains.txt
+SIM_SCAN_TOP = --netlist $(SIM_DIR)/netlist/lpm_slice.v --netlist $(SIM_DIR)/netlist/kamsack_lpm.v --top kamsack_lpm \
+  --report $(SIM_DIR)/netlist/kamsack_lpm.chains.txt --inner-report $(SIM_DIR)/netlist/lpm_slice.chains.txt \
+  --through $(SIM_SLICES)
+
+# $(call scan_chains,DIR,TRACE OPTIONS)
+define scan_chains
+	@mkdir -p $(1)
+	$(PYTHON) scripts/scan_chains.py $(2) $(SIM_SCAN_MODELS) --parameters $(1)/scan_chains.svh > $(1)/chains.log \
+	  || { cat $(1)/chains.log; exit 1; }
+	cat $(1)/chains.log
+endef
+
+# $(call scan_shift,DIR,NETLISTS,DEFINES,LOG)
+define scan_shift
+	printf '%s\n' $(shell cat $(SIM_DIR)/models/cells.f 2>/dev/null) $(abspath $(SIM_SRAM_MODEL) $(2) tb/scan_shift_tb.sv) > $(4).f
+	$(SIM_NETLIST_RUN) -f $(4).f --top scan_shift_tb +incdir+$(abspath $(1)) $(3) > $(4) 2>&1
+endef
+
+.PHONY: scan-shift scan-shift-faults
+scan-shift: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
+	$(call scan_chains,$(SIM_DIR)/scan/lpm_slice,$(SIM_SCAN_SLICE))
+	$(call scan_shift,$(SIM_DIR)/scan/lpm_slice,$(SIM_DIR)/netlist/lpm_slice.v,,$(SIM_DIR)/scan/lpm_slice/shift.log) \
+	  || { grep -E 'FAIL|error' $(SIM_DIR)/scan/lpm_slice/shift.log | head -20; exit 1; }
+	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan/lpm_slice/shift.log
+	sed -n '/^chain /,$$p' $(SIM_DIR)/scan/lpm_slice/shift.log
+	$(call scan_chains,$(SIM_DIR)/scan/kamsack_lpm,$(SIM_SCAN_TOP))
+	$(call scan_shift,$(SIM_DIR)/scan/kamsack_lpm,$(SIM_NETLISTS),+define+SCAN_TOP,$(SIM_DIR)/scan/kamsack_lpm/shift.log) \
+	  || { grep -E 'FAIL|error' $(SIM_DIR)/scan/kamsack_lpm/shift.log | head -20; exit 1; }
+	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan/kamsack_lpm/shift.log
+	sed -n '/^chain /,$$p' $(SIM_DIR)/scan/kamsack_lpm/shift.log
+
+# Each planted fault must be refused both by the chain trace and by the shift run, which
+# keeps the lengths and polarities of the good netlist.
+SIM_FAULT_DIR := $(SIM_DIR)/scan_faults
+
+# $(call refuse_scan_fault,NAME,TRACE OPTIONS,NETLISTS,DEFINES,PARAMETER FOLDER)
+define refuse_scan_fault
+	@if $(PYTHON) scripts/scan_chains.py $(2) $(SIM_SCAN_MODELS) > $(SIM_FAULT_DIR)/$(1).chains.log; then \
+	  echo "chain trace passed the $(1) fault"; exit 1; \
+	fi
+	@grep -q '^SCAN CHAINS FAILED' $(SIM_FAULT_DIR)/$(1).chains.log || { cat $(SIM_FAULT_DIR)/$(1).chains.log; exit 1; }
+	@echo "chain trace refused $(1): $$(grep -A1 FAILED $(SIM_FAULT_DIR)/$(1).chains.log | tail -1)"
+	@printf '%s\n' $$(cat $(SIM_DIR)/models/cells.f) $(abspath $(SIM_SRAM_MODEL) $(3) tb/scan_shift_tb.sv) \
+	  > $(SIM_FAULT_DIR)/$(1).f
+	@if $(SIM_NETLIST_RUN) -f $(SIM_FAULT_DIR)/$(1).f --top scan_shift_tb +incdir+$(abspath $(5)) $(4) \
+	    > $(SIM_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "shift run passed the $(1) fault"; exit 1; \
+	fi
+	@grep -q '^SCAN FAIL' $(SIM_FAULT_DIR)/$(1).log || { tail -20 $(SIM_FAULT_DIR)/$(1).log; exit 1; }
+	@echo "shift run refused $(1): $$(grep -m1 '^SCAN FAIL' $(SIM_FAULT_DIR)/$(1).log)"
+endef
+
+SIM_FAULT_TOP = --netlist $(SIM_DIR)/netlist/lpm_slice.v --netlist $(SIM_FAULT_DIR)/mixed.v --top kamsack_lpm \
+  --report $(SIM_DIR)/netlist/kamsack_lpm.chains.txt --inner-report $(SIM_DIR)/netlist/lpm_slice.chains.txt \
+  --through $(SIM_SLICES)
+
+scan-shift-faults: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
+	rm -rf $(SIM_FAULT_DIR) && mkdir -p $(SIM_FAULT_DIR)
+	$(call scan_chains,$(SIM_FAULT_DIR)/lpm_slice,$(SIM_SCAN_SLICE)) > /dev/null
+	$(call scan_chains,$(SIM_FAULT_DIR)/kamsack_lpm,$(SIM_SCAN_TOP)) > /dev/null
+	$(PYTHON) tests/cases/sim_faults.py scan_cut $(SIM_SCAN_SLICE_NETLIST) $(SIM_SCAN_MODELS) --chain 3 \
+	  --out $(SIM_FAULT_DIR)/cut.v
+	$(PYTHON) tests/cases/sim_faults.py scan_inverted $(SIM_SCAN_SLICE_NETLIST) $(SIM_SCAN_MODELS) --chain 5 \
+	  --out $(SIM_FAULT_DIR)/inverted.v
+	$(PYTHON) tests/cases/sim_faults.py chain_length --report $(SIM_DIR)/netlist/lpm_slice.chains.txt \
+	  --parameters $(SIM_FAULT_DIR)/lpm_slice/scan_chains.svh --chain 6 --out $(SIM_FAULT_DIR)/length
+	$(PYTHON) tests/cases/sim_faults.py scan_mixed --netlist $(SIM_DIR)/netlist/lpm_slice.v \
+	  --netlist $(SIM_DIR)/netlist/kamsack_lpm.v --top kamsack_lpm $(SIM_SCAN_MODELS) --out $(SIM_FAULT_DIR)/mixed.v
+	$(call refuse_scan_fault,cut,--netlist $(SIM_FAULT_DIR)/cut.v --top lpm_slice \
+	  --report $(SIM_DIR)/netlist/lpm_slice.chains.txt,$(SIM_FAULT_DIR)/cut.v,,$(SIM_FAULT_DIR)/lpm_slice)
+	$(call refuse_scan_fault,inverted,--netlist $(SIM_FAULT_DIR)/inverted.v --top lpm_slice \
+	  --report $(SIM_DIR)/netlist/lpm_slice.chains.txt,$(SIM_FAULT_DIR)/inverted.v,,$(SIM_FAULT_DIR)/lpm_slice)
+	$(call refuse_scan_fault,length,$(SIM_SCAN_SLICE_NETLIST) --report $(SIM_FAULT_DIR)/length/scan_chains.txt,\
+	  $(SIM_DIR)/netlist/lpm_slice.v,,$(SIM_FAULT_DIR)/length)
+	$(call refuse_scan_fault,mixed,$(SIM_FAULT_TOP),$(SIM_DIR)/netlist/lpm_slice.v $(SIM_FAULT_DIR)/mixed.v,\
+	  +define+SCAN_TOP,$(SIM_FAULT_DIR)/kamsack_lpm)
