@@ -135,3 +135,4 @@ endef
 
 include $(wildcard flow/*/level.mk)
 include ci.mk
+include tools/sim.mk
