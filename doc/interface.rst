@@ -371,7 +371,10 @@ Fabric reset (``fabric_rst_n`` alone):
 Either reset reaches the other domain through a request that is held until the
 other domain has acknowledged it, however short the reset pulse. Both sides of
 the FIFO and of the counter handshake stay in reset until that exchange ends,
-so the FIFO pointers never disagree. ``READY`` rises after it ends.
+so the FIFO pointers never disagree. ``READY`` rises after it ends. Each
+domain starts its request only when its own reset has ended, so after a fabric
+reset ``READY`` reads 0 in every read whose address phase is sampled up to
+edge 6, however long the reset was.
 
 With ``test_mode`` high the synchronizers are bypassed and each reset pin acts
 directly on its domain.

@@ -140,6 +140,8 @@ the two clocks drift against each other.
        alone. Transfers at edges 0 and 1 must be ignored, ``REWRITE`` reads
        1, the staging registers read 0, and the lane that missed the entry must
        keep the old word through later empty slots until software rewrites it.
+       Then fabric resets of 30 to 41 cycles, each followed by reads of
+       ``STATUS`` up to edge 6 that must all show ``READY`` at 0.
      - R4, second review (b)
    * - ``rewrite``
      - a child block at level 21 and then its parent at level 20, a lookup
@@ -165,7 +167,14 @@ the two clocks drift against each other.
      - bus rules
 
 Cases R3, R6 and R8 to R10 of the design review are covered by timing, the
-four-state simulation and the layout checks, not by this bench. The bench's
+four-state simulation and the layout checks, not by this bench.
+
+Two checks of our own stand beside the bench. ``make four-state`` runs a short
+reset bench in four states on the RTL and on the placed netlists of both
+levels, and fails when any output is unknown after reset (case R6).
+``make scan-shift`` traces every scan chain of the placed netlists against the
+flow's chain report and shifts random bits through all of them. Each has a
+``-faults`` target that plants known faults and must see them refused. The bench's
 check for unknown outputs means nothing in Verilator, which has two states.
 
 Running it

@@ -322,6 +322,18 @@
     write_register(STATUS, 32'h1);
     expect_status(4'b0010, 4'b1111, "after clearing REWRITE");
     lookup_cycles(300);
+
+    // The exchange with the lookup side starts only once a fabric reset ends, so READY stays
+    // low up to edge 6 after even a long reset. The first two reads fall in reset, and the
+    // lengths move the end of the reset against a request that ran early.
+    for (int length = 30; length < 42; length++) begin
+      pulse_fabric_reset(length);
+      repeat (7)
+        void'(issue(1'b0, STATUS, 32'h0, OKAY, 32'h0, 32'h2));
+      bus_idle();
+      wait_ready();
+    end
+    lookup_cycles(100);
   endtask
 
   // DEPENDENT WRITES
