@@ -17,7 +17,7 @@ ci.mutants:
 ci.slice:
 	$(MAKE) --no-print-directory lpm_slice.place
 	$(MAKE) --no-print-directory lpm_slice.floorplan-check lpm_slice.slvt
-	$(MAKE) --no-print-directory lpm_slice.check-faults
+	$(MAKE) --no-print-directory lpm_slice.check-faults lpm_slice.floorplan-check-faults
 	$(MAKE) --no-print-directory lpm_slice.equiv
 
 ci.early: ci.slice
