@@ -80,19 +80,17 @@ module lpm_level #(
   end
 
   // WRITE FIELDS
-  wire issue_write_clock;
-  wire read_write_clock;
-  wire update_write_clock;
-  wire issue_write_enable = (|in_write_lane) | ~reset_n;
-  wire read_write_enable = (|issue_write_lane) | ~reset_n;
-  wire update_write_enable = (|read_write_lane) | ~reset_n;
-
-  lpm_clock_gate u_issue_write_gate (
-    .clock       (clock),
-    .enable      (issue_write_enable),
-    .test_enable (scan_en),
-    .gated_clock (issue_write_clock)
-  );
+  // Each lane has its own copy of the issue stage's write fields, to be placed beside its SRAM
+  // row, so that write data and address can enter the channels from the outer band rather than
+  // past the read data. Lane 0's copy also feeds the read stage.
+  wire [4:0]  lane0_write_level;
+  wire [9:0]  lane0_write_node;
+  wire [63:0] lane0_write_word;
+  wire        read_write_clock;
+  wire        update_write_clock;
+  wire        issue_write_enable = (|in_write_lane) | ~reset_n;
+  wire        read_write_enable = (|issue_write_lane) | ~reset_n;
+  wire        update_write_enable = (|read_write_lane) | ~reset_n;
 
   lpm_clock_gate u_read_write_gate (
     .clock       (clock),
@@ -108,9 +106,6 @@ module lpm_level #(
     .gated_clock (update_write_clock)
   );
 
-  reg [4:0]  issue_write_level;
-  reg [9:0]  issue_write_node;
-  reg [63:0] issue_write_word;
   reg [4:0]  read_write_level;
   reg [9:0]  read_write_node;
   reg [63:0] read_write_word;
@@ -118,16 +113,10 @@ module lpm_level #(
   reg [9:0]  update_write_node;
   reg [63:0] update_write_word;
 
-  always @(posedge issue_write_clock) begin
-    issue_write_level <= in_write_level;
-    issue_write_node <= in_write_node;
-    issue_write_word <= in_write_word;
-  end
-
   always @(posedge read_write_clock) begin
-    read_write_level <= issue_write_level;
-    read_write_node <= issue_write_node;
-    read_write_word <= issue_write_word;
+    read_write_level <= lane0_write_level;
+    read_write_node <= lane0_write_node;
+    read_write_word <= lane0_write_word;
   end
 
   always @(posedge update_write_clock) begin
@@ -142,11 +131,37 @@ module lpm_level #(
   assign out_write_node = update_write_node;
   assign out_write_word = update_write_word;
 
-  wire write_here = issue_write_level == WRITE_LEVEL;
-  wire [1:0] write_bank = issue_write_node[9:8] & BANK_MASK;
-
   generate
     for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
+
+      // ISSUE WRITE FIELDS
+      // Both copies load on either lane's write enable, so they always hold the same value.
+      reg [4:0]  issue_write_level;
+      reg [9:0]  issue_write_node;
+      reg [63:0] issue_write_word;
+      wire       issue_write_clock;
+
+      lpm_clock_gate u_issue_write_gate (
+        .clock       (clock),
+        .enable      (issue_write_enable),
+        .test_enable (scan_en),
+        .gated_clock (issue_write_clock)
+      );
+
+      always @(posedge issue_write_clock) begin
+        issue_write_level <= in_write_level;
+        issue_write_node <= in_write_node;
+        issue_write_word <= in_write_word;
+      end
+
+      if (lane == 0) begin : pipeline
+        assign lane0_write_level = issue_write_level;
+        assign lane0_write_node = issue_write_node;
+        assign lane0_write_word = issue_write_word;
+      end
+
+      wire       write_here = issue_write_level == WRITE_LEVEL;
+      wire [1:0] write_bank = issue_write_node[9:8] & BANK_MASK;
 
       // ISSUE STAGE
       reg         issue_valid;
@@ -213,19 +228,19 @@ module lpm_level #(
       end
 
       // READ STAGE
-      reg             read_valid;
-      reg [127:0]     read_key;
-      reg [3:0]       read_net;
-      reg [11:0]      read_tag;
-      reg [9:0]       read_node;
-      reg             read_live;
-      reg [19:0]      read_best;
-      reg             read_hit;
-      reg             read_corrected;
-      reg             read_uncorrectable;
-      reg [BANKS-1:0] read_select;
-      wire            read_clock;
-      wire            read_enable = issue_valid | ~reset_n;
+      reg               read_valid;
+      reg [127:0]       read_key;
+      reg [3:0]         read_net;
+      reg [11:0]        read_tag;
+      reg [9:0]         read_node;
+      reg               read_live;
+      reg [19:0]        read_best;
+      reg               read_hit;
+      reg               read_corrected;
+      reg               read_uncorrectable;
+      reg [4*BANKS-1:0] read_select;  // a copy of the bank select for each 16 bits of the word
+      wire              read_clock;
+      wire              read_enable = issue_valid | ~reset_n;
 
       lpm_clock_gate u_read_gate (
         .clock       (clock),
@@ -251,17 +266,21 @@ module lpm_level #(
         read_hit <= issue_hit;
         read_corrected <= issue_corrected;
         read_uncorrectable <= issue_uncorrectable;
-        read_select <= bank_selected;
+        read_select <= {4{bank_selected}};
       end
 
       // Banks that were not enabled give no defined data, so the mux uses the registered select.
+      // Each group of 16 bits takes its own copy of the select, because a single register could
+      // not reach all 64 mux gates along the channel mouth within the cycle.
       reg [63:0] word;
       integer    index;
+      integer    data_bit;
 
       always @* begin
         word = 64'd0;
         for (index = 0; index < BANKS; index = index + 1)
-          word = word | (read_data[64 * index +: 64] & {64{read_select[index]}});
+          for (data_bit = 0; data_bit < 64; data_bit = data_bit + 1)
+            word[data_bit] = word[data_bit] | (read_data[64 * index + data_bit] & read_select[BANKS * (data_bit / 16) + index]);
       end
 
       // Check and raw count
