@@ -13,3 +13,5 @@ top placement without spine regions,kamsack_lpm,detailed placement,21.5,0.0,35.7
 top placement with 100 ps scan budgets outside shift mode,kamsack_lpm,detailed placement,15.8,0.0,27.8,,not run,361215 core (top cells and taps 1512),top_result_port.rst
 top placement on views of the placed slice,kamsack_lpm,detailed placement,33.2,0.0,22.4,,not run,361215 core (top cells and taps 1573),top_slice_views.rst
 top placement on views of the placed slice with the lower row on its track grid,kamsack_lpm,detailed placement,17.7,0.0,26.7,,not run,361215 core (top cells and taps 1604),top_slice_views.rst
+slice placement with bank select copies and write fields per lane,lpm_slice,detailed placement,-95.3,-479.5,29.4,,not run,27285 core,slice_select_copies.rst
+slice placement with bank select copies and write fields per lane,lpm_slice,placement repair,25.8,0.0,28.6,0 (trial global route),not run,27285 core (cells and taps 3383),slice_select_copies.rst
