@@ -122,7 +122,7 @@ the two clocks drift against each other.
      - lane 0 never idle and lane 1 idle once in 63 cycles, so every write
        needs the lane swap. Same checks as ``alternate``, and the FIFO must
        drain.
-     - second review (a)
+     - R11
    * - ``fifo_full``
      - four commits with no empty slot fill the FIFO, the fifth holds the bus
        until slots return, and the updates land in commit order.
@@ -134,7 +134,7 @@ the two clocks drift against each other.
        and a held commit that must end in ERROR, after which no dropped entry
        may appear; two cycles with a commit, a counter read and keys in the
        first cycle after the reset.
-     - R4, R5, second review (c)
+     - R4, R5, R13, R16
    * - ``fabric_reset``
      - one lane takes an entry and the other does not, then a fabric reset
        alone. Transfers at edges 0 and 1 must be ignored, ``REWRITE`` reads
@@ -142,7 +142,7 @@ the two clocks drift against each other.
        keep the old word through later empty slots until software rewrites it.
        Then fabric resets of 30 to 41 cycles, each followed by reads of
        ``STATUS`` up to edge 6 that must all show ``READY`` at 0.
-     - R4, second review (b)
+     - R4, R12
    * - ``rewrite``
      - a child block at level 21 and then its parent at level 20, a lookup
        reset of two cycles right behind them, ``REWRITE`` read back, the table
