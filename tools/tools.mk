@@ -63,3 +63,10 @@ define prove_equivalence
 	  status=$$?; tail -5 equiv.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status)"; exit 1; fi
 endef
+
+# LAYOUT CHECK
+# The layout check fails on any message of the timer's setup check except these. STA-3792 says
+# that several pins of a block's timing model are driven alike (the top sends u_slice0 its
+# level-0 node address as copies of key bits, and hit and corrected flags that stay zero), which
+# the model cannot represent and which neither hides nor adds a path.
+export LAYOUT_CHECK_ACCEPTED := STA-3792
