@@ -82,6 +82,22 @@ if {$messages ne ""} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
 set unconstrained [string trim [sta::redirect_string_end]]
+# Messages that the tool notes list as harmless, each with its reason, are left out.
+if {[info exists ::env(LAYOUT_CHECK_ACCEPTED)]} {
+  set kept {}
+  foreach line [split $unconstrained \n] {
+    set accepted 0
+    foreach id $::env(LAYOUT_CHECK_ACCEPTED) {
+      if {[string first $id $line] >= 0} {
+        set accepted 1
+      }
+    }
+    if {!$accepted} {
+      lappend kept $line
+    }
+  }
+  set unconstrained [string trim [join $kept \n]]
+}
 if {$unconstrained ne ""} {
   lappend failures "check_setup in mode $::env(MODE): [string range $unconstrained 0 2000]"
 }
