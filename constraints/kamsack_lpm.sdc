@@ -63,9 +63,7 @@ if {$mode eq "shift"} {
   set scan_delay 2000
 } else {
   set key_delay 330
-  # The next stage needs 415 ps, counted from our clock pin. The top's own clock tree may
-  # take 250 ps to reach the result registers, so the outputs are held to what this leaves.
-  set result_delay 665
+  set result_delay 415
   set ahb_delay 1000
   set scan_delay 100
 }
@@ -76,9 +74,23 @@ set_input_delay {*}$lookup_reference -max $key_delay $key_ports
 set_input_delay {*}$lookup_reference -min 0 $key_ports
 
 # RESULT PORT
+# The next stage takes the results 415 ps before its own edge, counted from our clock pin.
+# The result registers have a clock branch of their own that reaches them long before the
+# balanced tree reaches the rest of the top, so the outputs are timed against the clock
+# pin's edge rather than the mean arrival.
 set result_ports [get_ports {res0_* res1_*}]
-set_output_delay {*}$lookup_reference -max $result_delay $result_ports
-set_output_delay {*}$lookup_reference -min 0 $result_ports
+# Before the tree, the flow gives the result registers the head start that their branch will
+# have over the balanced tree (about 225 against 565 ps at SS), so that placement keeps the
+# paths into them short. The outputs then count from where the clock pin's edge will be.
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set tree_latency 565
+  set result_latency 225
+  set_clock_latency [expr {$result_latency - $tree_latency}] \
+    [get_pins {u_egress.res0_*/CLK u_egress.res1_*/CLK u_egress.u_result0_gate.u_icg/CLK u_egress.u_result1_gate.u_icg/CLK}]
+  set result_delay [expr {$result_delay + $tree_latency}]
+}
+set_output_delay -clock lookup_clk -max $result_delay $result_ports
+set_output_delay -clock lookup_clk -min 0 $result_ports
 
 # AHB-LITE PORT
 set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
@@ -101,9 +113,12 @@ set_input_delay {*}$fabric_reference -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$fabric_reference -max $scan_delay [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric_reference -min 0 [get_ports {scan_out[9]}]
 
-# The flow times scan_en from the clock edge, so that it gets a buffer tree across the die.
+# The flow times scan_en from the clock pin's edge, so that it gets a buffer tree across the
+# die that takes at most one period. It changes only between shift and capture, many clocks
+# away from any edge, so it needs no hold check.
 if {$mode eq "flow"} {
-  set_input_delay {*}$lookup_reference 0 [get_ports scan_en]
+  set_input_delay -clock lookup_clk 0 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # RESETS

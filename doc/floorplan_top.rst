@@ -158,7 +158,10 @@ Pins
 The key lanes are interleaved bit by bit (``key0_addr[127]``,
 ``key1_addr[127]``, and so on), which keeps the ingress lane swap short. The key
 pins stand 96 nm above the notch's edge, clear of its blockage by the M5
-wide-metal spacing.
+wide-metal spacing. Every pin is centred on the nearest track of its layer, so
+the spacings above vary by up to half a track. Off the tracks, the detailed
+router could reach a pin only against the layer's direction (see the run
+record "Clock tree and routing of the top").
 
 Power grid
 ----------
@@ -203,9 +206,17 @@ bumps of one net are 56.6 um apart on the diagonal. Bumps whose 16 um pad would
 reach the core edge or the notch are left out, which leaves 85 bumps of each
 net. Each bump feeds its net's M9 straps where they pass under its pad, two
 straps at the 8 um pitch, so a bump at (20, 20) feeds VDD at x 14.08 and
-22.08 um. The top's grid must hold
-the static drop to 2%, its share of the 3% budget. The drop has not been
-analysed yet.
+22.08 um. The top's grid must hold the static drop to 2%, its share of the 3%
+budget.
+
+Sign-off computes the drop with the bumps as its sources. ``make
+kamsack_lpm.bumps`` derives them from the final DEF by the rule above, as three
+points 6 um apart along each strap under a pad, and writes them to
+``signoff/kamsack_lpm.bumps.toml``, which the sign-off configuration includes.
+It fails when the rule gives other than 85 bumps of a net or a bump with no
+strap of its net under it. The platform gives M8 and M9 no resistance, so the
+final report sets them to the extraction rules' values before its own grid
+analysis.
 
 Clock
 -----
@@ -215,78 +226,86 @@ is close to the middle of the slices' clock pins, which lie along the spine at
 the centres of the slices' north edges from x 93 to 760 um. The farthest, on
 ``u_slice2`` and ``u_slice3``, are 430 and 470 um away.
 
-The result port is the tight one. Its output delay of 415 ps leaves
-833 - 25 - 415 = 393 ps, counted from the clock pin, for the clock's latency to
-the result registers, the flop and the output path. In the north-east corner,
-where the plan had them, the result registers would lie about 575 um from the
-clock pin, and the clock alone could need about 345 ps to get there (case R14
-of the design review). We settle it as follows.
+The clock tree stage balances the top's registers against the slices' own
+registers. The slice's timing views give its insertion delay (about 315 ps at
+SS and 190 ps at FF from its clock pin to its registers), and the tree builder
+brings the slice clock pins in that much before the top's registers. Every hop
+is then timed between registers clocked alike, the hops into ``u_slice0`` and
+out of ``u_slice7`` included. The tree uses SLVT buffers (BUFx16f at the root,
+BUFx12f to BUFx4f below) within a skew limit of 25 ps, with its wires priced
+at M5.
 
-* The result pins and registers move to the top of the channel between
-  ``u_slice5`` and ``u_slice6``, straight above the clock pin. The registers are
-  then about 230 um from the clock pin, closer than the far slices' clock pins,
-  and the tree reaches them within its own insertion delay. After global
-  placement a script puts each result register, and the buffers between it and
-  its pin, right behind the pin in the north margin.
-* The clock tree stage must bring the lookup clock to the top's own registers
-  with at most 250 ps of insertion at SS, and to every result register within
-  30 ps of their mean.
-* The result output delay in the constraints is 665 ps, the 415 ps of the next
-  stage plus the 250 ps of clock insertion. This holds the path from a result
-  register to its pin to 143 ps in every stage, and sign-off checks it too.
-  The limit asks for at least 415 ps.
+The result port cannot wait for that tree. The next stage takes the results
+415 ps before its own edge, counted from our clock pin, which leaves
+833 - 25 - 415 = 393 ps for the clock's latency to the result registers, the
+flop and the output path. The result pins and registers therefore sit at the
+top of the channel between ``u_slice5`` and ``u_slice6``, straight above the
+clock pin, and after global placement a script puts each result register, and
+the buffers between it and its pin, right behind the pin in the north margin.
+After the tree is built, ``result_clock.tcl`` takes the result registers off it:
 
-``make kamsack_lpm.clock-trial`` builds a trial tree on a copy of the placed
-top (default tree builder, SLVT buffers, clock wires priced at M5) and reports
-the latencies at SS and the result port's time counted from the clock pin. The
-figures rest on estimated wires and on a stand-in view of the slice with no
-insertion delay of its own, so they are estimates.
+* two buffers beside the clock pin start a branch of their own, which drives
+  the result registers' two clock gates, and through a buffer in the north
+  margin the two result registers on the free clock;
+* small buffers go in front of the free registers until they arrive within
+  10 ps of the gated ones, and in front of the branch while the result
+  registers stay under 245 ps at SS.
+
+The rule for the clock tree stage is that every result register is reached
+within 250 ps at SS, and within 30 ps of the result registers' mean at every
+corner. Every other register on a port path must lie within sign-off's bar of
+the mean arrival at the top's registers, 5% of the period or 30 ps, whichever
+is more (41.7 ps for ``lookup_clk`` and 100 ps for ``fabric_clk``). ``make
+kamsack_lpm.port-skew`` measures both on the final layout with its SPEF, at SS
+and FF, and ``make kamsack_lpm.port-skew-faults`` gives it two layouts with a
+clocking fault (a key port register on the result branch, a result register on
+the balanced tree), which it must refuse.
+
+The result outputs are constrained from the clock pin's edge, 415 ps before
+the next one, and sign-off times them the same way (``against = "pin"`` for
+``res*``) and lists the result registers as clocked apart from the mean. The
+paths from the egress into the result registers lose the branch's head start,
+about 320 ps at SS (506 against 184 ps). Before the tree exists, the flow's
+constraints give the result registers and their clock gates that head start as
+an ideal latency, so that placement keeps these paths short, and the clock tree
+stage removes it.
+
+The figures below are from the routed top on views of the routed slice, with
+extracted parasitics. They mark the clock at each register midway between its
+early and late arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - registers
-     - count
-     - mean (ps)
-     - latest (ps)
-   * - result port
-     - 72
-     - 244.3
-     - 246.3
-   * - key port
-     - 290
-     - 230.0
-     - 237.8
-   * - launch to ``u_slice0``
-     - 413
-     - 230.3
-     - 239.4
-   * - egress capture
-     - 73
-     - 233.5
-     - 249.6
-   * - all of the top's own
-     - 1374
-     - 230.6
-     - 249.6
+     - SS (ps)
+     - FF (ps)
+   * - the top's, ``lookup_clk``, mean
+     - 506.1
+     - 329.4
+   * - result registers
+     - 179.9 to 190.9
+     - 122.7 to 130.8
+   * - port registers off the mean, ``lookup_clk``
+     - +12.2 to +24.7
+     - +5.9 to +12.2
+   * - the top's, ``fabric_clk``, mean
+     - 217.9
+     - 162.6
+   * - port registers off the mean, ``fabric_clk``
+     - -3.0 to +1.4
+     - -2.7 to +1.8
 
-The result port then takes 379.4 ps from the clock pin (``res1_next_hop[4]``),
-14 ps inside the 393 ps. The slice clock pins came out between 223 and 248 ps.
-The trial tree changes with the placement: on an earlier placement it put the
-result registers at 279.5 ps and missed by 8 ps, which is why the rule is stated
-for the tree stage rather than left to the default tree.
-
-The slice's own insertion will add to its pins' latency, and the top's
-registers must then be balanced against the slices' registers on the hops into
-``u_slice0`` and out of ``u_slice7``. If that pushes the top's tree past 250 ps,
-the launch registers get their own later branch, so that the step falls on the
-ingress-to-launch paths inside the top, where hold repair can pay for it.
+The result port then takes 322 ps from the clock pin at SS, 72 ps inside the
+393 ps. The slices' registers come in at a mean of 502 to 525 ps at SS in flat
+timing, within 19 ps of the top's mean.
 
 Note that counted from the clock pin the key port has the opposite concern:
-with 250 ps of insertion, keys that change at the clock pin's edge need about
-250 ps of hold. Sign-off counts both ports from the mean arrival at our
-registers, which assumes that the parser and the next stage are clocked at our
-insertion delay.
+keys that change at the clock pin's edge would need about 500 ps of hold.
+Sign-off counts the key port from the mean arrival at our registers, which
+assumes that the parser is clocked at our insertion delay.
+
+The fabric clock has a tree of its own, with the same buffers.
 
 Ports
 -----
@@ -314,7 +333,9 @@ Scan
 Chains 0 to 7 pass through the slices and are wired in the RTL. The top's own
 flops become scan flops after the floorplan and are stitched after global
 placement: chain 8 through the lookup-domain flops and chain 9 through the
-fabric-domain flops, each in bands of eight rows from the top down. A chain of
+fabric-domain flops, each in bands of eight rows from the bottom up. Chain 8
+therefore ends in the result registers of the north margin, whose clock runs
+well ahead of the rest, and enters them from a later register only once. A chain of
 odd length ends in an inverter, so no chain inverts from ``scan_in`` to
 ``scan_out``, and no chain ends on a synchronizer's first stage. Every
 ``scan_out`` passes an AND gate with ``test_mode``, so that the outputs stay low
@@ -366,8 +387,47 @@ estimates.
      - +27.8 ps
      - +26.7 ps
 
-The clock trial above ran on the stand-in. The view of the placed slice gives
-``lookup_clk`` the load of the slice's whole clock net (510 fF), so a trial tree
-on it means nothing until the slice has its own tree.
+Placement now repairs at SS and FF together, as every later stage does, with
+each corner's view of the slice.
 
 The picture of the placed top is written by ``make kamsack_lpm.image``.
+
+Routing
+-------
+
+Signals and clocks of the top run on M2 to M7, clocks from M4, and the grid
+alone uses M8 and M9. The slices are closed on M1 to M5, so every top wire over
+a slice runs on M6 or M7, and the corner hop crosses the spine at its west end
+with its repeaters in the spine's west part, which placement keeps free of other
+logic. Global routing is a stage of its own (``make kamsack_lpm.grt``) that
+fails on any overflow left, and repair after it works on routed parasitics. The
+detailed router, filler cells and the final report with extraction follow
+(``make kamsack_lpm.route``), and ``make kamsack_lpm.final`` writes the GDS, in
+which KLayout merges the slice GDS into the eight slice instances.
+
+Timing across both levels
+-------------------------
+
+``make kamsack_lpm.flat-timing`` links the final netlists of both levels, reads
+the top's SPEF and the slice's SPEF once for each of the eight instances, and
+reads the top's constraints. It times setup and hold at SS and FF, in the
+functional and shift modes, each in a session of its own, and fails when any
+path misses or a loaded driver has no parasitics. The SRAMs keep the slice's
+derate of 10% for their typical view.
+
+It also checks the hops against the slice budgets. For every slice port it
+takes the worst path through it and works out how much of its slice's budget
+the part inside the slice leaves (250 ps for setup, 40 ps for hold, from the
+mean clock arrival at that copy's registers). A hop between two slices meets
+its budgets when both of its ports do, and a hop to or from the top's registers
+when its one slice port does. Every hop that meets its budgets must also meet
+flat timing. ``make kamsack_lpm.flat-timing-faults`` gives the check a top SPEF
+in which one wire of the corner hop has a hundred times its resistance, which
+it must refuse as a hop within its budgets that fails flat.
+
+Hand-off views
+--------------
+
+``make kamsack_lpm.views`` writes the GDS with the eight slice instances, the
+netlist, the SPEF and the constraints of the top to
+``build/flow/kamsack_lpm/views``.

@@ -15,3 +15,8 @@ top placement on views of the placed slice,kamsack_lpm,detailed placement,33.2,0
 top placement on views of the placed slice with the lower row on its track grid,kamsack_lpm,detailed placement,17.7,0.0,26.7,,not run,361215 core (top cells and taps 1604),top_slice_views.rst
 slice placement with bank select copies and write fields per lane,lpm_slice,detailed placement,-95.3,-479.5,29.4,,not run,27285 core,slice_select_copies.rst
 slice placement with bank select copies and write fields per lane,lpm_slice,placement repair,25.8,0.0,28.6,0 (trial global route),not run,27285 core (cells and taps 3383),slice_select_copies.rst
+top clock tree by the default tree builder on views of the slice's first tree,kamsack_lpm,clock tree before repair,-268.4,-108992.5,-52.2,,not run,361215 core,top_clock_tree.rst
+top with the result registers on their own branch,kamsack_lpm,clock tree repair,-139.6,-142.0,15.0,,not run,361215 core,top_clock_tree.rst
+top with the result branch planned before placement and chains from the bottom up,kamsack_lpm,detailed route,-12.5,-17.9,15.0,0 (global route),468,361215 core,top_clock_tree.rst
+top with every pin on a track,kamsack_lpm,extraction (flat timing at SS),39.0,0.0,-4.3 (inside the slice),0 (global route),0 (router),361215 core (61% utilization),top_clock_tree.rst
+top on views of the routed slice,kamsack_lpm,GDS (flat timing at SS and FF),4.5,0.0,-0.2 (FF),0 (global route),0 (router),361215 core (61% utilization),top_clock_tree.rst

@@ -1,4 +1,4 @@
-include = "signoff/kamsack_lpm.limits.toml"
+include = ["signoff/kamsack_lpm.limits.toml", "signoff/kamsack_lpm.bumps.toml"]
 design = "design.json"
 
 [vars]
@@ -6,7 +6,8 @@ slice_views = "build/flow/lpm_slice/views"
 
 [files]
 synth = "build/flow/kamsack_lpm/synth.v"
-def = "build/flow/kamsack_lpm/3_place.def"
+def = "build/flow/kamsack_lpm/6_final.def"
+gds = "build/flow/kamsack_lpm/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,6 +45,18 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# RESULT PORT
+# The next stage takes the results 415 ps before its own edge counted from our clock pin, so
+# the result registers have a clock branch of their own, about 340 ps ahead of the balanced
+# tree at SS, and their outputs are timed against the clock pin's edge.
+[[timing.port]]
+name = "res*"
+against = "pin"
+
+[[timing.offset]]
+name = ["u_egress.res0_*", "u_egress.res1_*"]
+reason = "the result registers are clocked early on a branch of their own so that the results meet the next stage counted from the clock pin"
 
 # CROSSINGS
 [[crossing]]

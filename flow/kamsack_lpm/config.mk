@@ -10,8 +10,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc
 
 # LIBRARIES
 # The slices enter as hardened blocks, by the abstract of the slice's own layout.
-SLICE_LEF ?= $(PROJECT_ROOT)/build/flow/lpm_slice/lpm_slice.lef
-SLICE_LIB ?= $(PROJECT_ROOT)/build/flow/lpm_slice/lpm_slice_ss.lib
+SLICE_LEF ?= $(PROJECT_ROOT)/build/flow/lpm_slice/views/lpm_slice.lef
+SLICE_LIB ?= $(PROJECT_ROOT)/build/flow/lpm_slice/views/lpm_slice_ss.lib
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(SLICE_LEF)
@@ -47,3 +47,33 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains.txt
+
+# CLOCK TREE
+# Both corners from here on, so that hold is repaired where it is signed off. Each corner
+# reads the slice view written for it.
+SLICE_FAST_LIB ?= $(PROJECT_ROOT)/build/flow/lpm_slice/views/lpm_slice_ff.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export RESULT_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export RESULT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export RESULT_CLOCK_STEP = 10
+export RESULT_CLOCK_TARGET = 245
+export RESULT_CLOCK_STEP_ESTIMATE = 40
+export TOP_SDC = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
+
+# GDS
+# The slices are copied in from their own layout.
+SLICE_GDS ?= $(PROJECT_ROOT)/build/flow/lpm_slice/views/lpm_slice.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -168,13 +168,25 @@ $keep_free setSoft
 set result_x [expr {$end_margin + 3 * $slice_width + 2.5 * $channel}]
 
 # PINS
+# Each pin is centred on a routing track of its layer, so that the router reaches it in the
+# layer's own direction.
+proc on_track {layer edge along} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set tracks [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set position [expr {$origin + round(([ord::microns_to_dbu $along] - $origin) / double($pitch)) * $pitch}]
+  return [ord::dbu_to_microns $position]
+}
+
 proc place_edge {names layer edge from to position} {
   set count [llength $names]
   set step [expr {($to - $from) / ($count > 1 ? $count - 1 : 1)}]
   set depth 0.4
   set index 0
   foreach name $names {
-    set along [expr {$from + $index * $step}]
+    set along [on_track $layer $edge [expr {$from + $index * $step}]]
     switch $edge {
       south { place_pin -pin_name $name -layer $layer -location [list $along [expr {$position + $depth / 2}]] -pin_size [list 0.024 $depth] }
       north { place_pin -pin_name $name -layer $layer -location [list $along [expr {$position - $depth / 2}]] -pin_size [list 0.032 $depth] }

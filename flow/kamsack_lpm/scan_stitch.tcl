@@ -41,13 +41,15 @@ proc net_of {iterm name} {
   return $net
 }
 
-# Flops are taken in bands of eight rows from the top down, alternately east and west.
+# Flops are taken in bands of eight rows from the bottom up, alternately east and west, so
+# that chain 8 ends in the result registers of the north margin, whose clock runs well ahead
+# of the rest, and enters them from a later register only once.
 proc by_place {flops} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {$y / [ord::microns_to_dbu 2.16]}]
-    lappend keyed [list [expr {-$band}] [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
