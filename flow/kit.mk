@@ -15,6 +15,16 @@ KIT_SS_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 KIT_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+# Typical and fast corners, for the timing views
+kit_corner_libs = $(foreach vt,RVT LVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+KIT_TT_LIBS := $(call kit_corner_libs,TT)
+KIT_FF_LIBS := $(call kit_corner_libs,FF)
 KIT_RC := $(KIT_DIR)/setRC.tcl
 
 # Cells kept out of synthesis and repair. Every flip-flop must have a scan twin of the

@@ -14,7 +14,10 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
+# Clock gates stay open to sizing, because the level-0 issue gates take their enables straight
+# from the hop ports and need a fast cell to meet the gating check. The DC gates are barred,
+# since their enable setup is about twice that of the others.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC_* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
 
 # FLOORPLAN
 export DIE_AREA = 0 0 155.952 174.96
@@ -37,3 +40,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_chains.txt
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+
+# CLOCK TREE
+# Both corners from here on, so that hold is repaired where it is signed off. The SRAM has one
+# typical view, which serves in both lists.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export SLICE_SDC = $(PROJECT_ROOT)/constraints/lpm_slice.sdc
+export PORT_GATES_TCL = $(LEVEL_DIR)/port_gates.tcl
+export PORT_GATE_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export PORT_GATE_SKEW = 20
+export SRAM_CLOCK_TCL = $(LEVEL_DIR)/sram_clock.tcl
+export SRAM_CLOCK_LEAD = 20
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

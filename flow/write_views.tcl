@@ -1,0 +1,21 @@
+# LOAD
+# One corner a session: with several corners loaded, every view would take the slow corner's
+# clock-to-output.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
+
+# TIMING VIEW
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(CORNER) $::env(LIB)
+
+# ABSTRACT
+if {[info exists ::env(LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
