@@ -54,6 +54,9 @@ set_output_delay {*}$outside -min [expr {10 - $slice_hold}] $hop_outputs
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 400 [get_ports scan_en]
   set_input_delay {*}$outside -min $slice_hold [get_ports scan_en]
+  # scan_en also gates the scan outputs. That path exists in this mode alone, because
+  # sign-off holds scan_en constant in both of its modes.
+  set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 # Functional mode holds scan shift off.
 if {$mode eq "func"} {

@@ -5,6 +5,7 @@
 # odd length ends in an inverter, so that no chain inverts from scan_in to scan_out.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -83,16 +84,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  set inverting [expr {[llength $order] % 2}]
-  set cell [expr {$inverting ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  set driver [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$chain"]
-  [$driver findITerm A] connect $previous
+  # The RTL ties the scan outputs low, and the top passes them to its own ports, which must be
+  # low in functional mode, so each chain leaves through an AND with scan_en. A chain of odd
+  # length passes an inverter first.
+  set tail $previous
+  set end_cell AND2x2_ASAP7_75t_R+BUFx2_ASAP7_75t_R
+  lassign [[lindex $order end] getLocation] x y
+  if {[llength $order] % 2} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "scan_out_inverter_$chain"]
+    [$inverter findITerm A] connect $previous
+    set tail [odb::dbNet_create $block "scan_out_inverted_$chain"]
+    [$inverter findITerm Y] connect $tail
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set end_cell INVx2_ASAP7_75t_R+$end_cell
+  }
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # A buffer drives the port, as every output port must have one.
+  set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_driver_$chain"]
+  [$driver findITerm A] connect $gated
   [$driver findITerm Y] connect $out_net
-  $driver setLocation {*}[[lindex $order end] getLocation]
+  $driver setLocation $x $y
   $driver setPlacementStatus PLACED
 
   lappend report [format "chain %d flops %d first %s last %s end_cell %s" $chain [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName] $cell]
+    [[lindex $order 0] getName] [[lindex $order end] getName] $end_cell]
 }
 
 global_connect

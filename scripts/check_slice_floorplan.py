@@ -116,9 +116,25 @@ def read_config(path):
     return settings
 
 
-def find_next(net, loads, net_of, components, depth=0):
-    """The scan input or scan output port that a net reaches, through buffers and inverters,
-    with the count of inverters passed."""
+def buffered_nets(net, loads, net_of, components):
+    """A net and every net that repeats it through buffers and pairs of inverters."""
+    seen = {(net, 0)}
+    frontier = [(net, 0)]
+    while frontier:
+        current, inverted = frontier.pop()
+        for inst, pin in loads.get(current, []):
+            master = components.get(inst, ("",))[0]
+            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                following = (net_of.get((inst, "Y")), inverted ^ master.startswith("INV"))
+                if following[0] is not None and following not in seen:
+                    seen.add(following)
+                    frontier.append(following)
+    return {current for current, inverted in seen if not inverted}
+
+
+def find_next(net, loads, net_of, components, enables, depth=0):
+    """The scan input or scan output port that a net reaches, through buffers, inverters and
+    the AND with scan_en before a scan output, with the count of inverters passed."""
     found = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out"))]
     if len(found) == 1:
         return found[0], 0
@@ -126,8 +142,10 @@ def find_next(net, loads, net_of, components, depth=0):
         return None, 0
     for inst, pin in loads.get(net, []):
         master = components.get(inst, ("",))[0]
-        if pin == "A" and master.startswith(("BUF", "INV", "HB")):
-            step, passed = find_next(net_of.get((inst, "Y")), loads, net_of, components, depth + 1)
+        gated = master.startswith("AND2") and pin in ("A", "B") and \
+            net_of.get((inst, "B" if pin == "A" else "A")) in enables
+        if (pin == "A" and master.startswith(("BUF", "INV", "HB"))) or gated:
+            step, passed = find_next(net_of.get((inst, "Y")), loads, net_of, components, enables, depth + 1)
             if step is not None:
                 return step, passed + master.startswith("INV")
     return None, 0
@@ -288,6 +306,7 @@ def main():
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
+    enables = buffered_nets(net_of.get(("PIN", "scan_en")), loads, net_of, design["components"])
     chained = set()
     lengths = []
     for chain in range(CHAINS):
@@ -297,7 +316,7 @@ def main():
         ended = False
         while net is not None and length <= len(flops):
             # Repair may have put buffers or inverters between a QN and the next scan input.
-            step, passed = find_next(net, loads, net_of, design["components"])
+            step, passed = find_next(net, loads, net_of, design["components"], enables)
             if step is None:
                 break
             inst, pin = step
