@@ -272,8 +272,132 @@ alternately down and up. Chain k starts at ``scan_in[k]`` and ends at
 ``scan_out[k]``.
 
 SDFH has only a QN output, so each link of a chain inverts. A chain of odd length
-ends in an inverter at its scan output, so that no chain inverts from input to
-output. The slice has no synchronizer, so no chain can end on one.
+passes an inverter before its scan output, so that no chain inverts from input to
+output. The RTL ties the scan outputs low and the top passes them to its own
+ports, which must be low in functional mode, so every chain leaves the slice
+through an AND with ``scan_en`` and a port buffer. The slice has no synchronizer,
+so no chain can end on one.
+
+Clock tree
+----------
+
+The tree is built from the ``lookup_clk`` pin at the centre of the north edge,
+with its wires priced as M5, the layer it runs on with M4. It is judged at both
+corners, and timing is repaired at both after the tree, with 10 ps of setup and
+5 ps of hold margin. The hop budgets count from the mean clock arrival at the
+registers, which exists only once the tree is built, so the constraints are read
+again before that repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sinks (flip-flops, clock gates and SRAMs)
+     - 6,553
+   * - clock buffers
+     - 344, in 7 to 9 levels
+   * - latency at SS, estimated at the tree
+     - 289 to 327 ps, 38 ps of skew
+   * - mean register latency, routed (SS, TT, FF)
+     - 282, 206 and 163 ps
+   * - port registers, routed, farthest from the mean
+     - 28 ps
+
+Two parts of the tree are set after it is built.
+
+* **SRAM clocks.** An SRAM input needs 50 ps of hold, and its address and write
+  data come straight from registers, so the SRAMs are clocked early. Each SRAM
+  has a leaf buffer of its own at its channel mouth. That buffer moves up the
+  tree one level at a time, timed after each move, until its SRAM is clocked at
+  least 20 ps ahead of the mean register arrival at FF, where hold is tightest.
+  A level that gains nothing, as far from the clock pin the wire up to a higher
+  net can, is taken back, and hold repair covers the rest at the channel mouth.
+  On the routed slice the SRAMs are clocked 13 to 53 ps ahead of the mean at FF
+  and 2 to 93 ps at SS. The early clock also gives the read path that time.
+* **Port clock gates.** The level-0 issue gates and the issue write gates take
+  their enables straight from the hop input ports. A gate's clock pin runs ahead
+  of the mean by its whole gated subtree, about 150 ps at SS, so the 250 ps of
+  the hop budget shrink by that much for the gating check. A gate whose check
+  still misses the 10 ps setup margin after setup repair gets a buffer in front
+  of its clock pin, which moves the gate and its registers about 15 ps later.
+  The buffer stays only if those registers are then within 20 ps of the mean at
+  both corners. Clock gates are open to sizing, but the DC gates are barred,
+  because their enable setup is about twice that of the others.
+The capture and launch registers must be clocked within 5% of the period
+(41.7 ps) of the mean at every corner, since the top's hop budgets count from it.
+
+Hold repair adds about 4,900 buffers, which bring the utilization from 53.6% after
+placement to 55.4%. Most sit between the links of the scan chains and on the hop
+input and output paths. The 40 ps of hold that each end of a hop keeps is counted
+from the mean, and the 5% derates on each side of a 300 ps tree take most of it.
+
+Routing
+-------
+
+Signals route on M2 to M5 and the clock on M4 and M5. Global routing keeps 15%
+of M2 and M4 and 25% of M3 and M5 in reserve. The horizontal layers keep less,
+because they carry the hop buses into the port register strips, where the first
+routes were tight. The detailed router then runs to its end, filler cells go into
+every row, and the GDS is merged from the cell layouts by KLayout. The SRAMs have
+no layout of their own and stay black boxes in the GDS.
+
+The port register strips are placement regions, and they go before the final
+database is written. OpenROAD's placement check stops on regions whose boxes lie
+in rows cut by the SRAM rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - global route, gcell edges over the real track count
+     - 0
+   * - global route, gcell edges over the reserve
+     - 1, by one track, in the middle band
+   * - signal wire (M2, M3, M4, M5)
+     - 214 mm (39, 53, 62, 59 mm)
+   * - vias
+     - 203,795
+   * - router violations
+     - 0
+
+.. figure:: lpm_slice_routed.png
+   :width: 60%
+
+   The routed slice in R0, drawn by ``make lpm_slice.route-image``: SRAM rows,
+   cells and the signal wires of M3 to M5. Most M5 wires run in the channels or
+   straight over the SRAM rows.
+
+Views
+-----
+
+``make lpm_slice.views`` writes the hand-off views to
+``build/flow/lpm_slice/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``lpm_slice.lef``
+     - abstract with pins and obstructions, 155.952 x 174.96 um
+   * - ``lpm_slice_ss.lib``, ``lpm_slice_tt.lib``, ``lpm_slice_ff.lib``
+     - timing views at SS, TT and FF
+   * - ``lpm_slice.gds``
+     - layout, SRAMs as black boxes
+   * - ``lpm_slice.v``
+     - routed netlist without fill and taps
+   * - ``lpm_slice.spef``
+     - extracted parasitics
+   * - ``lpm_slice.sdc``
+     - the slice constraints
+
+Each timing view is written in a session that loads its corner alone, since with
+several corners loaded every view takes the slow corner's clock-to-output. The
+views are written from the constraints without the input driver, which the model
+would otherwise count into every arc. They are views of this layout, so they are
+not committed.
 
 Checks
 ------
@@ -287,3 +411,7 @@ heights, routing layers M2 to M5 with supply pins on M5 only, and the 8
 non-inverting chains that hold every flip-flop once. Both checks have targets
 (``lpm_slice.check-faults`` and ``lpm_slice.floorplan-check-faults``) that feed
 them layouts with a known fault, which they must refuse.
+
+``make lpm_slice.port-skew`` holds the capture and launch registers of the final
+layout to that port skew limit at SS and FF, with the extracted parasitics, and
+``make lpm_slice.port-skew-fault`` must see it refuse a limit of 1 ps.

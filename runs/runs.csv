@@ -20,3 +20,10 @@ top with the result registers on their own branch,kamsack_lpm,clock tree repair,
 top with the result branch planned before placement and chains from the bottom up,kamsack_lpm,detailed route,-12.5,-17.9,15.0,0 (global route),468,361215 core,top_clock_tree.rst
 top with every pin on a track,kamsack_lpm,extraction (flat timing at SS),39.0,0.0,-4.3 (inside the slice),0 (global route),0 (router),361215 core (61% utilization),top_clock_tree.rst
 top on views of the routed slice,kamsack_lpm,GDS (flat timing at SS and FF),4.5,0.0,-0.2 (FF),0 (global route),0 (router),361215 core (61% utilization),top_clock_tree.rst
+slice clock tree on the first placement with the stock tree and 15 ps hold margin,lpm_slice,clock tree,-28.1,-66.7,-11.1,,not run,27285 core,slice_clock_route.rst
+slice routed on the first RTL with an own SRAM clock tree,lpm_slice,sign-off of slack and clocks,18.6,0.0,4.6,0 (4 edges over reserve),0,27285 core,slice_clock_route.rst
+slice on the RTL with per-lane write fields and DC clock gates,lpm_slice,global route,-16.7,-25.3,,0 (1 edge over reserve),not run,27285 core,slice_clock_route.rst
+slice with DC clock gates barred,lpm_slice,global route,-10.3,-10.3,,0 (1 edge over reserve),not run,27285 core,slice_clock_route.rst
+slice with port gates delayed before repair,lpm_slice,sign-off,17.7,0.0,2.6,0 (1 edge over reserve),0,27285 core (cells 3873.6),slice_clock_route.rst
+slice with scan outputs gated by scan_en,lpm_slice,sign-off,22.3,0.0,3.9,0 (34 edges over reserve),0,27285 core (cells 3732.1),slice_clock_route.rst
+slice with the port gate delay kept within 20 ps of the mean,lpm_slice,sign-off (PASS),8.7,0.0,2.9,0 (1 edge over reserve),0,27285 core (cells 3834.2),slice_clock_route.rst

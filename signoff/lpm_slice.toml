@@ -1,9 +1,14 @@
 include = "signoff/lpm_slice.limits.toml"
 design = "designs/lpm_slice.json"
 
+# The routed layout; a trial layout elsewhere is judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow/lpm_slice"
+
 [files]
 synth = "build/flow/lpm_slice/synth.v"
-def = "build/flow/lpm_slice/3_place.def"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
