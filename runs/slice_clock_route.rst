@@ -134,6 +134,19 @@ Figures
      - +2.9
      - SIGNOFF PASS
 
+The whole sign-off run on the last layout ends:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS lpm_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+      levels, goals, faults, record
+
 The last layout at each corner, from sign-off:
 
 .. list-table::
