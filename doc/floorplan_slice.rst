@@ -32,7 +32,7 @@ edge at 0.216 um past a multiple of 0.432 um, and a copy flipped in y (MX) its
 bottom edge at 1.08 um past a multiple of 2.16 um, for its pins to fall on the
 top's tracks.
 
-The placed slice measures 53.1% by the floorplan check.
+The placed slice measures 53.6% by the floorplan check.
 
 .. figure:: lpm_slice_placed.png
    :width: 60%
