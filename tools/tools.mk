@@ -68,5 +68,7 @@ endef
 # The layout check fails on any message of the timer's setup check except these. STA-3792 says
 # that several pins of a block's timing model are driven alike (the top sends u_slice0 its
 # level-0 node address as copies of key bits, and hit and corrected flags that stay zero), which
-# the model cannot represent and which neither hides nor adds a path.
-export LAYOUT_CHECK_ACCEPTED := STA-3792
+# the model cannot represent and which neither hides nor adds a path. STA-3793 says the same of
+# block pins held constant: outside shift mode each slice holds its scan outputs low, so the
+# next slice's scan inputs are constant.
+export LAYOUT_CHECK_ACCEPTED := STA-3792 STA-3793
