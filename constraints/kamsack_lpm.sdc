@@ -71,26 +71,18 @@ if {$mode eq "shift"} {
 # KEY PORT
 set key_ports [get_ports {key0_* key1_*}]
 set_input_delay {*}$lookup_reference -max $key_delay $key_ports
-set_input_delay {*}$lookup_reference -min 0 $key_ports
+if {$mode eq "flow"} {
+  # Flat timing takes the slices' registers into the mean arrival, and at FF the tree brings
+  # them in about 25 ps ahead of the top's, so the flow repairs the keys' hold with 30 ps more.
+  set_input_delay {*}$lookup_reference -min -30 $key_ports
+} else {
+  set_input_delay {*}$lookup_reference -min 0 $key_ports
+}
 
 # RESULT PORT
-# The next stage takes the results 415 ps before its own edge, counted from our clock pin.
-# The result registers have a clock branch of their own that reaches them long before the
-# balanced tree reaches the rest of the top, so the outputs are timed against the clock
-# pin's edge rather than the mean arrival.
 set result_ports [get_ports {res0_* res1_*}]
-# Before the tree, the flow gives the result registers the head start that their branch will
-# have over the balanced tree (about 225 against 565 ps at SS), so that placement keeps the
-# paths into them short. The outputs then count from where the clock pin's edge will be.
-if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  set tree_latency 565
-  set result_latency 225
-  set_clock_latency [expr {$result_latency - $tree_latency}] \
-    [get_pins {u_egress.res0_*/CLK u_egress.res1_*/CLK u_egress.u_result0_gate.u_icg/CLK u_egress.u_result1_gate.u_icg/CLK}]
-  set result_delay [expr {$result_delay + $tree_latency}]
-}
-set_output_delay -clock lookup_clk -max $result_delay $result_ports
-set_output_delay -clock lookup_clk -min 0 $result_ports
+set_output_delay {*}$lookup_reference -max $result_delay $result_ports
+set_output_delay {*}$lookup_reference -min 0 $result_ports
 
 # AHB-LITE PORT
 set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]

@@ -101,8 +101,9 @@ Spine
 -----
 
 The spine is left to placement, which follows the pins and the slice edges.
-The result registers alone are put in place by script (see Clock). From east to
-west the placed top holds:
+The result registers alone are put in place by script: after global placement
+each result register, and the buffers between it and its pin, goes right behind
+the pin in the north margin. From east to west the placed top holds:
 
 * the key port registers and the ingress along the notch's top edge, right
   behind the key pins;
@@ -227,7 +228,7 @@ the centres of the slices' north edges from x 93 to 760 um. The farthest, on
 ``u_slice2`` and ``u_slice3``, are 430 and 470 um away.
 
 The clock tree stage balances the top's registers against the slices' own
-registers. The slice's timing views give its insertion delay (about 315 ps at
+registers. The slice's timing views give its insertion delay (about 310 ps at
 SS and 190 ps at FF from its clock pin to its registers), and the tree builder
 brings the slice clock pins in that much before the top's registers. Every hop
 is then timed between registers clocked alike, the hops into ``u_slice0`` and
@@ -235,75 +236,24 @@ out of ``u_slice7`` included. The tree uses SLVT buffers (BUFx16f at the root,
 BUFx12f to BUFx4f below) within a skew limit of 25 ps, with its wires priced
 at M5.
 
-The result port cannot wait for that tree. The next stage takes the results
-415 ps before its own edge, counted from our clock pin, which leaves
-833 - 25 - 415 = 393 ps for the clock's latency to the result registers, the
-flop and the output path. The result pins and registers therefore sit at the
-top of the channel between ``u_slice5`` and ``u_slice6``, straight above the
-clock pin, and after global placement a script puts each result register, and
-the buffers between it and its pin, right behind the pin in the north margin.
-After the tree is built, ``result_clock.tcl`` takes the result registers off it:
+Every register on a port path, the result registers included, must lie within
+sign-off's bar of the mean arrival at the top's registers, 5% of the period or
+30 ps, whichever is more (41.7 ps for ``lookup_clk`` and 100 ps for
+``fabric_clk``), and the result registers within 30 ps of their own mean.
+``make kamsack_lpm.port-skew`` measures both on the final layout with its
+SPEF, at SS and FF, and ``make kamsack_lpm.port-skew-faults`` gives it two
+layouts with a clocking fault (a key port register clocked straight from the
+clock pin, a result register behind eight more buffers), which it must refuse.
 
-* two buffers beside the clock pin start a branch of their own, which drives
-  the result registers' two clock gates, and through a buffer in the north
-  margin the two result registers on the free clock;
-* small buffers go in front of the free registers until they arrive within
-  10 ps of the gated ones, and in front of the branch while the result
-  registers stay under 245 ps at SS.
-
-The rule for the clock tree stage is that every result register is reached
-within 250 ps at SS, and within 30 ps of the result registers' mean at every
-corner. Every other register on a port path must lie within sign-off's bar of
-the mean arrival at the top's registers, 5% of the period or 30 ps, whichever
-is more (41.7 ps for ``lookup_clk`` and 100 ps for ``fabric_clk``). ``make
-kamsack_lpm.port-skew`` measures both on the final layout with its SPEF, at SS
-and FF, and ``make kamsack_lpm.port-skew-faults`` gives it two layouts with a
-clocking fault (a key port register on the result branch, a result register on
-the balanced tree), which it must refuse.
-
-The result outputs are constrained from the clock pin's edge, 415 ps before
-the next one, and sign-off times them the same way (``against = "pin"`` for
-``res*``) and lists the result registers as clocked apart from the mean. The
-paths from the egress into the result registers lose the branch's head start,
-about 320 ps at SS (506 against 184 ps). Before the tree exists, the flow's
-constraints give the result registers and their clock gates that head start as
-an ideal latency, so that placement keeps these paths short, and the clock tree
-stage removes it.
-
-The figures below are from the routed top on views of the routed slice, with
-extracted parasitics. They mark the clock at each register midway between its
-early and late arrival.
-
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - SS (ps)
-     - FF (ps)
-   * - the top's, ``lookup_clk``, mean
-     - 506.1
-     - 329.4
-   * - result registers
-     - 179.9 to 190.9
-     - 122.7 to 130.8
-   * - port registers off the mean, ``lookup_clk``
-     - +12.2 to +24.7
-     - +5.9 to +12.2
-   * - the top's, ``fabric_clk``, mean
-     - 217.9
-     - 162.6
-   * - port registers off the mean, ``fabric_clk``
-     - -3.0 to +1.4
-     - -2.7 to +1.8
-
-The result port then takes 322 ps from the clock pin at SS, 72 ps inside the
-393 ps. The slices' registers come in at a mean of 502 to 525 ps at SS in flat
-timing, within 19 ps of the top's mean.
-
-Note that counted from the clock pin the key port has the opposite concern:
-keys that change at the clock pin's edge would need about 500 ps of hold.
-Sign-off counts the key port from the mean arrival at our registers, which
-assumes that the parser is clocked at our insertion delay.
+Both the key and the result budgets count from the mean clock arrival at our
+registers, as the locked sign-off limits count them, which assumes that the
+parser and the next stage are clocked at our insertion delay. The result
+registers therefore stay on the balanced tree. Counted from the clock pin, the
+results would have 833 - 25 - 415 = 393 ps for the clock, the flop and the
+output path, and the slices' insertion alone takes most of that. The run record
+"Clock tree and routing of the top" has the trial with an early branch for the
+result registers, which met that reading but broke hold at the result outputs
+against the mean, and the figures of the final tree.
 
 The fabric clock has a tree of its own, with the same buffers.
 
@@ -333,14 +283,19 @@ Scan
 Chains 0 to 7 pass through the slices and are wired in the RTL. The top's own
 flops become scan flops after the floorplan and are stitched after global
 placement: chain 8 through the lookup-domain flops and chain 9 through the
-fabric-domain flops, each in bands of eight rows from the bottom up. Chain 8
-therefore ends in the result registers of the north margin, whose clock runs
-well ahead of the rest, and enters them from a later register only once. A chain of
+fabric-domain flops, each in bands of eight rows from the top down. A chain of
 odd length ends in an inverter, so no chain inverts from ``scan_in`` to
 ``scan_out``, and no chain ends on a synchronizer's first stage. Every
-``scan_out`` passes an AND gate with ``test_mode``, so that the outputs stay low
-in functional mode as the interface note says. The RTL's clock gates take
-``scan_en`` as their test enable.
+``scan_out`` passes an AND gate with ``test_mode`` in front of its port buffer,
+so that the outputs stay low in functional mode as the interface note says. The
+RTL's clock gates take ``scan_en`` as their test enable.
+
+Each slice holds its own scan outputs low outside shift mode, and its timing
+views, written in the functional mode, give ``scan_out`` no arc. The top's layout
+check therefore counts the scan inputs of ``u_slice1`` to ``u_slice7`` (and in
+shift mode the top's ``scan_out[7:0]``) as endpoints fed only by block outputs
+without arcs rather than as unconstrained, and the hops of chains 0 to 7
+between slices are timed by flat timing alone.
 
 Placement
 ---------

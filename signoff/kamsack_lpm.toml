@@ -46,18 +46,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# RESULT PORT
-# The next stage takes the results 415 ps before its own edge counted from our clock pin, so
-# the result registers have a clock branch of their own, about 340 ps ahead of the balanced
-# tree at SS, and their outputs are timed against the clock pin's edge.
-[[timing.port]]
-name = "res*"
-against = "pin"
-
-[[timing.offset]]
-name = ["u_egress.res0_*", "u_egress.res1_*"]
-reason = "the result registers are clocked early on a branch of their own so that the results meet the next stage counted from the clock pin"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

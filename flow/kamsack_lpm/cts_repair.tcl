@@ -1,11 +1,3 @@
-# PLANNED LATENCY
-# Placement gave the result registers and their clock gates the head start of their branch as
-# an ideal latency, which the built tree now replaces.
-unset_clock_latency [get_pins -hierarchical */CLK]
-
-source [file join [file dirname [info script]] result_clock.tcl]
-detailed_placement
-
 # PORT BUDGETS
 # The budgets count from the mean clock arrival at the registers, which exists only once the
 # tree is built, so the constraints are read again before any repair.

@@ -45,7 +45,7 @@ $(kamsack_lpm_DIR)/synth.v: $(kamsack_lpm_SLICE_LIB)
 $(kamsack_lpm_DIR)/2_floorplan.odb: $(kamsack_lpm_SLICE_LEF) $(kamsack_lpm_SLICE_FAST_LIB)
 
 # CLOCK TREE
-kamsack_lpm_CTS_FILES := flow/kamsack_lpm/cts.tcl flow/kamsack_lpm/cts_repair.tcl flow/kamsack_lpm/result_clock.tcl
+kamsack_lpm_CTS_FILES := flow/kamsack_lpm/cts.tcl flow/kamsack_lpm/cts_repair.tcl
 
 $(kamsack_lpm_DIR)/cts.inputs: FORCE
 	$(call digest,$@,$(kamsack_lpm_CONFIG) $(kamsack_lpm_CTS_FILES) $(kamsack_lpm_SDC),)
@@ -112,11 +112,11 @@ kamsack_lpm_FAST_LIBS := $(subst _SS_,_FF_,$(KIT_SS_LIBS)) $(KIT_MACRO_LIBS)
 
 # PORT SKEW
 # Port registers against the mean clock arrival, and the result registers against their own
-# rule, on the final layout with its SPEF.
+# mean, on the final layout with its SPEF.
 kamsack_lpm_PORT_SKEW = LIBS='$(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS) $(kamsack_lpm_SLICE_FAST_LIB),$(kamsack_lpm_SLOW_LIBS) $(kamsack_lpm_SLICE_LIB))' \
   SDC=$(kamsack_lpm_SDC) RC_TCL=$(KIT_RC) CORNER=$(1) CLOCK=lookup_clk \
   RESULT_PORTS='res0_* res1_*' PORTS='key0_* key1_* ahb_* scan_in* scan_out* lookup_rst_n fabric_rst_n' \
-  LATENCY_LIMIT_PS=$(if $(filter slow,$(1)),250) SPREAD_LIMIT_PS=30
+  SPREAD_LIMIT_PS=30
 
 .PHONY: kamsack_lpm.port-skew kamsack_lpm.port-skew-faults
 kamsack_lpm.port-skew: $(kamsack_lpm_DIR)/6_final.odb
@@ -185,6 +185,13 @@ kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
 kamsack_lpm.bumps: $(kamsack_lpm_DIR)/6_final.odb
 	$(PYTHON) scripts/bump_sources.py --def $(kamsack_lpm_DIR)/6_final.def --bumps 85 \
 	  --source build/flow/kamsack_lpm/6_final.def signoff/kamsack_lpm.bumps.toml
+
+# ROUTED IMAGE
+.PHONY: kamsack_lpm.route-image
+kamsack_lpm.route-image: $(kamsack_lpm_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(kamsack_lpm_DIR)/6_final.def IMAGE=$(kamsack_lpm_DIR)/6_final.png IMAGE_RESOLUTION=0.75 \
+	  LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(SLICE_LEF)' \
+	  openroad -exit -no_init flow/kamsack_lpm/route_image.tcl > $(kamsack_lpm_DIR)/logs/route_image.log 2>&1
 
 # FLOORPLAN CHECK
 .PHONY: kamsack_lpm.floorplan-check

@@ -41,15 +41,13 @@ proc net_of {iterm name} {
   return $net
 }
 
-# Flops are taken in bands of eight rows from the bottom up, alternately east and west, so
-# that chain 8 ends in the result registers of the north margin, whose clock runs well ahead
-# of the rest, and enters them from a later register only once.
+# Flops are taken in bands of eight rows from the top down, alternately east and west.
 proc by_place {flops} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {$y / [ord::microns_to_dbu 2.16]}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list [expr {-$band}] [expr {$band % 2 ? -$x : $x}] $inst]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
@@ -71,28 +69,42 @@ foreach inst [$block getInsts] {
   dict lappend flops $source $inst
 }
 
-# Test-mode gates on all ten outputs, chains 0 to 7 included
+# Test-mode gates on all ten outputs, chains 0 to 7 included. Each gate goes in front of the
+# port's own buffer, so that the port keeps a buffer to itself.
 set test_mode [[$block findBTerm test_mode] getNet]
 set gated {}
 for {set chain 0} {$chain < 10} {incr chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set source NULL
+  set driver NULL
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set source $iterm
+      set driver $iterm
     }
   }
-  if {$source eq "NULL"} {
+  if {$driver eq "NULL"} {
     error "scan_out\[$chain\] has no driver"
   }
-  $source disconnect
-  set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
-  $source connect $tail_net
+  set port_buffer [$driver getInst]
+  # Chains 8 and 9 are tied low in the RTL, and a tied port gets no buffer of its own.
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+    set tie_net [odb::dbNet_create $block "scan_out_tie_$chain"]
+    $driver disconnect
+    $driver connect $tie_net
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $tie_net
+    [$port_buffer findITerm Y] connect $out_net
+    place_beside $port_buffer [$driver getInst]
+  }
+  set buffer_input [$port_buffer findITerm A]
+  set tail_net [$buffer_input getNet]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
   [$gate findITerm A] connect $tail_net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
-  place_beside $gate [$source getInst]
+  [$gate findITerm Y] connect $gated_net
+  place_beside $gate $port_buffer
   dict set gated $chain $tail_net
 }
 
