@@ -20,7 +20,25 @@ ci.slice:
 	$(MAKE) --no-print-directory lpm_slice.check-faults lpm_slice.floorplan-check-faults
 	$(MAKE) --no-print-directory lpm_slice.equiv
 
+# CI does not place the top, so its early run takes the synthesized netlist. Synthesis needs
+# a timing view of the slice, which CI writes from the placed slice into a folder of its own.
+CI_SLICE_VIEWS := $(CI_DIR)/slice_views
+CI_TOP_BUILD := $(CI_DIR)/top
+
+# $(call ci_slice_view,CORNER) writes the placed slice's view of one corner, in a session of its own
+define ci_slice_view
+	LIBS='$(lpm_slice_VIEW_LIBS_$(1)) $(KIT_MACRO_LIBS)' CORNER=$(1) DATABASE=$(BUILD)/flow/lpm_slice/3_place.odb \
+	  SDC=$(CI_SLICE_VIEWS)/lpm_slice_model.sdc LIB=$(CI_SLICE_VIEWS)/lpm_slice_$(1).lib \
+	  $(if $(filter ss,$(1)),LEF=$(CI_SLICE_VIEWS)/lpm_slice.lef) \
+	  $(LAYOUT_RUN) flow/write_views.tcl > $(CI_SLICE_VIEWS)/views_$(1).log 2>&1 \
+	  || { tail -20 $(CI_SLICE_VIEWS)/views_$(1).log; exit 1; }
+
+endef
+
 ci.early: ci.slice
 	$(SIGNOFF) run signoff/lpm_slice.toml --early $(BUILD)/flow/lpm_slice/3_place.def
-	$(MAKE) --no-print-directory kamsack_lpm.synth
-	$(SIGNOFF) run signoff/kamsack_lpm.toml --early $(BUILD)/flow/kamsack_lpm/synth.v
+	mkdir -p $(CI_SLICE_VIEWS)
+	sed '/^set_driving_cell/d' $(lpm_slice_SDC) > $(CI_SLICE_VIEWS)/lpm_slice_model.sdc
+	$(foreach corner,ss tt ff,$(call ci_slice_view,$(corner)))
+	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) SLICE_VIEWS=$(abspath $(CI_SLICE_VIEWS)) kamsack_lpm.synth
+	$(SIGNOFF) run signoff/kamsack_lpm.toml --early $(CI_TOP_BUILD)/flow/kamsack_lpm/synth.v -D slice_views=$(CI_SLICE_VIEWS)

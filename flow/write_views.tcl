@@ -8,8 +8,13 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
+
+# A placed slice has neither tree nor extraction. Its view serves only to synthesize the top
+# in CI, so it is written with ideal clocks and wires.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+}
 
 # TIMING VIEW
 set design [[ord::get_db_block] getName]
