@@ -15,6 +15,7 @@ AND_GATE = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCKS = ("lookup_clk", "fabric_clk")
 MAX_HOPS = 64
+SHIFT_GATES = ("test_mode", "scan_en")
 
 
 class NetlistError(Exception):
@@ -244,6 +245,24 @@ class Graph:
         raise NetlistError(f"{self.module.name}: clock net {net} does not end at a port")
 
 
+    def port_behind(self, net):
+        """The input port that drives a net through buffers and pairs of inverters, or None."""
+        inversions = 0
+        for _ in range(64):
+            if net not in self.driver:
+                return None
+            instance, pin = self.driver[net]
+            if instance is None:
+                return pin if inversions % 2 == 0 else None
+            master = self.master(instance)
+            if INVERTER.match(master):
+                inversions += 1
+            elif not BUFFER.match(master):
+                return None
+            net = self.net(instance, "A")
+        return None
+
+
 # CHAIN TRACING
 class Chain:
     def __init__(self):
@@ -277,8 +296,10 @@ def next_stops(graph, net, test_mode_net, submodules):
                 elif INVERTER.match(master) and pin == "A":
                     following.append((graph.net(instance, "Y"), inversions + 1))
                 elif AND_GATE.match(master) and pin in ("A", "B"):
+                    # Chain ends are gated by test_mode at the top and by scan_en in the slice,
+                    # both high while the chains shift.
                     other = graph.net(instance, "B" if pin == "A" else "A")
-                    if test_mode_net is not None and other == test_mode_net:
+                    if other == test_mode_net or graph.port_behind(other) in SHIFT_GATES:
                         following.append((graph.net(instance, "Y"), inversions))
         frontier = following
         if not frontier:
