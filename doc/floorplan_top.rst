@@ -211,7 +211,7 @@ straps at the 8 um pitch, so a bump at (20, 20) feeds VDD at x 14.08 and
 budget.
 
 Sign-off computes the drop with the bumps as its sources. ``make
-kamsack_lpm.bumps`` derives them from the final DEF by the rule above, as three
+kamsack_lpm.bumps`` derives them from the placed DEF by the rule above, as three
 points 6 um apart along each strap under a pad, and writes them to
 ``signoff/kamsack_lpm.bumps.toml``, which the sign-off configuration includes.
 It fails when the rule gives other than 85 bumps of a net or a bump with no

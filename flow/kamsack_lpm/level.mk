@@ -180,11 +180,13 @@ kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
 	@echo "refused slow_hop: $$(grep 'FLAT TIMING FAILED' $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log | cut -c1-160)"
 
 # BUMPS
-# The IR drop check feeds the grid at the bumps, on the M9 straps under each pad.
+# The IR drop check feeds the grid at the bumps, on the M9 straps under each pad. The grid
+# is built with the floorplan, and the placed DEF still has the notch's blockages, which the
+# final one leaves out.
 .PHONY: kamsack_lpm.bumps
-kamsack_lpm.bumps: $(kamsack_lpm_DIR)/6_final.odb
-	$(PYTHON) scripts/bump_sources.py --def $(kamsack_lpm_DIR)/6_final.def --bumps 85 \
-	  --source build/flow/kamsack_lpm/6_final.def signoff/kamsack_lpm.bumps.toml
+kamsack_lpm.bumps: $(kamsack_lpm_DIR)/3_place.checked
+	$(PYTHON) scripts/bump_sources.py --def $(kamsack_lpm_DIR)/3_place.def --bumps 85 \
+	  --source build/flow/kamsack_lpm/3_place.def signoff/kamsack_lpm.bumps.toml
 
 # ROUTED IMAGE
 .PHONY: kamsack_lpm.route-image

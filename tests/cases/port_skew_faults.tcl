@@ -4,7 +4,7 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
 proc register_behind {net} {
-  for {set depth 0} {$depth < 6} {incr depth} {
+  for {set depth 0} {$depth < 12} {incr depth} {
     set next NULL
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -24,7 +24,7 @@ proc register_behind {net} {
 }
 
 proc register_before {net} {
-  for {set depth 0} {$depth < 6} {incr depth} {
+  for {set depth 0} {$depth < 12} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
