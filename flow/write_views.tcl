@@ -6,7 +6,11 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+
+# The constraints of the flow's own mode leave scan_en free. In the functional mode it is held
+# low, the scan outputs are then constant, and the view would have no arc to them, which leaves
+# the next slice's scan inputs untimed at the top.
+unset -nocomplain ::env(SIGNOFF_MODE)
 read_sdc $::env(SDC)
 
 # A placed slice has neither tree nor extraction. Its view serves only to synthesize the top
