@@ -42,3 +42,15 @@ ci.early: ci.slice
 	$(foreach corner,ss tt ff,$(call ci_slice_view,$(corner)))
 	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) SLICE_VIEWS=$(abspath $(CI_SLICE_VIEWS)) kamsack_lpm.synth
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --early $(CI_TOP_BUILD)/flow/kamsack_lpm/synth.v -D slice_views=$(CI_SLICE_VIEWS)
+
+# SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off of the slice and then of the top, and the
+# checks of our own on the routed netlists.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lpm_slice.views
+	$(SIGNOFF) run signoff/lpm_slice.toml
+	$(MAKE) --no-print-directory kamsack_lpm.views
+	$(SIGNOFF) run signoff/kamsack_lpm.toml
+	$(MAKE) --no-print-directory lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing
+	$(MAKE) --no-print-directory SIM_STAGE=6_final four-state scan-shift
