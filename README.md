@@ -11,7 +11,7 @@ ingress, the default routes, a 32-bit AHB-Lite slave with the write FIFO, and
 the result egress with the error counters. The die is an L whose notch belongs
 to the ingress parser.
 
-![placed slice](doc/lpm_slice_placed.png)
+![routed top with its eight slices](doc/kamsack_lpm_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the floorplans in `doc/floorplan_slice.rst` and
@@ -21,36 +21,40 @@ in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets
 
-Bench, coverage and mutant figures are from commit 84df517. Layout figures
-are from the runs named in their rows, with the commits their records give.
+Bench, coverage and mutant figures are from the slice's sign-off run at commit
+a444b49 (RTL as of 653760e), which gave SIGNOFF PASS. Top figures are from the
+runs named in their rows.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | at least 1.984 lookups a clock | 2.000 | bench run `workload` |
 | latency | at most 116 clocks, the same for every lookup | 108 (min 108, max 108) | all ten bench runs |
-| lookup clock at SS, slice | 833 ps, 25 ps uncertainty, 5% OCV | +30.3 ps WNS, placed, ideal clocks | `runs/slice_first_placement.rst` |
-| lookup clock at SS, top | as above | +17.7 ps WNS, placed, ideal clocks, views of the placed slice | `runs/top_slice_views.rst` |
-| hold at SS and FF | 10 ps uncertainty | not measured after a clock tree yet | |
-| SLVT share | at most 25% of cells | 5.7% (slice, placed) | `make lpm_slice.slvt` |
-| slice outline | rectangular, 53% utilization | 155.952 x 174.96 um, 53.1% | `doc/floorplan_slice.rst` |
+| lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +8.7 ps at SS; hold +13.8 ps at SS, +2.9 ps at FF | slice sign-off |
+| lookup clock, top, routed | as above | setup +15.9 ps at SS, hold +2.9 ps at FF (flat, both levels) | `runs/top_clock_tree.rst` |
+| port skew, slice | 5% of the period (41.7 ps) | 28.3 ps | slice sign-off |
+| SLVT share | at most 25% of cells | 5.4% (slice) | `make lpm_slice.slvt` |
+| slice outline | rectangular, 53% utilization | 155.952 x 174.96 um, 53.6% placed, 55.4% routed | `doc/floorplan_slice.rst`, slice sign-off |
 | die | L, bounding box 2:1, notch 40% x 45% | 853.2 x 426.6 um | `doc/floorplan_top.rst` |
 | channels between slices | at most 12 um | 10.8 um | `doc/floorplan_top.rst` |
-| static IR drop | at most 3% (top 2%, slice 1%) | not run | |
-| cells | slice about 25,000, top 12,000 (estimates) | slice 16,453, top 8,827 | `runs/slice_synthesis.rst` |
-| RTL coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| static IR drop, slice | 1% of the 3% | 0.24% (62.5 mW) | slice sign-off |
+| DRC, slice | clean | 0 router and 0 deck violations | slice sign-off |
+| cells | slice about 25,000, top 12,000 (estimates) | slice 17,200 synthesized, top 8,827 placed | slice sign-off, `runs/top_slice_views.rst` |
+| RTL coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | slice sign-off |
+
+Every figure that passes through an SRAM rests on the macro's typical-only
+timing view with a 10% derate, so it is an estimate.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels, the self-checking testbench (ten runs, all passing at both levels),
-the designed floorplans of both levels through placement with scan chains
-stitched, the equivalence proof of the placed slice, the floorplan, SLVT,
-four-state and scan shift checks of our own, and the early sign-off of both
-levels.
+the slice from synthesis to GDS and its hand-off views, with a whole sign-off
+run that gives SIGNOFF PASS, the top through routing and GDS with flat timing
+across both levels, and the checks of our own (floorplan, SLVT, port skew,
+four-state reset simulation, scan shift simulation).
 
-Open: clock trees, routing, GDS, the slice abstracts, the full sign-off at
-both levels, flat timing across the levels, IR drop and RTL freeze. Every
+Open: the top's whole sign-off run, IR drop at the top and RTL freeze. Every
 miss of a sign-off run stands in `signoff/pending`. The design is not signed
 off.
 
