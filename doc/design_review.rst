@@ -147,13 +147,16 @@ Cases found on the specification
        about 575 um from the clock pin, which needs about 345 ps of clock
        alone.
      - medium
-     - The result pins and registers move to the north edge above the clock
-       pin, about 230 um from it. The top's tree may take at most 250 ps to its
-       registers, and the result outputs are constrained to 665 ps (415 + 250)
-       from the mean clock arrival. An early branch was not used, because it
-       would break the port skew bar.
-     - trial tree on the placed top (379 ps against 393); routed top timing
-       (*open*)
+     - The result pins and registers moved above the clock pin, about 230 um
+       from it. An early branch for the result registers was built and met the
+       pin reading (results 322 ps after the pin edge) but missed output hold
+       by about 250 ps against the mean arrival, from which the specification's
+       limits count every port budget. No tree meets both readings with slices
+       310 ps deep. The result registers stay on the balanced tree, and the
+       interface note states that the next stage must be clocked at our
+       insertion delay.
+     - routed top, flat timing and port skew (run record "Clock tree and
+       routing of the top")
    * - R15
      - The plan's extended Hamming code puts a 64-input overall parity into
        the second cycle of every level, behind 240 ps of SRAM read.

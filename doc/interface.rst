@@ -17,6 +17,14 @@ clock named in the table. Every output comes straight from a register. Timing
 assumes that a BUFx4 cell of the kit drives every input and that every output
 carries 4 fF.
 
+The port budgets (keys 330 ps in, results 415 ps out, AHB-Lite 1.0 ns) count
+from the mean clock arrival at our port registers, not from the clock pins.
+The parser, the next-hop stage and the fabric must therefore be clocked at our
+insertion delay, which the chip's clock tree balances. At SS the lookup clock
+reaches our registers about 480 ps after the ``lookup_clk`` pin, because the
+top's registers are balanced against the slices' own trees (about 310 ps
+deep).
+
 .. list-table::
    :header-rows: 1
 
