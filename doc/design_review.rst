@@ -68,7 +68,8 @@ Plan review
      - medium
      - Clock gates are enabled by valid or reset, and every top output
        register is reset.
-     - four-state reset simulation (*open*)
+     - four-state reset simulation (``make four-state``) on the RTL and the
+       netlists of both levels
    * - R7
      - A lookup reset between a child write at level 21 and its parent at
        level 20 can keep the parent and drop the child, so lookups follow a
@@ -84,7 +85,8 @@ Plan review
      - Macro rows are set in from the slice edges, so read data leaves toward
        the middle band and address and write data toward the outer bands, at
        most about 150 nets a mouth.
-     - slice global route with no overflow (*open*)
+     - slice global route with no overflow; the fullest channel mouth still
+       uses about 71% of its tracks (run record on the bank select copies)
    * - R9
      - 50 ps of SRAM hold and 10 ps of uncertainty against about 40 ps of flop
        clock-to-output miss hold at FF on every SRAM input, and channel rows
@@ -92,13 +94,14 @@ Plan review
      - medium
      - The SRAM clock pins are clocked early by about the hold time, and any
        hold cells sit at the channel mouths.
-     - slice hold at FF after the clock tree (*open*)
+     - slice hold at FF after the clock tree, +2.9 ps in the slice's sign-off
+       run
    * - R10
      - The SRAM Liberty gives about 3.4 mW at 1.2 GHz against the 2.5 mW the
        grids were split for.
      - medium
      - Both grids are sized for the Liberty figure, which covers 2.5 mW.
-     - sign-off IR drop at both levels (*open*)
+     - sign-off IR drop, 0.24% in the slice's run; the top's run is *open*
 
 Cases found on the specification
 --------------------------------
