@@ -54,9 +54,17 @@ run that gives SIGNOFF PASS, the top through routing and GDS with flat timing
 across both levels, and the checks of our own (floorplan, SLVT, port skew,
 four-state reset simulation, scan shift simulation).
 
-Open: the top's whole sign-off run, IR drop at the top and RTL freeze. Every
+Open: the top's whole sign-off run. Every
 miss of a sign-off run stands in `signoff/pending`. The design is not signed
 off.
+
+## RTL freeze
+
+The RTL is frozen as it stands in commit 653760e, the last commit that changed
+`rtl/`. The slice's sign-off run, the top's routed layout and every figure
+above were made from it. A change to `rtl/` now needs a reason from a report,
+a review or a failing test, and is made as an ECO: a patch in `eco/` that make
+applies to a copy, with a sign-off configuration of its own.
 
 ## Building and testing
 
