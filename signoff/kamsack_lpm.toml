@@ -4,6 +4,16 @@ design = "design.json"
 [vars]
 slice_views = "build/flow/lpm_slice/views"
 
+# The slices draw 62.5 mW each at TT in the workload, as the slice's own sign-off run
+# measures it. Their timing views carry no power.
+[power]
+macro_mw.lpm_slice = 62.5
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave treats sequential and nonsequential transfers alike and reads only the upper bit of HTRANS"
+
 [files]
 synth = "build/flow/kamsack_lpm/synth.v"
 def = "build/flow/kamsack_lpm/6_final.def"
@@ -52,12 +62,6 @@ scheme = "reset"
 from = ["lookup_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each reset pin feeds a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["lookup_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
