@@ -197,8 +197,9 @@ The top's grid is on M8 and M9, and the slices end their own grid in M5 straps
 M8 joins the slices' M5 straps wherever it crosses one of its own net, through
 stacked vias. M6 and M7 carry no strap, so the corner hop and the other top
 wires have them to themselves apart from those via stacks. The cut pitch of the
-stacks is set for the V6 and V8 spacing rules, which no DRC run has checked
-yet. Straps are cut at the notch's blockage.
+stacks is set for the V6 and V8 spacing rules, and each stack keeps to six rows
+of cuts, because the deck allows M6 no wider than 640 nm across its direction.
+Straps are cut at the notch's blockage.
 
 The M9 straps of VSS are centred at x = 2.08 + 8 k um and those of VDD at
 x = 6.08 + 8 k um. The bumps are on a 40 um grid, at x = 20 + 40 i and
@@ -359,6 +360,13 @@ fails on any overflow left, and repair after it works on routed parasitics. The
 detailed router, filler cells and the final report with extraction follow
 (``make kamsack_lpm.route``), and ``make kamsack_lpm.final`` writes the GDS, in
 which KLayout merges the slice GDS into the eight slice instances.
+
+.. figure:: kamsack_lpm_routed.png
+   :width: 100%
+
+   The routed top, drawn by ``make kamsack_lpm.route-image``: the slices as their
+   abstracts, the spine's cells and the signal wires, with the corner hop at the
+   west end and the key edge above the notch.
 
 Timing across both levels
 -------------------------

@@ -110,11 +110,36 @@ Result
      - +10.6 / 0
      - 0
      - +4.5 / -0.2 (key input at FF)
-   * - hold margin 25 ps, scan port buffers
+   * - hold margin 25 ps, scan port buffers, slice's own views
      - -15.3 / -18.6
      - +28.3 / 0
      - 0
      - +31.2 / -9.0 (key input at FF)
+   * - result registers balanced, key hold repaired with 30 ps more
+     - +40.9 / 0
+     - +29.6 / 0
+     - 0
+     - +15.9 / +2.9 (FF)
 
 Every global route left no overflow (up to 38 gcell edges over the adjusted
-capacity, all with free tracks).
+capacity, all with free tracks, and 5 in the last run).
+
+The last run, on the slice's own views, passes flat timing in both modes at both
+corners. Its worst setup path at SS is a result output, whose path carries the hold
+buffers that the output hold check asked for, and its worst hop leaves
+``u_slice7`` for the egress with 74.9 ps. No hop that meets the slice budgets
+fails flat. At FF 187 hop paths use more of a slice's 40 ps hold budget than the
+budget gives, by 3.4 ps at most, and still meet hold flat by 24.7 ps or more.
+
+::
+
+    corner slow, mode func, 0 loaded drivers without parasitics
+    setup  worst     15.9 ps  total        0.0 ps
+    hold   worst     23.5 ps  total        0.0 ps
+    corner fast, mode func, 0 loaded drivers without parasitics
+    setup  worst    189.7 ps  total        0.0 ps
+    hold   worst      2.9 ps  total        0.0 ps
+
+The port registers lie within 32.5 ps of the mean at SS and 13.3 ps at FF, and
+the result registers within 14.4 ps of their own mean. The top has 12,493
+cells besides taps and fill, about 1,300 of them hold buffers.
