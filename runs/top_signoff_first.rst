@@ -42,8 +42,9 @@ Causes and fixes
   straps, which were 2 um tall. The stacks now keep to six rows of cuts
   (commit ea455b3). The V7 enclosure markers lie on the grid at the south
   edge and were not changed. The deck ran on 740 of the die's 3,698 windows.
-* The check ``levels`` needs the slice's own run on the same GDS. The top was
-  run with views copied before the slice's last layout, so it is run again on
-  the slice's final views.
+* The check ``levels`` needs a run of the slice's own on the GDS that the top
+  uses. We did not find which of the slice's GDS files differed from the one
+  that the slice's passing run judged. The slice's views are rebuilt from its
+  final layout, and both runs are to be repeated on them.
 
 A second whole run on the layout with these fixes was started at 19:03.
