@@ -37,6 +37,7 @@ runs named in their rows.
 | die | L, bounding box 2:1, notch 40% x 45% | 853.2 x 426.6 um | `doc/floorplan_top.rst` |
 | channels between slices | at most 12 um | 10.8 um | `doc/floorplan_top.rst` |
 | static IR drop, slice | 1% of the 3% | 0.24% (62.5 mW) | slice sign-off |
+| static IR drop, top | 2% of the 3% | VDD 0.69%, VSS 0.37% | first top sign-off run |
 | DRC, slice | clean | 0 router and 0 deck violations | slice sign-off |
 | cells | slice about 25,000, top 12,000 (estimates) | slice 17,200 synthesized, top 8,827 placed | slice sign-off, `runs/top_slice_views.rst` |
 | RTL coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off |
@@ -54,9 +55,12 @@ run that gives SIGNOFF PASS, the top through routing and GDS with flat timing
 across both levels, and the checks of our own (floorplan, SLVT, port skew,
 four-state reset simulation, scan shift simulation).
 
-Open: the top's whole sign-off run. Every
-miss of a sign-off run stands in `signoff/pending`. The design is not signed
-off.
+Open: the top's sign-off. Its first whole run (record
+`runs/top_signoff_first.rst`) failed five checks: an unread HTRANS bit, the
+slice scan pins left untimed by the slice's views, two DRC rules on the top's
+power grid, and the check that the slice's own run judged the same GDS. Each
+has a fix in the layout now being signed off again. Every miss of a sign-off
+run stands in `signoff/pending`. The design is not signed off.
 
 ## RTL freeze
 
