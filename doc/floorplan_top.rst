@@ -226,6 +226,13 @@ at one node of its supply pins, and the drop at that node is almost all in the
 slice's own M5 straps: with M5 taken as ideal the same analysis reads 0.51%.
 The run record "Second whole sign-off run of the top" has the figures.
 
+``make kamsack_lpm.ir-share`` holds the top's part of the path to its 2%. It
+runs the grid analysis on the final layout with the bumps as sources, the
+slices at their measured power and M5 taken as ideal, so that the slices'
+straps count in their own share, and reads 0.36% on VDD and 0.42% on VSS.
+``make kamsack_lpm.ir-share-fault`` gives it the slices at seven times their
+power, which it must refuse (2.49% and 2.94%).
+
 Clock
 -----
 

@@ -64,5 +64,9 @@ What is open
 The crossings, constrained and levels items wait for the slice's views and
 GDS to be written again and judged by a whole run of the slice. The drop
 stands as a fault of the check's model of a hardened block, with its figures,
-in the pending list. No check of our own spreads the slices' current over
-their pins, so the top's share of the drop is known only from the runs above.
+in the pending list. ``make kamsack_lpm.ir-share`` stands in for it: the same
+grid analysis with the bumps as sources, the slices at 62.5 mW, no power in
+the top's own cells and M5 taken as ideal reads 0.356% on VDD and 0.420% on
+VSS, and it refuses the slices at seven times their power (2.494% and
+2.939%). Its layer resistances come from the platform's wire and via figures,
+with M8 and M9 at M7's, so they are close to but not the same as sign-off's.
