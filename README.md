@@ -37,8 +37,9 @@ runs named in their rows.
 | die | L, bounding box 2:1, notch 40% x 45% | 853.2 x 426.6 um | `doc/floorplan_top.rst` |
 | channels between slices | at most 12 um | 10.8 um | `doc/floorplan_top.rst` |
 | static IR drop, slice | 1% of the 3% | 0.24% (62.5 mW) | slice sign-off |
-| static IR drop, top | 2% of the 3% | VDD 0.69%, VSS 0.37% | first top sign-off run |
+| static IR drop, top | 2% of the 3% | sign-off 5.10% VDD, 4.66% VSS (open, `tool:` row); own check of the top's share 0.36% VDD, 0.42% VSS | `runs/top_signoff_second.rst`, `make kamsack_lpm.ir-share` |
 | DRC, slice | clean | 0 router and 0 deck violations | slice sign-off |
+| DRC, top | clean | 0 router and 0 deck violations beyond the stock block's classes (740 of 3,698 windows) | `runs/top_signoff_second.rst` |
 | cells | slice about 25,000, top 12,000 (estimates) | slice 17,200 synthesized, top 8,827 placed | slice sign-off, `runs/top_slice_views.rst` |
 | RTL coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | slice sign-off |
@@ -55,12 +56,23 @@ run that gives SIGNOFF PASS, the top through routing and GDS with flat timing
 across both levels, and the checks of our own (floorplan, SLVT, port skew,
 four-state reset simulation, scan shift simulation).
 
-Open: the top's sign-off. Its first whole run (record
-`runs/top_signoff_first.rst`) failed five checks: an unread HTRANS bit, the
-slice scan pins left untimed by the slice's views, two DRC rules on the top's
-power grid, and the check that the slice's own run judged the same GDS. Each
-has a fix in the layout now being signed off again. Every miss of a sign-off
-run stands in `signoff/pending`. The design is not signed off.
+Open: the top's sign-off. Its second whole run (record
+`runs/top_signoff_second.rst`) fails four checks, each listed in
+`signoff/pending` with its figure:
+
+- `crossings` and `constrained`: the 56 scan hops between slices are untimed
+  because the slice views of that run give `scan_out` no arc. The views are now
+  written with `scan_en` free, and the flat timing times these hops, but the top
+  has not been run again on new views.
+- `levels`: no whole run of the slice has judged the slice GDS in the views the
+  top used.
+- `ir`: sign-off reads 5.10% on VDD, against the top's 2%, because it takes each
+  slice's 62.5 mW at one node, so the slice's current runs along its own thin
+  M5 straps. That row starts with `tool:`. Our own check,
+  `make kamsack_lpm.ir-share`, stands in for it: from the bumps to the slices'
+  straps the top's grid drops 0.36% on VDD and 0.42% on VSS.
+
+The design is not signed off.
 
 ## RTL freeze
 
