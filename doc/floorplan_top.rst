@@ -271,6 +271,37 @@ against the mean, and the figures of the final tree.
 
 The fabric clock has a tree of its own, with the same buffers.
 
+The figures below are from the final top on the slice's hand-off views, with
+extracted parasitics, and take each register's clock midway between its early
+and late arrival. The slices' registers are read in flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS (ps)
+     - FF (ps)
+   * - the top's, ``lookup_clk``, mean
+     - 468.3
+     - 302.2
+   * - port registers off that mean
+     - -17.3 to +5.0
+     - -3.0 to +19.6
+   * - result registers
+     - 451.0 to 471.0
+     - 313.1 to 321.8
+   * - the slices', mean of each copy
+     - 441.5 to 452.6
+     - 267.2 to 279.0
+   * - the top's, ``fabric_clk``, mean
+     - 212.1
+     - 152.9
+
+The tree builder takes a slice's insertion from the clock tree arcs of its
+view, and the slices' mean comes 16 to 35 ps ahead of the top's. The hops have room
+for that: the worst hop keeps 127.6 ps of setup at SS and 30.3 ps of hold at FF
+in flat timing.
+
 Ports
 -----
 
