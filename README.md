@@ -21,9 +21,9 @@ in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets
 
-Bench, coverage and mutant figures are from the slice's sign-off run at commit
-a444b49 (RTL as of 653760e), which gave SIGNOFF PASS. Top figures are from the
-runs named in their rows.
+Slice, bench, coverage and mutant figures are from the slice's whole sign-off
+run at commit ec0948b on the slice's final GDS (RTL as of 653760e), which gave
+SIGNOFF PASS. Top figures are from the runs named in their rows.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -64,8 +64,9 @@ Open: the top's sign-off. Its second whole run (record
   because the slice views of that run give `scan_out` no arc. The views are now
   written with `scan_en` free, and the flat timing times these hops, but the top
   has not been run again on new views.
-- `levels`: no whole run of the slice has judged the slice GDS in the views the
-  top used.
+- `levels`: no whole run of the slice had judged the slice GDS in the views the
+  top used. The slice's run at commit ec0948b has now judged that GDS, and the
+  top's next run will show whether this clears.
 - `ir`: sign-off reads 5.10% on VDD, against the top's 2%, because it takes each
   slice's 62.5 mW at one node, so the slice's current runs along its own thin
   M5 straps. That row starts with `tool:`. Our own check,
