@@ -178,6 +178,15 @@ reserve, by one track. The layout before it, with the AND gates placed at the
 chain ends, left 34 such edges at the lower mouth of the level-2 channel, and
 still routed clean.
 
+The final stage wrote the GDS again after that run, from the same database
+(the DEF has the same digest), and the top's check ``levels`` then found no run
+of the slice on that GDS. A second whole run at commit ec0948b, on the GDS that
+the hand-off views hold, gave SIGNOFF PASS again with the same figures:
+
+::
+
+    SIGNOFF PASS lpm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Not checked
 -----------
 
