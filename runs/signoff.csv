@@ -4,20 +4,20 @@ kamsack_lpm,bench_latency_min_cycles,108
 kamsack_lpm,bench_lookups_per_cycle,2
 kamsack_lpm,bench_traffic_end_ns,6776
 kamsack_lpm,bench_traffic_start_ns,4274
-kamsack_lpm,cell_area_um2,1623.16
+kamsack_lpm,cell_area_um2,1594.05
 kamsack_lpm,core_area_um2,361215
 kamsack_lpm,die_area_um2,363975
 kamsack_lpm,excepted_endpoints,892
 kamsack_lpm,exceptions,11
-kamsack_lpm,hold_slack_ns,0.020625
+kamsack_lpm,hold_slack_ns,0.023215
 kamsack_lpm,latency_spread_cycles,0
 kamsack_lpm,max_delays_ns,0.833
 kamsack_lpm,period_ns,0.8333
-kamsack_lpm,power_mw,506.619
-kamsack_lpm,setup_slack_ns,0.048886
+kamsack_lpm,power_mw,506.206
+kamsack_lpm,setup_slack_ns,0.061088
 kamsack_lpm,synth_cells,6236
-kamsack_lpm,timed_endpoints,14771
-kamsack_lpm,wire_length_um,325274
+kamsack_lpm,timed_endpoints,14891
+kamsack_lpm,wire_length_um,327527
 lpm_slice,bench_latency_max_cycles,108
 lpm_slice,bench_latency_min_cycles,108
 lpm_slice,bench_lookups_per_cycle,2
