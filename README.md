@@ -56,22 +56,15 @@ run that gives SIGNOFF PASS, the top through routing and GDS with flat timing
 across both levels, and the checks of our own (floorplan, SLVT, port skew,
 four-state reset simulation, scan shift simulation).
 
-Open: the top's sign-off. Its second whole run (record
-`runs/top_signoff_second.rst`) fails four checks, each listed in
-`signoff/pending` with its figure:
-
-- `crossings` and `constrained`: the 56 scan hops between slices are untimed
-  because the slice views of that run give `scan_out` no arc. The views are now
-  written with `scan_en` free, and the flat timing times these hops, but the top
-  has not been run again on new views.
-- `levels`: no whole run of the slice had judged the slice GDS in the views the
-  top used. The slice's run at commit ec0948b has now judged that GDS, and the
-  top's next run will show whether this clears.
-- `ir`: sign-off reads 5.10% on VDD, against the top's 2%, because it takes each
-  slice's 62.5 mW at one node, so the slice's current runs along its own thin
-  M5 straps. That row starts with `tool:`. Our own check,
-  `make kamsack_lpm.ir-share`, stands in for it: from the bumps to the slices'
-  straps the top's grid drops 0.36% on VDD and 0.42% on VSS.
+Open: the top's sign-off. Its third whole run, on the slice views that keep
+the scan arcs and with the slice's own run on the same GDS, fails only the
+drop check, which stands in `signoff/pending` (runs before it:
+`runs/top_signoff_first.rst`, `runs/top_signoff_second.rst`). Sign-off reads
+5.10% on VDD and 4.66% on VSS against the top's 2%, because it takes each
+slice's 62.5 mW at one node, so the slice's current runs along its own thin M5
+straps. Those rows start with `tool:`. Our own check,
+`make kamsack_lpm.ir-share`, stands in for it: from the bumps to the slices'
+straps the top's grid drops 0.36% on VDD and 0.42% on VSS.
 
 The design is not signed off.
 
