@@ -29,3 +29,4 @@ slice with scan outputs gated by scan_en,lpm_slice,sign-off,22.3,0.0,3.9,0 (34 e
 slice with the port gate delay kept within 20 ps of the mean,lpm_slice,sign-off (PASS),8.7,0.0,2.9,0 (1 edge over reserve),0,27285 core (cells 3834.2),slice_clock_route.rst
 top with the result registers on the balanced tree and the key inputs' hold repaired with 30 ps more,kamsack_lpm,GDS (flat timing at SS and FF),15.9,0.0,2.9 (FF),0 (global route),0 (router),361215 core (61% utilization),top_clock_tree.rst
 top signed off a second time with six-row via stacks and the slices' power given,kamsack_lpm,sign-off (FAIL: crossings ir constrained levels),48.9,0.0,20.6,0 (global route),0 (router and deck),361215 core (61% utilization),top_signoff_second.rst
+top on the slice views with their scan arcs,kamsack_lpm,sign-off (OPEN: ir),61.1,0.0,23.2,0 (global route),0 (router and deck),361215 core (61% utilization),top_signoff_third.rst
