@@ -220,11 +220,12 @@ strap of its net under it. The platform gives M8 and M9 no resistance, so the
 final report sets them to the extraction rules' values before its own grid
 analysis.
 
-With the slices drawing 62.5 mW each, sign-off reads at most 0.84% of drop at
+With the slices drawing 62.5 mW each, sign-off reads at most 0.76% of drop at
 the top's own cells and 5.1% at the slices. The check takes each slice's power
 at one node of its supply pins, and the drop at that node is almost all in the
 slice's own M5 straps: with M5 taken as ideal the same analysis reads 0.51%.
-The run record "Second whole sign-off run of the top" has the figures.
+The run records "Second whole sign-off run of the top" and "Third whole
+sign-off run of the top" have the figures.
 
 ``make kamsack_lpm.ir-share`` holds the top's part of the path to its 2%. It
 runs the grid analysis on the final layout with the bumps as sources, the
