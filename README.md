@@ -58,8 +58,9 @@ four-state reset simulation, scan shift simulation).
 
 Open: the top's sign-off. Its third whole run, on the slice views that keep
 the scan arcs and with the slice's own run on the same GDS, fails only the
-drop check, which stands in `signoff/pending` (runs before it:
-`runs/top_signoff_first.rst`, `runs/top_signoff_second.rst`). Sign-off reads
+drop check, which stands in `signoff/pending` (records
+`runs/top_signoff_first.rst`, `runs/top_signoff_second.rst` and
+`runs/top_signoff_third.rst`). Sign-off reads
 5.10% on VDD and 4.66% on VSS against the top's 2%, because it takes each
 slice's 62.5 mW at one node, so the slice's current runs along its own thin M5
 straps. Those rows start with `tool:`. Our own check,
