@@ -61,3 +61,7 @@ max = 116
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 363976
