@@ -45,12 +45,28 @@ ci.early: ci.slice
 
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off of the slice and then of the top, and the
-# checks of our own on the routed netlists.
-.PHONY: signoff
+# checks of our own on the final layouts. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.views signoff.kamsack_lpm \
+  lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing four-state scan-shift \
+  design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share
+
+.PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
 signoff:
-	$(MAKE) --no-print-directory lpm_slice.views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory SIM_STAGE=6_final $$step || failed="$$failed $$step"; \
+	done; \
+	echo "== end $$(date -u +%H:%M:%S)"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff.lpm_slice: lpm_slice.views
 	$(SIGNOFF) run signoff/lpm_slice.toml
-	$(MAKE) --no-print-directory kamsack_lpm.views
+
+signoff.kamsack_lpm: kamsack_lpm.views
 	$(SIGNOFF) run signoff/kamsack_lpm.toml
-	$(MAKE) --no-print-directory lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing
-	$(MAKE) --no-print-directory SIM_STAGE=6_final four-state scan-shift
+
+# SLVT share and cell count of each level's final layout and of the whole design
+design.slvt: lpm_slice.views kamsack_lpm.views
+	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/6_final.def $(lpm_slice_DIR)/6_final.def:8
