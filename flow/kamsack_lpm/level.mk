@@ -140,45 +140,6 @@ kamsack_lpm.port-skew-faults: $(kamsack_lpm_DIR)/6_final.odb
 	  echo "refused $$fault: $$(grep 'PORT SKEW FAILED' $(kamsack_lpm_DIR)/port_skew_faults/$$fault.log | cut -c1-160)"; \
 	done
 
-# FLAT TIMING
-# Both levels' final netlists and SPEF, in each mode at each corner. A run that fails leaves
-# the others to run, and the target fails at the end.
-kamsack_lpm_FLAT_DIR := $(kamsack_lpm_DIR)/flat
-kamsack_lpm_FLAT = LIBS='$(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS) $(kamsack_lpm_SLICE_FAST_LIB),$(kamsack_lpm_SLOW_LIBS) $(kamsack_lpm_SLICE_LIB))' \
-  TOP=kamsack_lpm SLICE=lpm_slice CLOCK=lookup_clk SDC=$(kamsack_lpm_SDC) \
-  TOP_NETLIST=$(kamsack_lpm_VIEWS)/kamsack_lpm.v SLICE_NETLIST=$(kamsack_lpm_SLICE_NETLIST) SLICE_SPEF=$(kamsack_lpm_SLICE_SPEF) \
-  SETUP_UNCERTAINTY_PS=25 SLICE_BUDGET_PS=250 SLICE_HOLD_PS=40 CORNER=$(1) MODE=$(2)
-kamsack_lpm_FLAT_INPUTS := $(addprefix $(kamsack_lpm_VIEWS)/kamsack_lpm.,v spef) $(kamsack_lpm_SLICE_NETLIST) $(kamsack_lpm_SLICE_SPEF) \
-  scripts/flat_timing.tcl $(kamsack_lpm_SDC)
-
-.PHONY: kamsack_lpm.flat-timing kamsack_lpm.flat-timing-faults
-kamsack_lpm.flat-timing: $(kamsack_lpm_FLAT_INPUTS)
-	mkdir -p $(kamsack_lpm_FLAT_DIR)
-	@status=0; \
-	$(foreach corner,slow fast,$(foreach mode,func shift, \
-	  $(call kamsack_lpm_FLAT,$(corner),$(mode)) TOP_SPEF=$(kamsack_lpm_VIEWS)/kamsack_lpm.spef \
-	  REPORT=$(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).txt \
-	  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).log 2>&1 || status=1; \
-	  head -3 $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).txt; grep -h 'hop ports' $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).txt; \
-	  tail -1 $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).log;)) \
-	exit $$status
-
-# The flat timing check must refuse a hop whose top wire is made far slower while both
-# slices keep their budgets: the corner hop's wire out of u_slice2 gets a hundred times its
-# resistance.
-kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
-	rm -rf $(kamsack_lpm_FLAT_DIR)/faults && mkdir -p $(kamsack_lpm_FLAT_DIR)/faults
-	$(PYTHON) tests/cases/slow_hop_spef.py $(kamsack_lpm_VIEWS)/kamsack_lpm.spef \
-	  $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.spef u_slice2 'out_key1[14]' 100
-	@if $(call kamsack_lpm_FLAT,slow,func) TOP_SPEF=$(kamsack_lpm_FLAT_DIR)/faults/slow_hop.spef \
-	    REPORT=$(kamsack_lpm_FLAT_DIR)/faults/slow_hop.txt \
-	    $(LAYOUT_RUN) scripts/flat_timing.tcl > $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log 2>&1; then \
-	  echo "flat timing passed a slow hop"; exit 1; \
-	fi
-	@grep -q 'meet their slice budgets and fail flat' $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log \
-	  || { echo "flat timing failed the slow hop, but not as a hop that meets its budgets"; exit 1; }
-	@echo "refused slow_hop: $$(grep 'FLAT TIMING FAILED' $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log | cut -c1-160)"
-
 # BUMPS
 # The IR drop check feeds the grid at the bumps, on the M9 straps under each pad. The grid
 # is built with the floorplan, and the placed DEF still has the notch's blockages, which the
@@ -187,27 +148,6 @@ kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
 kamsack_lpm.bumps: $(kamsack_lpm_DIR)/3_place.checked
 	$(PYTHON) scripts/bump_sources.py --def $(kamsack_lpm_DIR)/3_place.def --bumps 85 \
 	  --source build/flow/kamsack_lpm/3_place.def signoff/kamsack_lpm.bumps.toml
-
-# DROP IN THE TOP'S GRID
-# Sign-off takes each slice's power at one node of its supply pins. This check keeps the
-# slices' M5 straps out of the top's share and holds the rest of the path, from the bumps
-# to the straps, to the top's 2%. It must refuse the slices at seven times their power.
-kamsack_lpm_IR_SHARE = LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(SLICE_LEF)' \
-  DEF=$(kamsack_lpm_DIR)/6_final.def RC_TCL=$(KIT_RC) BUMPS=signoff/kamsack_lpm.bumps.toml \
-  SLICE=lpm_slice VOLTS=0.7 LIMIT_PCT=2 SLICE_MW=$(1) REPORT=$(2) \
-  openroad -no_splash -no_init -threads 1 -exit scripts/top_ir_share.tcl
-
-.PHONY: kamsack_lpm.ir-share kamsack_lpm.ir-share-fault
-kamsack_lpm.ir-share: $(kamsack_lpm_DIR)/6_final.odb
-	$(call kamsack_lpm_IR_SHARE,62.5,$(kamsack_lpm_DIR)/reports/ir_share.txt) > $(kamsack_lpm_DIR)/logs/ir_share.log 2>&1 \
-	  || { tail -3 $(kamsack_lpm_DIR)/logs/ir_share.log; exit 1; }
-	cat $(kamsack_lpm_DIR)/reports/ir_share.txt
-
-kamsack_lpm.ir-share-fault: $(kamsack_lpm_DIR)/6_final.odb
-	@if $(call kamsack_lpm_IR_SHARE,437.5,$(kamsack_lpm_DIR)/reports/ir_share_fault.txt) > $(kamsack_lpm_DIR)/logs/ir_share_fault.log 2>&1; then \
-	  echo "the drop check passed the slices at seven times their power"; exit 1; \
-	fi
-	@echo "refused the slices at seven times their power: $$(grep 'TOP DROP FAILED' $(kamsack_lpm_DIR)/logs/ir_share_fault.log)"
 
 # ROUTED IMAGE
 .PHONY: kamsack_lpm.route-image
@@ -235,3 +175,6 @@ kamsack_lpm.floorplan-faults: $(kamsack_lpm_DIR)/3_place.checked
 	  fi; \
 	  echo "refused $$fault: $$(grep -A1 FAILED $(kamsack_lpm_DIR)/floorplan_faults/$$fault.log | tail -1 | cut -c1-120)"; \
 	done
+
+include flow/kamsack_lpm/flat_timing.mk
+include flow/kamsack_lpm/drop.mk
