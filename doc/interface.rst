@@ -251,6 +251,13 @@ register end with the two-cycle ERROR response and have no effect. Every
 accepted access has no wait state, except ``COMMIT`` and ``DEFAULT`` on a full
 FIFO and the counter reads, which wait for the lookup domain.
 
+A transfer is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
+high in its address phase. SEQ is therefore handled exactly as NONSEQ, and
+each beat of a burst is a transfer of its own with the address it carries.
+IDLE and BUSY are not transfers. They get a zero-wait OKAY response, leave
+every register as it was and return ``ahb_rdata`` zero, also when they come
+between the beats of a burst.
+
 .. list-table::
    :header-rows: 1
 
