@@ -67,6 +67,7 @@ signoff.lpm_slice: lpm_slice.views
 signoff.kamsack_lpm: kamsack_lpm.views
 	$(SIGNOFF) run signoff/kamsack_lpm.toml
 
-# SLVT share and cell count of each level's final layout and of the whole design
+# SLVT share and cell count of each level and of the whole design, placed and final
 design.slvt: lpm_slice.views kamsack_lpm.views
+	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/3_place.def $(lpm_slice_DIR)/3_place.def:8
 	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/6_final.def $(lpm_slice_DIR)/6_final.def:8
