@@ -86,11 +86,9 @@ def inject_value(bit_a=None, bit_b=None):
 def apply_inject(word, inject):
     flips = 0
     if inject & (1 << 6):
-        flips |= 1 << (inject & 0x3F)
+        flips ^= 1 << (inject & 0x3F)
     if inject & (1 << 14):
-        # Both flip bits on one position is left open by the interface note.
-        assert not (inject & (1 << 6)) or ((inject >> 8) & 0x3F) != (inject & 0x3F)
-        flips |= 1 << ((inject >> 8) & 0x3F)
+        flips ^= 1 << ((inject >> 8) & 0x3F)
     return word ^ flips
 
 

@@ -454,6 +454,51 @@ def small_cases(rng):
     write_keys("registers", keys, expected)
 
 
+def saturation_cases(rng):
+    prefixes = model.PrefixList.read(os.path.join(CASES, "small.prefixes"))
+    trie = model.Trie(prefixes, result_start=0xC0000, default_start=0x00100)
+
+    # Both flips on one bit twice, a single flip above a double flip, and a double flip alone
+    same_root = (0, trie.address_of(0, 0xF))
+    same_inner = (3, trie.address_of(3, 0x2001))
+    corrected = (5, trie.address_of(5, 0x20010D))
+    below = (9, trie.address_of(9, 0x20010DB801))
+    alone = (3, trie.address_of(3, 0xC0A8))
+    inject = {
+        same_root: model.inject_value(model.MAP_SHIFT + 7, model.MAP_SHIFT + 7),
+        same_inner: model.inject_value(model.MAP_SHIFT + 1, model.MAP_SHIFT + 1),
+        corrected: model.inject_value(model.MAP_SHIFT + 2),
+        below: model.inject_value(model.CHILD_VALID_BIT, 3),
+        alone: model.inject_value(61, model.MAP_SHIFT + 6),
+    }
+    writes, memory = load(trie, inject)
+    write_writes("saturation_load.hex", writes)
+    clean = model.Memory()
+    for write in writes:
+        clean.apply(model.Write(write.kind, write.level, write.address, write.data, 0))
+
+    # Keys by the flags they must return: none, corrected, uncorrectable, both
+    groups = {
+        (False, False): [((0xF << 124) | rng.getrandbits(124), 7 if index % 2 else index) for index in range(16)]
+        + [((0x2001 << 112) | (rng.randrange(1, 16) << 108) | rng.getrandbits(108),
+            rng.choice((1, 2, 4)) if index % 4 else rng.randrange(16)) for index in range(16)],
+        (True, False): [((0x20010DB8 << 96) | (rng.randrange(1, 16) << 92) | rng.getrandbits(92),
+                         rng.randrange(16)) for _ in range(16)],
+        (False, True): [((0xC0A8 << 112) | rng.getrandbits(112), rng.randrange(16)) for _ in range(16)],
+        (True, True): [((0x20010DB801 << 88) | rng.getrandbits(88), rng.randrange(16)) for _ in range(16)],
+    }
+    keys = []
+    for flags, group in groups.items():
+        for address, network in group:
+            result = memory.lookup(address, network)
+            assert (result.corrected, result.uncorrectable) == flags
+            if not result.uncorrectable:
+                assert result.key()[:2] == clean.lookup(address, network).key()[:2]
+            keys.append((address, network))
+    clean_check(trie, clean, keys)
+    write_keys("saturation", keys, [[memory.lookup(a, n)] for a, n in keys])
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = random.Random(SEED)
@@ -461,6 +506,7 @@ def main():
     deep_cases(rng)
     error_cases(rng)
     small_cases(rng)
+    saturation_cases(rng)
     return 0
 
 
