@@ -52,3 +52,52 @@ clock-depth:
 	  grep -h -e ', corner' -e 'mean register arrival' -e 'mean arrival' \
 	    $(addprefix $(CLOCK_DEPTH_DIR)/,slice_$$corner.txt top_$$corner.txt flat_$$corner.txt); \
 	done
+
+# $(call hold_buffers,CORNER,OUTPUT), which writes OUTPUT.txt and OUTPUT_chains.csv
+hold_buffers = LIBS='$(clock_libs_$(1))' DATABASE=$(CLOCK_SLICE_DIR)/6_final.odb SPEF=$(CLOCK_SLICE_DIR)/6_final.spef \
+  SDC=$(lpm_slice_SDC) RC_TCL=$(KIT_RC) CLOCK=lookup_clk CORNER=$(1) HOLD_PATTERN='hold*' SCAN_INPUT_PIN=SI \
+  MACRO_CELL='fakeram_*' RECORD_REGISTERS='_(key|tag|net|best|valid|live|hit|corrected|uncorrectable)(\[|$$)' \
+  REPORT=$(2).txt CHAINS=$(2)_chains.csv \
+  $(LAYOUT_RUN) scripts/hold_buffers.tcl
+
+# The hold buffers of the slice, by endpoint group, at the two corners that the flow repairs.
+# A chain takes its group from FF, where hold is tightest.
+CLOCK_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(lpm_slice_CONFIG))
+
+.PHONY: hold-buffers
+hold-buffers:
+	@$(call clock_inputs,$(addprefix $(CLOCK_SLICE_DIR)/6_final.,odb spef))
+	mkdir -p $(CLOCK_DEPTH_DIR)/logs
+	$(foreach corner,ss ff, \
+	  $(call hold_buffers,$(corner),$(CLOCK_DEPTH_DIR)/hold_$(corner)) > $(CLOCK_DEPTH_DIR)/logs/hold_$(corner).log 2>&1 \
+	    || { tail -5 $(CLOCK_DEPTH_DIR)/logs/hold_$(corner).log; exit 1; };)
+	$(PYTHON) scripts/hold_spare.py --margin $(CLOCK_HOLD_MARGIN) $(CLOCK_DEPTH_DIR)/hold_ff_chains.csv \
+	  $(CLOCK_DEPTH_DIR)/hold_ss_chains.csv | tee $(CLOCK_DEPTH_DIR)/hold_spare.txt
+
+# Each report must refuse a layout or setting that it cannot read: a clock net of the slice
+# without parasitics, a clock that is not there, no hold buffer by the prefix, and chain files
+# that list different chains.
+CLOCK_FAULT_DIR := $(CLOCK_DEPTH_DIR)/faults
+
+.PHONY: clock-depth-faults
+clock-depth-faults:
+	@$(call clock_inputs,$(addprefix $(CLOCK_SLICE_DIR)/6_final.,odb spef) $(CLOCK_DEPTH_DIR)/hold_ss_chains.csv)
+	rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
+	awk 'FNR == NR { if ($$2 == "clknet_0_lookup_clk") id = $$1; next } \
+	  $$1 == "*D_NET" && $$2 == id { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	  $(CLOCK_SLICE_DIR)/6_final.spef $(CLOCK_SLICE_DIR)/6_final.spef > $(CLOCK_FAULT_DIR)/no_root_net.spef
+	@if $(subst SPEF=$(CLOCK_SLICE_DIR)/6_final.spef,SPEF=$(CLOCK_FAULT_DIR)/no_root_net.spef,$(call slice_depth,ss,/dev/null)) \
+	    > $(CLOCK_FAULT_DIR)/no_root_net.log 2>&1; then \
+	  echo "clock depth passed a clock net without parasitics"; exit 1; fi
+	@echo "refused no_root_net: $$(grep -o 'clock drivers have no parasitics' $(CLOCK_FAULT_DIR)/no_root_net.log)"
+	@if $(subst CLOCK=lookup_clk,CLOCK=absent_clk,$(call slice_depth,ss,/dev/null)) > $(CLOCK_FAULT_DIR)/absent_clock.log 2>&1; then \
+	  echo "clock depth passed a clock that is not there"; exit 1; fi
+	@echo "refused absent_clock: $$(grep -o 'no clock absent_clk.*' $(CLOCK_FAULT_DIR)/absent_clock.log)"
+	@if $(subst HOLD_PATTERN='hold*',HOLD_PATTERN='absent*',$(call hold_buffers,ss,$(CLOCK_FAULT_DIR)/no_hold)) > $(CLOCK_FAULT_DIR)/no_hold.log 2>&1; then \
+	  echo "hold buffers passed a prefix that matches nothing"; exit 1; fi
+	@echo "refused no_hold: $$(grep -o 'no instance matches.*' $(CLOCK_FAULT_DIR)/no_hold.log)"
+	head -100 $(CLOCK_DEPTH_DIR)/hold_ss_chains.csv > $(CLOCK_FAULT_DIR)/short_chains.csv
+	@if $(PYTHON) scripts/hold_spare.py --margin $(CLOCK_HOLD_MARGIN) $(CLOCK_DEPTH_DIR)/hold_ss_chains.csv \
+	    $(CLOCK_FAULT_DIR)/short_chains.csv > $(CLOCK_FAULT_DIR)/short_chains.log 2>&1; then \
+	  echo "spare hold chains passed chain files that differ"; exit 1; fi
+	@echo "refused short_chains: $$(cat $(CLOCK_FAULT_DIR)/short_chains.log)"
