@@ -137,3 +137,4 @@ endef
 include $(wildcard flow/*/level.mk)
 include ci.mk
 include tools/sim.mk
+include flow/handoff.mk
