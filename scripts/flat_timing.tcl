@@ -8,7 +8,7 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP)
 
-set slices [lsort [lmap cell [get_cells -filter "ref_name == $::env(SLICE)" *] { get_full_name $cell }]]
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(SLICE)" *] { get_full_name $cell }]]
 if {![llength $slices]} {
   error "no instance of $::env(SLICE) in $::env(TOP)"
 }
@@ -18,7 +18,9 @@ foreach slice $slices {
 }
 
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(MODE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC)
 # The slice constraints derate the SRAM, which has a typical view only, by 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
@@ -47,7 +49,7 @@ foreach line [split $annotation \n] {
     incr unannotated
   }
 }
-say "corner $::env(CORNER), mode $::env(MODE), $unannotated loaded drivers without parasitics"
+say "corner $corner, mode $mode, $unannotated loaded drivers without parasitics"
 if {$unannotated > 0} {
   lappend failures "$unannotated loaded drivers have no parasitics"
 }
@@ -64,25 +66,45 @@ if {$hold < 0} {
   lappend failures [format "hold misses by %.1f ps" [expr {-$hold}]]
 }
 
-# SLICE CLOCKS
-# The slice budgets count from the mean clock arrival at each copy's own registers.
-set period [get_property [get_clocks $::env(CLOCK)] period]
-set uncertainty $::env(SETUP_UNCERTAINTY_PS)
-set budget $::env(SLICE_BUDGET_PS)
-set hold_budget $::env(SLICE_HOLD_PS)
-set pins_by_slice {}
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  set slice [lindex [split $name /] 0]
-  if {$slice in $slices} {
-    dict lappend pins_by_slice $slice $pin
+# SLICE BUDGETS
+# One set for every copy, by port group, as the slice's own constraints give it in this mode.
+set budgets {}
+set source [open $::env(BUDGETS)]
+foreach line [split [read $source] \n] {
+  if {[string match "#*" $line] || [lindex $line 0] ne $mode} continue
+  lassign $line - group kind - latest earliest
+  dict set budgets $group [list $kind $latest $earliest]
+}
+close $source
+if {![llength [dict filter $budgets script {group budget} { expr {[lindex $budget 0] in {input output}} }]]} {
+  error "$::env(BUDGETS) gives no port budget in $mode mode"
+}
+
+proc port_budget {port} {
+  dict for {group budget} $::budgets {
+    if {[string match $group $port]} {
+      return $budget
+    }
   }
+  error "slice port $port is in no group of $::env(BUDGETS)"
+}
+
+# SLICE CLOCKS
+# The budgets count from the mean clock arrival at each copy's own registers, midway between
+# early and late. SRAMs and clock gates are no registers here, as for the port budgets.
+set pins_by_slice {}
+foreach pin [all_registers -rise_clock $::env(CLOCK) -edge_triggered -clock_pins] {
+  set slice [lindex [split [get_full_name $pin] /] 0]
+  if {$slice ni $slices} continue
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+  dict lappend pins_by_slice $slice $pin
 }
 set mean {}
 foreach slice $slices {
   set sum 0.0
   set count 0
-  foreach pin [dict get $pins_by_slice $slice] {
+  foreach pin [expr {[dict exists $pins_by_slice $slice] ? [dict get $pins_by_slice $slice] : {}}] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} continue
@@ -96,16 +118,15 @@ foreach slice $slices {
   say [format "%-10s %5d registers, mean clock arrival %6.1f ps" $slice $count [dict get $mean $slice]]
 }
 
-# HOP PORTS
-# Each slice port is held to its budget inside the slice, as the slice's own sign-off holds
-# it. The input budget leaves the path from the pin to the capture register the budget after
-# the mean arrival, and the output budget asks the pin to switch within the budget of the mean
-# arrival. Arrival and slack are read at the port pin itself, for the worse edge.
-proc inside_slack {pin side} {
-  upvar #0 period period uncertainty uncertainty budget budget hold_budget hold_budget mean mean
+# PORT MARGINS
+# How much of its budget the part of a hop inside a slice leaves, read at the port pin for the
+# worse edge. An input's required time must come no earlier than the latest arrival that the
+# budget allows, and its hold requirement no later than the earliest. An output must switch
+# within the budget's times of the mean arrival.
+proc margin {pin side} {
   set slice [lindex [split [get_full_name $pin] /] 0]
-  set slice_mean [dict get $mean $slice]
-  set direction [get_property $pin direction]
+  set slice_mean [dict get $::mean $slice]
+  lassign [port_budget [lindex [split [get_full_name $pin] /] end]] kind latest earliest
   set worst ""
   foreach edge {rise fall} {
     set arrival [get_property $pin arrival_${side}_$edge]
@@ -113,95 +134,236 @@ proc inside_slack {pin side} {
     # A pin that no path of this kind passes reads as infinite.
     if {![string is double -strict $arrival] || ![string is double -strict $flat]} continue
     if {abs($arrival) > 1e6 || abs($flat) > 1e6} continue
-    if {$direction eq "input" && $side eq "max"} {
-      set inside [expr {$flat + $arrival - ($slice_mean + $period - $uncertainty - $budget)}]
-    } elseif {$direction eq "input"} {
-      set inside [expr {$flat - $arrival + $slice_mean + $hold_budget}]
+    if {$kind eq "input" && $side eq "max"} {
+      set inside [expr {$flat + $arrival - $slice_mean - $latest}]
+    } elseif {$kind eq "input"} {
+      set inside [expr {$slice_mean + $earliest - ($arrival - $flat)}]
     } elseif {$side eq "max"} {
-      set inside [expr {$slice_mean + $budget - $arrival}]
+      set inside [expr {$slice_mean + $latest - $arrival}]
     } else {
-      set inside [expr {$arrival - ($slice_mean + $hold_budget)}]
+      set inside [expr {$arrival - $slice_mean - $earliest}]
     }
-    if {$worst eq "" || $inside < [lindex $worst 0]} {
-      set worst [list $inside $flat]
+    if {$worst eq "" || $inside < $worst} {
+      set worst $inside
     }
   }
   return $worst
 }
 
-proc owner {pin} {
-  set first [lindex [split [get_full_name $pin] /] 0]
-  return [expr {$first in $::slices ? $first : ""}]
+proc owner {object} {
+  set first [lindex [split [get_full_name $object] /] 0]
+  return [expr {$first in $::slices ? $first : "top"}]
 }
 
-# A hop is the worst path into a slice's input port, which starts in the slice before it or
-# in the top, or the worst path out of a slice's output port that ends in the top. It meets its
-# budgets when every slice port on it does, and then it must meet flat timing too.
-set hops {}
+# HOPS
+# A hop path crosses a slice port: into a slice from the slice before it or from the top, or
+# out of the last slice into the top. A path between two slices is taken at the input port and
+# judged against both slices' budgets. It meets its budgets when every slice port on it does,
+# and then it must meet flat timing too.
+set hop_paths {}
 foreach slice $slices {
   foreach pin [get_pins $slice/*] {
     set port [lindex [split [get_full_name $pin] /] end]
-    if {![regexp {^(in_|out_|scan_in|scan_out)} $port]} continue
-    set direction [get_property $pin direction]
+    lassign [port_budget $port] kind
+    if {$kind ni {input output}} continue
     foreach side {max min} {
-      set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
-      if {$path eq ""} continue
-      set far [expr {$direction eq "input" ? [owner [get_property $path startpoint]] : [owner [get_property $path endpoint]]}]
-      if {$direction eq "output" && $far ne ""} continue
-      set near [inside_slack $pin $side]
+      # A port that no constrained path passes, such as an unread output of the last slice,
+      # has no margin and is skipped.
+      set near [margin $pin $side]
       if {$near eq ""} continue
-      lassign $near inside flat
-      set names [get_full_name $pin]
-      set insides [list $inside]
-      if {$far ne ""} {
-        regsub {^in_} $port out_ partner_port
-        regsub {^scan_in} $partner_port scan_out partner_port
-        set partner [inside_slack [get_pins $far/$partner_port] $side]
-        if {$partner ne ""} {
-          lappend insides [lindex $partner 0]
-          set names "$far/$partner_port to [get_full_name $pin]"
-        }
+      set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
+      if {$path eq ""} {
+        lappend failures "no path through [get_full_name $pin], which has a slack"
+        continue
       }
-      lappend hops [list $names $side [tcl::mathfunc::min {*}$insides] $flat]
+      set launch ""
+      set capture ""
+      if {$kind eq "input"} {
+        set far [owner [get_property $path startpoint]]
+        set hop "$far to $slice"
+        set capture $near
+        if {$far ne "top"} {
+          regsub {^in_} $port out_ partner_port
+          regsub {^scan_in} $partner_port scan_out partner_port
+          set partner [get_pins -quiet $far/$partner_port]
+          set endpoint [get_property $path endpoint]
+          if {$partner eq "" || ![llength [find_timing_paths -through $partner -to $endpoint -path_delay $side]]} {
+            lappend failures "[get_full_name $pin] is not fed from $far/$partner_port"
+            continue
+          }
+          set launch [margin $partner $side]
+          if {$launch eq ""} {
+            lappend failures "no margin at $far/$partner_port"
+            continue
+          }
+        }
+      } else {
+        set far [owner [get_property $path endpoint]]
+        if {$far ne "top"} continue
+        set hop "$slice to top"
+        set launch $near
+      }
+      dict lappend hop_paths $hop [list $side [get_full_name $pin] [get_property $path slack] $launch $capture]
     }
   }
 }
 
+set expected [list "top to [lindex $slices 0]"]
+foreach slice [lrange $slices 0 end-1] next [lrange $slices 1 end] {
+  lappend expected "$slice to $next"
+}
+lappend expected "[lindex $slices end] to top"
+
+# One row a hop and a check, with the worst flat slack, the worst margin of each slice against
+# its budget, and the paths over a budget or within the budgets and failing flat.
+set checked 0
 set over_budget 0
 set within_budget_failed 0
-foreach hop $hops {
-  lassign $hop names side inside flat
-  if {$inside < 0} {
-    incr over_budget
-  } elseif {$flat < 0} {
-    incr within_budget_failed
+set rows {}
+foreach hop [lsort -dictionary [concat $expected [dict keys $hop_paths]]] {
+  if {[dict exists $rows $hop]} continue
+  foreach side {max min} check {setup hold} {
+    set count 0
+    set worst ""
+    set worst_pin -
+    set launch_worst ""
+    set capture_worst ""
+    set over 0
+    set failing 0
+    foreach record [expr {[dict exists $hop_paths $hop] ? [dict get $hop_paths $hop] : {}}] {
+      lassign $record record_side pin flat launch capture
+      if {$record_side ne $side} continue
+      incr count
+      if {$worst eq "" || $flat < $worst} {
+        set worst $flat
+        set worst_pin $pin
+      }
+      if {$launch ne "" && ($launch_worst eq "" || $launch < $launch_worst)} {
+        set launch_worst $launch
+      }
+      if {$capture ne "" && ($capture_worst eq "" || $capture < $capture_worst)} {
+        set capture_worst $capture
+      }
+      if {($launch ne "" && $launch < 0) || ($capture ne "" && $capture < 0)} {
+        incr over
+      } elseif {$flat < 0} {
+        incr failing
+      }
+    }
+    if {!$count} {
+      if {$hop in $expected} {
+        lappend failures "no $check path on the hop $hop"
+      }
+      continue
+    }
+    incr checked $count
+    incr over_budget $over
+    incr within_budget_failed $failing
+    set values [lmap value [list $worst $launch_worst $capture_worst] { expr {$value eq "" ? "-" : [format %.1f $value]} }]
+    dict lappend rows $hop [list $check $count {*}$values $over $failing $worst_pin]
   }
 }
-say "hop ports: [llength $hops] hop paths checked, $over_budget over a slice budget, $within_budget_failed within the budgets but failing flat"
-foreach side {max min} word {setup hold} {
-  say "$word, worst flat slack of a hop:"
-  set ranked [lsort -real -index 3 [lmap hop $hops { if {[lindex $hop 1] ne $side} continue; set hop }]]
-  foreach hop [lrange $ranked 0 4] {
-    lassign $hop names - inside flat
-    say [format "  %-60s flat %7.1f ps, slice budgets %7.1f ps" $names $flat $inside]
+
+set hops [open $::env(HOPS) w]
+set heading [format "%-22s %-5s %-4s %-5s %5s %8s %8s %8s %5s %5s  %s" hop mode corner check paths flat launch capture over fail "worst path through"]
+puts $hops "# Slack and slice budget margins in ps: flat is the worst flat slack, launch and capture the worst margins of the slices against their port budgets, over the paths over a budget, fail those within the budgets that fail flat."
+puts $hops $heading
+say "hop ports: $checked hop paths checked, $over_budget over a slice budget, $within_budget_failed within the budgets but failing flat"
+say $heading
+dict for {hop hop_rows} $rows {
+  foreach row $hop_rows {
+    lassign $row check count worst launch capture over failing pin
+    set line [format "%-22s %-5s %-4s %-5s %5d %8s %8s %8s %5d %5d  %s" $hop $mode $corner $check $count $worst $launch $capture $over $failing $pin]
+    say $line
+    if {$check in $::env(HOP_CHECKS)} {
+      puts $hops $line
+    }
   }
 }
+close $hops
 if {$within_budget_failed} {
   lappend failures "$within_budget_failed hop paths meet their slice budgets and fail flat"
 }
 
-# PATHS
-with_output_to_variable paths {
-  report_checks -path_delay max -group_path_count 10 -format end
-  report_checks -path_delay min -group_path_count 10 -format end
-  report_checks -path_delay max -digits 1
-  report_checks -path_delay min -digits 1
+# PATH GROUPS
+# The worst path to every endpoint, put in one group by where it starts and ends: at a top
+# port, between two parts of the design (the hops), within one slice or within the top. The
+# same endpoints are counted again by the clock that captures them.
+proc part {object} {
+  if {[string first / [get_full_name $object]] < 0} {
+    return port
+  }
+  return [owner $object]
 }
-puts $report $paths
+
+proc summed {key} {
+  expr {[dict exists $::summary $key] ? [dict get $::summary $key] : 0}
+}
+
+set groups {hops slices top ports}
+set summary {}
+set worst_paths {}
+foreach side {max min} check {setup hold} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set from [part $start]
+    set to [part $end]
+    if {$from eq "port" || $to eq "port"} {
+      set group ports
+    } elseif {$from ne $to} {
+      set group hops
+    } elseif {$from eq "top"} {
+      set group top
+    } else {
+      set group slices
+    }
+    set clock [get_property $path endpoint_clock]
+    set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    foreach key [list $group $clock all] {
+      dict incr summary "$key $check endpoints"
+      if {$slack < 0} {
+        dict incr summary "$key $check failing"
+        dict set summary "$key $check total" [expr {[summed "$key $check total"] + $slack}]
+      }
+      if {![dict exists $summary "$key $check worst"] || $slack < [dict get $summary "$key $check worst"]} {
+        dict set summary "$key $check worst" $slack
+      }
+    }
+    dict lappend worst_paths "$group $check" [list $slack $start $end]
+  }
+}
+
+say ""
+say [format "%-12s %-5s %9s %7s %9s %11s" group check endpoints failing "worst ps" "total ps"]
+set clocks [lsort [lmap key [dict keys $summary] { lindex $key 0 }]]
+set names [concat $groups [lsort -unique [lmap name $clocks { if {$name in $groups || $name eq "all"} continue; set name }]] all]
+foreach name $names {
+  foreach check {setup hold} {
+    if {![dict exists $summary "$name $check endpoints"]} continue
+    say [format "%-12s %-5s %9d %7d %9.1f %11.1f" $name $check [dict get $summary "$name $check endpoints"] \
+      [summed "$name $check failing"] [dict get $summary "$name $check worst"] [summed "$name $check total"]]
+  }
+}
+
+# WORST PATHS
+foreach group $groups {
+  foreach side {max min} check {setup hold} {
+    if {![dict exists $worst_paths "$group $check"]} continue
+    foreach entry [lrange [lsort -real -index 0 [dict get $worst_paths "$group $check"]] 0 2] {
+      lassign $entry slack start end
+      set from [expr {[part $start] eq "port" ? "-from" : "-through"}]
+      with_output_to_variable text {report_checks $from $start -to $end -path_delay $side -digits 1}
+      puts $report "\n== $group, $check, [format %.1f $slack] ps"
+      puts $report $text
+    }
+  }
+}
 close $report
 
 if {[llength $failures]} {
-  puts "FLAT TIMING FAILED at $::env(CORNER) in $::env(MODE): [join $failures {; }]"
+  puts "FLAT TIMING FAILED at $corner in $mode: [join $failures {; }]"
   exit 1
 }
-puts "flat timing met at $::env(CORNER) in $::env(MODE)"
+puts "flat timing met at $corner in $mode"

@@ -32,39 +32,60 @@ kamsack_lpm.budgets-faults: scripts/slice_budgets.tcl $(kamsack_lpm_SLICE_SDC) $
 	@echo "refused late_input: $$(grep -m1 'where the group needs one' $(kamsack_lpm_FLAT_DIR)/budgets_faults/late_input.log | cut -c1-160)"
 
 # FLAT TIMING
-# Both levels' final netlists and SPEF, in each mode at each corner. A run that fails leaves
-# the others to run, and the target fails at the end.
+# Both levels' final netlists and SPEF, in each mode at each corner, with every hop held to
+# the slice budgets. A run that fails leaves the others to run, and the target fails at the
+# end. The hop table takes setup and hold at SS and hold at FF from the four runs.
 kamsack_lpm_FLAT = LIBS='$(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS) $(kamsack_lpm_SLICE_FAST_LIB),$(kamsack_lpm_SLOW_LIBS) $(kamsack_lpm_SLICE_LIB))' \
-  TOP=kamsack_lpm SLICE=lpm_slice CLOCK=lookup_clk SDC=$(kamsack_lpm_SDC) \
+  TOP=kamsack_lpm SLICE=lpm_slice CLOCK=lookup_clk SDC=$(kamsack_lpm_SDC) BUDGETS=$(kamsack_lpm_BUDGETS) \
   TOP_NETLIST=$(kamsack_lpm_VIEWS)/kamsack_lpm.v SLICE_NETLIST=$(kamsack_lpm_SLICE_NETLIST) SLICE_SPEF=$(kamsack_lpm_SLICE_SPEF) \
-  SETUP_UNCERTAINTY_PS=25 SLICE_BUDGET_PS=250 SLICE_HOLD_PS=40 CORNER=$(1) MODE=$(2)
+  CORNER=$(1) MODE=$(2) HOP_CHECKS='$(if $(filter fast,$(1)),hold,setup hold)'
 kamsack_lpm_FLAT_INPUTS := $(addprefix $(kamsack_lpm_VIEWS)/kamsack_lpm.,v spef) $(kamsack_lpm_SLICE_NETLIST) $(kamsack_lpm_SLICE_SPEF) \
-  scripts/flat_timing.tcl $(kamsack_lpm_SDC)
+  scripts/flat_timing.tcl $(kamsack_lpm_SDC) $(kamsack_lpm_BUDGETS)
+kamsack_lpm_FLAT_RUNS := slow_func slow_shift fast_func fast_shift
 
 .PHONY: kamsack_lpm.flat-timing kamsack_lpm.flat-timing-faults
 kamsack_lpm.flat-timing: $(kamsack_lpm_FLAT_INPUTS)
 	mkdir -p $(kamsack_lpm_FLAT_DIR)
+	rm -f $(kamsack_lpm_FLAT_DIR)/hops*.txt
 	@status=0; \
-	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	$(foreach run,$(kamsack_lpm_FLAT_RUNS),$(foreach corner,$(word 1,$(subst _, ,$(run))),$(foreach mode,$(word 2,$(subst _, ,$(run))), \
 	  $(call kamsack_lpm_FLAT,$(corner),$(mode)) TOP_SPEF=$(kamsack_lpm_VIEWS)/kamsack_lpm.spef \
-	  REPORT=$(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).txt \
-	  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).log 2>&1 || status=1; \
-	  head -3 $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).txt; grep -h 'hop ports' $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).txt; \
-	  tail -1 $(kamsack_lpm_FLAT_DIR)/$(corner)_$(mode).log;)) \
+	  REPORT=$(kamsack_lpm_FLAT_DIR)/$(run).txt HOPS=$(kamsack_lpm_FLAT_DIR)/hops_$(run).txt \
+	  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(kamsack_lpm_FLAT_DIR)/$(run).log 2>&1 || status=1; \
+	  head -3 $(kamsack_lpm_FLAT_DIR)/$(run).txt; grep -h 'hop ports' $(kamsack_lpm_FLAT_DIR)/$(run).txt; \
+	  tail -1 $(kamsack_lpm_FLAT_DIR)/$(run).log;))) \
+	{ head -2 $(kamsack_lpm_FLAT_DIR)/hops_slow_func.txt && \
+	  for run in $(kamsack_lpm_FLAT_RUNS); do tail -n +3 $(kamsack_lpm_FLAT_DIR)/hops_$$run.txt || exit 1; done \
+	  | sort -s -k1,3 -V; } > $(kamsack_lpm_FLAT_DIR)/hops.txt || status=1; \
+	cat $(kamsack_lpm_FLAT_DIR)/hops.txt; \
 	exit $$status
 
 # The flat timing check must refuse a hop whose top wire is made far slower while both
 # slices keep their budgets: the corner hop's wire out of u_slice2 gets a hundred times its
-# resistance.
+# resistance. It must also place a hold miss between two slices at the hop where it lies: the
+# clock wire into u_slice5 gets a hundred times its resistance, so that the copy's registers
+# are clocked late against u_slice4.
+kamsack_lpm_FLAT_FAULT = $(call kamsack_lpm_FLAT,slow,func) TOP_SPEF=$(kamsack_lpm_FLAT_DIR)/faults/$(1).spef \
+  REPORT=$(kamsack_lpm_FLAT_DIR)/faults/$(1).txt HOPS=$(kamsack_lpm_FLAT_DIR)/faults/hops_$(1).txt \
+  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(kamsack_lpm_FLAT_DIR)/faults/$(1).log 2>&1
+
 kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
 	rm -rf $(kamsack_lpm_FLAT_DIR)/faults && mkdir -p $(kamsack_lpm_FLAT_DIR)/faults
 	$(PYTHON) tests/cases/slow_hop_spef.py $(kamsack_lpm_VIEWS)/kamsack_lpm.spef \
 	  $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.spef u_slice2 'out_key1[14]' 100
-	@if $(call kamsack_lpm_FLAT,slow,func) TOP_SPEF=$(kamsack_lpm_FLAT_DIR)/faults/slow_hop.spef \
-	    REPORT=$(kamsack_lpm_FLAT_DIR)/faults/slow_hop.txt \
-	    $(LAYOUT_RUN) scripts/flat_timing.tcl > $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log 2>&1; then \
+	@if $(call kamsack_lpm_FLAT_FAULT,slow_hop); then \
 	  echo "flat timing passed a slow hop"; exit 1; \
 	fi
 	@grep -q 'meet their slice budgets and fail flat' $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log \
 	  || { echo "flat timing failed the slow hop, but not as a hop that meets its budgets"; exit 1; }
 	@echo "refused slow_hop: $$(grep 'FLAT TIMING FAILED' $(kamsack_lpm_FLAT_DIR)/faults/slow_hop.log | cut -c1-160)"
+	$(PYTHON) tests/cases/slow_hop_spef.py $(kamsack_lpm_VIEWS)/kamsack_lpm.spef \
+	  $(kamsack_lpm_FLAT_DIR)/faults/late_clock.spef u_slice5 lookup_clk 100
+	@if $(call kamsack_lpm_FLAT_FAULT,late_clock); then \
+	  echo "flat timing passed a slice clocked late"; exit 1; \
+	fi
+	@awk '$$1 == "u_slice4" && $$3 == "u_slice5" && $$6 == "hold" && $$8 < 0 && $$12 > 0 { found = 1 } \
+	  END { exit !found }' $(kamsack_lpm_FLAT_DIR)/faults/hops_late_clock.txt \
+	  || { echo "flat timing failed the late clock, but not at the hop from u_slice4 to u_slice5 within its budgets"; exit 1; }
+	@echo "refused late_clock: $$(grep 'FLAT TIMING FAILED' $(kamsack_lpm_FLAT_DIR)/faults/late_clock.log | cut -c1-160)"
+	@grep '^u_slice4 to u_slice5' $(kamsack_lpm_FLAT_DIR)/faults/hops_late_clock.txt
