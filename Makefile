@@ -138,3 +138,4 @@ include $(wildcard flow/*/level.mk)
 include ci.mk
 include tools/sim.mk
 include flow/handoff.mk
+include flow/clock_depth.mk

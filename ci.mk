@@ -49,7 +49,8 @@ ci.early: ci.slice
 # and the target fails at the end if any did.
 SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.views signoff.kamsack_lpm \
   lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing four-state scan-shift \
-  design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share
+  design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share \
+  clock-depth hold-buffers handoff
 
 .PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
 signoff:
