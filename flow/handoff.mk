@@ -31,7 +31,8 @@ $(HANDOFF_WORK)/%_outline.txt: $(BUILD)/flow/%/6_final.odb $(HANDOFF_WORK)/%.inp
 
 # TOP TIMING VIEWS AND ABSTRACT
 # Written as the slice's are, from the constraints without the input driver, with the
-# slice's view of the same corner.
+# slice's view of the same corner. That is the flow's mode, which holds test_mode low, so
+# the top's scan outputs are constant in these views and have no arcs.
 $(HANDOFF_WORK)/kamsack_lpm_model.sdc: $(kamsack_lpm_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
