@@ -93,12 +93,14 @@ proc port_budget {port} {
 # The budgets count from the mean clock arrival at each copy's own registers, midway between
 # early and late. SRAMs and clock gates are no registers here, as for the port budgets.
 set pins_by_slice {}
+set register_clock {}
 foreach pin [all_registers -rise_clock $::env(CLOCK) -edge_triggered -clock_pins] {
   set slice [lindex [split [get_full_name $pin] /] 0]
   if {$slice ni $slices} continue
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
   dict lappend pins_by_slice $slice $pin
+  dict set register_clock [get_full_name $cell] $pin
 }
 set mean {}
 foreach slice $slices {
@@ -150,6 +152,19 @@ proc margin {pin side} {
   return $worst
 }
 
+# The same launch margin with the launching register's clock taken midway between early and
+# late, as the mean takes it. This leaves out the derate of the clock path that the launching
+# and the capturing register share, which the slice's own sign-off credits back.
+proc launch_at_mid {pin side start} {
+  set cell [get_full_name [get_cells -of_objects $start]]
+  if {![dict exists $::register_clock $cell]} {
+    return ""
+  }
+  set clock_pin [dict get $::register_clock $cell]
+  set spread [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_pin arrival_min_rise]}]
+  return [expr {[margin $pin $side] + $spread / 2}]
+}
+
 proc owner {object} {
   set first [lindex [split [get_full_name $object] /] 0]
   return [expr {$first in $::slices ? $first : "top"}]
@@ -177,6 +192,7 @@ foreach slice $slices {
         continue
       }
       set launch ""
+      set launch_mid ""
       set capture ""
       if {$kind eq "input"} {
         set far [owner [get_property $path startpoint]]
@@ -192,6 +208,7 @@ foreach slice $slices {
             continue
           }
           set launch [margin $partner $side]
+          set launch_mid [launch_at_mid $partner $side [get_property $path startpoint]]
           if {$launch eq ""} {
             lappend failures "no margin at $far/$partner_port"
             continue
@@ -202,8 +219,9 @@ foreach slice $slices {
         if {$far ne "top"} continue
         set hop "$slice to top"
         set launch $near
+        set launch_mid [launch_at_mid $pin $side [get_property $path startpoint]]
       }
-      dict lappend hop_paths $hop [list $side [get_full_name $pin] [get_property $path slack] $launch $capture]
+      dict lappend hop_paths $hop [list $side [get_full_name $pin] [get_property $path slack] $launch $launch_mid $capture]
     }
   }
 }
@@ -227,11 +245,12 @@ foreach hop [lsort -dictionary [concat $expected [dict keys $hop_paths]]] {
     set worst ""
     set worst_pin -
     set launch_worst ""
+    set launch_mid_worst ""
     set capture_worst ""
     set over 0
     set failing 0
     foreach record [expr {[dict exists $hop_paths $hop] ? [dict get $hop_paths $hop] : {}}] {
-      lassign $record record_side pin flat launch capture
+      lassign $record record_side pin flat launch launch_mid capture
       if {$record_side ne $side} continue
       incr count
       if {$worst eq "" || $flat < $worst} {
@@ -240,6 +259,9 @@ foreach hop [lsort -dictionary [concat $expected [dict keys $hop_paths]]] {
       }
       if {$launch ne "" && ($launch_worst eq "" || $launch < $launch_worst)} {
         set launch_worst $launch
+      }
+      if {$launch_mid ne "" && ($launch_mid_worst eq "" || $launch_mid < $launch_mid_worst)} {
+        set launch_mid_worst $launch_mid
       }
       if {$capture ne "" && ($capture_worst eq "" || $capture < $capture_worst)} {
         set capture_worst $capture
@@ -259,21 +281,21 @@ foreach hop [lsort -dictionary [concat $expected [dict keys $hop_paths]]] {
     incr checked $count
     incr over_budget $over
     incr within_budget_failed $failing
-    set values [lmap value [list $worst $launch_worst $capture_worst] { expr {$value eq "" ? "-" : [format %.1f $value]} }]
+    set values [lmap value [list $worst $launch_worst $launch_mid_worst $capture_worst] { expr {$value eq "" ? "-" : [format %.1f $value]} }]
     dict lappend rows $hop [list $check $count {*}$values $over $failing $worst_pin]
   }
 }
 
 set hops [open $::env(HOPS) w]
-set heading [format "%-22s %-5s %-4s %-5s %5s %8s %8s %8s %5s %5s  %s" hop mode corner check paths flat launch capture over fail "worst path through"]
-puts $hops "# Slack and slice budget margins in ps: flat is the worst flat slack, launch and capture the worst margins of the slices against their port budgets, over the paths over a budget, fail those within the budgets that fail flat."
+set heading [format "%-22s %-5s %-4s %-5s %5s %8s %8s %8s %8s %5s %5s  %s" hop mode corner check paths flat launch mid capture over fail "worst path through"]
+puts $hops "# Slack and slice budget margins in ps. Flat is the worst flat slack, launch and capture are the worst margins of the slices against their port budgets, and mid is the launch margin with the launching register clocked midway between its early and late arrival. Over counts the paths over a budget, and fail those within the budgets that fail flat."
 puts $hops $heading
 say "hop ports: $checked hop paths checked, $over_budget over a slice budget, $within_budget_failed within the budgets but failing flat"
 say $heading
 dict for {hop hop_rows} $rows {
   foreach row $hop_rows {
-    lassign $row check count worst launch capture over failing pin
-    set line [format "%-22s %-5s %-4s %-5s %5d %8s %8s %8s %5d %5d  %s" $hop $mode $corner $check $count $worst $launch $capture $over $failing $pin]
+    lassign $row check count worst launch launch_mid capture over failing pin
+    set line [format "%-22s %-5s %-4s %-5s %5d %8s %8s %8s %8s %5d %5d  %s" $hop $mode $corner $check $count $worst $launch $launch_mid $capture $over $failing $pin]
     say $line
     if {$check in $::env(HOP_CHECKS)} {
       puts $hops $line

@@ -84,7 +84,7 @@ kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
 	@if $(call kamsack_lpm_FLAT_FAULT,late_clock); then \
 	  echo "flat timing passed a slice clocked late"; exit 1; \
 	fi
-	@awk '$$1 == "u_slice4" && $$3 == "u_slice5" && $$6 == "hold" && $$8 < 0 && $$12 > 0 { found = 1 } \
+	@awk '$$1 == "u_slice4" && $$3 == "u_slice5" && $$6 == "hold" && $$8 < 0 && $$13 > 0 { found = 1 } \
 	  END { exit !found }' $(kamsack_lpm_FLAT_DIR)/faults/hops_late_clock.txt \
 	  || { echo "flat timing failed the late clock, but not at the hop from u_slice4 to u_slice5 within its budgets"; exit 1; }
 	@echo "refused late_clock: $$(grep 'FLAT TIMING FAILED' $(kamsack_lpm_FLAT_DIR)/faults/late_clock.log | cut -c1-160)"
