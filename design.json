@@ -66,7 +66,9 @@
       "+test=fabric_reset",
       "+test=rewrite",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=bursts",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

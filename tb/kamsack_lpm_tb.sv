@@ -205,7 +205,10 @@ module kamsack_lpm_tb;
   int idle_period [2] = '{0, 0};
   int idle_phase [2] = '{0, 0};
   bit idle_request [2] = '{1'b0, 1'b0};
-  int pool = 0;                   // 0 all keys, 1 stable keys, 2 keys that change, 3 keys without flags
+  int pool = 0;                   // 0 all keys, 1 stable keys, 2 keys that change, 3 keys without flags,
+                                  // 4 corrected only, 5 uncorrectable only, 6 both flags
+  int plan_pool [2][$];           // per lane, pools that override pool for a given number of keys
+  int plan_left [2][$];
   bit sequential = 1'b0;
   int sequence_next [2] = '{0, 0};
   logic [11:0] tag_next [2] = '{12'h000, 12'h800};
@@ -233,22 +236,43 @@ module kamsack_lpm_tb;
     return ($urandom % 100) < busy_percent[lane];
   endfunction
 
+  function automatic bit in_pool(int key, int choice);
+    logic [1:0] flags = expected(key, 0)[22:21];
+    case (choice)
+      0: return 1'b1;
+      1: return key_stable[key];
+      2: return !key_stable[key];
+      3: return !key_flagged[key];
+      4: return key_stable[key] && flags == 2'b01;
+      5: return key_stable[key] && flags == 2'b10;
+      6: return key_stable[key] && flags == 2'b11;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic int choose_key(int lane);
     int key;
+    int choice = pool;
     if (sequential) begin
       key = sequence_next[lane] % key_count;
       sequence_next[lane] = sequence_next[lane] + 1;
       return key;
     end
+    if (plan_pool[lane].size() > 0) begin
+      choice = plan_pool[lane][0];
+      plan_left[lane][0]--;
+      if (plan_left[lane][0] <= 0) begin
+        void'(plan_pool[lane].pop_front());
+        void'(plan_left[lane].pop_front());
+      end
+    end
     for (int attempt = 0; attempt < 64; attempt++) begin
       key = $urandom % key_count;
-      if (pool == 0 || (pool == 1 && key_stable[key]) || (pool == 2 && !key_stable[key])
-          || (pool == 3 && !key_flagged[key]))
+      if (in_pool(key, choice))
         return key;
     end
     for (key = 0; key < key_count; key++)
-      if ((pool == 1 && key_stable[key]) || (pool == 2 && !key_stable[key])
-          || (pool == 3 && !key_flagged[key]))
+      if (in_pool(key, choice))
         return key;
     fail("bench: the key pool is empty");
     return 0;
@@ -986,6 +1010,9 @@ module kamsack_lpm_tb;
 
   task automatic finish_run();
     drain_lookups();
+
+    // Nothing in flight, so that every gated clock stands still
+    lookup_cycles(LATENCY);
     bus_idle();
     read_counters(1'b1);
     $display("FIGURE latency_min_cycles %0d", latency_min);
@@ -1014,6 +1041,8 @@ module kamsack_lpm_tb;
   initial begin
     real limit_ns = 60000.0;
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "saturation")
+      limit_ns = 120000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     fork
       begin

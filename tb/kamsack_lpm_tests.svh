@@ -470,6 +470,168 @@
     lookup_cycles(300);
   endtask
 
+  // BURSTS WITH SEQ AND BUSY
+  task automatic test_bursts();
+    logic [103:0] entry;
+    logic [31:0] node [4];            // NODE_LO, NODE_HI, NODE_ADDR, INJECT of one update
+    int first_id;
+    read_cases("small", "replay", "replay");
+    start();
+    load_table();
+    set_traffic(60, 60);
+    lookup_cycles(200);
+
+    // Write burst that stages and commits an update, with BUSY between its SEQ beats
+    entry = update_file[1];
+    node = '{entry[31:0], 32'(entry[55:32]), {11'd0, entry[72:68], 6'd0, entry[65:56]}, 32'(entry[91:76])};
+    first_id = next_id;
+    void'(issue(1'b1, NODE_LO, node[0], OKAY, '0, '0, 3'd2, 2'b10));
+    void'(issue(1'b1, NODE_HI, node[1], OKAY, '0, '0, 3'd2, 2'b11));
+    void'(issue(1'b1, NODE_ADDR, 32'hFFFF_FFFF, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, NODE_ADDR, node[2], OKAY, '0, '0, 3'd2, 2'b11));
+    void'(issue(1'b1, INJECT, 32'h0000_4F46, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, INJECT, node[3], OKAY, '0, '0, 3'd2, 2'b11));
+    void'(issue(1'b1, COMMIT, $urandom, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, COMMIT, $urandom, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, COMMIT, $urandom, OKAY, '0, '0, 3'd2, 2'b11, 1'b1, int'(entry[99:92])));
+    staged = node;
+    bus_idle();
+    expect_no_wait(first_id, next_id - 1, "write burst with BUSY beats");
+    wait_retired();
+    lookup_cycles(200);
+
+    // Read bursts, incrementing and wrapping, with BUSY beats
+    first_id = next_id;
+    void'(issue(1'b0, NODE_LO, '0, OKAY, node[0], '1, 3'd2, 2'b10));
+    void'(issue(1'b0, NODE_HI, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, NODE_HI, '0, OKAY, node[1], '1, 3'd2, 2'b11));
+    void'(issue(1'b0, NODE_ADDR, '0, OKAY, node[2], '1, 3'd2, 2'b11));
+    void'(issue(1'b0, INJECT, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, INJECT, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, INJECT, '0, OKAY, node[3], '1, 3'd2, 2'b11));
+    void'(issue(1'b0, COMMIT, '0, OKAY, '0, '1, 3'd2, 2'b11));
+    void'(issue(1'b0, NODE_ADDR, '0, OKAY, node[2], '1, 3'd2, 2'b10));
+    void'(issue(1'b0, STATUS, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, STATUS, '0, OKAY, 32'h2, 32'hF, 3'd2, 2'b11));
+    void'(issue(1'b0, NODE_LO, '0, OKAY, node[0], '1, 3'd2, 2'b11));
+    void'(issue(1'b0, NODE_HI, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, NODE_HI, '0, OKAY, node[1], '1, 3'd2, 2'b11));
+    bus_idle();
+    expect_no_wait(first_id, next_id - 1, "read bursts with BUSY beats");
+
+    // BUSY and IDLE to every writable register change nothing, with the next update staged
+    entry = update_file[2];
+    stage_entry(entry);
+    bus_idle();
+    node = staged;
+    foreach (node[index]) begin
+      logic [11:0] address = index == 0 ? NODE_LO : index == 1 ? NODE_HI : index == 2 ? NODE_ADDR : INJECT;
+      void'(issue(1'b1, address, ~node[index], OKAY, '0, '0, 3'd2, 2'b01));
+      void'(issue(1'b1, address, ~node[index], OKAY, '0, '0, 3'd2, 2'b00));
+    end
+    void'(issue(1'b1, COMMIT, $urandom, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, DEFAULT, $urandom, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, COMMIT, $urandom, OKAY, '0, '0, 3'd2, 2'b00));
+    void'(issue(1'b1, DEFAULT, $urandom, OKAY, '0, '0, 3'd2, 2'b00));
+    void'(issue(1'b0, COUNT0, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, COUNT1, '0, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b0, STATUS, '0, OKAY, 32'h2, 32'hF, 3'd2, 2'b10));
+    void'(issue(1'b0, NODE_LO, '0, OKAY, node[0], '1, 3'd2, 2'b10));
+    void'(issue(1'b0, NODE_HI, '0, OKAY, node[1], '1, 3'd2, 2'b11));
+    void'(issue(1'b0, NODE_ADDR, '0, OKAY, node[2], '1, 3'd2, 2'b11));
+    void'(issue(1'b0, INJECT, '0, OKAY, node[3], '1, 3'd2, 2'b11));
+    bus_idle();
+    lookup_cycles(300);
+
+    // SEQ beats that end in ERROR, then a SEQ commit of the staged update behind BUSY
+    void'(issue(1'b1, NODE_LO, node[0], OKAY, '0, '0, 3'd2, 2'b10));
+    void'(issue(1'b1, COUNT0, 32'hFFFF_FFFF, ERROR, '0, '0, 3'd2, 2'b11));
+    void'(issue(1'b0, 12'h01C, '0, ERROR, '0, '0, 3'd2, 2'b11));
+    void'(issue(1'b1, NODE_HI, 32'h0000_1111, ERROR, '0, '0, 3'd1, 2'b11));
+    void'(issue(1'b0, NODE_HI, '0, OKAY, node[1], '1, 3'd2, 2'b10));
+    void'(issue(1'b1, DEFAULT, $urandom, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, COMMIT, $urandom, OKAY, '0, '0, 3'd2, 2'b11, 1'b1, int'(entry[99:92])));
+    bus_idle();
+    wait_retired();
+    lookup_cycles(300);
+
+    // BUSY and IDLE writes of 1 to REWRITE leave it set, a SEQ write clears it
+    pulse_fabric_reset(2);
+    wait_ready();
+    void'(issue(1'b1, STATUS, 32'h1, OKAY, '0, '0, 3'd2, 2'b01));
+    void'(issue(1'b1, STATUS, 32'h1, OKAY, '0, '0, 3'd2, 2'b00));
+    void'(issue(1'b0, STATUS, '0, OKAY, 32'h3, 32'hF, 3'd2, 2'b10));
+    void'(issue(1'b1, STATUS, 32'h1, OKAY, '0, '0, 3'd2, 2'b11));
+    void'(issue(1'b0, STATUS, '0, OKAY, 32'h2, 32'hF, 3'd2, 2'b11));
+    bus_idle();
+    lookup_cycles(200);
+  endtask
+
+  // COUNTER SATURATION
+  task automatic expect_count(int lane, logic [31:0] value, string where);
+    logic [31:0] seen;
+    logic resp;
+    read_register(lane == 0 ? COUNT0 : COUNT1, seen, resp);
+    if (!resp && seen != value)
+      fail($sformatf("COUNT%0d read %08h %s, expected %08h", lane, seen, where, value));
+  endtask
+
+  task automatic test_saturation();
+    localparam int TAKE_AT = 64900;   // uncorrectable results in lane 0 before its read in traffic
+    localparam int MARGIN = 4;
+    logic [31:0] value;
+    logic resp;
+    int seen_at_issue;
+    int seen_at_return;
+    int rest;
+    read_cases("saturation", "", "saturation");
+    start();
+    load_table();
+
+    // Keys through nodes with both flips on one bit
+    pool = 3;
+    set_traffic(100, 100);
+    lookup_cycles(400);
+    drain_lookups();
+    expect_count(0, 32'h0, "after keys through nodes with both flips on one bit");
+    expect_count(1, 32'h0, "after keys through nodes with both flips on one bit");
+
+    // Lane 0 stays in traffic past 0xFFFF corrected results and is read there. Lane 1 stops at
+    // exactly 0xFFFF corrected and 66,535 uncorrectable results and is read once drained.
+    plan_pool[0] = '{4, 6};
+    plan_left[0] = '{1000, 1 << 30};
+    plan_pool[1] = '{5, 6};
+    plan_left[1] = '{1000, 65535};
+    set_traffic(100, 100);
+    while (flag_total[0][1] < TAKE_AT)
+      lookup_sync();
+    seen_at_issue = flag_total[0][1];
+    read_register(COUNT0, value, resp);
+    seen_at_return = flag_total[0][1];
+    $display("COUNT0 read %08h in traffic, with %0d to %0d uncorrectable results seen", value,
+             seen_at_issue, seen_at_return);
+    if (resp || value[15:0] != 16'hFFFF || int'(value[31:16]) < seen_at_issue - MARGIN
+        || int'(value[31:16]) > seen_at_return + MARGIN)
+      fail($sformatf("COUNT0 read %08h with %0d corrected and %0d to %0d uncorrectable results seen",
+                     value, flag_total[0][0], seen_at_issue, seen_at_return));
+
+    // Results after the take carry both flags, so both halves count them alike
+    plan_pool[0] = '{6};
+    plan_left[0] = '{300};
+    while (plan_pool[0].size() > 0 || plan_pool[1].size() > 0)
+      lookup_sync();
+    drain_lookups();
+    if (flag_total[1][0] != 65535 || flag_total[1][1] != 66535)
+      fail($sformatf("bench: lane 1 saw %0d and %0d flagged results", flag_total[1][0], flag_total[1][1]));
+    expect_count(1, 32'hFFFF_FFFF, "at 65,535 corrected and 66,535 uncorrectable results");
+    rest = flag_total[0][1] - int'(value[31:16]);
+    expect_count(0, {16'(rest), 16'(rest)}, "for the results from the take on");
+    expect_count(0, 32'h0, "after the counts were returned");
+    expect_count(1, 32'h0, "after the counts were returned");
+    counters_cleared();
+    lookup_cycles(100);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -482,6 +644,8 @@
       "rewrite": test_rewrite();
       "errors": test_errors();
       "registers": test_registers();
+      "bursts": test_bursts();
+      "saturation": test_saturation();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
