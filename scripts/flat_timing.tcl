@@ -73,6 +73,7 @@ set source [open $::env(BUDGETS)]
 foreach line [split [read $source] \n] {
   if {[string match "#*" $line] || [lindex $line 0] ne $mode} continue
   lassign $line - group kind - latest earliest
+  if {$kind ni {input output clock constant}} continue
   dict set budgets $group [list $kind $latest $earliest]
 }
 close $source

@@ -88,6 +88,7 @@ proc budget {port direction} {
 }
 
 set rows {}
+set times {}
 dict for {group ports} $groups {
   set first [lindex $ports 0]
   set direction [get_property [get_ports $first] direction]
@@ -121,6 +122,21 @@ dict for {group ports} $groups {
   }
   lassign $expected latest earliest clock
   lappend rows [list $group $direction [llength $ports] [format %.1f $latest] [format %.1f $earliest] "against $clock"]
+  dict set times $group [list $latest $earliest]
+}
+
+# TOP SHARE
+# What one copy's output and the next copy's input budgets leave to the top between them: the
+# time for the wire and the skew between the copies' mean arrivals, and for hold the least
+# delay that the wire must add beyond that skew. A negative share means that the slice budgets
+# alone do not close the hop in this mode.
+foreach {output input} {out_* in_* scan_out* scan_in*} {
+  if {![dict exists $times $output] || ![dict exists $times $input]} continue
+  lassign [dict get $times $output] output_latest output_earliest
+  lassign [dict get $times $input] input_latest input_earliest
+  lappend rows [list "$output>$input" top [llength [dict get $groups $input]] \
+    [format %.1f [expr {$input_latest - $output_latest}]] [format %.1f [expr {$input_earliest - $output_earliest}]] \
+    "left to the top for wire and skew"]
 }
 
 # REPORT
@@ -128,10 +144,11 @@ set report [open $::env(BUDGETS) w]
 puts $report "# $::env(SLICE) port budgets in $mode mode, read from $::env(SDC) by scripts/slice_budgets.tcl."
 puts $report "# Times in ps from the mean clock arrival at the slice's registers. An input's latest and earliest"
 puts $report "# are the arrivals at the pin that the slice accepts, and an output's are the times it takes to the pin."
-puts $report [format "%-6s %-11s %-8s %5s %8s %8s  %s" mode ports kind count latest earliest note]
+puts $report "# The top's share is what one copy's output and the next copy's input budgets leave between them."
+puts $report [format "%-6s %-18s %-8s %5s %8s %8s  %s" mode ports kind count latest earliest note]
 foreach row $rows {
   lassign $row group kind count latest earliest note
-  puts $report [format "%-6s %-11s %-8s %5d %8s %8s  %s" $mode $group $kind $count $latest $earliest $note]
+  puts $report [format "%-6s %-18s %-8s %5d %8s %8s  %s" $mode $group $kind $count $latest $earliest $note]
 }
 close $report
 puts "slice budgets of $mode mode written for [dict size $groups] port groups"
