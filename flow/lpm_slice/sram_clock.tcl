@@ -92,3 +92,25 @@ foreach inst [$block getInsts] {
     $name $levels [expr {[lindex [clock_edge $pin fast] 1] - $mean}] \
     [expr {[lindex [clock_edge $pin slow] 1] - $slow_mean}]]
 }
+
+# UNLOADED TREE BUFFERS
+# A leaf that moved up can leave the buffers that fed it with no load. They are removed, and
+# then any buffer that drove only those. The tree's own dummy loads are kept.
+set removed -1
+while {$removed != 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    puts "removed unloaded clock buffer [$inst getName]"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+estimate_parasitics -placement
