@@ -31,11 +31,12 @@ $(HANDOFF_WORK)/%_outline.txt: $(BUILD)/flow/%/6_final.odb $(HANDOFF_WORK)/%.inp
 
 # TOP TIMING VIEWS AND ABSTRACT
 # Written as the slice's are, from the constraints without the input driver, with the
-# slice's view of the same corner. That is the flow's mode, which holds test_mode low, so
-# the top's scan outputs are constant in these views and have no arcs.
-$(HANDOFF_WORK)/kamsack_lpm_model.sdc: $(kamsack_lpm_SDC)
+# slice's view of the same corner. The flow's mode holds test_mode low, which would leave the
+# scan outputs constant and without arcs, so test_mode is set free for the views.
+$(HANDOFF_WORK)/kamsack_lpm_model.sdc: $(kamsack_lpm_SDC) $(HANDOFF_WORK)/kamsack_lpm.inputs
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
+	echo 'unset_case_analysis [get_ports test_mode]' >> $@
 
 $(HANDOFF_TOP)/kamsack_lpm_%.lib: $(kamsack_lpm_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice_%.lib \
     $(HANDOFF_WORK)/kamsack_lpm_model.sdc $(HANDOFF_WORK)/kamsack_lpm.inputs
