@@ -14,9 +14,9 @@ Reference model
 ``model/lpm_model.py`` is plain Python 3. It builds the merged trie from a
 prefix list of 16 networks as the specification's section The trie describes,
 encodes each node word with the Hsiao code of section Node word, applies the
-flips that ``INJECT`` asks for, and walks a lookup level by level through the
-stored words, with the syndrome decode and the lookup step of section Lookup
-step. Every clean lookup is also checked against a plain longest-prefix search
+flips that ``INJECT`` asks for (XORed, so both flips on one bit cancel), and
+walks a lookup level by level through the stored words, with the syndrome
+decode and the lookup step of section Lookup step. Every clean lookup is also checked against a plain longest-prefix search
 of the prefix list, so the trie builder and the walk check each other.
 ``python3 model/lpm_model.py`` runs an exhaustive test of the code (every
 single flip corrected, every double flip detected on random words).
@@ -76,12 +76,16 @@ How the bench checks
   outputs must be idle.
 * The bench counts corrected and uncorrectable results per result port. The
   sum of all ``COUNT0`` and ``COUNT1`` reads must never exceed that count and
-  must equal it once traffic has drained.
+  must equal it once traffic has drained. The ``saturation`` run, whose counts
+  pass 0xFFFF, checks its reads against figures of its own.
+* Every run ends with 108 cycles in which no key, write, counter read or reset
+  is in flight, for the clock gate check below.
 
 A run passes when its last line is ``BENCH PASS``. Each failure prints a line
 starting ``BENCH FAIL`` with the time, the lane, the key and the edge, and the
 run stops after ten failures or 200 ns after the first. Every run has a
-watchdog (60 us of simulated time, ``+watchdog_ns=`` changes it).
+watchdog (60 us of simulated time, 120 us for ``saturation``, and
+``+watchdog_ns=`` changes it).
 
 Runs
 ----
@@ -165,6 +169,33 @@ the two clocks drift against each other.
        another slave with wait states, reset values after a fabric reset, and
        ``REWRITE`` cleared only by a write of 1.
      - bus rules
+   * - ``bursts``
+     - a write burst of NONSEQ and SEQ beats from ``NODE_LO`` to ``COMMIT``
+       with BUSY beats between them stages and commits an update, which must
+       show in the results. Read bursts, one of them wrapping from
+       ``NODE_ADDR`` to ``NODE_HI``, read the staged node back with BUSY
+       beats between them. BUSY and IDLE writes to every writable register,
+       ``COMMIT`` and ``DEFAULT``, and BUSY reads of the counters, change
+       nothing. SEQ beats to ``COUNT0``, to an unmapped address and with a
+       halfword size end in ERROR. After a fabric reset, BUSY and IDLE writes
+       of 1 leave ``REWRITE`` set and a SEQ write clears it.
+     - SEQ and BUSY
+   * - ``saturation``
+     - ``INJECT`` on five nodes of the small table: both flips on one map bit
+       at levels 0 and 3, a single flip at level 5 above a double flip at
+       level 9, and a double flip alone at level 3. Keys through the nodes
+       with both flips on one bit must return clean results and leave both
+       counters at zero. Then both lanes run at full rate. Lane 1 gets 1,000
+       uncorrectable keys and then 65,535 keys with both flags, and ``COUNT1``
+       must read 0xFFFFFFFF once drained. Lane 0 gets 1,000 corrected keys
+       and then keys with both flags, and ``COUNT0`` is read in traffic after
+       64,900 uncorrectable results. Its corrected half must read 0xFFFF and
+       its uncorrectable half must lie between the results seen at the
+       address phase and at the response. After draining, both halves of the
+       next read must equal the uncorrectable results seen since the take,
+       because both halves counted the same results from the take on. Both
+       counters must then read zero.
+     - counter saturation, ``INJECT`` on one bit
 
 Cases R3, R6 and R8 to R10 of the design review are covered by timing, the
 four-state simulation and the layout checks, not by this bench.
@@ -186,7 +217,9 @@ From the project root, with the simulation models of the SRAM and clock gate::
         -Itb tb/kamsack_lpm_tb.sv rtl/*.v tb/models/*.v -Mdir build/tb/obj -o kamsack_lpm_tb
     build/tb/obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
 
-All ten runs take about 3 seconds together on the RTL.
+In the top's bench check by sign-off, the twelve runs took 11.1 seconds
+together on the RTL, of which ``saturation`` took 5.2 (67,000 cycles of keys
+in both lanes) and ``bursts`` 0.3.
 
 Points the bench decides
 ------------------------
@@ -205,13 +238,88 @@ others.
 * A commit taken at edge 2 after a fabric reset may end in ERROR or OKAY.
 * After a fabric reset, ``STATUS.READY`` may read 0 or 1 at edge 2.
 
+Clock gate check
+----------------
+
+The specification puts every stage's record registers on a clock gate enabled
+by the stage's incoming valid bit or by reset, with ``scan_en`` as the test
+enable. An enable that is on too often changes power only, so nothing at the
+ports shows it. ``tb/clock_gate_check.sv`` binds a checker to every instance
+of the kit's ICG cell and holds each gate on ``lookup_clk`` to two rules:
+
+* Its gated clock stands still in every cycle more than 140 cycles after the
+  last key, the last ``COMMIT``, ``DEFAULT`` or counter transfer, the last
+  cycle of either reset and the last cycle with ``scan_en`` high. The 140
+  cycles cover the 108 of the pipeline, the FIFO synchronizers and four queued
+  entries.
+* Its gated clock runs in every cycle from the 16th of a lookup reset to the
+  end of that reset, when the forwarded reset has reached every slice and the
+  egress.
+
+The engine's state comes from the ports alone. The checker reaches inside the
+design, which the sign-off bench must not do, so it is not listed in the
+design files and sign-off's mutants of these enables still survive. It runs
+with the bench in the simulator::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module kamsack_lpm_tb \
+        -Itb tb/kamsack_lpm_tb.sv tb/clock_gate_check.sv rtl/*.v tb/models/*.v \
+        -Mdir build/tb/gates_obj -o kamsack_lpm_tb
+    build/tb/gates_obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
+
+A failure is an ``$error`` that names the gate, and the run then has no
+``BENCH PASS``. In all twelve runs on the RTL every one of the 353 gates was
+checked under both rules and none failed. Built in the same way against the
+mutated RTL of sign-off's mutant runs of both levels (its default draw, whose
+numbers are used below), it fails every surviving clock gate mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - run
+     - first failure
+   * - slice 5
+     - lane 0 launch gate enabled outside reset instead of in reset
+     - ``registers``
+     - stood still in a lookup reset
+   * - slice 96
+     - level 0 read gate of lane 1 always enabled
+     - ``registers``
+     - ran with nothing in flight
+   * - slice 98
+     - level 1 write field gate always enabled
+     - ``registers``
+     - ran with nothing in flight
+   * - slice 99
+     - level 2 read gate of lane 1 not enabled by reset
+     - ``registers``
+     - stood still in a lookup reset
+   * - slice 102
+     - level 0 write field gate always enabled
+     - ``registers``
+     - ran with nothing in flight
+   * - top 101
+     - level 2 update gate of lane 1 in ``u_slice1`` enabled outside reset
+       instead of in reset
+     - ``registers``
+     - stood still in a lookup reset
+
+The two functional survivors of those mutant runs (slice 26 and top 17) pass
+the check, as they should.
+
 Not checked
 -----------
 
-* Counter saturation at 0xFFFF, which needs 65,535 flagged results.
-* ``INJECT`` with both flips on the same bit, which the interface note does not
-  define.
-* BUSY and SEQ transfers, and scan.
-* Clock gate enables that are on more often than needed, which change power
-  only, and the cycle in which the fabric side raises its reset request, which
-  changes nothing that the ports show. Sign-off's mutants of these survive.
+* Scan.
+* Clock gate enables in sign-off's mutant runs, for the reason above.
+* The correction of a single flip at every data bit of every level. The slice's
+  mutant 26, one column constant of the correction at the slice's level 0 in
+  lane 1, survives.
+* Every bit of a word read from each bank at each level. The top's mutant 17,
+  which reads bits 32 to 47 of bank 1 at level 8 in lane 0 as zero, survives.
+* The cycle in which the fabric side raises its reset request, which changes
+  nothing that the ports show.
+* The cycle in which the lookup domain takes a count is not seen at the ports.
+  Below 0xFFFF the increment in that cycle is checked only by the sums of the
+  ``errors`` run, which hit the take cycle at random.
