@@ -34,11 +34,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # HOP PORTS
-# Of the 833 ps hop, 250 ps belong to each slice, counted from the mean clock arrival at its
+# Of each hop's period, 250 ps belong to each slice, counted from the mean clock arrival at its
 # registers, and the rest to the top wire. Each slice also keeps 40 ps at both ends for hold,
-# which the top spends on skew between slices. The same budgets hold in shift mode.
+# which the top spends on skew between slices. Shift mode keeps the slice's 250 ps and gives
+# the top the rest of its longer period, so the budgets add up to one hop in both modes.
 source /opt/signoff/sdc.tcl
-set hop_period 833.3
+set hop_period $lookup_period
 set slice_budget 250
 set slice_hold 40
 set hop_inputs [get_ports {in_* scan_in*}]
