@@ -1,20 +1,39 @@
 # DROP IN THE TOP'S GRID
-# Sign-off takes each slice's power at one node of its supply pins. This check keeps the
-# slices' M5 straps out of the top's share and holds the rest of the path, from the bumps
-# to the straps, to the top's 2%. It must refuse the slices at seven times their power.
-kamsack_lpm_IR_SHARE = LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(SLICE_LEF)' \
+# Sign-off's drop check puts a slice's current on the middle of each of its M5 straps, from
+# where it must run 4 um along a 0.12 um strap to the nearest via stacks. This check keeps
+# the rest of that analysis (layout, bumps, resistances, the top's own cells at their power
+# in sign-off's workload) and draws each slice's current from its straps where the slice's
+# own drop analysis draws it. It holds the top's share to 2%. It must refuse the slices at
+# seven times their power, and each strap's current drawn at its midpoint, which is
+# sign-off's model of the slices (kamsack_lpm_IR_SLICE_CURRENTS=pins).
+kamsack_lpm_IR_SLICE_CURRENTS ?= build/signoff/lpm_slice/ir
+kamsack_lpm_IR_TOP_POWER ?= build/signoff/kamsack_lpm/power/instances.tsv
+kamsack_lpm_IR_INPUTS := $(kamsack_lpm_DIR)/6_final.odb $(kamsack_lpm_IR_TOP_POWER) scripts/top_ir_share.tcl \
+  $(if $(filter pins,$(kamsack_lpm_IR_SLICE_CURRENTS)),,$(addprefix $(kamsack_lpm_IR_SLICE_CURRENTS)/,VDD.current.csv VSS.current.csv))
+kamsack_lpm_IR_SHARE = LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(kamsack_lpm_SLICE_LEF)' \
   DEF=$(kamsack_lpm_DIR)/6_final.def RC_TCL=$(KIT_RC) BUMPS=signoff/kamsack_lpm.bumps.toml \
-  SLICE=lpm_slice VOLTS=0.7 LIMIT_PCT=2 SLICE_MW=$(1) REPORT=$(2) \
-  openroad -no_splash -no_init -threads 1 -exit scripts/top_ir_share.tcl
+  SLICE=lpm_slice SLICE_CURRENTS=$(or $(3),$(kamsack_lpm_IR_SLICE_CURRENTS)) TOP_POWER=$(kamsack_lpm_IR_TOP_POWER) \
+  VOLTS=0.7 LIMIT_PCT=2 SLICE_MW=$(1) REPORT=$(2) \
+  openroad -no_splash -no_init -threads 2 -exit scripts/top_ir_share.tcl
 
 .PHONY: kamsack_lpm.ir-share kamsack_lpm.ir-share-fault
-kamsack_lpm.ir-share: $(kamsack_lpm_DIR)/6_final.odb
+kamsack_lpm.ir-share: $(kamsack_lpm_IR_INPUTS)
+	@mkdir -p $(kamsack_lpm_DIR)/reports $(kamsack_lpm_DIR)/logs
 	$(call kamsack_lpm_IR_SHARE,62.5,$(kamsack_lpm_DIR)/reports/ir_share.txt) > $(kamsack_lpm_DIR)/logs/ir_share.log 2>&1 \
 	  || { tail -3 $(kamsack_lpm_DIR)/logs/ir_share.log; exit 1; }
 	cat $(kamsack_lpm_DIR)/reports/ir_share.txt
 
-kamsack_lpm.ir-share-fault: $(kamsack_lpm_DIR)/6_final.odb
-	@if $(call kamsack_lpm_IR_SHARE,437.5,$(kamsack_lpm_DIR)/reports/ir_share_fault.txt) > $(kamsack_lpm_DIR)/logs/ir_share_fault.log 2>&1; then \
+kamsack_lpm.ir-share-fault: $(kamsack_lpm_IR_INPUTS)
+	@mkdir -p $(kamsack_lpm_DIR)/reports $(kamsack_lpm_DIR)/logs
+	@if $(call kamsack_lpm_IR_SHARE,437.5,$(kamsack_lpm_DIR)/reports/ir_share_power.txt) > $(kamsack_lpm_DIR)/logs/ir_share_power.log 2>&1; then \
 	  echo "the drop check passed the slices at seven times their power"; exit 1; \
 	fi
-	@echo "refused the slices at seven times their power: $$(grep 'TOP DROP FAILED' $(kamsack_lpm_DIR)/logs/ir_share_fault.log)"
+	@grep -q 'TOP DROP FAILED: .* at the slices' $(kamsack_lpm_DIR)/logs/ir_share_power.log \
+	  || { echo "the drop check failed the slices at seven times their power, but not on their drop"; tail -3 $(kamsack_lpm_DIR)/logs/ir_share_power.log; exit 1; }
+	@echo "refused the slices at seven times their power: $$(grep 'TOP DROP FAILED' $(kamsack_lpm_DIR)/logs/ir_share_power.log)"
+	@if $(call kamsack_lpm_IR_SHARE,62.5,$(kamsack_lpm_DIR)/reports/ir_share_midpoints.txt,pins) > $(kamsack_lpm_DIR)/logs/ir_share_midpoints.log 2>&1; then \
+	  echo "the drop check passed each strap's current drawn at its midpoint"; exit 1; \
+	fi
+	@grep -q 'TOP DROP FAILED: .* at the slices' $(kamsack_lpm_DIR)/logs/ir_share_midpoints.log \
+	  || { echo "the drop check failed the current at the strap midpoints, but not on the slices' drop"; tail -3 $(kamsack_lpm_DIR)/logs/ir_share_midpoints.log; exit 1; }
+	@echo "refused each strap's current at its midpoint: $$(grep 'TOP DROP FAILED' $(kamsack_lpm_DIR)/logs/ir_share_midpoints.log)"
