@@ -268,9 +268,11 @@ with the bench in the simulator::
 
 A failure is an ``$error`` that names the gate, and the run then has no
 ``BENCH PASS``. In all twelve runs on the RTL every one of the 353 gates was
-checked under both rules and none failed. Built in the same way against the
-mutated RTL of sign-off's mutant runs of both levels (its default draw, whose
-numbers are used below), it fails every surviving clock gate mutant.
+checked under both rules and none failed. Built with the build command of
+sign-off's mutant runs of both levels and the checker file added, against
+their mutated RTL (the default draw, whose numbers are used below), it fails
+every surviving clock gate mutant. The check has no make target yet, so CI
+does not run it.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +314,10 @@ Not checked
 -----------
 
 * Scan.
-* Clock gate enables in sign-off's mutant runs, for the reason above.
+* Clock gate enables in sign-off's mutant runs, for the reason above. With the
+  twelve runs, sign-off's mutant run of the slice catches 28 of 30 and 16 of
+  20, and that of the top 29 of 30 and 19 of 20, as with ten. The survivors
+  are the six gate mutants in the table above and the two below.
 * The correction of a single flip at every data bit of every level. The slice's
   mutant 26, one column constant of the correction at the slice's level 0 in
   lane 1, survives.
@@ -320,6 +325,6 @@ Not checked
   which reads bits 32 to 47 of bank 1 at level 8 in lane 0 as zero, survives.
 * The cycle in which the fabric side raises its reset request, which changes
   nothing that the ports show.
-* The cycle in which the lookup domain takes a count is not seen at the ports.
-  Below 0xFFFF the increment in that cycle is checked only by the sums of the
-  ``errors`` run, which hit the take cycle at random.
+* The increment in the cycle in which the lookup domain takes a count, below
+  0xFFFF. That cycle is not seen at the ports, and only the sums of the
+  ``errors`` run meet it, at random.
