@@ -219,7 +219,11 @@ From the project root, with the simulation models of the SRAM and clock gate::
 
 In the top's bench check by sign-off, the twelve runs took 11.1 seconds
 together on the RTL, of which ``saturation`` took 5.2 (67,000 cycles of keys
-in both lanes) and ``bursts`` 0.3.
+in both lanes) and ``bursts`` 0.3. On netlists ``saturation`` costs the most.
+In the slice's gatesim check with twelve runs it took about 25 seconds from
+each start on the synthesized netlist and 110 on the final one, and the check
+took 756 seconds, against 526 with ten runs in the slice's last whole sign-off
+run.
 
 Points the bench decides
 ------------------------
