@@ -143,3 +143,42 @@ scan-shift-faults: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
 	  $(SIM_DIR)/netlist/lpm_slice.v,,$(SIM_FAULT_DIR)/length)
 	$(call refuse_scan_fault,mixed,$(SIM_FAULT_TOP),$(SIM_DIR)/netlist/lpm_slice.v $(SIM_FAULT_DIR)/mixed.v,\
 	  +define+SCAN_TOP,$(SIM_FAULT_DIR)/kamsack_lpm)
+
+# CLOCK GATES
+# The bench with the clock gate checker bound to every gate, in each run of the bench. The
+# checker reaches inside the design, so it runs here and not in sign-off's bench.
+GATE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+GATE_DIR := $(SIM_DIR)/clock_gates
+
+# $(call gate_runs,FOLDER,RTL) runs every bench run on the RTL and fails unless each passes
+define gate_runs
+	@mkdir -p $(1)
+	printf '%s\n' $(abspath tb/kamsack_lpm_tb.sv tb/clock_gate_check.sv $(2)) > $(1)/files.f
+	@failed=""; \
+	for run in $(GATE_RUNS); do \
+	  $(SIM_RUN) -Itb -f $(1)/files.f --top kamsack_lpm_tb +test=$$run > $(1)/$$run.log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $(1)/$$run.log && ! grep -q -i -E 'BENCH FAIL|^error' $(1)/$$run.log; then \
+	    echo "$$run: pass, $$(grep -c '^GATE ' $(1)/$$run.log) gates"; \
+	  else \
+	    echo "$$run: FAIL: $$(grep -m1 -i -E 'FAIL|^error' $(1)/$$run.log | cut -c1-160)"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock gate check failed in:$$failed"; exit 1; fi
+endef
+
+.PHONY: clock-gates clock-gates-faults
+clock-gates:
+	$(call gate_runs,$(GATE_DIR)/rtl,$(SIM_RTL))
+
+# The check must refuse the RTL with the slice's launch gate enabled in every cycle.
+clock-gates-faults:
+	rm -rf $(GATE_DIR)/faults && mkdir -p $(GATE_DIR)/faults
+	$(PYTHON) tests/cases/sim_faults.py gate_always_on --out $(GATE_DIR)/faults/rtl $(filter rtl/%,$(SIM_RTL))
+	@if $(MAKE) --no-print-directory GATE_RUNS=registers GATE_FAULT_RTL=1 clock-gates-fault-run > $(GATE_DIR)/faults/run.log 2>&1; then \
+	  echo "clock gate check passed a gate enabled in every cycle"; exit 1; \
+	fi
+	@echo "refused the launch gate enabled in every cycle: $$(grep -m1 'FAIL' $(GATE_DIR)/faults/run.log | cut -c1-160)"
+
+.PHONY: clock-gates-fault-run
+clock-gates-fault-run:
+	$(call gate_runs,$(GATE_DIR)/faults/sim,$(wildcard $(GATE_DIR)/faults/rtl/*.v) $(filter tb/%,$(SIM_RTL)))
