@@ -29,6 +29,19 @@ def reset_removed(args):
     print(f"{target}: res0_hit keeps its value through reset")
 
 
+def gate_always_on(args):
+    """The slice's launch clock gate enabled in every cycle."""
+    os.makedirs(args.out, exist_ok=True)
+    for path in args.rtl:
+        shutil.copy(path, args.out)
+    target = os.path.join(args.out, "lpm_slice.v")
+    text = open(target).read()
+    text = replace_once(text, r"wire(\s+)enable = level_valid\[4\]\[lane\] \| ~reset_n;",
+                        r"wire\1enable = 1'b1;", "launch gate enable in lpm_slice.v")
+    open(target, "w").write(text)
+    print(f"{target}: the launch clock gate runs in every cycle")
+
+
 def chains_of(args):
     modules = {}
     for path in args.netlist:
@@ -132,6 +145,11 @@ def main():
     reset.add_argument("--out", required=True, help="folder for the RTL copy")
     reset.add_argument("rtl", nargs="+")
     reset.set_defaults(plant=reset_removed)
+
+    gate = commands.add_parser("gate_always_on")
+    gate.add_argument("--out", required=True, help="folder for the RTL copy")
+    gate.add_argument("rtl", nargs="+")
+    gate.set_defaults(plant=gate_always_on)
 
     for name, plant in (("scan_cut", scan_cut), ("scan_inverted", scan_inverted), ("scan_mixed", scan_mixed)):
         command = commands.add_parser(name)
