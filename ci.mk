@@ -4,12 +4,15 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci.bench ci.mutants ci.slice ci.early
-ci: ci.bench ci.mutants ci.slice ci.early
+.PHONY: ci ci.bench ci.gates ci.mutants ci.slice ci.early
+ci: ci.bench ci.gates ci.mutants ci.slice ci.early
 
 ci.bench:
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --only lock,design,bench --out $(CI_DIR)/kamsack_lpm.bench
 	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench --out $(CI_DIR)/lpm_slice.bench
+
+ci.gates:
+	$(MAKE) --no-print-directory clock-gates clock-gates-faults
 
 ci.mutants:
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --only mutants,coverage --out $(CI_DIR)/kamsack_lpm.mutants
@@ -50,7 +53,7 @@ ci.early: ci.slice
 SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.views signoff.kamsack_lpm \
   lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing four-state scan-shift \
   design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share \
-  clock-depth hold-buffers handoff
+  clock-gates clock-depth hold-buffers handoff
 
 .PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
 signoff:
