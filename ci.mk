@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# Each landing runs the bench at both levels, the mutants, the slice's flow through
+# Each landing runs the bench at both levels, the clock gate check, the mutants, the slice's flow through
 # placement with its checks and equivalence proof, and the early sign-off of both levels.
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
