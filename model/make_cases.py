@@ -241,6 +241,10 @@ def deep_cases(rng):
     trie.data[node] |= 1 << (model.CHILD_BLOCK_SHIFT + 5)
     node = (12, trie.address_of(12, path_of(base, 12)))
     trie.data[node] |= 0x1ABC << model.RESERVED_SHIFT
+    # All reserved bits set on the second path, whose blocks lie in the other bank from the first
+    for level in range(model.LEVELS):
+        node = (level, trie.address_of(level, path_of(second, level)))
+        trie.data[node] |= 0x1FFF << model.RESERVED_SHIFT
     node = (31, trie.address_of(31, path_of(base, 31)))
     trie.data[node] |= (1 << model.CHILD_VALID_BIT) | (21 << model.CHILD_BLOCK_SHIFT)
     alias = {node for node in trie.data if node[0] == 9}
@@ -334,6 +338,11 @@ ERROR_FLIPS = [
     (0, "f000::", 63, 62),
 ]
 
+# Keys through these come from a generator of their own, so that the other case files stay the same.
+LATE_FLIPS = [
+    (0, "3000::", model.MAP_SHIFT + 15, None),
+]
+
 
 COMB_CHANGES = (8, 4, 2, 1, 12)
 
@@ -374,7 +383,7 @@ def error_cases(rng):
                                      os.path.join(CASES, "comb.prefixes"))
     trie = model.Trie(prefixes, result_start=0x00F00, default_start=0x12340, block_seed=3)
     inject = {("default", 3): model.inject_value(2), ("default", 12): model.inject_value(1, 17)}
-    for level, text, bit_a, bit_b in ERROR_FLIPS:
+    for level, text, bit_a, bit_b in ERROR_FLIPS + LATE_FLIPS:
         node = (level, trie.address_of(level, path_of(model.parse_address(text), level)))
         inject[node] = model.inject_value(bit_a, bit_b)
     comb_keys = []
@@ -401,6 +410,10 @@ def error_cases(rng):
         for network in range(model.NETWORKS):
             keys.append((random_below(rng, model.parse_address(text), 4 * (level + 1)), network))
     keys += comb_keys
+    late = random.Random(SEED + 1)
+    for level, text, _, _ in LATE_FLIPS:
+        for network in range(model.NETWORKS):
+            keys.append((random_below(late, model.parse_address(text), 4 * (level + 1)), network))
     clean, dirty = model.Memory(), memory
     for write in writes:
         clean.apply(model.Write(write.kind, write.level, write.address, write.data, 0))
