@@ -30,3 +30,5 @@ slice with the port gate delay kept within 20 ps of the mean,lpm_slice,sign-off 
 top with the result registers on the balanced tree and the key inputs' hold repaired with 30 ps more,kamsack_lpm,GDS (flat timing at SS and FF),15.9,0.0,2.9 (FF),0 (global route),0 (router),361215 core (61% utilization),top_clock_tree.rst
 top signed off a second time with six-row via stacks and the slices' power given,kamsack_lpm,sign-off (FAIL: crossings ir constrained levels),48.9,0.0,20.6,0 (global route),0 (router and deck),361215 core (61% utilization),top_signoff_second.rst
 top on the slice views with their scan arcs,kamsack_lpm,sign-off (OPEN: ir),61.1,0.0,23.2,0 (global route),0 (router and deck),361215 core (61% utilization),top_signoff_third.rst
+both levels from a clean checkout at e69a9db,lpm_slice,sign-off (PASS),8.7,0.0,2.9,0 (global route),0,27285 core (cells 3834.2),signoff_reproduction.rst
+both levels from a clean checkout at e69a9db,kamsack_lpm,sign-off (OPEN: ir),61.1,0.0,23.2,0 (global route),0 (router and deck),361215 core (61% utilization),signoff_reproduction.rst
