@@ -220,19 +220,28 @@ strap of its net under it. The platform gives M8 and M9 no resistance, so the
 final report sets them to the extraction rules' values before its own grid
 analysis.
 
-With the slices drawing 62.5 mW each, sign-off reads at most 0.76% of drop at
-the top's own cells and 5.1% at the slices. The check takes each slice's power
-at one node of its supply pins, and the drop at that node is almost all in the
-slice's own M5 straps: with M5 taken as ideal the same analysis reads 0.51%.
-The run records "Second whole sign-off run of the top" and "Third whole
-sign-off run of the top" have the figures.
+The 3% of static drop per rail is shared as 2% for the top and 1% for the
+slice. The slice's share is what its own sign-off run measures, with its M5
+straps fed along their whole length. The top's share runs from the bumps to
+the slices' M4 to M5 vias, so it holds the M8 and M9 mesh, the via stacks and
+the slices' M5 straps.
 
-``make kamsack_lpm.ir-share`` holds the top's part of the path to its 2%. It
-runs the grid analysis on the final layout with the bumps as sources, the
-slices at their measured power and M5 taken as ideal, so that the slices'
-straps count in their own share, and reads 0.36% on VDD and 0.42% on VSS.
-``make kamsack_lpm.ir-share-fault`` gives it the slices at seven times their
-power, which it must refuse (2.49% and 2.94%).
+Sign-off's drop check reads about 5.1% on VDD and 4.7% on VSS at the slices.
+Its solver draws a hardened block's current at one point of each pin shape,
+the middle of each M5 strap, and 4 um of 0.12 um M5 lie between that point and
+the nearest via stack, which is most of the drop. The slice itself draws its
+current at its own M4 to M5 vias all along the straps. The run record "Static
+drop at the top" reads this from the check's own current files. The two rows
+stay in the pending list with a reason that starts with ``tool:``.
+
+``make kamsack_lpm.ir-share`` stands in for the top's share. It runs the same
+grid analysis on the final layout with the bumps as sources, draws each slice's
+current at the slice's own via points, scaled to its measured 62.5 mW, and the
+top's cells at their measured power, with M8 and M9 at the check's 0.401 ohm a
+square. With the slices drawn as sign-off draws them it reproduces sign-off's
+figures within 0.01 points. ``make kamsack_lpm.ir-share-fault`` gives it the
+slices at seven times their power, and each strap's current at its midpoint,
+which it must refuse. The README has the figures of the release run.
 
 Clock
 -----
@@ -300,8 +309,7 @@ and late arrival. The slices' registers are read in flat timing.
 
 The tree builder takes a slice's insertion from the clock tree arcs of its
 view, and the slices' mean comes 16 to 35 ps ahead of the top's. The hops have room
-for that: the worst hop keeps 127.6 ps of setup at SS and 30.3 ps of hold at FF
-in flat timing.
+for that, as the hop table of the flat timing shows.
 
 Ports
 -----
@@ -423,15 +431,20 @@ functional and shift modes, each in a session of its own, and fails when any
 path misses or a loaded driver has no parasitics. The SRAMs keep the slice's
 derate of 10% for their typical view.
 
-It also checks the hops against the slice budgets. For every slice port it
-takes the worst path through it and works out how much of its slice's budget
-the part inside the slice leaves (250 ps for setup, 40 ps for hold, from the
-mean clock arrival at that copy's registers). A hop between two slices meets
-its budgets when both of its ports do, and a hop to or from the top's registers
-when its one slice port does. Every hop that meets its budgets must also meet
-flat timing. ``make kamsack_lpm.flat-timing-faults`` gives the check a top SPEF
-in which one wire of the corner hop has a hundred times its resistance, which
-it must refuse as a hop within its budgets that fails flat.
+It also holds every hop to the slice's port budgets. ``make
+kamsack_lpm.budgets`` reads them from the slice's constraints in each mode, one
+set for each port group (the slice takes at most 250 ps from the mean clock
+arrival at its registers to an output pin or from an input pin to a register,
+and at least 40 ps for hold, in both modes). For every slice port the check
+takes the worst path through it and works out how much of the budget the part
+inside the slice leaves, reading the launching register's clock at its mean
+arrival, from which the budgets count. A hop must meet flat timing whenever
+both of its ports meet their budgets, and ``hops.txt`` lists every hop at every
+instance with its flat slack and both budget margins. ``make
+kamsack_lpm.flat-timing-faults`` must refuse a top SPEF in which one wire of
+the corner hop has a hundred times its resistance, as a hop within its budgets
+that fails flat, and one in which the clock wire into ``u_slice5`` is slow, as a
+hold miss at the hop from ``u_slice4``.
 
 Hand-off views
 --------------
