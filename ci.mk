@@ -75,3 +75,12 @@ signoff.kamsack_lpm: kamsack_lpm.views
 design.slvt: lpm_slice.views kamsack_lpm.views
 	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/3_place.def $(lpm_slice_DIR)/3_place.def:8
 	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/6_final.def $(lpm_slice_DIR)/6_final.def:8
+
+# RELEASE BARS
+# The command's release run of each level, in folders of their own, on the layouts that the
+# sign-off target built. It refuses a level with any row still open.
+.PHONY: signoff-release signoff-release.lpm_slice signoff-release.kamsack_lpm
+signoff-release: signoff-release.lpm_slice signoff-release.kamsack_lpm
+
+signoff-release.lpm_slice signoff-release.kamsack_lpm: signoff-release.%:
+	$(SIGNOFF) run signoff/$*.toml --release --out $(BUILD)/release/$*
