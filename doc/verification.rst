@@ -108,14 +108,15 @@ the two clocks drift against each other.
      - throughput, power
    * - ``nibble``
      - keys that differ from a deep key in one nibble, at every level 0 to
-       31, each with a different result. Two deep paths give every level a
+       31, each with a different result. Two deep paths give levels 1 to 31 a
        block in each memory bank, and every key is sent in both lanes. The
        deep table also has a child pointer with its ignored upper bit set,
-       nodes written through the aliased upper address bit, reserved bits set,
-       and a level-31 node with child valid set. After the load, nodes beside
-       each path are written at the low address of the other path's node in
-       the other bank, and the path nodes at levels 30 and 31 are changed by
-       the last two writes, which must show once ``PENDING`` clears.
+       nodes written through the aliased upper address bit, reserved bits set
+       (all 13 on every node of the second path), and a level-31 node with
+       child valid set. After the load, nodes beside each path are written at
+       the low address of the other path's node in the other bank, and the
+       path nodes at levels 30 and 31 are changed by the last two writes,
+       which must show once ``PENDING`` clears.
      - R2
    * - ``alternate``
      - line rate with each lane idle once in 126 cycles, the lanes never idle
@@ -156,10 +157,12 @@ the two clocks drift against each other.
    * - ``errors``
      - single and double flips through ``INJECT`` at levels 0 to 13: map bits
        below, at and above the network, result base, child valid, child block,
-       reserved and check bits, and double flips below single ones. At every
-       level 0 to 31, side nodes hold three single data flips whose syndromes
-       together cover all eight bits, one check bit flip and one double flip,
-       each met alone by its keys. Every key is sent in both lanes. Counters
+       reserved and check bits, and double flips below single ones. The
+       level-0 node of 3000::/4 has network 15's map bit (d35) flipped, so
+       keys of network 15 there must not hit. At every level 0 to 31, side
+       nodes hold three single data flips whose syndromes together cover all
+       eight bits, one check bit flip and one double flip, each met alone by
+       its keys. Every key is sent in both lanes. Counters
        are read during traffic and after it, with exact totals. ``INJECT`` set
        during a default-route write must not change it.
      - bit errors, counters
@@ -217,9 +220,10 @@ From the project root, with the simulation models of the SRAM and clock gate::
         -Itb tb/kamsack_lpm_tb.sv rtl/*.v tb/models/*.v -Mdir build/tb/obj -o kamsack_lpm_tb
     build/tb/obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
 
-In the top's bench check by sign-off, the twelve runs took 11.1 seconds
-together on the RTL, of which ``saturation`` took 5.2 (67,000 cycles of keys
-in both lanes) and ``bursts`` 0.3. On netlists ``saturation`` costs the most.
+In the top's bench check by sign-off (``build/mut/bench_top``, on three
+cores), the twelve runs took 11.2 seconds together on the RTL, of which
+``saturation`` took 5.9 (67,000 cycles of keys in both lanes) and ``bursts``
+0.3. On netlists ``saturation`` costs the most.
 In the slice's gatesim check with twelve runs it took about 25 seconds from
 each start on the synthesized netlist and 110 on the final one, and the check
 took 756 seconds, against 526 with ten runs in the slice's last whole sign-off
@@ -312,23 +316,67 @@ does not run it.
      - stood still in a lookup reset
 
 The two functional survivors of those mutant runs (slice 26 and top 17) pass
-the check, as they should.
+the check, as they should. The bench has caught both since, as listed below.
 
 Not checked
 -----------
 
 * Scan.
-* Clock gate enables in sign-off's mutant runs, for the reason above. With the
-  twelve runs, sign-off's mutant run of the slice catches 28 of 30 and 16 of
-  20, and that of the top 29 of 30 and 19 of 20, as with ten. The survivors
-  are the six gate mutants in the table above and the two below.
-* The correction of a single flip at every data bit of every level. The slice's
-  mutant 26, one column constant of the correction at the slice's level 0 in
-  lane 1, survives.
-* Every bit of a word read from each bank at each level. The top's mutant 17,
-  which reads bits 32 to 47 of bank 1 at level 8 in lane 0 as zero, survives.
+* Clock gate enables in sign-off's mutant runs, for the reason above. The
+  survivors are the six gate mutants in the table above.
+* The correction of a single flip at every data bit of every level in each
+  lane. Only the data bits that the ``errors`` run flips at a level are
+  checked there.
+* Every bit of a word read from each bank at each level in each lane. A mux
+  bit stuck at zero shows only where some word read through it holds a one,
+  and many bits of the base, map and child fields are zero in every word that
+  a given level and bank give the ``nibble`` run.
 * The cycle in which the fabric side raises its reset request, which changes
   nothing that the ports show.
 * The increment in the cycle in which the lookup domain takes a count, below
   0xFFFF. That cycle is not seen at the ports, and only the sums of the
   ``errors`` run meet it, at random.
+
+Mutant runs
+-----------
+
+Sign-off's mutant check was run at both levels with the default draw on the
+twelve runs (``build/mut/slice`` and ``build/mut/top``). The two functional
+survivors of the earlier runs are now caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, caught of 30
+     - control, caught of 20
+     - survivors
+   * - slice, before
+     - 28
+     - 16
+     - 5, 26, 96, 98, 99, 102
+   * - slice, now
+     - 29
+     - 16
+     - 5, 96, 98, 99, 102
+   * - top, before
+     - 29
+     - 19
+     - 17, 101
+   * - top, now
+     - 30
+     - 19
+     - 101
+
+* Slice mutant 26 moves the column of d35 (network 15's map bit) in the
+  correction at the slice's level 0 in lane 1 from {1,6,7} to {6,7}, so a
+  single flip of d35 is reported as corrected but left in place. No key of
+  network 15 met such a flip before. The flip at 3000::/4 in the ``errors``
+  run now catches it.
+* Top mutant 17 is named after the bank select of bits 32 to 47 of bank 1 at
+  level 8 in lane 0, but it clears that select only in the gate of bit 47, a
+  reserved bit. Lane 0 does read bank 1 at level 8 in the ``nibble`` run (the
+  second path's node), so the claim above holds. Every reserved bit was zero
+  in the words read there, which hid the mutant. With all reserved bits set
+  along the second path, sign-off catches it in ``rewrite``, which loads the
+  same table, and ``nibble`` fails on it as well (key 308 on result port 0).
