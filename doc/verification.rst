@@ -266,21 +266,18 @@ of the kit's ICG cell and holds each gate on ``lookup_clk`` to two rules:
 
 The engine's state comes from the ports alone. The checker reaches inside the
 design, which the sign-off bench must not do, so it is not listed in the
-design files and sign-off's mutants of these enables still survive. It runs
-with the bench in the simulator::
+design files and sign-off's mutants of these enables still survive.
+``make clock-gates`` runs it with every run of the bench in the simulator, on
+the RTL, and fails unless every run ends in ``BENCH PASS`` with no error.
+``make clock-gates-faults`` enables the slice's launch gate in every cycle and
+must see the check refuse it. CI runs both.
 
-    verilator --binary --timing --timescale 1ns/1ps --top-module kamsack_lpm_tb \
-        -Itb tb/kamsack_lpm_tb.sv tb/clock_gate_check.sv rtl/*.v tb/models/*.v \
-        -Mdir build/tb/gates_obj -o kamsack_lpm_tb
-    build/tb/gates_obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
-
-A failure is an ``$error`` that names the gate, and the run then has no
-``BENCH PASS``. In all twelve runs on the RTL every one of the 353 gates was
-checked under both rules and none failed. Built with the build command of
-sign-off's mutant runs of both levels and the checker file added, against
-their mutated RTL (the default draw, whose numbers are used below), it fails
-every surviving clock gate mutant. The check has no make target yet, so CI
-does not run it.
+A failure is an ``$error`` that names the gate. In all twelve runs on the RTL
+every one of the 353 gates was checked under both rules and none failed. Built
+with the build command of sign-off's mutant runs of both levels and the checker
+file added, against their mutated RTL (the default draw, whose numbers are used
+below), it fails
+every surviving clock gate mutant.
 
 .. list-table::
    :header-rows: 1
