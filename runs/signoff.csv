@@ -9,12 +9,12 @@ kamsack_lpm,core_area_um2,361215
 kamsack_lpm,die_area_um2,363975
 kamsack_lpm,excepted_endpoints,892
 kamsack_lpm,exceptions,11
-kamsack_lpm,hold_slack_ns,0.023215
+kamsack_lpm,hold_slack_ns,0.018801
 kamsack_lpm,latency_spread_cycles,0
 kamsack_lpm,max_delays_ns,0.833
 kamsack_lpm,period_ns,0.8333
 kamsack_lpm,power_mw,506.206
-kamsack_lpm,setup_slack_ns,0.061088
+kamsack_lpm,setup_slack_ns,0.078114
 kamsack_lpm,synth_cells,6236
 kamsack_lpm,timed_endpoints,14891
 kamsack_lpm,wire_length_um,327527
@@ -28,10 +28,10 @@ lpm_slice,core_area_um2,27285.4
 lpm_slice,die_area_um2,27285.4
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,2
-lpm_slice,hold_slack_ns,0.002886
+lpm_slice,hold_slack_ns,0.00266
 lpm_slice,period_ns,0.8333
 lpm_slice,power_mw,62.451
-lpm_slice,setup_slack_ns,0.008728
+lpm_slice,setup_slack_ns,0.009483
 lpm_slice,synth_cells,17200
 lpm_slice,timed_endpoints,29492
 lpm_slice,wire_length_um,213984
