@@ -32,3 +32,5 @@ top signed off a second time with six-row via stacks and the slices' power given
 top on the slice views with their scan arcs,kamsack_lpm,sign-off (OPEN: ir),61.1,0.0,23.2,0 (global route),0 (router and deck),361215 core (61% utilization),top_signoff_third.rst
 both levels from a clean checkout at e69a9db,lpm_slice,sign-off (PASS),8.7,0.0,2.9,0 (global route),0,27285 core (cells 3834.2),signoff_reproduction.rst
 both levels from a clean checkout at e69a9db,kamsack_lpm,sign-off (OPEN: ir),61.1,0.0,23.2,0 (global route),0 (router and deck),361215 core (61% utilization),signoff_reproduction.rst
+release 1.0 at d61ef11,lpm_slice,sign-off (PASS),9.5,0.0,2.7,0 (global route),0,27285 core (cells 3837.6),release_1_0.rst
+release 1.0 at d61ef11,kamsack_lpm,sign-off (FAIL: record; OPEN: ir),78.1,0.0,18.8,0 (global route),0 (router and deck),361215 core (61% utilization),release_1_0.rst
