@@ -29,8 +29,7 @@ not renewed ``runs/signoff.csv`` after that change. We renewed the slack
 figures of both levels from this run's layouts (``signoff run ... --only slack
 --record``, commit c85c4bd) and started the top's whole sign-off run again on
 the same build at commit 62c031d, which differs from d61ef11 only in the
-record file, the pending rows' wording and documents. Its result is in the
-README.
+record file, the pending rows' wording and documents.
 
 The command's release runs (``make signoff-release``), started beside the
 sign-off runs on the same layouts:
