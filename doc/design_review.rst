@@ -44,7 +44,8 @@ Plan review
      - The popcount of the raw map is taken in the second cycle beside the
        syndrome, and the third only adjusts it by one. Each level ends in its
        own three cycles.
-     - placed slice timing at SS (runs table)
+     - slice setup at SS in the release sign-off run (+9.5 ps, every
+       level's third cycle included)
    * - R4
      - With both FIFO pointers at 6, a fabric reset alone sets the write
        pointer to 0 and the read side replays stale entries. A counter read
@@ -85,8 +86,9 @@ Plan review
      - Macro rows are set in from the slice edges, so read data leaves toward
        the middle band and address and write data toward the outer bands, at
        most about 150 nets a mouth.
-     - slice global route with no overflow; the fullest channel mouth still
-       uses about 71% of its tracks (run record on the bank select copies)
+     - slice global route with no overflow in the release run; the fullest
+       channel mouth still uses about 71% of its tracks (run record on the
+       bank select copies, not measured again)
    * - R9
      - 50 ps of SRAM hold and 10 ps of uncertainty against about 40 ps of flop
        clock-to-output miss hold at FF on every SRAM input, and channel rows
@@ -94,14 +96,16 @@ Plan review
      - medium
      - The SRAM clock pins are clocked early by about the hold time, and any
        hold cells sit at the channel mouths.
-     - slice hold at FF after the clock tree, +2.9 ps in the slice's sign-off
-       run
+     - slice hold at FF in the release sign-off run (+2.7 ps), and the SRAM
+       clock lead in the slice's port skew check (``make lpm_slice.port-skew``)
    * - R10
      - The SRAM Liberty gives about 3.4 mW at 1.2 GHz against the 2.5 mW the
        grids were split for.
      - medium
      - Both grids are sized for the Liberty figure, which covers 2.5 mW.
-     - sign-off IR drop, 0.24% in the slice's run; the top's run is *open*
+     - slice sign-off drop 0.21% (release run); the top's own drop check
+       (``make kamsack_lpm.ir-share``) 1.60% against 2%, while sign-off's drop
+       check of the top stays *open* on two ``tool:`` rows
 
 Cases found on the specification
 --------------------------------
@@ -158,15 +162,17 @@ Cases found on the specification
        310 ps deep. The result registers stay on the balanced tree, and the
        interface note states that the next stage must be clocked at our
        insertion delay.
-     - routed top, flat timing and port skew (run record "Clock tree and
-       routing of the top")
+     - top sign-off port budgets and port skew in the release run, flat
+       timing (``make kamsack_lpm.flat-timing``), and the trial in the run
+       record "Clock tree and routing of the top"
    * - R15
      - The plan's extended Hamming code puts a 64-input overall parity into
        the second cycle of every level, behind 240 ps of SRAM read.
      - low
      - A Hsiao code with odd-weight columns decides single and double errors
        from the syndrome alone, with 22 inputs per syndrome bit.
-     - bench run ``errors``, placed slice timing
+     - bench run ``errors``, and the slice's setup at SS in the release
+       sign-off run
    * - R16
      - The plan gives no cycle at which keys are taken after a lookup reset,
        and the top has no ready output, so a parser cannot know when its keys
