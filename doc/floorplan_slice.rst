@@ -296,11 +296,11 @@ again before that repair.
    * - sinks (flip-flops, clock gates and SRAMs)
      - 6,553
    * - clock buffers
-     - 344, in 7 to 9 levels
+     - 323, in 7 to 9 levels (release run)
    * - latency at SS, estimated at the tree
      - 289 to 327 ps, 38 ps of skew
    * - mean register latency, routed (SS, TT, FF)
-     - 282, 206 and 163 ps
+     - 284, 207 and 163 ps (release run)
    * - port registers, routed, farthest from the mean
      - 28 ps
 
@@ -315,6 +315,8 @@ Two parts of the tree are set after it is built.
   net can, is taken back, and hold repair covers the rest at the channel mouth.
   On the routed slice the SRAMs are clocked 13 to 53 ps ahead of the mean at FF
   and 2 to 93 ps at SS. The early clock also gives the read path that time.
+  A leaf that moves up can leave the buffers that fed it without a load, and
+  those are removed (22 in the release run).
 * **Port clock gates.** The level-0 issue gates and the issue write gates take
   their enables straight from the hop input ports. A gate's clock pin runs ahead
   of the mean by its whole gated subtree, about 150 ps at SS, so the 250 ps of
@@ -327,9 +329,10 @@ Two parts of the tree are set after it is built.
 The capture and launch registers must be clocked within 5% of the period
 (41.7 ps) of the mean at every corner, since the top's hop budgets count from it.
 
-Hold repair adds about 4,900 buffers, which bring the utilization from 53.6% after
-placement to 55.4%. Most sit between the links of the scan chains and on the hop
-input and output paths. The 40 ps of hold that each end of a hop keeps is counted
+Hold repair adds about 4,900 buffers (4,857 in the release run), which bring the
+utilization from 53.6% after placement to 55.4%. Most sit between the links of
+the scan chains and on the hop input and output paths, and the run record
+"Clock insertion delay and hold buffers" sorts them by endpoint group. The 40 ps of hold that each end of a hop keeps is counted
 from the mean, and the 5% derates on each side of a 300 ps tree take most of it.
 
 Routing
