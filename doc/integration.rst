@@ -9,9 +9,9 @@ feeds its M9 supply straps from the bumps, clocks it as this note says and
 connects its ports. The ports and registers are in the interface note, and the
 floorplans in the slice and top floorplan notes.
 
-Every figure below is from the release run named in the README. Every figure
-whose path passes through an SRAM rests on the macro's typical-only timing view
-with a 10% derate, so it is an estimate.
+The figures below are from the release run (run record "Release 1.0 sign-off
+run"). A figure whose path passes through an SRAM rests on the typical-only
+timing view of the macro with a 10% derate and is an estimate.
 
 Outline
 -------
@@ -19,8 +19,8 @@ Outline
 The block's bounding box is 853.2 x 426.6 um. The notch, the lower-right
 341.28 x 191.97 um (from x 511.92 um and up to y 191.97 um), belongs to the
 ingress parser and holds no cell, wire, strap, pin, obstruction or shape of
-ours. Our own flow needs a rectangle, so it takes the bounding box as the die
-and blocks the notch on every layer. The hand-off views give the L instead:
+ours. Our flow needs a rectangle. It takes the bounding box as the die and
+blocks the notch on all layers. The hand-off views give the L instead:
 
 * The abstract has ``SIZE 853.2 BY 426.6`` and an ``OVERLAP`` obstruction whose
   polygon is the L, which is how LEF states a rectilinear block. Every other
@@ -30,12 +30,12 @@ and blocks the notch on every layer. The hand-off views give the L instead:
   (235/0), and has no placement-blockage marker over the notch.
 
 A placement tool sees the L only where its technology LEF defines the
-``OVERLAP`` layer. The kit's technology LEF has that layer commented out, and
-OpenROAD then warns (ODB-0176), drops the polygon and treats the block as its
-bounding box, so a parser cell placed in the notch is refused. With the layer
-restored in a copy of the technology LEF, OpenROAD reads the L and places a
-cell in the notch with a clean placement check. We did not try a router on
-the notch. ``make handoff`` checks that no GDS shape or label and no LEF pin
+``OVERLAP`` layer. The kit's technology LEF has that layer commented out. We
+expect OpenROAD to warn (ODB-0176), drop the polygon and treat the block as
+its bounding box, which would refuse a parser cell placed in the notch, and to
+read the L when the layer is restored in a copy of the technology LEF. No run
+record covers a placement against the abstract, with or without the layer, and
+we did not try a router on the notch. ``make handoff`` checks that no GDS shape or label and no LEF pin
 or obstruction of ours lies in the notch and that both boundaries are the L,
 and ``make handoff.notch-faults`` must see five planted faults refused.
 
@@ -50,8 +50,8 @@ shift mode both run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The port budgets of the specification (keys 330 ps in, results 415 ps out,
 AHB-Lite 1.0 ns) count from the mean clock arrival at our port registers, not
-from the clock pins. The top's registers are balanced against the slices' own
-trees, so the lookup clock reaches them well after the pin:
+from the clock pins. The top registers are balanced against the slice trees,
+and the lookup clock reaches them well after the pin:
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,11 @@ could not meet 415 ps with slices about 310 ps deep, and the design review
 
 The lookup clock passes about 14 levels of buffers in the top. At SS it
 reaches the slices' clock pins after 162 to 177 ps (three buffers, a 26 to
-36 ps branch and about 53 ps of wire), and each slice's own tree adds 284 ps
+36 ps branch and about 53 ps of wire), and the tree in each slice adds 284 ps
 (6.9 buffer levels, 229 ps, one clock gate, 25 ps, and 30 ps of wire), so the
-slices' registers sit at 443 to 457 ps. The top balances its own registers
-against them with about 354 ps of buffers, so roughly 300 ps of the top's
-tree only waits for the slices. The SRAM clock pins inside a slice come 54 ps
+slice registers sit at 443 to 457 ps. The top balances its registers against
+them with about 354 ps of buffers. Roughly 300 ps of the top tree is there
+only to wait for the slices. The SRAM clock pins inside a slice come 54 ps
 ahead of its registers at SS, for the SRAMs' 50 ps of input hold.
 
 A shallower slice tree would cut the insertion delay at every corner. The run
@@ -101,9 +101,9 @@ have not built.
 Resets
 ------
 
-Each reset pin is active low, synchronized by two flip-flops in its own
-domain, and may be asserted alone, with the other clock running. A pin must be
-held low for at least two cycles of its own clock, and at power-up both must be
+Each reset pin is active low, synchronized by two flip-flops in its domain,
+and may be asserted alone, with the other clock running. A pin must be held
+low for at least two cycles of its clock, and at power-up both must be
 held low together for at least 16 cycles of each clock.
 
 * During a lookup reset the key port takes no key, results stop within three
@@ -173,7 +173,7 @@ written from the slice's constraints by ``make kamsack_lpm.budgets``
      - 9,475 ps
 
 The flat timing of both levels (``make kamsack_lpm.flat-timing``, extracted
-parasitics, each corner in a session of its own) holds every hop path to these
+parasitics, one session per corner) holds each hop path to these
 budgets at every instance. In the release run no hop path within its budgets
 failed flat, and the worst hops were:
 
@@ -248,26 +248,26 @@ even and VSS where it is odd, each feeding its net's two straps under a 16 um
 pad, 85 bumps of each net (the top floorplan note gives the rule). A sparser
 bump pattern needs the drop checked again.
 
-In the bench's workload at TT the block draws 506 mW: 62.3 mW in each slice,
-as the slice's own sign-off measures it (mostly its 16 SRAMs at 1.345 pJ a
-clock edge from their Liberty view), and 6.4 mW in the top's cells. That is
+In the workload run of the testbench at TT the block draws 506 mW. Each slice
+draws 62.3 mW, as measured by the slice sign-off (mostly its 16 SRAMs at 1.345 pJ a
+clock edge from their Liberty view), and the top cells draw 6.4 mW. That is
 about 0.72 A on each rail at 0.7 V. The SRAM figures are estimates, because the
 macro's power view is its typical one.
 
 The specification allows 3% of static drop per rail, and we share it as 2%
-for the top and 1% for the slice. The slice's share is what the slice's own
-sign-off run measures, with its M5 straps fed along their whole length. The
-top's share runs from the bumps to the slices' M4 to M5 vias, so it holds the
-M8 and M9 mesh, the via stacks and the slices' M5 straps.
+for the top and 1% for the slice. The slice share is the drop measured by the
+slice sign-off run, with its M5 straps fed along their whole length. The top
+share runs from the bumps to the M4 to M5 vias of the slices and includes the
+M8 and M9 mesh, the via stacks and the M5 straps of the slices.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - top's share, worst slice point
-     - slice's own drop
+     - top share, worst slice point
+     - slice drop
      - sum
-     - top's own cells
+     - top cells
    * - VDD
      - 1.60%
      - 0.21%
@@ -280,12 +280,12 @@ M8 and M9 mesh, the via stacks and the slices' M5 straps.
      - 0.76%
 
 The top's share is ``make kamsack_lpm.ir-share``, which draws each slice's
-current at the slice's own M4 to M5 vias and the top's cells at their measured
-power, and the slice's is its sign-off figure, both from the release run.
+current at its M4 to M5 vias and the top cells at their measured power. The
+slice figure is from the slice sign-off. Both are from the release run.
 
 The sum adds the worst point of each level, which need not lie in the same
-place, so it bounds the drop at any cell of a slice. Sign-off's own drop check
-of the top reads about 5.1% on VDD and 4.7% on VSS at the slices, because its
+place, so it bounds the drop at any cell of a slice. The drop check of the
+sign-off command at the top reads about 5.1% on VDD and 4.7% on VSS at the slices, because its
 solver draws each slice's current at the middle of each M5 strap, 4 um of
 0.12 um M5 from the nearest via stack. Those two rows stay open in the pending
 list (run record "Static drop at the top").
@@ -303,7 +303,7 @@ any layer.
 
 Pins are on M5 (clock, reset and keys, on the south-facing edge above the
 notch), M7 (results, on the north edge) and M4 (AHB-Lite, fabric clock and
-reset, scan, on the west edge). The pin table gives each one's position.
+reset, scan, on the west edge). The pin table gives the position of each.
 
 Hand-off views
 --------------
@@ -370,10 +370,10 @@ crossing.
 Estimates and open items
 ------------------------
 
-* The block is not signed off at the top: the command's drop check stays open
-  on two ``tool:`` rows, as above.
-* Every timing and power figure through an SRAM rests on the macro's
-  typical-only view, with a 10% derate on its timing, and is an estimate.
+* The top is not signed off, because the drop check of the sign-off command
+  stays open on two ``tool:`` rows, as above.
+* Timing and power figures through an SRAM rest on the typical-only view of
+  the macro, with a 10% derate on its timing, and are estimates.
 * DRC ran on the windows that the command samples (58 of 288 in the slice,
   740 of 3,698 in the top), not on the whole layout.
 * The L outline reaches a placement tool only where its technology LEF has the
