@@ -95,16 +95,16 @@ live set and the network's default route as best match, with hit clear.
 
 At each level, for a live record:
 
-#. the node word is read and checked;
-#. if the word is uncorrectable, the uncorrectable flag is set and live is
-   cleared, and nothing else changes;
-#. otherwise, if the word was corrected the corrected flag is set, and the
-   corrected word is used from here on;
-#. if map bit ``net`` is set, the best match becomes
+#. The node word is read and checked.
+#. If the word is uncorrectable, the uncorrectable flag is set and live is
+   cleared, and nothing else changes.
+#. Otherwise, if the word was corrected, the corrected flag is set and the
+   corrected word is used from here on.
+#. If map bit ``net`` is set, the best match becomes
    ``result base + popcount(map[net-1:0])`` (modulo 2\ :sup:`20`) and hit is
-   set;
-#. if child valid is set, the node address becomes ``{child block, next
-   nibble}``, else live is cleared.
+   set.
+#. If child valid is set, the node address becomes ``{child block, next
+   nibble}``. Otherwise live is cleared.
 
 A record that is not live passes the level unchanged and does not enable the
 level's memory. The result is the best match with its flags after level 31.
@@ -126,8 +126,8 @@ Pipeline
    * - total
      - 108 of the 116 allowed
 
-Every record moves one stage per cycle, whether valid or not, so every lookup
-sees exactly the same latency. The 8 spare cycles are kept as a reserve.
+Records move one stage per cycle, whether valid or not, and all lookups see
+the same latency. The 8 spare cycles are kept as a reserve.
 
 A level takes three cycles.
 
@@ -140,7 +140,7 @@ A level takes three cycles.
    selected, and the best match is updated. This ends in the next level's
    node-address register.
 
-Each level finishes within its own three cycles, so a hop carries only the
+Each level finishes within its three cycles, so a hop carries only the
 record and never a partial sum. The slice's capture register is the node
 address register of its first level, and the last level's third cycle ends in
 the launch register, which drives the ``out_`` ports.
@@ -214,7 +214,7 @@ Clocks
 The clocks are asynchronous. Setup is signed off at SS (0.63 V, 100 C) and
 hold at SS and FF, with 5% OCV and extracted parasitics.
 
-Every pipeline stage's record registers are on a clock gate
+The record registers of each pipeline stage are on a clock gate
 (``lpm_clock_gate``, the kit's ICG cell) enabled by the stage's incoming valid
 bit or by reset, so that every register on a gated clock sees its reset. The
 valid bits themselves are on the free clock. The write fields are gated by
@@ -228,10 +228,10 @@ has an asynchronous one. Valid bits, write enables, the forwarded reset, the
 FIFO pointers, handshakes, counters, default routes, the AHB slave and every
 top output register are reset. Data registers behind a valid bit are not.
 
-Each reset pin has a two-flop synchronizer (``lpm_reset_sync``) in its own
+Each reset pin has a two-flop synchronizer (``lpm_reset_sync``) in its
 domain, bypassed by ``test_mode``. The lookup reset then starts the forwarded
 reset, a register in the ingress's launch stage that drives ``in_rst_n`` of
-``u_slice0``. Each slice registers ``in_rst_n`` once, resets its own logic
+``u_slice0``. Each slice registers ``in_rst_n`` once, resets its logic
 from that register and drives it to ``out_rst_n``. The egress captures
 ``out_rst_n`` of ``u_slice7``, and the key port and the egress stay in reset
 until that capture register reads 1. With the pin sampled high at edge 0, the
@@ -240,26 +240,26 @@ register at edge 3 and ``u_slice7``'s at edge 10, the egress sees it at edge
 11, and the key port samples its first key at edge 12.
 
 The write FIFO and the counter handshake sit between the domains. Each domain
-turns its own reset into a request flag that stays set until the other domain
+turns its reset into a request flag that stays set until the other domain
 has synchronized it and echoed it back. Each domain freezes its side of the FIFO
 and of the handshake (no push or pop, taken bits and handshake cleared) while
-its own reset, its own request, the echo of its request or the other domain's
+its reset, its request, the echo of its request or the other domain's
 synchronized request is active. It clears its FIFO pointers only while the
-other side is known to be frozen, that is while the echo of its own request or
+other side is known to be frozen, that is while the echo of its request or
 the other side's synchronized request is high, and drops its request one cycle
 after the clear. A new request waits until the echo of the previous one has
 fallen. So even a reset pulse of two cycles clears both sides, and no side
 zeroes its Gray pointer while the other still runs.
 
-A request is raised in the first cycle after the domain's own synchronized
-reset ends. The key port is held while the synchronized lookup reset is
+A request is raised in the first cycle after the synchronized reset of the
+domain ends. The key port is held while the synchronized lookup reset is
 asserted, and after it until the egress has seen the forwarded reset go low
 and then come back high from ``u_slice7``, so a short reset cannot release it
 on the capture register's value from before the reset.
 
 The fabric domain sees the lookup domain through a synchronized busy flag
 (lookup reset, its request, or the key port waiting for the forwarded reset).
-While that flag or the fabric side's own FIFO reset is set, ``READY`` is 0 and
+While that flag or the FIFO reset of the fabric side is set, ``READY`` is 0 and
 commits and counter reads end in ERROR. A lookup reset, seen through the same
 flag, sets ``REWRITE``.
 
@@ -271,8 +271,8 @@ adds the check bits, ``INJECT`` flips the chosen bits, and the 80-bit entry
 enters the FIFO, four entries deep, with Gray-coded pointers and two-flop
 synchronizers. The storage is written on ``fabric_clk`` and read by the lookup
 domain only at the entry named by its synchronized pointers. The lookup side
-copies the head into registers of its own, which keeps the path from the
-storage out of the ingress cycle.
+copies the head into local registers to keep the path from the storage out of
+the ingress cycle.
 
 .. list-table::
    :header-rows: 1
