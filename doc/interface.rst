@@ -22,8 +22,7 @@ from the mean clock arrival at our port registers, not from the clock pins.
 The parser, the next-hop stage and the fabric must therefore be clocked at our
 insertion delay, which the chip's clock tree balances. At SS the lookup clock
 reaches our registers about 480 ps after the ``lookup_clk`` pin, because the
-top's registers are balanced against the slices' own trees (about 310 ps
-deep).
+top registers are balanced against the slice trees (about 310 ps deep).
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +81,7 @@ deep).
      - out
      - 1
      - ``lookup_clk``
-     - some trie level matched; clear when the default route was returned
+     - some trie level matched (clear when the default route was returned)
    * - ``resN_corrected``
      - out
      - 1
@@ -162,13 +161,13 @@ deep).
      - in
      - 1
      -
-     - held high in every test mode; the reset pins then act directly
+     - held high in test modes, when the reset pins act directly
    * - ``scan_in``
      - in
      - 10
      - both
-     - chain inputs; chains 0 to 7 pass through every slice, 8 is the
-       top's lookup-domain chain and 9 its fabric-domain chain
+     - chain inputs (chains 0 to 7 pass through the slices, 8 is the
+       lookup-domain chain of the top and 9 its fabric-domain chain)
    * - ``scan_out``
      - out
      - 10
@@ -190,13 +189,13 @@ lookup reset every result output is low until the first result.
 
 The lookup walks the trie of its network (see the specification) and returns:
 
-* ``resN_next_hop``: the result of the deepest node on the key's path whose
+* ``resN_next_hop`` is the result of the deepest node on the key's path whose
   network map has the key's network bit set, or the network's default route
-  if there is none;
-* ``resN_hit``: set when a node matched;
-* ``resN_corrected``: set when any node read by this lookup had a single-bit
-  error, which was corrected and the corrected word used;
-* ``resN_uncorrectable``: set when a node read by this lookup had an
+  if there is none.
+* ``resN_hit`` is set when a node matched.
+* ``resN_corrected`` is set when any node read by this lookup had a single-bit
+  error, which was corrected and the corrected word used.
+* ``resN_uncorrectable`` is set when a node read by this lookup had an
   uncorrectable error. The walk stops at that node, and the result is that of
   the levels above it.
 
@@ -208,23 +207,24 @@ Software stages a node in ``NODE_LO``, ``NODE_HI`` and ``NODE_ADDR`` and writes
 FIFO (4 entries). A default-route write joins the same FIFO, so that all
 writes take effect in commit order.
 
-In the lookup domain the head of the FIFO is written into both lanes' copies
-of the table. A node write needs an empty slot in each lane: a cycle in which
-that lane's key port did not take a key. Each lane takes the head in its own
-first empty slot, and the entry retires when both lanes have taken it. In a
+In the lookup domain the head of the FIFO is written into the copies of the
+table in both lanes. A node write needs an empty slot (a cycle in which the key
+port took no key) in each lane. Each lane takes the head in its first empty
+slot, and the entry retires when both lanes have taken it. In a
 cycle where only one lane has an empty slot and that lane has already taken
 the head, the key of the other lane is moved into the empty lane and the head
 is written into the lane that the key left. The result of the moved key is
-moved back before it leaves, so it appears on its own lane's result port with
-the same 108-cycle latency. A slot in which both lanes are empty serves both
+moved back before it leaves. It appears on the result port of its original
+lane with the same 108-cycle latency. A slot in which both lanes are empty serves both
 lanes at once.
 
 Request ordering:
 
 * A write and a lookup on one node. In each lane, lookups that entered the
   key port before the write's slot read the old word, and lookups after it read
-  the new word. A key moved into the other lane counts in its own lane's order.
-* The two lanes' write slots. Between the two slots of one entry the lanes can
+  the new word. A key moved into the other lane counts in the order of its
+  original lane.
+* Write slots of the two lanes. Between the two slots of one entry the lanes can
   answer differently for the same key. The next entry is not started in either
   lane until both lanes have taken the head. An entry therefore retires within
   two empty slots counted over both lanes (one, when both lanes are empty in
@@ -252,8 +252,8 @@ accepted access has no wait state, except ``COMMIT`` and ``DEFAULT`` on a full
 FIFO and the counter reads, which wait for the lookup domain.
 
 A transfer is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
-high in its address phase. SEQ is therefore handled exactly as NONSEQ, and
-each beat of a burst is a transfer of its own with the address it carries.
+high in its address phase. SEQ is therefore handled as NONSEQ, and each
+beat of a burst is a separate transfer with the address it carries.
 IDLE and BUSY are not transfers. They get a zero-wait OKAY response, leave
 every register as it was and return ``ahb_rdata`` zero, also when they come
 between the beats of a burst.
@@ -270,7 +270,7 @@ between the beats of a burst.
      - ``STATUS``
      - RW1C, RO
      - 0x1
-     - [0] ``REWRITE`` (write 1 to clear); [1] ``READY``; [2] ``PENDING``;
+     - [0] ``REWRITE`` (write 1 to clear), [1] ``READY``, [2] ``PENDING``,
        [3] ``FULL``
    * - 0x004
      - ``NODE_LO``
@@ -301,7 +301,7 @@ between the beats of a burst.
      - ``DEFAULT``
      - WO
      -
-     - [19:0] next hop, [27:24] network; a write queues a default-route write
+     - [19:0] next hop, [27:24] network (a write queues a default-route write)
    * - 0x020
      - ``COUNT0``
      - RO, read clears
@@ -348,10 +348,10 @@ Resets
 ------
 
 Both reset pins are active low and are synchronized inside by two flip-flops
-in their own clock domain, with both clocks running. Each must be held low for
-at least two cycles of its own clock. At power-up both must be held low
-together for at least 16 cycles of each clock, so that the exchange between
-the domains (below) starts from a known state. Below, edge 0 is the first rising edge of
+in their clock domain, with both clocks running. Each must be held low for at
+least two cycles of its clock. At power-up both must be held low together for
+at least 16 cycles of each clock, so that the exchange between the domains
+(below) starts from a known state. Below, edge 0 is the first rising edge of
 the clock at which the reset pin is sampled high.
 
 Lookup reset (``lookup_rst_n`` alone):
@@ -387,7 +387,7 @@ Either reset reaches the other domain through a request that is held until the
 other domain has acknowledged it, however short the reset pulse. Both sides of
 the FIFO and of the counter handshake stay in reset until that exchange ends,
 so the FIFO pointers never disagree. ``READY`` rises after it ends. Each
-domain starts its request only when its own reset has ended, so after a fabric
+domain starts its request only when its reset has ended, so after a fabric
 reset ``READY`` reads 0 in every read whose address phase is sampled up to
 edge 6, however long the reset was.
 
@@ -440,8 +440,8 @@ registers and the ``in_`` ports go straight to its capture registers.
      - a node write in lane 0 (bit 0) or lane 1 (bit 1)
    * - ``write_level``
      - 5
-     - relative level of the write; the slice writes levels 0 to 3 and passes
-       the level on reduced by 4
+     - relative level of the write (the slice writes levels 0 to 3 and passes
+       the level on reduced by 4)
    * - ``write_node``
      - 10
      - node address of the write
