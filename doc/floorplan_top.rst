@@ -4,8 +4,9 @@ Top floorplan
 The top, ``kamsack_lpm``, is an L. Eight copies of the hardened slice sit in two
 rows that face each other across a spine of top logic, the lower row in the leg
 and the upper row in the bar. The lower-right notch belongs to the ingress
-parser. Our tools need a rectangle, so the die is the 2:1 bounding box and the
-notch is blocked on every layer, with no row, cell, wire or strap of ours in it.
+parser. Our flow needs a rectangle. The die is therefore the 2:1 bounding box,
+and the notch is blocked on all layers, with no row, cell, wire or strap of
+ours in it.
 The scripts are in ``flow/kamsack_lpm``, and the constraints are
 ``constraints/kamsack_lpm.sdc``.
 
@@ -23,10 +24,11 @@ changes.
   y below 191.97 um. Both figures fall on the site and row grid.
 * The channels are 10.8 um (25 slice placement steps of 0.432 um), within the
   12 um allowed. The end margins of 15.12 um hold the corner hop at the west and
-  the wires from the hop outputs of ``u_slice7`` at the east. The margins along the north and south edges are
-  10.8 um.
-* The leg holds the lower row: its east slice ends at 504.79 um, 7.1 um short of
-  the notch, and its top at 185.76 um, 6.2 um under the notch's top edge.
+  the wires from the hop outputs of ``u_slice7`` at the east. The margins
+  along the north and south edges are 10.8 um.
+* The leg holds the lower row. Its east slice ends at 504.79 um, 7.1 um short
+  of the notch, and its top at 185.76 um, 6.2 um under the top edge of the
+  notch.
 * The spine runs from y 185.76 to 240.84 um, 55.1 um tall, of which 48.9 um
   lie above the notch.
 
@@ -37,7 +39,7 @@ Slices
 ------
 
 Every slice faces the spine with its R0 north edge, so its hop pins and clock
-pin are on the side nearest the spine. The slices are flipped, never turned.
+pin are on the side nearest the spine. The slices are flipped and not rotated.
 As the slice floorplan note requires, a copy flipped in x has its left edge
 0.216 um past the 0.432 um grid and a copy flipped in y its bottom edge 1.08 um
 past the 2.16 um grid, so the lower row sits 0.216 um east of the upper one.
@@ -101,32 +103,32 @@ Spine
 -----
 
 The spine is left to placement, which follows the pins and the slice edges.
-The result registers alone are put in place by script: after global placement
-each result register, and the buffers between it and its pin, goes right behind
+The result registers alone are placed by script. After global placement each
+result register, with the buffers between it and its pin, is moved right behind
 the pin in the north margin. From east to west the placed top holds:
 
 * the key port registers and the ingress along the notch's top edge, right
-  behind the key pins;
+  behind the key pins
 * the launch registers around the spine's corner above ``u_slice0`` and in the
   7.1 um strip between ``u_slice0`` and the notch, beside the slice's hop
-  inputs;
+  inputs
 * the egress capture registers between ``u_slice7`` and the result registers
   (x 575 to 680 um), which splits the way from the last slice to the result
-  pins;
+  pins
 * the result registers in the north margin above the channel between
-  ``u_slice5`` and ``u_slice6``;
+  ``u_slice5`` and ``u_slice6``
 * the write FIFO, the AHB-Lite slave, the counter handshake and the error
   counters together at x 330 to 375 um, west of the ingress.
 
-This differs from the plan in two places. The egress capture is no longer
+This differs from the original floorplan in two places. The egress capture is no longer
 beside the east edge of ``u_slice7``, because the result port moved west, and
 the AHB-Lite slave and the FIFO's write side sit in the middle of the spine
 rather than at its west end. We tried exclusive fences for the fabric side at
 the west end and for the FIFO storage beside the ingress. Timing held, but a
 trial clock tree on that placement needed 16 levels instead of 6, and its
-latest register came at 486 ps instead of 280 ps, so the fences were dropped. The AHB paths keep
-over 150 ps of slack at their 2 ns period, and the middle of the spine carries
-no other logic.
+latest register came at 486 ps instead of 280 ps (run record "Spine fences of
+the top"). The fences were dropped. The AHB paths keep over 150 ps of slack at
+their 2 ns period, and the middle of the spine carries no other logic.
 
 The west end of the spine is kept free for the corner hop's repeaters by a soft
 blockage from the core edge to x 63.12 um. The channels between neighbours
@@ -167,8 +169,8 @@ record "Clock tree and routing of the top").
 Power grid
 ----------
 
-The top's grid is on M8 and M9, and the slices end their own grid in M5 straps
-0.12 um wide, a pair every 5.4 um.
+The top grid is on M8 and M9, and the slice grid ends in M5 straps 0.12 um
+wide, a pair every 5.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +196,7 @@ The top's grid is on M8 and M9, and the slices end their own grid in M5 straps
      - 2.0
      - 8.0
 
-M8 joins the slices' M5 straps wherever it crosses one of its own net, through
+M8 joins the M5 straps of the slices wherever it crosses one of the same net, through
 stacked vias. M6 and M7 carry no strap, so the corner hop and the other top
 wires have them to themselves apart from those via stacks. The cut pitch of the
 stacks is set for the V6 and V8 spacing rules, and each stack keeps to six rows
@@ -206,9 +208,9 @@ x = 6.08 + 8 k um. The bumps are on a 40 um grid, at x = 20 + 40 i and
 y = 20 + 40 j um. A bump is VDD when i + j is even and VSS when it is odd, so
 bumps of one net are 56.6 um apart on the diagonal. Bumps whose 16 um pad would
 reach the core edge or the notch are left out, which leaves 85 bumps of each
-net. Each bump feeds its net's M9 straps where they pass under its pad, two
+net. Each bump feeds the M9 straps of its net where they pass under its pad, two
 straps at the 8 um pitch, so a bump at (20, 20) feeds VDD at x 14.08 and
-22.08 um. The top's grid must hold the static drop to 2%, its share of the 3%
+22.08 um. The top grid must hold the static drop to 2%, its share of the 3%
 budget.
 
 Sign-off computes the drop with the bumps as its sources. ``make
@@ -217,29 +219,30 @@ points 6 um apart along each strap under a pad, and writes them to
 ``signoff/kamsack_lpm.bumps.toml``, which the sign-off configuration includes.
 It fails when the rule gives other than 85 bumps of a net or a bump with no
 strap of its net under it. The platform gives M8 and M9 no resistance, so the
-final report sets them to the extraction rules' values before its own grid
+final report sets them to the values of the extraction rules before its grid
 analysis.
 
 The 3% of static drop per rail is shared as 2% for the top and 1% for the
-slice. The slice's share is what its own sign-off run measures, with its M5
-straps fed along their whole length. The top's share runs from the bumps to
-the slices' M4 to M5 vias, so it holds the M8 and M9 mesh, the via stacks and
-the slices' M5 straps.
+slice. The slice share is the drop measured by the slice sign-off run, with
+its M5 straps fed along their whole length. The top share runs from the bumps
+to the M4 to M5 vias of the slices and includes the M8 and M9 mesh, the via
+stacks and the M5 straps of the slices.
 
-Sign-off's drop check reads about 5.1% on VDD and 4.7% on VSS at the slices.
+The drop check of the sign-off command reads about 5.1% on VDD and 4.7% on
+VSS at the slices.
 Its solver draws a hardened block's current at one point of each pin shape,
 the middle of each M5 strap, and 4 um of 0.12 um M5 lie between that point and
 the nearest via stack, which is most of the drop. The slice itself draws its
-current at its own M4 to M5 vias all along the straps. The run record "Static
-drop at the top" reads this from the check's own current files. The two rows
+current at its M4 to M5 vias all along the straps. The run record "Static drop
+at the top" reads this from the current files of the check. The two rows
 stay in the pending list with a reason that starts with ``tool:``.
 
-``make kamsack_lpm.ir-share`` stands in for the top's share. It runs the same
-grid analysis on the final layout with the bumps as sources, draws each slice's
-current at the slice's own via points, scaled to its measured 62.5 mW, and the
+``make kamsack_lpm.ir-share`` stands in for the top share. It runs the same
+grid analysis on the final layout with the bumps as sources, draws the current
+of each slice at its via points, scaled to its measured 62.5 mW, and the
 top's cells at their measured power, with M8 and M9 at the check's 0.401 ohm a
-square. With the slices drawn as sign-off draws them it reproduces sign-off's
-figures within 0.01 points. ``make kamsack_lpm.ir-share-fault`` gives it the
+square. With the slices drawn as the sign-off check draws them, it reproduces the
+sign-off figures within 0.01 points. ``make kamsack_lpm.ir-share-fault`` gives it the
 slices at seven times their power, and each strap's current at its midpoint,
 which it must refuse. The README has the figures of the release run.
 
@@ -251,7 +254,7 @@ is close to the middle of the slices' clock pins, which lie along the spine at
 the centres of the slices' north edges from x 93 to 760 um. The farthest, on
 ``u_slice2`` and ``u_slice3``, are 430 and 470 um away.
 
-The clock tree stage balances the top's registers against the slices' own
+The clock tree stage balances the top registers against the slice
 registers. The slice's timing views give its insertion delay (about 310 ps at
 SS and 190 ps at FF from its clock pin to its registers), and the tree builder
 brings the slice clock pins in that much before the top's registers. Every hop
@@ -261,9 +264,9 @@ BUFx12f to BUFx4f below) within a skew limit of 25 ps, with its wires priced
 at M5.
 
 Every register on a port path, the result registers included, must lie within
-sign-off's bar of the mean arrival at the top's registers, 5% of the period or
+the sign-off limit of the mean arrival at the top registers, 5% of the period or
 30 ps, whichever is more (41.7 ps for ``lookup_clk`` and 100 ps for
-``fabric_clk``), and the result registers within 30 ps of their own mean.
+``fabric_clk``), and the result registers within 30 ps of their mean.
 ``make kamsack_lpm.port-skew`` measures both on the final layout with its
 SPEF, at SS and FF, and ``make kamsack_lpm.port-skew-faults`` gives it two
 layouts with a clocking fault (a key port register clocked straight from the
@@ -279,11 +282,14 @@ output path, and the slices' insertion alone takes most of that. The run record
 result registers, which met that reading but broke hold at the result outputs
 against the mean, and the figures of the final tree.
 
-The fabric clock has a tree of its own, with the same buffers.
+The fabric clock has a separate tree with the same buffers.
 
-The figures below are from the final top on the slice's hand-off views, with
-extracted parasitics, and take each register's clock midway between its early
-and late arrival. The slices' registers are read in flat timing.
+The figures below are from the top layout before the release run, on the
+slice hand-off views, with extracted parasitics, and take the clock of each
+register midway between its early and late arrival. The slice registers are
+read in flat timing. The top mean and the port register spread are in the run
+records "Third whole sign-off run of the top" and "Clock insertion delay and
+hold buffers", and the release run figures are in the integration note.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +313,9 @@ and late arrival. The slices' registers are read in flat timing.
      - 212.1
      - 152.9
 
-The tree builder takes a slice's insertion from the clock tree arcs of its
-view, and the slices' mean comes 16 to 35 ps ahead of the top's. The hops have room
-for that, as the hop table of the flat timing shows.
+The tree builder takes the insertion of a slice from the clock tree arcs of
+its view, and the slice mean comes 16 to 35 ps ahead of the top mean. The hops
+have room for that, as the hop table of the flat timing shows.
 
 Ports
 -----
@@ -334,7 +340,7 @@ The load is a receiving buffer and about 20 um of wire.
 Scan
 ----
 
-Chains 0 to 7 pass through the slices and are wired in the RTL. The top's own
+Chains 0 to 7 pass through the slices and are wired in the RTL. The top
 flops become scan flops after the floorplan and are stitched after global
 placement: chain 8 through the lookup-domain flops and chain 9 through the
 fabric-domain flops, each in bands of eight rows from the top down. A chain of
@@ -344,7 +350,7 @@ odd length ends in an inverter, so no chain inverts from ``scan_in`` to
 so that the outputs stay low in functional mode as the interface note says. The
 RTL's clock gates take ``scan_en`` as their test enable.
 
-Each slice holds its own scan outputs low outside shift mode, and its timing
+Each slice holds its scan outputs low outside shift mode, and its timing
 views, written in the functional mode, give ``scan_out`` no arc. The top's layout
 check therefore counts the scan inputs of ``u_slice1`` to ``u_slice7`` (and in
 shift mode the top's ``scan_out[7:0]``) as endpoints fed only by block outputs
@@ -359,8 +365,8 @@ floorplan and after placement. The figures below are at SS, with scan flops,
 clock gates, 5% OCV and the uncertainty in, with ideal clocks and estimated
 wires. The slice abstract was not ready. We placed the top first on a stand-in
 of the slice's outline and pin sides that gives each side of a hop its budget
-of 250 ps, then on an SS view written from the placed slice. Both are
-estimates.
+of 250 ps, then on an SS view written from the placed slice (run record "Top
+placement on views of the placed slice"). Both are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +414,7 @@ Signals and clocks of the top run on M2 to M7, clocks from M4, and the grid
 alone uses M8 and M9. The slices are closed on M1 to M5, so every top wire over
 a slice runs on M6 or M7, and the corner hop crosses the spine at its west end
 with its repeaters in the spine's west part, which placement keeps free of other
-logic. Global routing is a stage of its own (``make kamsack_lpm.grt``) that
+logic. Global routing is a separate stage (``make kamsack_lpm.grt``) that
 fails on any overflow left, and repair after it works on routed parasitics. The
 detailed router, filler cells and the final report with extraction follow
 (``make kamsack_lpm.route``), and ``make kamsack_lpm.final`` writes the GDS, in
@@ -427,7 +433,7 @@ Timing across both levels
 ``make kamsack_lpm.flat-timing`` links the final netlists of both levels, reads
 the top's SPEF and the slice's SPEF once for each of the eight instances, and
 reads the top's constraints. It times setup and hold at SS and FF, in the
-functional and shift modes, each in a session of its own, and fails when any
+functional and shift modes, each in a separate session, and fails when any
 path misses or a loaded driver has no parasitics. The SRAMs keep the slice's
 derate of 10% for their typical view.
 
