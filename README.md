@@ -31,12 +31,12 @@ run unless its row names another.
   we had not renewed (SIGNOFF FAIL). The record file now holds the release
   run's slack. The command's release run refuses the top for the same two
   reasons.
-* The drop rows: the check's solver draws each slice's current at the middle
-  of each of its M5 straps, 4 um of thin M5 from the nearest via stack, where
-  the slice draws it all along them. Our own check of the top's share,
+* On the drop rows, the solver of the check draws the current of each slice at
+  the middle of each of its M5 straps, 4 um of thin M5 from the nearest via
+  stack, while the slice draws it all along them. Our check of the top share,
   `make kamsack_lpm.ir-share`, reads 1.60% on VDD and 1.48% on VSS against the
   top's 2% (run record "Static drop at the top").
-* Our own checks pass: flat timing across both levels, port skew, the clock
+* The project checks pass: flat timing across both levels, port skew, the clock
   gate check, the four-state reset and scan shift simulations, SLVT, the
   floorplan checks, the drop share and the hand-off set with its notch check.
 
@@ -49,26 +49,26 @@ the release run's routed databases.
 |---|---|---|---|
 | throughput | at least 1.984 lookups a clock | 2.000 | bench run `workload` |
 | latency | at most 116 clocks, the same for every lookup | 108 (min 108, max 108) | all twelve bench runs |
-| lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +9.5 ps at SS; hold +12.7 ps at SS, +2.7 ps at FF | slice sign-off |
-| lookup and fabric clocks, top on the slice views | as above; fabric 2 ns, 60 ps | setup +78.1 ps at SS; hold +63.1 ps at SS, +18.8 ps at FF | top sign-off |
-| flat timing, both levels, extracted | targets met; no hop within its budgets fails flat | setup +29.5 ps (func) and +233.5 ps (shift) at SS; hold +25.0 ps at SS, +3.9 ps at FF; 0 hop paths within budgets fail | `make kamsack_lpm.flat-timing` |
+| lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +9.5 ps at SS, hold +12.7 ps at SS and +2.7 ps at FF | slice sign-off |
+| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +78.1 ps at SS, hold +63.1 ps at SS and +18.8 ps at FF | top sign-off |
+| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +29.5 ps (func) and +233.5 ps (shift) at SS, hold +25.0 ps at SS and +3.9 ps at FF, 0 hop paths within budgets fail | `make kamsack_lpm.flat-timing` |
 | port budgets | keys 330 ps, results 415 ps, AHB-Lite 1.0 ns | met, counted from the mean clock arrival | top sign-off |
-| port skew | 5% of the period (41.7 ps) | slice 28.3 ps; top 10.6 ps (`lookup_clk`), 1.8 ps (`fabric_clk`) | both sign-off runs |
+| port skew | 5% of the period (41.7 ps) | slice 28.3 ps, top 10.6 ps (`lookup_clk`) and 1.8 ps (`fabric_clk`) | both sign-off runs |
 | SLVT share | at most 25% of cells | slice 7.6%, top 6.8%, whole design 7.6% | `make design.slvt` |
 | slice outline | rectangular, 53% utilization | 155.952 x 174.96 um, 53.6% placed, 55.4% routed | slice sign-off |
 | die | L, bounding box 2:1, notch 40% x 45% | 853.2 x 426.6 um, notch 341.28 x 191.97 um | top sign-off (goal), notch check |
 | channels between slices | at most 12 um | 10.8 um | `doc/floorplan_top.rst` |
 | static IR drop, slice | 1% of the 3% | 0.21% VDD, 0.21% VSS | slice sign-off |
-| static IR drop, top | 2% of the 3% | own check 1.60% VDD, 1.48% VSS; sign-off 5.10%, 4.66% (open, `tool:`) | `make kamsack_lpm.ir-share`, top sign-off |
+| static IR drop, top | 2% of the 3% | project check 1.60% VDD, 1.48% VSS, sign-off 5.10% and 4.66% (open, `tool:`) | `make kamsack_lpm.ir-share`, top sign-off |
 | static IR drop, worst slice point, both levels | 3% | 1.82% VDD, 1.69% VSS | sum of the two rows above |
 | DRC | clean (no class beyond a stock block's) | 0 router and 0 deck violations at both levels | both sign-off runs |
 | LVS | clean | pass at both levels | both sign-off runs |
-| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,200 and 6,241; final 24,416 and 12,146 standard cells; whole design 207,474 and 128 SRAMs | sign-off, `make design.slvt` |
+| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,200 and 6,241, final 24,416 and 12,146 standard cells, whole design 207,474 and 128 SRAMs | sign-off, `make design.slvt` |
 | RTL coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.3% | both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, top 100% and 95% | both sign-off runs |
 
-Every figure whose path passes through an SRAM rests on the macro's
-typical-only timing view with a 10% derate, so it is an estimate.
+Figures whose path passes through an SRAM rest on the typical-only timing
+view of the macro with a 10% derate and are estimates.
 
 ## What is closed and what is open
 
@@ -102,9 +102,9 @@ Open:
 
 The RTL is frozen as it stands in commit 653760e, the last commit that changed
 `rtl/`. Every figure above was made from it. A change to `rtl/` now needs a
-reason from a report, a review or a failing test, and is made as an ECO: a
-patch in `eco/` that make applies to a copy, with a sign-off configuration of
-its own.
+reason from a report, a review or a failing test, and is made as an ECO. The
+ECO is a patch in `eco/` that make applies to a copy, with a separate sign-off
+configuration.
 
 ## Documents
 
@@ -137,4 +137,4 @@ folder in 14.5 minutes.
     make handoff             # the hand-off set alone, into build/handoff
     python3 model/make_cases.py
 
-`build/` holds every result and is never committed.
+`build/` holds all results and is not committed.
