@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it. The specification then took up the fixes.
-We kept reviewing the specification as it grew, and each fault we could show
-with a failing case is listed here with the test or run that covers it.
-A case marked *open* has no covering result yet.
+Faults found later in the specification, each with a failing case, are in the
+second table. Every case names the test or run that covers it, and a case
+marked *open* has no covering result yet.
 
 Plan review
 -----------
@@ -24,7 +24,7 @@ Plan review
        are seldom idle together, so a write that waits for both lanes never
        issues, the FIFO fills and the AHB bus stalls.
      - high
-     - Each lane takes the FIFO head in its own empty slot, with a write
+     - Each lane takes the FIFO head in an empty slot of that lane, with a write
        enable per lane in the hop bundle. The interface note states that the
        lanes can differ between the two slots, and the wait bound.
      - bench run ``alternate``
@@ -33,19 +33,19 @@ Plan review
        L+1. A slice that uses key bits 127:112 takes the wrong branch from
        level 1 on, and a model written from the same sentence agrees.
      - high
-     - Slice level j selects by input bits [123-4j:120-4j]. Level 31's child
-       valid is ignored. The model was written from the specification by
-       another engineer than the RTL.
+     - Slice level j selects by input bits [123-4j:120-4j]. The child valid
+       bit of level 31 is ignored. The model was written from the
+       specification, apart from the RTL.
      - bench run ``nibble``
    * - R3
      - A rank add deferred into the next level's first cycle crosses the hop
        at levels 3, 7 to 31, adding about 50 signals to every bundle.
      - medium
      - The popcount of the raw map is taken in the second cycle beside the
-       syndrome, and the third only adjusts it by one. Each level ends in its
-       own three cycles.
-     - slice setup at SS in the release sign-off run (+9.5 ps, every
-       level's third cycle included)
+       syndrome, and the third only adjusts it by one. Each level ends within
+       its three cycles.
+     - slice setup at SS in the release sign-off run (+9.5 ps, the third
+       cycle of each level included)
    * - R4
      - With both FIFO pointers at 6, a fabric reset alone sets the write
        pointer to 0 and the read side replays stale entries. A counter read
@@ -86,9 +86,9 @@ Plan review
      - Macro rows are set in from the slice edges, so read data leaves toward
        the middle band and address and write data toward the outer bands, at
        most about 150 nets a mouth.
-     - slice global route with no overflow in the release run; the fullest
+     - slice global route with no overflow in the release run. The fullest
        channel mouth still uses about 71% of its tracks (run record on the
-       bank select copies, not measured again)
+       bank select copies, not measured again).
    * - R9
      - 50 ps of SRAM hold and 10 ps of uncertainty against about 40 ps of flop
        clock-to-output miss hold at FF on every SRAM input, and channel rows
@@ -103,9 +103,9 @@ Plan review
        grids were split for.
      - medium
      - Both grids are sized for the Liberty figure, which covers 2.5 mW.
-     - slice sign-off drop 0.21% (release run); the top's own drop check
-       (``make kamsack_lpm.ir-share``) 1.60% against 2%, while sign-off's drop
-       check of the top stays *open* on two ``tool:`` rows
+     - slice sign-off drop 0.21% (release run). The project drop check of
+       the top (``make kamsack_lpm.ir-share``) reads 1.60% against 2%, while
+       the sign-off drop check of the top stays *open* on two ``tool:`` rows.
 
 Cases found on the specification
 --------------------------------
@@ -131,7 +131,7 @@ Cases found on the specification
      - bench run ``swap``
    * - R12
      - Lane 0 has taken the head and lane 1 waits for an empty slot when
-       ``fabric_rst_n`` alone is asserted. Lane 1's half of the write is lost,
+       ``fabric_rst_n`` alone is asserted. The lane 1 half of the write is lost,
        so the lanes answer differently for that node, and no status bit says
        so.
      - medium
@@ -145,7 +145,7 @@ Cases found on the specification
      - high
      - Each domain latches its reset as a request held until the other domain
        echoes it back, and both FIFO sides and the handshake stay in reset
-       until the exchange ends. Each reset pin needs two cycles of its own
+       until the exchange ends. Each reset pin needs two cycles of its
        clock.
      - bench run ``lookup_reset``
    * - R14
@@ -157,8 +157,8 @@ Cases found on the specification
      - The result pins and registers moved above the clock pin, about 230 um
        from it. An early branch for the result registers was built and met the
        pin reading (results 322 ps after the pin edge) but missed output hold
-       by about 250 ps against the mean arrival, from which the specification's
-       limits count every port budget. No tree meets both readings with slices
+       by about 250 ps against the mean arrival, from which the limits of the
+       specification count the port budgets. No tree meets both readings with slices
        310 ps deep. The result registers stay on the balanced tree, and the
        interface note states that the next stage must be clocked at our
        insertion delay.
@@ -166,7 +166,7 @@ Cases found on the specification
        timing (``make kamsack_lpm.flat-timing``), and the trial in the run
        record "Clock tree and routing of the top"
    * - R15
-     - The plan's extended Hamming code puts a 64-input overall parity into
+     - The extended Hamming code of the plan puts a 64-input overall parity into
        the second cycle of every level, behind 240 ps of SRAM read.
      - low
      - A Hsiao code with odd-weight columns decides single and double errors
