@@ -16,8 +16,9 @@ prefix list of 16 networks as the specification's section The trie describes,
 encodes each node word with the Hsiao code of section Node word, applies the
 flips that ``INJECT`` asks for (XORed, so both flips on one bit cancel), and
 walks a lookup level by level through the stored words, with the syndrome
-decode and the lookup step of section Lookup step. Every clean lookup is also checked against a plain longest-prefix search
-of the prefix list, so the trie builder and the walk check each other.
+decode and the lookup step of section Lookup step. Each clean lookup is also
+checked against a plain longest-prefix search of the prefix list, so the trie
+builder and the walk check each other.
 ``python3 model/lpm_model.py`` runs an exhaustive test of the code (every
 single flip corrected, every double flip detected on random words).
 
@@ -51,7 +52,7 @@ so writes to blocks that no pointer reaches yet share a version.
 How the bench checks
 --------------------
 
-* Every key taken gets exactly one result, in order, on its own lane, with
+* Every key taken gets exactly one result, in order, on its lane, with
   its tag, 108 cycles after the edge that sampled it. The latency is measured
   per result, printed as ``FIGURE latency_min_cycles`` and
   ``FIGURE latency_max_cycles``, and must be 108.
@@ -59,9 +60,9 @@ How the bench checks
   version known to have retired (a ``STATUS`` read with ``READY`` set and
   ``PENDING`` clear) to the last commit accepted. A run can narrow the set
   further where it knows more, for example while no lane has an empty slot.
-* Across results we keep every pair of lane versions still possible. Each lane
-  moves forward only, the two lanes are never more than one version apart, and
-  a default route is never seen by one lane alone. A result that no pair
+* Across results we keep all pairs of lane versions still possible. Each lane
+  moves forward only, the two lanes are at most one version apart, and a
+  default route is not seen by one lane alone. A result that no pair
   explains fails the run.
 * A lookup reset returns every default route to next hop 0. Until software has
   written them again, the bench expects next hop 0 for every result without a
@@ -75,9 +76,9 @@ How the bench checks
   response and read data of every transfer. During a fabric reset the slave
   outputs must be idle.
 * The bench counts corrected and uncorrectable results per result port. The
-  sum of all ``COUNT0`` and ``COUNT1`` reads must never exceed that count and
+  sum of all ``COUNT0`` and ``COUNT1`` reads must not exceed that count and
   must equal it once traffic has drained. The ``saturation`` run, whose counts
-  pass 0xFFFF, checks its reads against figures of its own.
+  pass 0xFFFF, checks its reads against separate expected figures.
 * Every run ends with 108 cycles in which no key, write, counter read or reset
   is in flight, for the clock gate check below.
 
@@ -203,13 +204,14 @@ the two clocks drift against each other.
 Cases R3, R6 and R8 to R10 of the design review are covered by timing, the
 four-state simulation and the layout checks, not by this bench.
 
-Two checks of our own stand beside the bench. ``make four-state`` runs a short
+Two project checks run beside the bench. ``make four-state`` runs a short
 reset bench in four states on the RTL and on the placed netlists of both
 levels, and fails when any output is unknown after reset (case R6).
 ``make scan-shift`` traces every scan chain of the placed netlists against the
 flow's chain report and shifts random bits through all of them. Each has a
-``-faults`` target that plants known faults and must see them refused. The bench's
-check for unknown outputs means nothing in Verilator, which has two states.
+``-faults`` target that plants known faults and must see them refused. The
+check of the bench for unknown outputs means nothing in Verilator, which has
+two states.
 
 Running it
 ----------
@@ -249,7 +251,7 @@ others.
 Clock gate check
 ----------------
 
-The specification puts every stage's record registers on a clock gate enabled
+The specification puts the record registers of each stage on a clock gate enabled
 by the stage's incoming valid bit or by reset, with ``scan_en`` as the test
 enable. An enable that is on too often changes power only, so nothing at the
 ports shows it. ``tb/clock_gate_check.sv`` binds a checker to every instance
@@ -273,11 +275,13 @@ the RTL, and fails unless every run ends in ``BENCH PASS`` with no error.
 must see the check refuse it. CI runs both.
 
 A failure is an ``$error`` that names the gate. In all twelve runs on the RTL
-every one of the 353 gates was checked under both rules and none failed. Built
-with the build command of sign-off's mutant runs of both levels and the checker
-file added, against their mutated RTL (the default draw, whose numbers are used
-below), it fails
-every surviving clock gate mutant.
+all 353 gates were checked under both rules and none failed. Built with the
+build command of the sign-off mutant runs of both levels and the checker file
+added, against their mutated RTL (the default draw, whose numbers are used
+below), it fails every surviving clock gate mutant. These figures come from
+the runs made when the check was added, which have no separate run record.
+The release run repeated the twelve runs with the check and passed (run record
+"Release 1.0 sign-off run").
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +341,7 @@ Not checked
 Mutant runs
 -----------
 
-Sign-off's mutant check was run at both levels with the default draw on the
+The mutant check of the sign-off command was run at both levels with the default draw on the
 twelve runs (``build/mut/slice`` and ``build/mut/top``). The two functional
 survivors of the earlier runs are now caught.
 
