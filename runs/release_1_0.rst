@@ -3,8 +3,8 @@ Release 1.0 sign-off run
 
 We cloned commit d61ef11 into an empty folder beside the locked limits, with an
 empty build folder, and ran ``make signoff`` at 8 threads. It rebuilt both
-levels from synthesis to GDS, ran the command's whole run at both levels, our
-own checks and the hand-off set. It took 2 h 23 min (01:12 to 03:35), of which
+levels from synthesis to GDS, ran the command's whole run at both levels, the
+project checks and the hand-off set. It took 2 h 23 min (01:12 to 03:35), of which
 the top's drc check took 71 min while the command's release run of the top ran
 beside it. CI (``.ci/run``) passed at the same commit from a clean checkout
 with an empty home folder in 14.5 minutes.
@@ -39,7 +39,7 @@ sign-off runs on the same layouts:
     SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL kamsack_lpm (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
 
-The release bar allows no open row, so it refuses the top for the two drop
+The release run allows no open row, so it refuses the top for the two drop
 rows, and for the stale record as above.
 
 Changes since the clean-checkout run at e69a9db
@@ -52,7 +52,7 @@ Changes since the clean-checkout run at e69a9db
 * The bench has twelve runs (``bursts`` and ``saturation`` added) and new
   cases that catch two functional mutants, and the clock gate check runs
   beside it.
-* The own drop check draws each slice's current where the slice draws it, and
+* The project drop check draws each slice's current where the slice draws it, and
   counts the top's cells.
 
 Figures
@@ -88,9 +88,9 @@ Figures
    * - drop, VDD and VSS, sign-off
      - 0.212%, 0.206%
      - 5.095%, 4.658% (open)
-   * - drop, own check of the top's share
+   * - drop, project check of the top share
      -
-     - slices 1.603%, 1.484%; top cells 0.927%, 0.764%
+     - slices 1.603% and 1.484%, top cells 0.927% and 0.764%
    * - power in the workload (TT)
      - 62.3 mW
      - 506.4 mW, 500 of it the slices
@@ -119,10 +119,10 @@ Figures
      - 4,857
      -
 
-Own checks
-----------
+Project checks
+--------------
 
-Every own check passed: port skew at both levels, flat timing at SS and FF in
+All project checks passed: port skew at both levels, flat timing at SS and FF in
 both modes with every hop held to the slice budgets, the four-state reset
 simulation on the RTL and the routed netlists, the scan shift simulation
 through every chain of both routed netlists, the clock gate check in all twelve
@@ -140,4 +140,4 @@ Not checked in this run
 -----------------------
 
 * The DRC deck ran on the windows the command samples, not on the whole die.
-* The fault targets of our own checks ran in CI or earlier, not here.
+* The fault targets of the project checks ran in CI or earlier, not here.
