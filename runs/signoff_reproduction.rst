@@ -3,7 +3,7 @@ Sign-off of both levels from a clean checkout
 
 We cloned commit e69a9db into an empty folder with an empty build folder and
 ran ``make signoff`` at 8 threads. It rebuilt both levels from synthesis to
-GDS, ran the command's whole run at both levels and then our own checks. It
+GDS, ran the command's whole run at both levels and then the project checks. It
 took 1 h 46 min (22:57 to 00:43 for the flow and both sign-off runs), of
 which the top's drc check alone took 48 min.
 
@@ -17,9 +17,9 @@ check reported N/A in both runs. Every other verdict is as follows::
     SIGNOFF OPEN kamsack_lpm (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
 
 This is the top's first whole run after the stale pending rows were removed,
-and it shows the verdict that the last records had inferred. Every figure of
-the earlier records came back exactly, so the flow repeats at a fixed thread
-count:
+and it shows the verdict that the last records had inferred. The figures of
+the earlier records came back unchanged, which shows that the flow repeats at
+a fixed thread count:
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +46,17 @@ count:
      - 468.3 ps, 302.2 ps
      - 468.3 ps, 302.2 ps
 
-The own checks passed: port skew of both levels, flat timing at SS and FF in
+The project checks passed: port skew of both levels, flat timing at SS and FF in
 both modes with the hop budgets, the four-state reset and scan shift
 simulations on the routed netlists, the SLVT share (7.3% of 206,602 cells in
-the whole design) and the floorplan checks of both levels. The old own drop
+the whole design) and the floorplan checks of both levels. The old project drop
 check, which left out the top's cells and took the slices' current at their
 straps, was still running when we stopped the run for the next one.
 
 What followed from this run:
 
-* The drop rows' reason was checked against the command's own current files
-  (run record "Static drop at the top"). The command takes each strap's share
+* The reason on the drop rows was checked against the current files of the
+  command (run record "Static drop at the top"). The command takes each strap's share
   of a slice's current at the strap's midpoint, not at one node of the slice.
 * The flat timing at FF showed 124 hop paths over the slice's 40 ps output
   hold budget when the launch clock is read at its early arrival, and the
