@@ -1,16 +1,16 @@
 Static drop at the top
 ======================
 
-Sign-off's drop check reads 5.10% on VDD and 4.66% on VSS at the slices, against
-the top's 2%. Until now the pending rows said that the check takes each slice's
+The drop check of the sign-off command reads 5.10% on VDD and 4.66% on VSS at
+the slices, against the 2% of the top. Until now the pending rows said that the check takes each slice's
 62.5 mW at one node, so that the current runs the length of the slice's 0.12 um
-M5 straps. We read the check's own current and voltage files
+M5 straps. We read the current and voltage files of the check
 (``ir/VDD.current.csv``, ``ir/VDD.voltage.csv`` and the same for VSS) from the
 run of the crossings, constrained, levels and ir checks that followed the third
-whole run (run record "Third whole sign-off run of the top"), to see where the
-current really goes. We also ran the check again on the same layout from the
+whole run (run record "Third whole sign-off run of the top"), to find where the
+current goes. We also ran the check again on the same layout from the
 committed sources (``signoff run signoff/kamsack_lpm.toml --only ir``, which
-builds its own workload and power first, 1,460 s). It read the same figures,
+builds its workload and power first, 1,460 s). It read the same figures,
 5.095% and 4.6584%, and the same node voltages for every slice.
 
 Where the check puts a slice's current
@@ -63,7 +63,7 @@ block one node for each supply net, joins it to the middle of each of the
 block's pin shapes (these links are not in the current file), and puts the
 block's current on that node. A strap drawn from end to end
 therefore takes its current at its midpoint. The slice draws its current along
-the whole strap. Its own drop analysis, on the same GDS, has 7,158 M4 to M5 vias
+the whole strap. Its drop analysis, on the same GDS, has 7,158 M4 to M5 vias
 under the VDD straps, 0.37 to 7.15 mA a strap, most of it under the SRAM rows,
 and every via stack along a strap picks up the part around it.
 
@@ -74,28 +74,29 @@ in the single via stack that then carries the strap's whole share. It remains a
 fault of the check's model of a hardened block, which no setting of the
 configuration changes, so the rows keep ``tool:`` with this cause.
 
-Own check of the top's share
-----------------------------
+Project check of the top share
+------------------------------
 
 ``make kamsack_lpm.ir-share`` now runs the analysis of sign-off's check with one
 change. The layout, the bump sources of ``signoff/kamsack_lpm.bumps.toml``, the
 layer resistances (M8 and M9 at M7's 0.401 ohm a square, as the check sets them)
-and the top's own cells at their power in sign-off's workload are the check's.
+and the top cells at their power in the sign-off workload are those of the
+check.
 The slices' straps become plain wires, and each slice's current leaves them at
-the M4 to M5 vias of the slice's own drop analysis (``build/signoff/lpm_slice/ir``),
+the M4 to M5 vias of the slice drop analysis (``build/signoff/lpm_slice/ir``),
 scaled from its 62.45 mW to the 62.5 mW of the configuration, through a one-pin
 load on each via. 110 of the 7,135 VSS vias sit on short M5 pieces beside a
 strap, which the abstract leaves out, and move 0.08 um onto the strap. M5 keeps
 its resistance, so the slices' straps between the top's via stacks count in the
-top's share. The slice's own run feeds its straps along their whole length, so
+top share. The slice run feeds its straps along their whole length, so
 this part is counted once.
 
 With ``kamsack_lpm_IR_SLICE_CURRENTS=pins`` the slices keep the solver's model.
 The check then reads 5.097% on VDD at (261.048, 98.28) and 0.764% at the top's
 cells, against sign-off's 5.095% and 0.76%, so apart from the slices it computes
-what sign-off computes. The router's own grid analysis, given the same script,
+what sign-off computes. The grid analysis of the router, given the same script,
 reads 1.01% at the slices and 1.07% at the top's cells, against 5.10% and 0.76%,
-so it spreads a block's current in its own way. The check therefore runs in
+so it spreads the current of a block differently. The check therefore runs in
 OpenROAD, as the sign-off check does.
 
 The top's cells draw 6.21 mW in all (12,258 cells with power), from
@@ -110,7 +111,7 @@ ir check run again above gave the same 6.21 mW.
      - new check
    * - slices' current
      - solver's model, M5 ideal
-     - slice's own vias, M5 real
+     - slice vias, M5 real
    * - top's cells
      - no power
      - 6.21 mW, as measured
@@ -145,19 +146,20 @@ slices' straps, which the old check, with M5 ideal, could not.
 Budget
 ------
 
-The 3% per rail is shared as 2% for the top and 1% for the slice. The slice's
-share is what its own sign-off run measures with its M5 straps fed along their
-length. The top's share runs from the bumps to the slices' M4 to M5 vias, so it
-holds the M8 and M9 mesh, the via stacks and the slices' M5 straps.
+The 3% per rail is shared as 2% for the top and 1% for the slice. The slice
+share is the drop measured by the slice sign-off run with its M5 straps fed
+along their length. The top share runs from the bumps to the M4 to M5 vias of
+the slices and includes the M8 and M9 mesh, the via stacks and the M5 straps
+of the slices.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - top's share, worst slice point
-     - slice's own drop
+     - top share, worst slice point
+     - slice drop
      - sum
-     - top's own cells
+     - top cells
    * - VDD
      - 1.60% (``u_slice7``)
      - 0.23%
@@ -199,14 +201,14 @@ taken as nearly ideal, to see where the top's share lies:
      - 0.53%
 
 The worst points lie in the upper row near the north edge, above the last row
-of bumps at y = 380 um, and about half of the share is in the M8 and M9 mesh. M8 straps are at their greatest width of 2 um, and a
-denser mesh would add via stacks through M6 and M7 over the slices, where the
+of bumps at y = 380 um, and about half of the share is in the M8 and M9 mesh.
+M8 straps are at their greatest width of 2 um, and a denser mesh would add via stacks through M6 and M7 over the slices, where the
 hops run. With the share at 1.60% against 2% we propose no change to the grid.
 
 Not checked
 -----------
 
-* The new whole sign-off run of both levels. Every figure here is from the
+* The new whole sign-off run of both levels. The figures here are from the
   third top layout and the slice's run on the same slice GDS.
 * Current density in the grid, which the check does not judge.
 * The layer decomposition and the effect of the M8 and M9 value were run in the
