@@ -12,7 +12,7 @@ The reports are written by ``make clock-depth``, ``make hold-buffers`` and
 ``make clock-depth-faults`` (``flow/clock_depth.mk``), which read the final
 layouts of the build and write into ``build/clocks``. The variables
 ``CLOCK_SLICE_DIR``, ``CLOCK_TOP_DIR`` and ``CLOCK_SLICE_VIEWS`` point them at
-another build. Each corner is timed in a session of its own with the
+another build. Each corner is timed in a separate session with the
 functional constraints, and a clock arrival is taken midway between its early
 and late values, as the port skew checks take it. All times are in ps.
 
@@ -181,7 +181,7 @@ the slice SPEF for each copy:
 
 The slice pins tap the tree at depth 4. Below that the top registers sit behind
 a line of about ten more buffer levels, two to ten buffers wide, whose only
-task is to wait for the slices' own 280 ps. Of the top's 468 ps at SS, about
+task is to wait for the 280 ps of the slice trees. Of the top's 468 ps at SS, about
 300 ps are that line. Inside the top, the slice tree runs 2 to 6 ps faster than
 alone, because the top's leaf drives its pin harder than the view's input
 driver. The slices' registers come in 16 to 27 ps ahead of the top's at SS and
@@ -274,10 +274,10 @@ and capture registers on one leaf net or behind one clock gate.
   flops hang from different leaves, so the derate spread of their clock paths below the
   common point (27 ps) falls on the link in full, while the mean skew between
   them is only 2 ps. The chains are stitched by location, and neighbours in a
-  row belong to different stages, each with its own gate.
+  row belong to different stages, each with a separate gate.
 * **Record registers** (25%). The key, tag and best match move from issue to
   read to update registers with no logic between them (``read_key`` alone takes
-  496 buffers). Each stage has its own gate, so again the spread, not the skew,
+  496 buffers). Each stage has a separate gate, so again the spread, not the skew,
   makes the requirement.
 * **Hop inputs and outputs** (23%). The ports keep 40 ps of hold, counted from
   the mean. The derate spread of the register's clock takes 14 ps of it at FF
