@@ -265,7 +265,7 @@ Scan
 ----
 
 Every flip-flop becomes the scan flip-flop of its size and flavour after the
-floorplan (DFFHQNx1 to SDFHx1, and so on), under its own name. After global
+floorplan (DFFHQNx1 to SDFHx1, and so on), under its original name. After global
 placement the flip-flops are dealt into 8 chains by height, equal within one, and
 each chain runs west to east through its band in 8 um columns that go
 alternately down and up. Chain k starts at ``scan_in[k]`` and ends at
@@ -308,7 +308,7 @@ Two parts of the tree are set after it is built.
 
 * **SRAM clocks.** An SRAM input needs 50 ps of hold, and its address and write
   data come straight from registers, so the SRAMs are clocked early. Each SRAM
-  has a leaf buffer of its own at its channel mouth. That buffer moves up the
+  has a separate leaf buffer at its channel mouth. That buffer moves up the
   tree one level at a time, timed after each move, until its SRAM is clocked at
   least 20 ps ahead of the mean register arrival at FF, where hold is tightest.
   A level that gains nothing, as far from the clock pin the wire up to a higher
@@ -343,7 +343,7 @@ of M2 and M4 and 25% of M3 and M5 in reserve. The horizontal layers keep less,
 because they carry the hop buses into the port register strips, where the first
 routes were tight. The detailed router then runs to its end, filler cells go into
 every row, and the GDS is merged from the cell layouts by KLayout. The SRAMs have
-no layout of their own and stay black boxes in the GDS.
+no layout and stay black boxes in the GDS.
 
 The port register strips are placement regions, and they go before the final
 database is written. OpenROAD's placement check stops on regions whose boxes lie
