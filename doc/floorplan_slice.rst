@@ -326,6 +326,7 @@ Two parts of the tree are set after it is built.
   The buffer stays only if those registers are then within 20 ps of the mean at
   both corners. Clock gates are open to sizing, but the DC gates are barred,
   because their enable setup is about twice that of the others.
+
 The capture and launch registers must be clocked within 5% of the period
 (41.7 ps) of the mean at every corner, since the top's hop budgets count from it.
 
