@@ -239,7 +239,7 @@ stay in the pending list with a reason that starts with ``tool:``.
 
 ``make kamsack_lpm.ir-share`` stands in for the top share. It runs the same
 grid analysis on the final layout with the bumps as sources, draws the current
-of each slice at its via points, scaled to its measured 62.5 mW, and the
+of each slice at its via points, scaled to 62.5 mW (62.3 mW measured in the release run), and the
 top's cells at their measured power, with M8 and M9 at the check's 0.401 ohm a
 square. With the slices drawn as the sign-off check draws them, it reproduces the
 sign-off figures within 0.01 points. ``make kamsack_lpm.ir-share-fault`` gives it the
@@ -255,8 +255,8 @@ the centres of the slices' north edges from x 93 to 760 um. The farthest, on
 ``u_slice2`` and ``u_slice3``, are 430 and 470 um away.
 
 The clock tree stage balances the top registers against the slice
-registers. The slice's timing views give its insertion delay (about 310 ps at
-SS and 190 ps at FF from its clock pin to its registers), and the tree builder
+registers. The slice's timing views give its insertion delay (about 285 ps at
+SS and 165 ps at FF from its clock pin to its registers in the release run), and the tree builder
 brings the slice clock pins in that much before the top's registers. Every hop
 is then timed between registers clocked alike, the hops into ``u_slice0`` and
 out of ``u_slice7`` included. The tree uses SLVT buffers (BUFx16f at the root,

@@ -80,7 +80,7 @@ The parser's key registers, the next-hop stage's result registers and the
 fabric's AHB-Lite registers must therefore be clocked at our insertion delay
 at each corner, which the chip's clock tree balances by taking the figures
 above as the block's clock latency. Counted from the pin instead, the results
-could not meet 415 ps with slices about 310 ps deep, and the design review
+could not meet 415 ps with slices about 285 ps deep, and the design review
 (case R14) records the trial that showed it. Our port registers lie within
 5% of the period of that mean at SS and FF (``make kamsack_lpm.port-skew``).
 

@@ -45,7 +45,8 @@ rows, and for the stale record as above.
 Changes since the clean-checkout run at e69a9db
 -----------------------------------------------
 
-* The slice's clock tree loses 22 buffers that the SRAM leaves left without a
+* The slice's clock tree loses 22 buffers (16 that drove nothing and 6 that
+  drove only those) that the SRAM leaves left without a
   load when they moved up the tree (``flow/lpm_slice/sram_clock.tcl``).
 * The slice's shift-mode hop budgets keep 250 ps inside the slice, as in the
   functional mode, so that the budgets add up to one hop.
