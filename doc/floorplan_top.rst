@@ -284,12 +284,10 @@ against the mean, and the figures of the final tree.
 
 The fabric clock has a separate tree with the same buffers.
 
-The figures below are from the top layout before the release run, on the
-slice hand-off views, with extracted parasitics, and take the clock of each
-register midway between its early and late arrival. The slice registers are
-read in flat timing. The top mean and the port register spread are in the run
-records "Third whole sign-off run of the top" and "Clock insertion delay and
-hold buffers", and the release run figures are in the integration note.
+The figures below are from the release run (``make kamsack_lpm.port-skew`` and
+``make clock-depth``), on the slice hand-off views, with extracted parasitics,
+and take the clock of each register midway between its early and late
+arrival. The slice registers are read in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -298,20 +296,20 @@ hold buffers", and the release run figures are in the integration note.
      - SS (ps)
      - FF (ps)
    * - the top's, ``lookup_clk``, mean
-     - 468.3
-     - 302.2
+     - 469.6
+     - 301.6
    * - port registers off that mean
-     - -17.3 to +5.0
-     - -3.0 to +19.6
+     - -11.0 to +7.1
+     - -6.6 to +3.7
    * - result registers
-     - 451.0 to 471.0
-     - 313.1 to 321.8
+     - 458.6 to 464.7
+     - 301.1 to 305.3
    * - the slices', mean of each copy
-     - 441.5 to 452.6
-     - 267.2 to 279.0
+     - 443.1 to 456.6
+     - 268.7 to 276.9
    * - the top's, ``fabric_clk``, mean
-     - 212.1
-     - 152.9
+     - 213.8
+     - 152.1
 
 The tree builder takes the insertion of a slice from the clock tree arcs of
 its view, and the slice mean comes 16 to 35 ps ahead of the top mean. The hops
