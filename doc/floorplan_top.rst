@@ -312,7 +312,7 @@ arrival. The slice registers are read in flat timing.
      - 152.1
 
 The tree builder takes the insertion of a slice from the clock tree arcs of
-its view, and the slice mean comes 16 to 35 ps ahead of the top mean. The hops
+its view, and the slice mean comes 13 to 33 ps ahead of the top mean. The hops
 have room for that, as the hop table of the flat timing shows.
 
 Ports
