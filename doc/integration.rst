@@ -30,12 +30,14 @@ blocks the notch on all layers. The hand-off views give the L instead:
   (235/0), and has no placement-blockage marker over the notch.
 
 A placement tool sees the L only where its technology LEF defines the
-``OVERLAP`` layer. The kit's technology LEF has that layer commented out. We
-expect OpenROAD to warn (ODB-0176), drop the polygon and treat the block as
-its bounding box, which would refuse a parser cell placed in the notch, and to
-read the L when the layer is restored in a copy of the technology LEF. No run
-record covers a placement against the abstract, with or without the layer, and
-we did not try a router on the notch. ``make handoff`` checks that no GDS shape or label and no LEF pin
+``OVERLAP`` layer, and the kit's technology LEF has that layer commented out.
+We tried both with OpenROAD on the release run's abstract, with the block at
+the origin and one inverter in a row in the notch (run record "Release 1.0
+sign-off run", Outline probe). With the kit's technology LEF, OpenROAD warns
+(ODB-0176), drops the polygon, and its detailed placer refuses the inverter
+(DPL-0036). With the layer restored in a copy of the technology LEF, the
+inverter is placed in the notch and the placement check passes. We did not try
+a router on the notch. ``make handoff`` checks that no GDS shape or label and no LEF pin
 or obstruction of ours lies in the notch and that both boundaries are the L,
 and ``make handoff.notch-faults`` must see five planted faults refused.
 

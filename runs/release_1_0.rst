@@ -137,6 +137,20 @@ arrival (up to 6.8 ps more). Read at the mean arrival, from which the budgets
 count, every instance keeps at least 12.8 ps inside it, and flat hold holds by
 at least 32.1 ps on every hop.
 
+Outline probe
+-------------
+
+After the run we read the top's hand-off abstract into OpenROAD with the block
+placed at the origin and one inverter in a row inside the notch, once with the
+kit's technology LEF and once with a copy in which the ``OVERLAP`` layer is not
+commented out (``build/lead/probe``, not a make target):
+
+::
+
+    kit's technology LEF:  [WARNING ODB-0176] error: undefined layer (OVERLAP) referenced
+                           [ERROR DPL-0036] Detailed placement failed.
+    OVERLAP restored:      u_cell at 700002 100170, check_placement passes
+
 Not checked in this run
 -----------------------
 
