@@ -29,7 +29,12 @@ not renewed ``runs/signoff.csv`` after that change. We renewed the slack
 figures of both levels from this run's layouts (``signoff run ... --only slack
 --record``, commit c85c4bd) and started the top's whole sign-off run again on
 the same build at commit 62c031d, which differs from d61ef11 only in the
-record file, the pending rows' wording and documents.
+record file, the pending rows' wording and documents. It took 95 minutes and
+ends as the release run should have::
+
+    OPEN  ir           0 of 2 items passed, 1363 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN kamsack_lpm (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The command's release runs (``make signoff-release``), started beside the
 sign-off runs on the same layouts:

@@ -29,7 +29,8 @@ run unless its row names another.
   start with `tool:`, and the record check failed because the top's setup
   slack had improved by 17 ps, past 2% of the period, over a record file that
   we had not renewed (SIGNOFF FAIL). The record file now holds the release
-  run's slack. The command's release run refuses the top for the same two
+  run's slack, and the top's whole run repeated on the same layouts with it
+  gives SIGNOFF OPEN on the drop rows alone. The command's release run refuses the top for the same two
   reasons.
 * On the drop rows, the solver of the check draws the current of each slice at
   the middle of each of its M5 straps, 4 um of thin M5 from the nearest via
@@ -93,8 +94,9 @@ Open:
   passes by at least 32.1 ps on every hop (`doc/integration.rst`, Port
   budgets).
 * The top's record check failed in the release run on a stale record file.
-  The file is renewed from the release run's slack, and no whole run of the
-  top with the renewed file has ended yet (record `runs/release_1_0.rst`).
+  The file is renewed from the release run's slack, and the top's whole run
+  repeated on the same layouts with it gives SIGNOFF OPEN, 29 checks passed
+  and only the drop rows open (record `runs/release_1_0.rst`).
 * Weaknesses we know of are listed in `doc/verification.rst` (Not checked) and
   in the run records.
 
