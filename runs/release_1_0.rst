@@ -36,6 +36,16 @@ ends as the release run should have::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF OPEN kamsack_lpm (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
+To show the same from a clean checkout, we then cloned commit 962dd0c (the
+renewed record file and documents on top of d61ef11) into a second empty
+folder and ran ``make signoff`` again at 8 threads. It took 2 h 11 min (03:39 to
+05:50) and ended with no failed step. Both levels' figures are identical to
+the release run's, every project check passed with the same figures, and the
+verdicts are::
+
+    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN kamsack_lpm (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
 The command's release runs (``make signoff-release``), started beside the
 sign-off runs on the same layouts:
 

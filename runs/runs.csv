@@ -35,3 +35,5 @@ both levels from a clean checkout at e69a9db,kamsack_lpm,sign-off (OPEN: ir),61.
 release 1.0 at d61ef11,lpm_slice,sign-off (PASS),9.5,0.0,2.7,0 (global route),0,27285 core (cells 3837.6),release_1_0.rst
 release 1.0 at d61ef11,kamsack_lpm,sign-off (FAIL: record; OPEN: ir),78.1,0.0,18.8,0 (global route),0 (router and deck),361215 core (61% utilization),release_1_0.rst
 top sign-off repeated on the release layouts with the renewed record,kamsack_lpm,sign-off (OPEN: ir),78.1,0.0,18.8,0 (global route),0 (router and deck),361215 core (61% utilization),release_1_0.rst
+both levels from a clean checkout at 962dd0c,lpm_slice,sign-off (PASS),9.5,0.0,2.7,0 (global route),0,27285 core (cells 3837.6),release_1_0.rst
+both levels from a clean checkout at 962dd0c,kamsack_lpm,sign-off (OPEN: ir),78.1,0.0,18.8,0 (global route),0 (router and deck),361215 core (61% utilization),release_1_0.rst

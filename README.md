@@ -96,7 +96,10 @@ Open:
 * The top's record check failed in the release run on a stale record file.
   The file is renewed from the release run's slack, and the top's whole run
   repeated on the same layouts with it gives SIGNOFF OPEN, 29 checks passed
-  and only the drop rows open (record `runs/release_1_0.rst`).
+  and only the drop rows open. A second `make signoff` from a clean checkout
+  at 962dd0c, with the renewed file, ended with no failed step, the same
+  figures, SIGNOFF PASS for the slice and SIGNOFF OPEN for the top on the drop
+  rows alone (record `runs/release_1_0.rst`).
 * Weaknesses we know of are listed in `doc/verification.rst` (Not checked) and
   in the run records.
 
