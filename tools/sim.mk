@@ -24,12 +24,14 @@ $(SIM_DIR)/models/cells.f: $(SIM_CELL_MODELS) tools/sim.mk
 	mv $@.new $@
 
 # NETLISTS
-# Written from the current database on every run, with the chain report of the same moment.
+# Written from the current database on every run, with the chain report of the same moment. The
+# chains are ordered again once the clock tree is built, which has a report of its own.
+SIM_CHAIN_REPORT = $(if $(filter 2_% 3_%,$(SIM_STAGE)),scan_chains.txt,scan_chains_ordered.txt)
 $(SIM_DIR)/netlist/%.v: $(BUILD)/flow/%/$(SIM_STAGE).odb FORCE
 	@mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@.new $(LAYOUT_EXE) -exit -no_init -threads $(SIM_THREADS) flow/write_netlist.tcl \
 	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	cp $(BUILD)/flow/$*/reports/scan_chains.txt $(SIM_DIR)/netlist/$*.chains.txt
+	cp $(BUILD)/flow/$*/reports/$(SIM_CHAIN_REPORT) $(SIM_DIR)/netlist/$*.chains.txt
 	mv $@.new $@
 
 SIM_NETLISTS := $(SIM_DIR)/netlist/lpm_slice.v $(SIM_DIR)/netlist/kamsack_lpm.v
