@@ -42,6 +42,26 @@ define write_def
 	mv $(2).new $(2)
 endef
 
+# HOLD ECO AFTER ROUTING
+# $(call eco_hold,LEVEL) times the routed database with extracted wires at both corners and, where
+# hold still misses the margin, runs one repair round with incremental routing in place.
+KIT_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+ECO_HOLD_MARGIN ?= 3
+
+define eco_hold
+	rm -f $($(1)_DIR)/5_route_eco.odb
+	SLOW_LIBS='$($(1)_ECO_SLOW_LIBS)' FAST_LIBS='$($(1)_ECO_FAST_LIBS)' \
+	  DATABASE=$($(1)_DIR)/5_route.odb OUTPUT=$($(1)_DIR)/5_route_eco.odb SDC=$($(1)_SDC) \
+	  RC_TCL=$(KIT_RC) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules DONT_USE_CELLS='$($(1)_DONT_USE)' \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_TOP_LAYER) FILL_CELLS='$(KIT_FILL_CELLS)' \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPORT=$($(1)_DIR)/reports/eco_hold.txt \
+	  DRC_REPORT=$($(1)_DIR)/reports/eco_hold_drc.rpt \
+	  $(LAYOUT_RUN) flow/eco_hold.tcl > $($(1)_DIR)/logs/eco_hold.log 2>&1 \
+	  || { tail -20 $($(1)_DIR)/logs/eco_hold.log; exit 1; }
+	cat $($(1)_DIR)/reports/eco_hold.txt
+	if [ -f $($(1)_DIR)/5_route_eco.odb ]; then mv $($(1)_DIR)/5_route_eco.odb $($(1)_DIR)/5_route.odb; fi
+endef
+
 # STAGES OF ONE LEVEL
 # $(call level_rules,LEVEL)
 define level_rules
@@ -99,7 +119,7 @@ $(1).check-faults: $$($(1)_DIR)/3_place.checked
 	sed '/^set_output_delay/d' $$($(1)_SDC) > $$($(1)_DIR)/faults/no_output_delay.sdc
 	{ cat $$($(1)_SDC); echo 'set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports absent_port]'; } \
 	  > $$($(1)_DIR)/faults/unmatched.sdc
-	@for fault in macro_overlap.odb:$$($(1)_SDC) open_supply.odb:$$($(1)_SDC) \
+	@for fault in macro_overlap.odb:$$($(1)_SDC) open_supply.odb:$$($(1)_SDC) open_spare_clock.odb:$$($(1)_SDC) \
 	    3_place.odb:faults/no_output_delay.sdc 3_place.odb:faults/unmatched.sdc; do \
 	  database=$$$${fault%%:*}; sdc=$$$${fault#*:}; \
 	  [ -f $$($(1)_DIR)/faults/$$$$database ] && database=faults/$$$$database; \
@@ -139,3 +159,4 @@ include ci.mk
 include tools/sim.mk
 include flow/handoff.mk
 include flow/clock_depth.mk
+include flow/spares.mk

@@ -85,7 +85,8 @@ set unconstrained [string trim [sta::redirect_string_end]]
 # An endpoint held constant by case analysis has nothing to time, and neither has one fed
 # only by block outputs whose timing view gives them no arc. The slices hold their scan
 # outputs low outside shift mode, and their views have no arc to them, so at the top the scan
-# inputs of u_slice1 to u_slice7 are such. They are counted in the report.
+# inputs of u_slice1 to u_slice7 are such. They are counted in the report. The clock pins of
+# the spare flip-flops are tied low and go the same way as constant endpoints.
 proc fed_by_arcless_blocks {pin} {
   set starts [get_fanin -to $pin -startpoints_only]
   if {![llength $starts]} {
@@ -136,9 +137,19 @@ if {[info exists ::env(LAYOUT_CHECK_ACCEPTED)]} {
   }
   set unconstrained [string trim [join $kept \n]]
 }
-if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $unconstrained]} {
-  set unconstrained ""
+# A count of unconstrained endpoints or unclocked pins goes when all its pins went above.
+set kept {}
+foreach line [split $unconstrained \n] {
+  if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)\.$} [lindex $kept end]]
+      && [regexp {^Warning: } $line]} {
+    set kept [lreplace $kept end end]
+  }
+  lappend kept $line
 }
+if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)\.$} [lindex $kept end]]} {
+  set kept [lreplace $kept end end]
+}
+set unconstrained [string trim [join $kept \n]]
 if {$unconstrained ne ""} {
   lappend failures "check_setup in mode $::env(MODE): [string range $unconstrained 0 2000]"
 }

@@ -144,3 +144,28 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/kamsack_lpm.notch-checked kamsack_lpm.
 	done
 	cp $(kamsack_lpm_FLAT_DIR)/*.txt $(HANDOFF_DIR)/flat_timing/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l
+
+# OUTLINE PROBE
+# A placement tool keeps the abstract's L only where its technology has an OVERLAP layer,
+# which the kit's technology LEF has commented out. The probe adds the layer to the database
+# and must place an inverter legally in the notch. It must refuse one in the leg, and the
+# notch inverter once more without the layer.
+OUTLINE_PROBE_LEF ?= $(HANDOFF_TOP)/kamsack_lpm.lef
+OUTLINE_PROBE_DIR := $(BUILD)/probe
+outline_probe = TECH_LEF=$(KIT_TECH_LEF) CELL_LEFS='$(KIT_CELL_LEFS)' ABSTRACT=$(OUTLINE_PROBE_LEF) \
+  MACRO=kamsack_lpm CELL=INVx1_ASAP7_75t_R WORK=$(OUTLINE_PROBE_DIR) AREA=$(1) OVERLAP=$(2) \
+  openroad -no_splash -no_init -threads 1 -exit scripts/outline_probe.tcl > $(OUTLINE_PROBE_DIR)/$(1)_overlap$(2).log 2>&1
+
+.PHONY: handoff.outline-probe
+handoff.outline-probe: $(OUTLINE_PROBE_LEF) scripts/outline_probe.tcl
+	rm -rf $(OUTLINE_PROBE_DIR) && mkdir -p $(OUTLINE_PROBE_DIR)
+	$(call outline_probe,notch,1) || { tail -5 $(OUTLINE_PROBE_DIR)/notch_overlap1.log; exit 1; }
+	@grep -E '^(detailed_placement|check_placement|u_cell|OUTLINE)' $(OUTLINE_PROBE_DIR)/notch_overlap1.log
+	@for case in leg:1 notch:0; do \
+	  area=$${case%:*}; overlap=$${case#*:}; log=$(OUTLINE_PROBE_DIR)/$${area}_overlap$$overlap.log; \
+	  if $(call outline_probe,$${area},$${overlap}); then \
+	    echo "the probe placed a cell in the $$area with OVERLAP=$$overlap"; exit 1; \
+	  fi; \
+	  grep -q 'OUTLINE PROBE FAILED' $$log || { echo "the probe stopped in the $$area without a verdict"; tail -5 $$log; exit 1; }; \
+	  echo "refused in the $$area with OVERLAP=$$overlap: $$(grep -E 'ERROR DPL' $$log | head -1)"; \
+	done

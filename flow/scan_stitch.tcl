@@ -125,3 +125,5 @@ if {[info exists ::env(SCAN_CHAIN_REPORT)]} {
   puts $file [join $report \n]
   close $file
 }
+
+if {[info exists ::env(SPARE_SET)]} { source [file join [file dirname [info script]] spare_cells.tcl] }

@@ -20,6 +20,14 @@ if {[info exists ::env(SPEF)]} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK INSERTION
+# The top balances its registers against the mean arrival at the block's registers.
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set file [open $::env(CLOCK_REPORT) w]
+  puts $file [format "lookup_clk mean register arrival %.1f ps" [mean_clock_arrival lookup_clk]]
+  close $file
+}
+
 # TIMING VIEW
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(CORNER) $::env(LIB)

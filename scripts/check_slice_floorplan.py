@@ -292,7 +292,9 @@ def main():
 
     # SCAN CHAINS
     # Each chain runs from scan_in[k] through SI and QN to scan_out[k] and does not invert.
-    flops = {name for name, (master, x, y, orient) in design["components"].items() if master.startswith("SDFH")}
+    # Spare flip-flops stay off the chains, with every input tied.
+    flops = {name for name, (master, x, y, orient) in design["components"].items()
+             if master.startswith("SDFH") and not name.startswith("spare_")}
     plain = [name for name, (master, x, y, orient) in design["components"].items() if master.startswith("DFF")]
     check(not plain, f"flip-flops without scan: {plain[:5]}")
     loads = {}

@@ -15,18 +15,30 @@ if {[get_clocks -quiet $clock] eq ""} {
   error "no clock $clock in $::env(SDC)"
 }
 
-# Arrival of the transition that a rising clock edge causes at the pin, midway between early
-# and late. The tree may invert, so the edge is read from the report rather than assumed.
-proc clock_arrival {pin} {
+# Early and late arrival of the transition that a rising clock edge causes at the pin. The tree
+# may invert, so the edge is read from the report rather than assumed.
+proc clock_window {pin} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   set number {(-?\d[\d.]*|---)}
   if {![regexp "\\($::clock \\^\\) r $number:$number f $number:$number" $text -> rise_early rise_late fall_early fall_late]} {
     error "no rising $::clock arrival at [get_full_name $pin]"
   }
   if {$rise_early ne "---"} {
-    return [expr {($rise_early + $rise_late) / 2}]
+    return [list $rise_early $rise_late]
   }
-  return [expr {($fall_early + $fall_late) / 2}]
+  return [list $fall_early $fall_late]
+}
+
+# Arrival midway between early and late
+proc clock_arrival {pin} {
+  lassign [clock_window $pin] early late
+  expr {($early + $late) / 2}
+}
+
+# Derate spread, late minus early
+proc clock_spread {pin} {
+  lassign [clock_window $pin] early late
+  expr {$late - $early}
 }
 
 proc iterm_pin {iterm} {
@@ -67,7 +79,7 @@ while {[llength $nets]} {
     set name [get_full_name [$pin instance]]
     if {[$master isBlock]} {
       dict set sinks $name [dict create kind block group "[$master getName]/[[$iterm getMTerm] getName]" \
-        parent $parent arrival [clock_arrival $pin]]
+        parent $parent arrival [clock_arrival $pin] spread [clock_spread $pin]]
       continue
     }
     if {[string match ICG* [$master getName]]} {
@@ -78,7 +90,8 @@ while {[llength $nets]} {
       continue
     }
     if {[$master isSequential]} {
-      dict set sinks $name [dict create kind register group registers parent $parent arrival [clock_arrival $pin]]
+      dict set sinks $name [dict create kind register group registers parent $parent arrival [clock_arrival $pin] \
+        spread [clock_spread $pin]]
       continue
     }
     set inputs [signal_iterms $inst in]
@@ -171,14 +184,17 @@ foreach name [dict keys $sinks] {
 }
 
 # SINK GROUPS
+# Registers that a port or a block pin feeds (in) or that feed it (out). A pattern with a slash
+# names pins of a block.
 proc registers_at_ports {direction patterns} {
   set found {}
   foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
+    set origins [expr {[string first / $pattern] < 0 ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+    foreach origin $origins {
       if {$direction eq "in"} {
-        set pins [get_fanout -from $port -endpoints_only]
+        set pins [get_fanout -from $origin -endpoints_only]
       } else {
-        set pins [get_fanin -to $port -startpoints_only]
+        set pins [get_fanin -to $origin -startpoints_only]
       }
       foreach pin $pins {
         if {[get_property $pin is_port]} continue
@@ -251,6 +267,10 @@ say ""
 say [format "%-28s %6s %7s %7s %7s %5s %7s %5s %7s %7s %7s" \
   group sinks arrival min max bufs "buf ps" gates "gate ps" branch wire]
 foreach {label members} $groups {
+  if {![llength $members]} {
+    say [format "%-28s %6d" $label 0]
+    continue
+  }
   set arrivals [lmap name $members { dict get $parts $name arrival }]
   set columns {}
   foreach key {buffers buffer_delay gates gate_delay branch wire port} {
@@ -294,6 +314,20 @@ for {set depth 1} {$depth <= $deepest} {incr depth} {
   }
   say [format "%-6d %7d %6d %9.1f %9.1f %9.1f %7d" $depth [llength $buffer_delays] [llength $gate_delays] \
     [mean $buffer_delays] [mean $gate_delays] [mean $wires] $hanging]
+}
+
+# DERATE SPREAD
+say ""
+say "derate spread at the clock pins, late minus early arrival (ps)"
+say [format "%-28s %6s %7s %7s %7s" group sinks mean min max]
+foreach {label members} $groups {
+  if {![llength $members]} {
+    say [format "%-28s %6d" $label 0]
+    continue
+  }
+  set spreads [lmap name $members { dict get $sinks $name spread }]
+  say [format "%-28s %6d %7.1f %7.1f %7.1f" $label [llength $members] [mean $spreads] \
+    [tcl::mathfunc::min {*}$spreads] [tcl::mathfunc::max {*}$spreads]]
 }
 
 # BLOCK CLOCK PINS

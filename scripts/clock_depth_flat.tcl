@@ -25,16 +25,22 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$::env(MACRO_CELL)]
 read_spef $::env(TOP_SPEF)
 set clock $::env(CLOCK)
 
-proc clock_arrival {pin} {
+# Early and late arrival of the rising edge's transition at the pin, or nothing
+proc clock_window {pin} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   set number {(-?\d[\d.]*|---)}
   if {![regexp "\\($::clock \\^\\) r $number:$number f $number:$number" $text -> rise_early rise_late fall_early fall_late]} {
     return ""
   }
   if {$rise_early ne "---"} {
-    return [expr {($rise_early + $rise_late) / 2}]
+    return [list $rise_early $rise_late]
   }
-  return [expr {($fall_early + $fall_late) / 2}]
+  return [list $fall_early $fall_late]
+}
+
+proc clock_arrival {pin} {
+  set window [clock_window $pin]
+  expr {$window eq "" ? "" : ([lindex $window 0] + [lindex $window 1]) / 2}
 }
 
 proc mean {values} {
@@ -44,14 +50,18 @@ proc mean {values} {
 # CLOCK PINS BY OWNER
 # Clock gates are no sinks. Each clock pin goes to its slice copy, or to the top.
 set registers {}
+set spreads {}
 set macros {}
 foreach pin [all_registers -clock_pins] {
   set cell [$pin instance]
   set master [get_property $cell ref_name]
   if {[string match ICG* $master]} continue
-  set time [clock_arrival $pin]
-  if {$time eq ""} continue
+  set window [clock_window $pin]
+  if {$window eq ""} continue
+  lassign $window early late
+  set time [expr {($early + $late) / 2}]
   set name [get_full_name $cell]
+  dict set spreads $name [expr {$late - $early}]
   set owner [lindex [split $name /] 0]
   if {$owner ni $slices} {
     set owner top
@@ -101,6 +111,7 @@ say [format "top registers: %d, mean arrival %.1f ps (midway between early and l
 say ""
 say [format "%-10s %7s %9s %7s %7s %7s %8s %7s %7s %7s" \
   copy "pin" registers mean min max "in slice" macros capture launch]
+set port_spreads {}
 foreach slice $slices {
   set pin_time [clock_arrival [get_pins $slice/$::env(SLICE_CLOCK_PIN)]]
   if {$pin_time eq "" || ![dict exists $registers $slice] || ![dict exists $macros $slice]} {
@@ -115,5 +126,18 @@ foreach slice $slices {
   say [format "%-10s %7.1f %9d %7.1f %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f" $slice $pin_time [llength $times] \
     [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[mean $times] - $pin_time}] \
     [mean [dict values [dict get $macros $slice]]] [mean [dict values $capture]] [mean [dict values $launch]]]
+  dict set port_spreads $slice [list [lmap name [dict keys $capture] { dict get $spreads $name }] \
+    [lmap name [dict keys $launch] { dict get $spreads $name }]]
+}
+
+# DERATE SPREAD
+say ""
+say "derate spread at the port registers of each copy, late minus early arrival (ps)"
+say [format "%-10s %8s %7s %7s %7s %8s %7s %7s %7s" copy capture mean min max launch mean min max]
+dict for {slice pair} $port_spreads {
+  lassign $pair capture launch
+  say [format "%-10s %8d %7.1f %7.1f %7.1f %8d %7.1f %7.1f %7.1f" $slice \
+    [llength $capture] [mean $capture] [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] \
+    [llength $launch] [mean $launch] [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch]]
 }
 close $report

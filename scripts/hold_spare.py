@@ -13,9 +13,12 @@ def read_chains(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--margin", type=float, required=True, help="hold margin of the repair, ps")
+    parser.add_argument("--also", type=float, action="append",
+                        help="another margin to count against, ps (default: the margin plus 10)")
     parser.add_argument("chains", nargs="+", help="chain files of one layout, one for each corner")
     args = parser.parse_args()
 
+    margins = [args.margin] + (args.also or [args.margin + 10])
     corners = [read_chains(path) for path in args.chains]
     heads = set(corners[0])
     if not heads or any(set(corner) != heads for corner in corners[1:]):
@@ -27,23 +30,27 @@ def main():
     for head in heads:
         rows = [corner[head] for corner in corners]
         without = min(float(row["slack_ps"]) - float(row["buffer_ps"]) for row in rows)
-        entry = groups.setdefault(rows[0]["group"], [0, 0, 0, 0, 0, 0])
+        entry = groups.setdefault(rows[0]["group"], [0] * (2 + 2 * len(margins)))
         buffers = int(rows[0]["buffers"])
         entry[0] += 1
         entry[1] += buffers
-        for column, spare in ((2, args.margin), (4, args.margin + 10)):
+        for index, spare in enumerate(margins):
             if without >= spare:
-                entry[column] += 1
-                entry[column + 1] += buffers
+                entry[2 + 2 * index] += 1
+                entry[3 + 2 * index] += buffers
 
-    print(f"chains whose worst hold path keeps {args.margin:g} ps, and {args.margin + 10:g} ps, at every corner without them")
-    print(f"{'group':<17} {'chains':>7} {'buffers':>8} {'spare':>7} {'buffers':>8} {'spare+10':>9} {'buffers':>8}")
-    totals = [0] * 6
-    for group in sorted(groups):
-        entry = groups[group]
-        totals = [total + value for total, value in zip(totals, entry)]
-        print(f"{group:<17} {entry[0]:>7} {entry[1]:>8} {entry[2]:>7} {entry[3]:>8} {entry[4]:>9} {entry[5]:>8}")
-    print(f"{'all':<17} {totals[0]:>7} {totals[1]:>8} {totals[2]:>7} {totals[3]:>8} {totals[4]:>9} {totals[5]:>8}")
+    print(f"chains whose worst hold path keeps {', and '.join(f'{margin:g} ps' for margin in margins)}, "
+          "at every corner without them")
+    labels = ["spare"] + [f"spare{margin - args.margin:+g}" for margin in margins[1:]]
+    width = max(17, *(len(group) for group in groups))
+    print(f"{'group':<{width}} {'chains':>7} {'buffers':>8}"
+          + "".join(f" {label:>{max(7, len(label) + 1)}} {'buffers':>8}" for label in labels))
+    rows = [(group, groups[group]) for group in sorted(groups)]
+    totals = [sum(column) for column in zip(*(entry for _, entry in rows))]
+    for group, entry in rows + [("all", totals)]:
+        print(f"{group:<{width}} {entry[0]:>7} {entry[1]:>8}"
+              + "".join(f" {entry[2 + 2 * index]:>{max(7, len(label) + 1)}} {entry[3 + 2 * index]:>8}"
+                        for index, label in enumerate(labels)))
 
 
 if __name__ == "__main__":

@@ -359,8 +359,9 @@ def trace_module(module, directions, submodules, summaries):
     for bit in bits_of("scan_in", module.ports["scan_in"][1]):
         chains[bit] = trace(graph, bit, submodules, summaries, test_mode_net)
     on_chains = {flop for chain in chains.values() for flop in chain.flops}
+    # Spare flip-flops stay off the chains, with every input tied.
     loose = [name for name, (master, _) in module.instances.items()
-             if FLOP.match(master) and name not in on_chains]
+             if FLOP.match(master) and name not in on_chains and not name.startswith("spare_")]
     if loose:
         raise NetlistError(f"{module.name}: {len(loose)} scan flops on no chain, for example {loose[0]}")
     return chains

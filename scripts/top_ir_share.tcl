@@ -115,6 +115,34 @@ if {![llength $slices]} {
   error "no instance of $::env(SLICE)"
 }
 
+# Slice power. With SRAM_MW set, each slice draws its cells' part from the slice's power
+# report and its SRAMs at SRAM_MW each, in place of SLICE_MW.
+set slice_mw $::env(SLICE_MW)
+set slice_power_note ""
+if {[info exists ::env(SRAM_MW)] && $::env(SRAM_MW) ne ""} {
+  set file [open $::env(SLICE_POWER)]
+  if {[gets $file] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    error "$::env(SLICE_POWER) is not a power report of instances"
+  }
+  set cells_watts 0.0
+  set srams 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] - master - - - watts
+    if {$master eq $::env(SRAM_CELL)} {
+      incr srams
+    } else {
+      set cells_watts [expr {$cells_watts + $watts}]
+    }
+  }
+  close $file
+  if {!$srams} {
+    error "no $::env(SRAM_CELL) in $::env(SLICE_POWER)"
+  }
+  set slice_mw [format %.2f [expr {1000 * $cells_watts + $srams * $::env(SRAM_MW)}]]
+  set slice_power_note [format " (cells %.2f mW and %d SRAMs at %s mW)" [expr {1000 * $cells_watts}] $srams $::env(SRAM_MW)]
+  puts "slice power $slice_mw mW$slice_power_note"
+}
+
 proc place {inst x y} {
   set box [$inst getBBox]
   switch [$inst getOrient] {
@@ -129,7 +157,7 @@ proc place {inst x y} {
 # With SLICE_CURRENTS=pins the slices keep the solver's own model, as sign-off has them.
 if {$::env(SLICE_CURRENTS) eq "pins"} {
   foreach inst $slices {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(SLICE_MW) / 1000.0}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$slice_mw / 1000.0}]
   }
   set loads(VDD) [llength $slices]
   set loads(VSS) [llength $slices]
@@ -206,7 +234,7 @@ foreach name [expr {$::env(SLICE_CURRENTS) eq "pins" ? {} : {VDD VSS}}] {
   if {$total <= 0} {
     error "no M5 to M4 via currents of $name in $::env(SLICE_CURRENTS)"
   }
-  set scale [expr {$::env(SLICE_MW) / 1000.0 / $volts / $total}]
+  set scale [expr {$slice_mw / 1000.0 / $volts / $total}]
 
   set count 0
   foreach inst $slices {
@@ -260,7 +288,7 @@ foreach name {VDD VSS} {
   foreach group {slices cells} {
     set percent [expr {100.0 * $worst($group) / $volts}]
     if {$group eq "slices"} {
-      set what [format "%d slices at %s mW on %d load points" [llength $slices] $::env(SLICE_MW) $loads($name)]
+      set what [format "%d slices at %s mW%s on %d load points" [llength $slices] $slice_mw $slice_power_note $loads($name)]
     } else {
       set what [format "%d top cells at %.2f mW" $top_cells [expr {1000 * $top_watts}]]
     }

@@ -47,6 +47,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains.txt
+export SPARE_REGIONS = 8 3
+export SPARE_SET = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 \
+  SDFHx1_ASAP7_75t_R:1 ICGx1_ASAP7_75t_R:1
 
 # CLOCK TREE
 # Both corners from here on, so that hold is repaired where it is signed off. Each corner
@@ -56,13 +59,24 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 25
+export CLOCK_TRUNK_CELLS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CLOCK_TRUNK_CELLS)} -root_buf $(CLOCK_ROOT_CELL) -max_skew 25
+export CLOCK_BRANCHES_TCL = $(LEVEL_DIR)/clock_branches.tcl
+SLICE_CLOCK ?= $(PROJECT_ROOT)/build/flow/lpm_slice/views/lpm_slice_ss_clock.txt
+export SLICE_INSERTION = $(shell sed -n 's/^lookup_clk mean register arrival \([0-9.]*\) ps$$/\1/p' $(SLICE_CLOCK))
+export SLICE_CLOCK_LEAD = 15
+export SLICE_BRANCH_SKEW = 10
+export SLICE_BRANCH_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export SLICE_BRANCH_STEP = 150
+export SLICE_DELAY_CELL = BUFx8_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
+export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/scan_order.tcl
+export SCAN_ORDER_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains_ordered.txt
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

@@ -1,3 +1,6 @@
+# CLOCK BRANCHES
+source $::env(CLOCK_BRANCHES_TCL)
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival at the registers, which exists only once the
 # tree is built, so the constraints are read again before any repair.
@@ -5,8 +8,13 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# REPAIR
-repair_timing_helper
+# SCAN ORDER
+source $::env(SCAN_ORDER_TCL)
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# Hold is repaired after global routing, where the wires are known.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

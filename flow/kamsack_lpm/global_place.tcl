@@ -38,3 +38,5 @@ foreach bterm [$block getBTerms] {
 puts "Result port registers put behind their pins: $placed"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+if {[info exists ::env(SPARE_SET)]} { source [file join [file dirname [info script]] .. spare_cells.tcl] }

@@ -12,7 +12,7 @@ kamsack_lpm_CHECK_MODES := func shift flow
 
 kamsack_lpm_CONFIG := flow/kamsack_lpm/config.mk
 kamsack_lpm_FLOORPLAN_FILES := flow/kamsack_lpm/floorplan.tcl flow/kamsack_lpm/pdn.tcl flow/scan_swap.tcl
-kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/global_place.tcl flow/kamsack_lpm/scan_stitch.tcl
+kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/global_place.tcl flow/kamsack_lpm/scan_stitch.tcl flow/spare_cells.tcl
 
 # SLICE VIEWS
 # The slices are hardened blocks, seen through the views that the slice's own rules write, so
@@ -31,6 +31,7 @@ export SLICE_LEF := $(abspath $(kamsack_lpm_SLICE_LEF))
 export SLICE_LIB := $(abspath $(kamsack_lpm_SLICE_LIB))
 export SLICE_FAST_LIB := $(abspath $(kamsack_lpm_SLICE_FAST_LIB))
 export SLICE_GDS := $(abspath $(kamsack_lpm_SLICE_GDS))
+export SLICE_CLOCK := $(abspath $(SLICE_VIEWS)/lpm_slice_ss_clock.txt)
 
 kamsack_lpm_KIT_MACRO_LEFS := $(KIT_MACRO_LEFS)
 kamsack_lpm_KIT_MACRO_LIBS := $(KIT_MACRO_LIBS)
@@ -39,13 +40,14 @@ KIT_MACRO_LIBS += $(kamsack_lpm_SLICE_LIB)
 $(eval $(call level_rules,kamsack_lpm))
 KIT_MACRO_LEFS := $(kamsack_lpm_KIT_MACRO_LEFS)
 KIT_MACRO_LIBS := $(kamsack_lpm_KIT_MACRO_LIBS)
-$(kamsack_lpm_DIR)/synth.v: KIT_MACRO_LEFS += $(kamsack_lpm_SLICE_LEF)
-$(kamsack_lpm_DIR)/synth.v kamsack_lpm.equiv: KIT_MACRO_LIBS += $(kamsack_lpm_SLICE_LIB)
+$(kamsack_lpm_DIR)/synth.v: private KIT_MACRO_LEFS += $(kamsack_lpm_SLICE_LEF)
+$(kamsack_lpm_DIR)/synth.v kamsack_lpm.equiv: private KIT_MACRO_LIBS += $(kamsack_lpm_SLICE_LIB)
 $(kamsack_lpm_DIR)/synth.v: $(kamsack_lpm_SLICE_LIB)
 $(kamsack_lpm_DIR)/2_floorplan.odb: $(kamsack_lpm_SLICE_LEF) $(kamsack_lpm_SLICE_FAST_LIB)
 
 # CLOCK TREE
-kamsack_lpm_CTS_FILES := flow/kamsack_lpm/cts.tcl flow/kamsack_lpm/cts_repair.tcl
+kamsack_lpm_CTS_FILES := flow/kamsack_lpm/cts.tcl flow/kamsack_lpm/cts_repair.tcl flow/kamsack_lpm/clock_branches.tcl \
+  flow/scan_order.tcl $(SLICE_VIEWS)/lpm_slice_ss_clock.txt
 
 $(kamsack_lpm_DIR)/cts.inputs: FORCE
 	$(call digest,$@,$(kamsack_lpm_CONFIG) $(kamsack_lpm_CTS_FILES) $(kamsack_lpm_SDC),)
@@ -64,10 +66,19 @@ $(kamsack_lpm_DIR)/5_1_grt.odb: $(kamsack_lpm_DIR)/4_cts.odb
 	$(call layout_flow,kamsack_lpm) do-5_1_grt \
 	  > $(kamsack_lpm_DIR)/logs/grt.log 2>&1 || { tail -40 $(kamsack_lpm_DIR)/logs/grt.log; exit 1; }
 
-$(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb
+kamsack_lpm_ECO_SLOW_LIBS = $(KIT_SS_LIBS) $(kamsack_lpm_SLICE_LIB)
+kamsack_lpm_ECO_FAST_LIBS = $(KIT_FF_LIBS) $(kamsack_lpm_SLICE_FAST_LIB)
+kamsack_lpm_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(kamsack_lpm_CONFIG))
+kamsack_lpm_TOP_LAYER := M7
+
+$(kamsack_lpm_DIR)/route.inputs: FORCE
+	$(call digest,$@,flow/eco_hold.tcl,$(ECO_HOLD_MARGIN))
+
+$(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb $(kamsack_lpm_DIR)/route.inputs
 	rm -f $(kamsack_lpm_DIR)/5_2_* $(kamsack_lpm_DIR)/5_3_* $@
 	$(call layout_flow,kamsack_lpm) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(kamsack_lpm_DIR)/logs/route.log 2>&1 || { tail -40 $(kamsack_lpm_DIR)/logs/route.log; exit 1; }
+	$(call eco_hold,kamsack_lpm)
 
 # FINAL LAYOUT AND GDS
 # The final report writes the database, DEF, netlist and SPEF, and the GDS takes in the eight

@@ -40,6 +40,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_chains.txt
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+export SPARE_REGIONS = 6 5
+export SPARE_SET = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AO22x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1
 
 # CLOCK TREE
 # Both corners from here on, so that hold is repaired where it is signed off. The SRAM has one
@@ -55,7 +57,10 @@ export PORT_GATES_TCL = $(LEVEL_DIR)/port_gates.tcl
 export PORT_GATE_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export PORT_GATE_SKEW = 20
 export SRAM_CLOCK_TCL = $(LEVEL_DIR)/sram_clock.tcl
-export SRAM_CLOCK_LEAD = 20
+export SRAM_CLOCK_LEAD = 30
+export SRAM_CLOCK_LEAD_MIN = 20
+export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/scan_order.tcl
+export SCAN_ORDER_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_chains_ordered.txt
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 

@@ -11,7 +11,7 @@ lpm_slice_CHECK_MODES := func flow
 
 lpm_slice_CONFIG := flow/lpm_slice/config.mk
 lpm_slice_FLOORPLAN_FILES := flow/lpm_slice/floorplan.tcl flow/lpm_slice/pdn.tcl flow/scan_swap.tcl flow/supply_pins.tcl
-lpm_slice_PLACE_FILES := flow/scan_stitch.tcl flow/dont_use.tcl
+lpm_slice_PLACE_FILES := flow/scan_stitch.tcl flow/dont_use.tcl flow/spare_cells.tcl
 
 $(eval $(call level_rules,lpm_slice))
 
@@ -36,7 +36,7 @@ lpm_slice.floorplan-check-faults: $(lpm_slice_DIR)/3_place.checked
 
 # CLOCK TREE
 lpm_slice_CTS_FILES := flow/lpm_slice/cts.tcl flow/lpm_slice/cts_repair.tcl flow/lpm_slice/port_gates.tcl \
-  flow/lpm_slice/sram_clock.tcl
+  flow/lpm_slice/sram_clock.tcl flow/scan_order.tcl
 
 $(lpm_slice_DIR)/cts.inputs: FORCE
 	$(call digest,$@,$(lpm_slice_CONFIG) $(lpm_slice_CTS_FILES) $(lpm_slice_SDC),)
@@ -60,10 +60,19 @@ $(lpm_slice_DIR)/5_1_grt.odb: $(lpm_slice_DIR)/4_cts.odb $(lpm_slice_DIR)/grt.in
 	$(call write_def,$@,$(lpm_slice_DIR)/5_1_grt.def)
 	@echo "gcell edges over the reserve: $$(grep -c bbox $(lpm_slice_DIR)/reports/congestion_post_recover_power.rpt || true)"
 
-$(lpm_slice_DIR)/5_route.odb: $(lpm_slice_DIR)/5_1_grt.odb
+lpm_slice_ECO_SLOW_LIBS = $(KIT_SS_LIBS) $(KIT_MACRO_LIBS)
+lpm_slice_ECO_FAST_LIBS = $(KIT_FF_LIBS) $(KIT_MACRO_LIBS)
+lpm_slice_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(lpm_slice_CONFIG))
+lpm_slice_TOP_LAYER := M5
+
+$(lpm_slice_DIR)/route.inputs: FORCE
+	$(call digest,$@,flow/eco_hold.tcl,$(ECO_HOLD_MARGIN))
+
+$(lpm_slice_DIR)/5_route.odb: $(lpm_slice_DIR)/5_1_grt.odb $(lpm_slice_DIR)/route.inputs
 	rm -f $(lpm_slice_DIR)/5_2_* $(lpm_slice_DIR)/5_3_* $(lpm_slice_DIR)/5_route.*
 	$(call layout_flow,lpm_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(lpm_slice_DIR)/logs/route.log 2>&1 || { tail -40 $(lpm_slice_DIR)/logs/route.log; exit 1; }
+	$(call eco_hold,lpm_slice)
 	$(call write_def,$(lpm_slice_DIR)/5_2_route.odb,$(lpm_slice_DIR)/5_2_route.def)
 	$(call write_def,$@,$(lpm_slice_DIR)/5_route.def)
 
@@ -124,11 +133,12 @@ $(lpm_slice_VIEWS)/lpm_slice.sdc: $(lpm_slice_SDC)
 $(lpm_slice_VIEWS)/lpm_slice_%.lib: $(lpm_slice_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice.sdc flow/write_views.tcl
 	LIBS='$(lpm_slice_VIEW_LIBS_$*) $(KIT_MACRO_LIBS)' CORNER=$* DATABASE=$(lpm_slice_DIR)/6_final.odb \
 	  SDC=$(lpm_slice_VIEWS)/lpm_slice_model.sdc SPEF=$(lpm_slice_DIR)/6_final.spef LIB=$@ \
+	  CLOCK_REPORT=$(lpm_slice_VIEWS)/lpm_slice_$*_clock.txt \
 	  $(if $(filter ss,$*),LEF=$(lpm_slice_VIEWS)/lpm_slice.lef) \
 	  $(LAYOUT_RUN) flow/write_views.tcl > $(lpm_slice_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(lpm_slice_DIR)/logs/views_$*.log; exit 1; }
 
-$(lpm_slice_VIEWS)/lpm_slice.lef: $(lpm_slice_VIEWS)/lpm_slice_ss.lib
+$(lpm_slice_VIEWS)/lpm_slice.lef $(lpm_slice_VIEWS)/lpm_slice_ss_clock.txt: $(lpm_slice_VIEWS)/lpm_slice_ss.lib
 
 $(lpm_slice_VIEWS)/lpm_slice.gds: $(lpm_slice_DIR)/6_final.gds
 	cp $< $@
@@ -140,7 +150,7 @@ $(lpm_slice_VIEWS)/lpm_slice.spef: $(lpm_slice_DIR)/6_final.odb
 	cp $(lpm_slice_DIR)/6_final.spef $@
 
 .PHONY: lpm_slice.views
-lpm_slice.views: $(addprefix $(lpm_slice_VIEWS)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
+lpm_slice.views: $(addprefix $(lpm_slice_VIEWS)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc _ss_clock.txt)
 
 # ROUTED IMAGE
 .PHONY: lpm_slice.route-image

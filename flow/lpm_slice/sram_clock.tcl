@@ -2,9 +2,11 @@
 # The SRAMs need 50 ps of hold at every corner, and their inputs come straight from registers.
 # The tree gives each SRAM a leaf buffer of its own at its channel mouth, balanced with the
 # registers. Each leaf then moves up the tree, one level at a time and timed after each move,
-# until its SRAM is clocked at least SRAM_CLOCK_LEAD ps ahead of the mean register arrival at
-# the fast corner, where hold is tightest. The early clock also gives the read path that much
-# more time. The tree has inverting levels, so a leaf only moves to a net of its input's sense.
+# until its SRAM is clocked SRAM_CLOCK_LEAD ps ahead of the mean register arrival at the fast
+# corner, where hold is tightest. A level is worth 20 to 35 ps there, so the leaf stays at the
+# level whose lead is nearest that aim, but never less than SRAM_CLOCK_LEAD_MIN ps. The early
+# clock also gives the read path that much more time. The tree has inverting levels, so a leaf
+# only moves to a net of its input's sense.
 
 # The transition that a rising clock edge causes at the pin, and its arrival midway between
 # early and late.
@@ -47,6 +49,7 @@ proc upper_net {net} {
 
 set block [ord::get_db_block]
 set lead $::env(SRAM_CLOCK_LEAD)
+set lead_min $::env(SRAM_CLOCK_LEAD_MIN)
 set mean [mean_clock_arrival lookup_clk fast]
 set slow_mean [mean_clock_arrival lookup_clk slow]
 estimate_parasitics -placement
@@ -62,8 +65,8 @@ foreach inst [$block getInsts] {
   }
   set input [[$leaf getInst] findITerm A]
   set sense [lindex [clock_edge [iterm_pin [net_driver [$input getNet]]] fast] 0]
-  set levels 0
   set arrival [lindex [clock_edge $pin fast] 1]
+  set places [list [list [$input getNet] $arrival]]
   while {$arrival - $mean > -$lead} {
     set upper [upper_net [$input getNet]]
     while {$upper ne "" && [net_driver $upper] ne ""
@@ -71,25 +74,33 @@ foreach inst [$block getInsts] {
       set upper [upper_net $upper]
     }
     if {$upper eq "" || [net_driver $upper] eq ""} break
-    set lower [$input getNet]
     $input disconnect
     $input connect $upper
     estimate_parasitics -placement
     set moved [lindex [clock_edge $pin fast] 1]
 
     # Far from the clock pin the wire up to a higher net can cost more than the level saves.
-    # The leaf then stays where it was, and hold repair covers the rest at the channel mouth.
-    if {$moved > $arrival - 1.0} {
-      $input disconnect
-      $input connect $lower
-      estimate_parasitics -placement
-      break
-    }
+    if {$moved > $arrival - 1.0} break
     set arrival $moved
-    incr levels
+    lappend places [list $upper $arrival]
+  }
+
+  # The level nearest the aim with at least the least lead, else the earliest one.
+  set chosen [lindex $places end]
+  foreach place $places {
+    set place_lead [expr {$mean - [lindex $place 1]}]
+    if {$place_lead >= $lead_min
+        && abs($place_lead - $lead) < abs($mean - [lindex $chosen 1] - $lead)} {
+      set chosen $place
+    }
+  }
+  if {[$input getNet] ne [lindex $chosen 0]} {
+    $input disconnect
+    $input connect [lindex $chosen 0]
+    estimate_parasitics -placement
   }
   puts [format "sram clock %-50s %d levels up, %+6.1f ps at fast and %+6.1f ps at slow from the mean" \
-    $name $levels [expr {[lindex [clock_edge $pin fast] 1] - $mean}] \
+    $name [lsearch -exact $places $chosen] [expr {[lindex [clock_edge $pin fast] 1] - $mean}] \
     [expr {[lindex [clock_edge $pin slow] 1] - $slow_mean}]]
 }
 
