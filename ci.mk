@@ -52,8 +52,8 @@ ci.early: ci.slice
 # and the target fails at the end if any did.
 SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.views signoff.kamsack_lpm \
   lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing four-state scan-shift \
-  design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share \
-  clock-gates clock-depth hold-buffers handoff
+  design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
+  clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares handoff
 
 .PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
 signoff:
@@ -75,6 +75,28 @@ signoff.kamsack_lpm: kamsack_lpm.views
 design.slvt: lpm_slice.views kamsack_lpm.views
 	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/3_place.def $(lpm_slice_DIR)/3_place.def:8
 	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/6_final.def $(lpm_slice_DIR)/6_final.def:8
+
+# BEFORE AND AFTER
+# The table of two releases, each read from a build that holds both levels' final layouts, their
+# sign-off reports, the clock depth and hold buffer reports and the flat timing reports. The
+# earlier release's build is named by BEFORE_BUILD; its parts may come from elsewhere.
+BEFORE_BUILD ?=
+BEFORE_SIGNOFF ?= $(BEFORE_BUILD)/signoff
+BEFORE_FLOW ?= $(BEFORE_BUILD)/flow
+BEFORE_CLOCKS ?= $(BEFORE_BUILD)/clocks
+RELEASE_NAMES ?= 'release 1.0' 'release 1.1'
+RELEASE_FORMAT ?= md
+
+.PHONY: release-table
+release-table:
+	@test -n "$(BEFORE_BUILD)" || { echo "release-table: set BEFORE_BUILD to the earlier release's build"; exit 1; }
+	$(PYTHON) scripts/release_table.py --names $(RELEASE_NAMES) --format $(RELEASE_FORMAT) \
+	  --before-slice-report $(BEFORE_SIGNOFF)/lpm_slice/report.json --before-top-report $(BEFORE_SIGNOFF)/kamsack_lpm/report.json \
+	  --before-slice-def $(BEFORE_FLOW)/lpm_slice/6_final.def --before-top-def $(BEFORE_FLOW)/kamsack_lpm/6_final.def \
+	  --before-clocks $(BEFORE_CLOCKS) --before-flat $(BEFORE_FLOW)/kamsack_lpm/flat \
+	  --after-slice-report $(BUILD)/signoff/lpm_slice/report.json --after-top-report $(BUILD)/signoff/kamsack_lpm/report.json \
+	  --after-slice-def $(lpm_slice_DIR)/6_final.def --after-top-def $(kamsack_lpm_DIR)/6_final.def \
+	  --after-clocks $(CLOCK_DEPTH_DIR) --after-flat $(kamsack_lpm_FLAT_DIR)
 
 # RELEASE BARS
 # The command's release run of each level, in folders of their own, on the layouts that the
