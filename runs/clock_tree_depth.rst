@@ -385,6 +385,287 @@ Not checked
 * Chains take their group from the worst path through their first buffer. A
   chain that feeds several endpoints counts once.
 * The top's hold buffers (about 1,300) were not sorted, and neither was the
-  fabric clock's tree.
+  fabric clock's tree. Both are sorted for the release 1.0 layouts in "Top hold
+  buffers and fabric tree" below.
 * The SRAMs have a typical view only, so their arrivals and hold times are
   estimates.
+
+Top hold buffers and fabric tree
+--------------------------------
+
+We sorted the top's hold buffers and its fabric clock tree, and measured the
+derate spread at the registers on both ends of the hops. Every figure in this
+section comes from the release 1.0 layouts (the build of commit d61ef11, with
+the final databases and SPEF of both levels and the slice's hand-off views), read
+in place through ``CLOCK_SLICE_DIR``, ``CLOCK_TOP_DIR`` and
+``CLOCK_SLICE_VIEWS``. We ran ``make hold-buffers``, ``make clock-depth`` and
+``make clock-depth-faults`` with ``THREADS=4``. No layout was changed.
+
+``make hold-buffers`` now has a top part (``hold-buffers-top``), which times
+the top alone in the flow's mode on the slice views, as the hold repair saw
+it, and writes ``build/clocks/hold_top_{ss,ff}.txt`` and
+``hold_top_spare.txt``. A pin of a slice counts like a port, from the mean
+arrival of its clock, so the slice side of a hop is not in the skew and spread
+columns. ``make clock-depth`` adds the fabric tree
+(``build/clocks/fabric_{ss,tt,ff}.txt``), a derate spread section in every
+report and the table ``build/clocks/hop_spread.txt``. The slice's hold buffer
+reports and spare counts came out identical to those of the release run, and
+the existing lines of the clock depth reports are unchanged.
+``make clock-depth-faults`` refused each new bad input: the top SPEF without
+``clknet_0_fabric_clk``, a register group and a hold group at ``u_slice9``, a
+hold buffer prefix that matches nothing on the top, and a report folder
+without the flat FF report.
+
+Hold buffers at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has 2,196 hold buffers in 1,298 chains (1,529 BUFx2 and 441 BUFx4 in
+RVT, 226 others). They sit in three groups only. The hops into ``u_slice0`` and
+from ``u_slice7``, the result registers and ports, the synchronizers and the
+fabric paths other than scan links have none. From
+``build/clocks/hold_top_ff.txt`` (means of the chains, slack the minimum,
+in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - chains
+     - buffers
+     - chain delay
+     - slack
+     - without
+     - data
+     - asked
+     - skew
+     - spread
+   * - key port inputs
+     - 243
+     - 1,063
+     - 68.3
+     - 18.3
+     - -27.8
+     - 45.2
+     - 73.0
+     - -3.4
+     - 19.5
+   * - slice to slice hops
+     - 8
+     - 13
+     - 33.4
+     - 53.5
+     - 54.2
+     - 10.2
+     - -44.0
+     - 0.0
+     - 0.0
+   * - scan shift
+     - 1,047
+     - 1,120
+     - 17.5
+     - 20.2
+     - 17.5
+     - 40.5
+     - 23.0
+     - 0.1
+     - 33.0
+
+* **Key port inputs** (48% of the buffers), nearly all on ``port_addr0`` and
+  ``port_addr1``. Hold asks 73 ps after the port's launch at FF, and 30 ps of
+  that is the extra hold that the flow's constraints give the key inputs. In
+  flat timing the slices' registers, 25 to 33 ps ahead of the top's at FF,
+  pull the mean about 30 ps earlier. Without their chains the inputs would
+  miss by 27.8 ps on average. The chains are long (4.4 buffers, up to 101 ps
+  at FF), and they keep 40.5 ps at FF on average (``hold_top_ff_chains.csv``),
+  about one buffer more than the margin needs.
+* **Scan shift** (51%), 766 buffers on ``lookup_clk`` links and 354 on
+  ``fabric_clk`` links, 284 of them into the write FIFO storage. 62% of the
+  buffered links have both flops on one leaf net, so hold asks only 23 ps at
+  FF against a 40.5 ps link. The links keep 17.5 ps on average without their
+  buffers, and each got about one buffer to reach the 25 ps margin.
+* **Slice to slice hops**, 13 buffers on the hop from ``u_slice5`` to
+  ``u_slice6`` (12 of them on ``in_key0``). The view's hold arc asks nothing of this wire,
+  and the hop keeps 37.6 ps or more without the buffers at both corners.
+
+Set against both corners (``build/clocks/hold_top_spare.txt``), these chains
+would keep a margin without their own delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - buffers
+     - spare at 25 ps
+     - spare at 15 ps
+     - spare at 5 ps
+   * - key port inputs
+     - 1,063
+     - 7
+     - 18
+     - 42
+   * - scan shift
+     - 1,120
+     - 23
+     - 858
+     - 1,042
+   * - slice to slice hops
+     - 13
+     - 13
+     - 13
+     - 13
+   * - all
+     - 2,196
+     - 43
+     - 889
+     - 1,097
+
+The top repairs hold three times. The flow logs of the release build give:
+
+::
+
+    place.log  [INFO RSZ-0046] Found 78 endpoints with hold violations.
+    place.log  [INFO RSZ-0032] Inserted 111 hold buffers.
+    cts.log    [INFO RSZ-0046] Found 1186 endpoints with hold violations.
+    cts.log    [INFO RSZ-0032] Inserted 1885 hold buffers.
+    grt.log    [INFO RSZ-0046] Found 207 endpoints with hold violations.
+    grt.log    [INFO RSZ-0032] Inserted 200 hold buffers.
+
+The buffers are numbered in three runs that match these counts. Read that way
+from the final netlist, the key inputs got 111, 901 and 51 buffers at the three
+stages, the scan links 971 after the tree and 149 after global routing, and the
+slice hop its 13 after the tree. The placement repair works with ideal clocks,
+and 108 of its 111 buffers are HB delay cells, which the top's dont-use list
+bars.
+
+Fabric tree
+~~~~~~~~~~~
+
+The fabric clock has 21 buffers in seven levels and no clock gate for its 475
+registers. The first five levels are one buffer each, the sixth has three
+and the seventh has the 13 leaf buffers that drive every register. From
+``build/clocks/fabric_{ss,tt,ff}.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival
+     - range
+     - buffers
+     - wire and pin driver
+     - derate spread
+   * - SS
+     - 213.8
+     - 211.3 to 214.7
+     - 151.3
+     - 62.5
+     - 31.5
+   * - TT
+     - 172.9
+     - 170.9 to 173.8
+     - 112.7
+     - 60.3
+     - 24.8
+   * - FF
+     - 152.1
+     - 150.4 to 153.0
+     - 91.8
+     - 60.3
+     - 21.2
+
+The registers lie within 3.4 ps of each other at SS. The AHB budgets count
+from the mean arrival, the crossings are bounded without clock latency, and no
+fabric path other than a scan link has a hold buffer, so the tree has nothing
+to give back in timing. A trunk without the five single buffers would shorten
+only the latency that the chip's tree must match at the AHB registers.
+
+Hop-end derate spread, before
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the "before" figures for the shallower slice tree. The same target
+(``make clock-depth`` with the three variables pointed at the new build) gives
+the figures after it. From ``build/clocks/hop_spread.txt`` (late minus early
+clock arrival in ps, as mean and range, with the flat rows taken over the eight
+copies):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers, release 1.0 (before)
+     - count
+     - SS
+     - FF
+   * - slice capture registers (``in_*``), slice alone
+     - 520
+     - 48.6 (42.8 to 52.7)
+     - 26.9 (23.6 to 29.2)
+   * - slice launch registers (``out_*``), slice alone
+     - 441
+     - 50.0 (44.6 to 52.2)
+     - 27.6 (25.2 to 29.0)
+   * - top registers launching into ``u_slice0``
+     - 441
+     - 65.6 (61.2 to 66.1)
+     - 39.6 (38.2 to 40.0)
+   * - top registers capturing from ``u_slice7``
+     - 74
+     - 61.6 (58.9 to 63.7)
+     - 38.2 (37.2 to 39.0)
+   * - slice capture registers, flat
+     - 4,153
+     - 68.3 (61.2 to 73.6)
+     - 40.1 (36.1 to 43.1)
+   * - slice launch registers, flat
+     - 3,161
+     - 69.7 (63.0 to 72.9)
+     - 40.9 (37.7 to 42.9)
+
+A hop's hold check takes half of the spread at each end, less the share of the
+path that both clocks have in common. Flat, the slice's hop registers see about
+20 ps more at SS and 13 ps more at FF than alone, which is the top's tree down
+to the slice pins. The top's own hop registers see about as much as the
+slices' registers do flat, because they sit behind the delay line that waits
+for the slice trees.
+The flat launch rows count 74 registers in ``u_slice7``, whose other outputs
+the egress does not read.
+
+What the figures justify for the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are proposals for the next top run. None was tried.
+
+* **Hold margin of 15 ps.** The 25 ps margin pays for about 835 buffers on
+  scan links (889 spare at 15 ps against 43 at 25 ps) and for little else.
+  The key inputs are held by their 30 ps for flat timing, not by the margin,
+  and the hop ends and result ports need no buffer. A scan link has both flops
+  in the top, so flat timing reads it much as the top does. The margin went
+  from 15 to 25 ps while the key inputs still missed flat hold, and the key
+  inputs then got their 30 ps (runs "hold margin 25 ps, scan port buffers,
+  slice's own views" and "result registers balanced, key hold repaired with
+  30 ps more" in "Clock tree and routing of the top"). The routed scan links
+  kept at least 20.2 ps against the 25 ps aimed at, so we expect about 10 ps
+  from a 15 ps margin. Flat hold at FF and the scan shift simulation must be
+  run again.
+* **Repair stage.** Repairing hold once after global routing with routed
+  parasitics would save only the 43 buffers that are spare at 25 ps (13 on
+  the ``u_slice5`` hop, 23 on scan links and 7 on key inputs). Unlike the
+  slice's, the top's chains from the repair after the tree are still needed
+  with routed wires, so the stage alone is not worth a run. If the slice moves
+  its repair, the top can follow, and the repair at placement with ideal
+  clocks (111 buffers, in cells that the dont-use list bars) then goes as
+  well. A finer repair could also take about one buffer off many key chains,
+  up to about 240 buffers, which these reports do not show chain by chain.
+* **Fabric tree.** Nothing to recover.
+
+Not checked
+~~~~~~~~~~~
+
+* The spare counts remove a chain's delay from its worst path and leave out
+  the load that the chain takes off its driver, so they are estimates.
+* The split by repair stage rests on the buffer numbers and was read once from
+  the netlist. It is not part of any make target.
+* The top's chains were timed in the top alone, on the slice views. We did not
+  time them flat, where the key inputs see the flat mean.
+* Why the placement repair used cells that the dont-use list bars was not
+  looked into.
+* Where the fabric tree's buffers are placed was not looked at.

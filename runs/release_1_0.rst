@@ -146,25 +146,45 @@ bench runs, the SLVT share, the floorplan checks of both levels, the top's drop
 share, the clock depth and hold buffer reports, and the hand-off set with its
 notch check. Their fault targets were not part of this run.
 
-At FF, 82 of the 7,220 functional hop paths use more than the slices' 40 ps
-output hold budget when the launching register's clock is read at its early
-arrival (up to 6.8 ps more). Read at the mean arrival, from which the budgets
-count, every instance keeps at least 12.8 ps inside it, and flat hold holds by
-at least 32.1 ps on every hop.
+At FF, 82 of the 7,220 functional hop paths and 90 of the 7,348 shift-mode
+hop paths use more than the slices' 40 ps output hold budget when the
+launching register's clock is read at its early arrival (up to 6.8 ps more in
+both modes). The flat timing logs at FF read::
+
+    fast_func.log:  hop ports: 7220 hop paths checked, 82 over a slice budget, 0 within the budgets but failing flat
+    fast_shift.log: hop ports: 7348 hop paths checked, 90 over a slice budget, 0 within the budgets but failing flat
+
+The hop table of the shift mode (``flat_timing/hops_fast_shift.txt``) has one
+more such path than the functional one on each of the eight hops that have
+any. Read at the mean arrival, from which the budgets count, every instance
+keeps at least 12.8 ps inside it in both modes, and flat hold holds by at
+least 32.1 ps on every hop.
 
 Outline probe
 -------------
 
-After the run we read the top's hand-off abstract into OpenROAD with the block
-placed at the origin and one inverter in a row inside the notch, once with the
-kit's technology LEF and once with a copy in which the ``OVERLAP`` layer is not
-commented out (``build/lead/probe``, not a make target):
+We read the release run's hand-off abstract of the top into OpenROAD with
+``make handoff.outline-probe`` (``scripts/outline_probe.tcl``,
+with ``OUTLINE_PROBE_LEF`` set to that abstract, output in ``build/probe``).
+The probe reads the kit's technology LEF, whose ``OVERLAP`` layer is commented
+out, and adds that layer to the database before it reads the abstract. It
+places the block at the origin of a die of its own size and one inverter in
+rows of the cell site, either in the notch or in the leg. An earlier probe of
+the same question read a copy of the kit's technology LEF with that line
+changed, which the project does not do. This one replaces it.
 
 ::
 
-    kit's technology LEF:  [WARNING ODB-0176] error: undefined layer (OVERLAP) referenced
-                           [ERROR DPL-0036] Detailed placement failed.
-    OVERLAP restored:      u_cell at 700002 100170, check_placement passes
+    OVERLAP added, inverter in the notch:  detailed_placement: done
+                                           check_placement: passed
+                                           u_cell at (682.560, 96.120) in the notch
+    OVERLAP added, inverter in the leg:    [ERROR DPL-0036] Detailed placement failed.
+    kit's layers only, notch:              [WARNING ODB-0176] error: undefined layer (OVERLAP) referenced
+                                           [ERROR DPL-0036] Detailed placement failed.
+
+The target fails unless the first case passes and the other two are refused.
+Given a copy of the abstract without its ``OVERLAP`` polygon, it refused the
+inverter in the notch (DPL-0036) and failed.
 
 Not checked in this run
 -----------------------

@@ -4,34 +4,34 @@ kamsack_lpm,bench_latency_min_cycles,108
 kamsack_lpm,bench_lookups_per_cycle,2
 kamsack_lpm,bench_traffic_end_ns,6776
 kamsack_lpm,bench_traffic_start_ns,4274
-kamsack_lpm,cell_area_um2,1594.05
+kamsack_lpm,cell_area_um2,1550.8
 kamsack_lpm,core_area_um2,361215
 kamsack_lpm,die_area_um2,363975
 kamsack_lpm,excepted_endpoints,892
 kamsack_lpm,exceptions,11
-kamsack_lpm,hold_slack_ns,0.018801
+kamsack_lpm,hold_slack_ns,0.014554
 kamsack_lpm,latency_spread_cycles,0
 kamsack_lpm,max_delays_ns,0.833
 kamsack_lpm,period_ns,0.8333
-kamsack_lpm,power_mw,506.206
-kamsack_lpm,setup_slack_ns,0.078114
-kamsack_lpm,synth_cells,6236
+kamsack_lpm,power_mw,507.228
+kamsack_lpm,setup_slack_ns,0.107072
+kamsack_lpm,synth_cells,6241
 kamsack_lpm,timed_endpoints,14891
-kamsack_lpm,wire_length_um,327527
+kamsack_lpm,wire_length_um,321877
 lpm_slice,bench_latency_max_cycles,108
 lpm_slice,bench_latency_min_cycles,108
 lpm_slice,bench_lookups_per_cycle,2
 lpm_slice,bench_traffic_end_ns,6776
 lpm_slice,bench_traffic_start_ns,4274
-lpm_slice,cell_area_um2,3834.23
+lpm_slice,cell_area_um2,3608.51
 lpm_slice,core_area_um2,27285.4
 lpm_slice,die_area_um2,27285.4
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,2
-lpm_slice,hold_slack_ns,0.00266
+lpm_slice,hold_slack_ns,0.010136
 lpm_slice,period_ns,0.8333
-lpm_slice,power_mw,62.451
-lpm_slice,setup_slack_ns,0.009483
+lpm_slice,power_mw,62.5851
+lpm_slice,setup_slack_ns,0.037987
 lpm_slice,synth_cells,17200
 lpm_slice,timed_endpoints,29492
-lpm_slice,wire_length_um,213984
+lpm_slice,wire_length_um,205938

@@ -175,6 +175,79 @@ The sum adds the worst point of each level, which need not lie in the same
 place, so it bounds the drop at any cell of a slice. Both rails keep within
 3%, and the top's share within its 2%.
 
+SRAM power of the specification
+-------------------------------
+
+The slices above draw their measured power, whose SRAM part comes from the
+macro's Liberty view. In the release run's slice sign-off that is 3.36 mW a
+macro, 53.8 mW of the slice's 62.3 mW, with 8.53 mW in the cells. The
+specification fixes 2.5 mW a macro, so the figures above are on the
+conservative side.
+
+The check now takes ``DROP_SRAM_MW``. Left unset, each slice draws the 62.5 mW
+of the configuration as before. Set to a figure, each slice draws its cells'
+power from the slice sign-off's ``power/instances.tsv`` plus its 16 SRAMs at
+that figure, and its via currents are scaled to the sum.
+``make kamsack_lpm.ir-share-spec`` runs it at 2.5 mW into
+``reports/ir_share_spec.txt``, and ``make signoff`` runs it after
+``kamsack_lpm.ir-share``.
+
+We ran both targets on the release run's layouts. The top's final DEF and
+database, the slice abstract, the slice drop currents and both power reports
+were copied from the release build into our build folder, and the two runs
+took 8.5 minutes side by side at 2 threads each. At the Liberty power the check
+repeated the release run's report to the last digit. At 2.5 mW it read::
+
+    VDD slices: 510 feed points, 8 slices at 48.53 mW (cells 8.53 mW and 16 SRAMs at 2.5 mW) on 57264 load points, worst drop 8.72 mV (1.245%) at (829.3200, 385.6800)
+    VDD cells: 510 feed points, 12146 top cells at 6.36 mW, worst drop 6.09 mV (0.870%) at (560.4660, 192.5100)
+    VSS slices: 510 feed points, 8 slices at 48.53 mW (cells 8.53 mW and 16 SRAMs at 2.5 mW) on 57080 load points, worst drop 8.07 mV (1.152%) at (140.5200, 382.2240)
+    VSS cells: 510 feed points, 12146 top cells at 6.36 mW, worst drop 4.55 mV (0.650%) at (522.5580, 420.6600)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, release layouts
+     - Liberty, 62.5 mW a slice
+     - 2.5 mW a SRAM, 48.53 mW a slice
+   * - VDD, worst slice point
+     - 1.603% (11.22 mV)
+     - 1.245% (8.72 mV)
+   * - VDD, worst top cell
+     - 0.927%
+     - 0.870%
+   * - VSS, worst slice point
+     - 1.484% (10.39 mV)
+     - 1.152% (8.07 mV)
+   * - VSS, worst top cell
+     - 0.764%
+     - 0.650%
+   * - sum with the slice drop, VDD and VSS
+     - 1.82%, 1.69%
+     - 1.46%, 1.36%
+
+The worst slice points do not move. The sums take the slice drop of the
+release run's slice sign-off (0.212% and 0.206%), which is at the Liberty
+power. That check reads the macros' power from Liberty, and its
+``power.macro_mw`` setting adds to it rather than replacing it, so no run gives
+the slice drop at 2.5 mW. The 0.21% is its upper bound, since a lower current
+into the same grid lowers the drop at every node.
+
+The via currents keep the shape that the slice drop analysis found at the
+Liberty power and are scaled as a whole. The SRAMs' part of each via's current
+is not taken out on its own.
+
+The setting was seen to fail on bad input. Given the top's power report, which
+holds no SRAM, the check stops with ``no fakeram_256x64 in
+build/signoff/kamsack_lpm/power/instances.tsv``. With ``DROP_SRAM_MW=25``
+(408.53 mW a slice) it fails::
+
+    TOP DROP FAILED: VDD drops 10.464% at the slices, over 2%; VDD drops 5.147% at the cells, over 2%; VSS drops 9.700% at the slices, over 2%; VSS drops 3.745% at the cells, over 2%
+
+``make kamsack_lpm.ir-share-fault``, which leaves the setting unset, still
+refuses both of its faults on the release layouts (16 minutes): the slices at
+seven times their power read 11.205% on VDD and 10.388% on VSS, and each
+strap's current at its midpoint 5.097% and 4.660%.
+
 Grid
 ----
 
@@ -208,8 +281,12 @@ hops run. With the share at 1.60% against 2% we propose no change to the grid.
 Not checked
 -----------
 
-* The new whole sign-off run of both levels. The figures here are from the
-  third top layout and the slice's run on the same slice GDS.
+* The check at 2.5 mW within a whole ``make signoff``. It was run on its own,
+  on copies of the release run's files.
+* The slice drop at 2.5 mW a SRAM, for the reason above.
+* The new whole sign-off run of both levels. The figures here before the
+  section on the SRAM power of the specification are from the third top layout
+  and the slice's run on the same slice GDS.
 * Current density in the grid, which the check does not judge.
 * The layer decomposition and the effect of the M8 and M9 value were run in the
   router's analysis only, whose figures lie within 0.07 points of OpenROAD's
