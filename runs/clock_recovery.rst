@@ -186,6 +186,66 @@ both modes (setup +27.3 ps at SS, hold +10.6 ps at FF), with no hop path within
 its budgets failing flat. Read at their early arrival, 96 hop paths in each
 mode fall up to 6.0 ps short of the output hold budget at FF.
 
+Fewer levels and SRAM leads, tried again
+----------------------------------------
+
+With the release layouts fixed, we tried twice more to meet the two means
+of the task that the release missed: a slice tree that reaches its leaf
+buffers in about five levels, and SRAM leads near 30 ps at FF. Both trials ran
+in a scratch clone of the release flow with its own build folder, at 8
+threads, on the same placement of the slice, and went through to the routed
+database and the slice's timing view. Neither was kept, and the flow is that of
+the release.
+
+The first trial gave the tree builder settings that a scratch session on the
+placed slice had picked among fourteen: the subtrees behind the gates from
+BUFx16f, BUFx12f and BUFx10 (RVT) in clusters of 40 registers, and the trunk
+rebuilt from BUFx24, BUFx16f and BUFx12f (SLVT) with up to 16 loads a cluster
+and 150 um between cells. On placement estimates the registers then came in at
+185.3 ps at SS, against 213.8 ps with the release settings, behind 5.5 buffers
+against 7.5. Routed, they came in later, not earlier. From ``make clock-depth``
+on the two routed slices at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice tree
+     - mean register arrival
+     - buffers
+     - buffer delay
+     - wire delay
+     - hold buffers
+   * - release settings
+     - 205.8 ps
+     - 7.5
+     - 150.9 ps
+     - 29.0 ps
+     - 1,672
+   * - fewer, stronger levels
+     - 229.4 ps
+     - 5.6
+     - 141.8 ps
+     - 60.6 ps
+     - 2,324
+
+The shallower trunk saves 9 ps in its cells and loses 32 ps in its wires: its
+nets run up to 150 um with up to 16 loads, and routed they are much slower
+than the M5 estimate that the tree builder and repair see. In the same scratch
+session, taking out the middle split of the estimated shallow trunk by hand
+(4.5 buffers a register) left the mean at 184.7 to 185.7 ps, and taking out
+the repeater behind the clock pin as well made it 190.5 ps. A level costs
+about 20 ps of cell delay here, but each level also divides the wire, so fewer
+levels do not give a shorter insertion delay on this die.
+
+The second trial kept the release tree and changed only the SRAM leaves: each
+leaf was tried on every net of the ungated trunk within 150 um and then sized
+among BUFx4f, BUFx6f, BUFx8 and BUFx12f in three Vt flavours, timed on
+estimates after each change. The estimated leads at FF were 23.0 to 31.0 ps.
+Routed, they were 25.4 to 49.6 ps (release: 22.8 to 46.3 ps), and the slice's
+mean register arrival rose from 197.0 to 208.9 ps in its timing view, since
+the leaf wires now load the upper trunk. With a reach of 60 um, six SRAMs
+found no net that gave them even the least lead of 20 ps on estimates.
+
 Spare cells
 -----------
 
@@ -197,8 +257,9 @@ cells"). No sign-off check refused them.
 Not checked
 -----------
 
-* The estimates of the first trunk comparison come from a scratch session on
-  one placement, not from the flow.
+* The estimates of the first trunk comparison, and of the fourteen settings and
+  the two hand edits of the first trial above, come from scratch sessions on
+  one placement, not from the flow. The scratch scripts are not kept.
 * The hold round after routing was run with a raised margin on one layout only.
 * The balance of the top's two clock sides is set at SS. At FF it follows from
   the ratio of the delays, which we read from the flat clock report only.
