@@ -246,6 +246,17 @@ mean register arrival rose from 197.0 to 208.9 ps in its timing view, since
 the leaf wires now load the upper trunk. With a reach of 60 um, six SRAMs
 found no net that gave them even the least lead of 20 ps on estimates.
 
+Both trials also ran the hold round on their routed databases for real. In the
+first, 167 endpoints were under 3 ps (worst -4.55 ps at slow and -3.08 ps at
+fast); the round inserted 573 hold buffers and routed 977 nets again, and left
+none under 3 ps (17.61 and 4.97 ps). We did not keep that trial's router
+report. In the second, one endpoint (``out_rst_n``) was at 2.70 ps at fast; the
+round routed 206 nets again, left it at 10.81 ps, and the router reported no
+violation::
+
+    routed hold before the round: 32.06 ps at slow, 2.70 ps at fast, 1 endpoints under 3 ps
+    round: 206 nets routed again; hold after it: 32.06 ps at slow, 10.81 ps at fast, 0 endpoints under 3 ps
+
 Spare cells
 -----------
 
@@ -260,7 +271,9 @@ Not checked
 * The estimates of the first trunk comparison, and of the fourteen settings and
   the two hand edits of the first trial above, come from scratch sessions on
   one placement, not from the flow. The scratch scripts are not kept.
-* The hold round after routing was run with a raised margin on one layout only.
+* The hold round after routing was run with a raised margin on one layout, and
+  at its own margin on the two trial layouts above; the release layouts needed
+  no round.
 * The balance of the top's two clock sides is set at SS. At FF it follows from
   the ratio of the delays, which we read from the flat clock report only.
 * The SRAMs have a typical view only, so their arrivals and hold times are

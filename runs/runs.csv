@@ -37,3 +37,17 @@ release 1.0 at d61ef11,kamsack_lpm,sign-off (FAIL: record; OPEN: ir),78.1,0.0,18
 top sign-off repeated on the release layouts with the renewed record,kamsack_lpm,sign-off (OPEN: ir),78.1,0.0,18.8,0 (global route),0 (router and deck),361215 core (61% utilization),release_1_0.rst
 both levels from a clean checkout at 962dd0c,lpm_slice,sign-off (PASS),9.5,0.0,2.7,0 (global route),0,27285 core (cells 3837.6),release_1_0.rst
 both levels from a clean checkout at 962dd0c,kamsack_lpm,sign-off (OPEN: ir),78.1,0.0,18.8,0 (global route),0 (router and deck),361215 core (61% utilization),release_1_0.rst
+slice with spare cells,lpm_slice,sign-off (FAIL: electrical port_buffers scan_in[1]; record wire length),7.8,0.0,5.0,0 (global route),0,27285 core (cells 3844.8),spare_cells.rst
+top with spare cells on the new slice views,kamsack_lpm,"sign-off slack, clocks, electrical, structure, layout (OPEN: ir)",72.2,0.0,20.8,14 (global route),not run,361215 core (61% utilization),spare_cells.rst
+1.1 layouts recorded before the release (earlier session; its commits were lost),lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_1.rst
+1.1 layouts recorded before the release (earlier session; its commits were lost),kamsack_lpm,"sign-off without drc (OPEN: ir)",107.1,0.0,14.6,2 (global route),not run,361215 core (60.9% utilization),release_1_1.rst
+first release 1.1 run from a clean checkout (earlier session; its commit was lost),lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_1.rst
+first release 1.1 run from a clean checkout (earlier session; its commit was lost),kamsack_lpm,sign-off (OPEN: ir),107.1,0.0,14.6,2 (global route),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_1.rst
+release 1.0 rebuilt at d61ef11 for the before-and-after table,lpm_slice,"sign-off placement, power, slack, clocks",9.5,0.0,2.7,not read,not run,27285 core (55.4% utilization),release_1_1.rst
+release 1.0 rebuilt at d61ef11 for the before-and-after table,kamsack_lpm,"sign-off placement, power, slack, clocks",78.1,0.0,18.8,not read,not run,361215 core (61.0% utilization),release_1_1.rst
+slice trial with RVT clock buffers (view arrival 263.2 ps at SS),lpm_slice,views,,,,not read,not run,,release_1_1.rst
+slice trial with LVT clock buffers (view arrival 214.4 ps at SS),lpm_slice,"views, sign-off power (62.47 mW, clock 2.59 mW)",,,,not read,not run,,release_1_1.rst
+slice trial with a trunk of fewer stronger levels (view arrival 218.9 ps at SS; not kept),lpm_slice,"views, clock depth",,,,not read,not run,,clock_recovery.rst
+slice trial with SRAM leaves on any trunk net and sized (view arrival 208.9 ps at SS; not kept),lpm_slice,"views, clock depth",,,,not read,not run,,clock_recovery.rst
+release 1.1 from a clean checkout at 51b2a6d,lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_1.rst
+release 1.1 from a clean checkout at 51b2a6d,kamsack_lpm,sign-off (OPEN: ir),107.1,0.0,14.6,2 (global route),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_1.rst
