@@ -103,8 +103,10 @@ Plan review
        grids were split for.
      - medium
      - Both grids are sized for the Liberty figure, which covers 2.5 mW.
-     - slice sign-off drop 0.21% (release run). The project drop check of
-       the top (``make kamsack_lpm.ir-share``) reads 1.60% against 2%, while
+     - slice sign-off drop 0.21% (release run), at the Liberty power. The
+       project drop check of the top (``make kamsack_lpm.ir-share``) reads
+       1.60% against 2%, and 1.25% at 2.5 mW a SRAM
+       (``make kamsack_lpm.ir-share-spec`` on the release layouts), while
        the sign-off drop check of the top stays *open* on two ``tool:`` rows.
 
 Cases found on the specification

@@ -271,70 +271,162 @@ each chain runs west to east through its band in 8 um columns that go
 alternately down and up. Chain k starts at ``scan_in[k]`` and ends at
 ``scan_out[k]``.
 
+Once the clock tree stands, the chains are ordered again by clock leaf
+(``flow/scan_order.tcl``). A link between flip-flops on two leaf nets shares no
+clock path below their branch point, so it takes the derate spread of both
+clock paths in full and needs hold buffers. The flip-flops are grouped by clock
+gate and leaf net and shared out again among the chains in whole gate groups,
+from north to south as the bands ran. Each chain keeps its length and is toured
+from its scan input gate by gate, leaf by leaf and flip-flop by flip-flop. The
+buffers that repair had put on the old links are removed. In release 1.1 the
+eight chains cross 288 leaf nets, 43 of them between clock gates.
+
+Sign-off wants a buffer right behind every input port. Before the chains were
+ordered, the hold buffers on the first link served as that buffer for the scan
+inputs, so the order step now puts a BUFx2 on every scan input that has none
+(all eight in release 1.1).
+
 SDFH has only a QN output, so each link of a chain inverts. A chain of odd length
 passes an inverter before its scan output, so that no chain inverts from input to
-output. The RTL ties the scan outputs low and the top passes them to its own
-ports, which must be low in functional mode, so every chain leaves the slice
-through an AND with ``scan_en`` and a port buffer. The slice has no synchronizer,
-so no chain can end on one.
+output. Where repair has merged that inverter with a functional one, the order
+step puts a new inverter in front of the chain's end gate. The RTL ties the scan
+outputs low and the top passes them to its own ports, which must be low in
+functional mode, so every chain leaves the slice through an AND with
+``scan_en`` and a port buffer. The slice has no synchronizer, so no chain can
+end on one.
 
 Clock tree
 ----------
 
 The tree is built from the ``lookup_clk`` pin at the centre of the north edge,
 with its wires priced as M5, the layer it runs on with M4. It is judged at both
-corners, and timing is repaired at both after the tree, with 10 ps of setup and
-5 ps of hold margin. The hop budgets count from the mean clock arrival at the
-registers, which exists only once the tree is built, so the constraints are read
-again before that repair.
+corners. The hop budgets count from the mean clock arrival at the registers,
+which exists only once the tree is built, so the constraints are read again
+before any repair.
+
+The tree builder's first pass joins the 40 loads above the clock gates in twos,
+five levels deep, because it judges the whole tree deep. The trunk above the
+gates is therefore built a second time on the clock net alone, with the gated
+subtrees standing (``flow/lpm_slice/cts_repair.tcl``). In release 1.1 that took
+the latency at SS, as estimated at the tree, from 275 to 314 ps down to 203 to
+240 ps, with 37 ps of skew. That call names no buffers, and the tree builder
+takes SLVT ones: every clock buffer of the slice is SLVT, 319 of them BUFx12f.
+Most of the cut comes from that. Given the RVT buffers of release 1.0 instead,
+the second pass ended at 285 to 312 ps, and the routed mean register arrival of
+the slice's view was 263.2 ps at SS against 197.0 ps (run record "Release 1.1
+sign-off run", Targets).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1
    * - sinks (flip-flops, clock gates and SRAMs)
      - 6,553
    * - clock buffers
-     - 323, in 7 to 9 levels (release run)
-   * - latency at SS, estimated at the tree
-     - 289 to 327 ps, 38 ps of skew
+     - 378, all SLVT, registers 8 or 9 levels deep (7.5 buffers on average)
    * - mean register latency, routed (SS, TT, FF)
-     - 284, 207 and 163 ps (release run)
-   * - port registers, routed, farthest from the mean
-     - 28 ps
+     - 206, 158 and 133 ps
+   * - port registers, routed, farthest from the mean (SS, TT, FF)
+     - 15.8, 17.5 and 18.4 ps
+   * - SRAM clock pins, routed, ahead of the mean (FF, SS)
+     - 23 to 46 ps, 31 to 83 ps
 
 Two parts of the tree are set after it is built.
 
 * **SRAM clocks.** An SRAM input needs 50 ps of hold, and its address and write
   data come straight from registers, so the SRAMs are clocked early. Each SRAM
   has a separate leaf buffer at its channel mouth. That buffer moves up the
-  tree one level at a time, timed after each move, until its SRAM is clocked at
-  least 20 ps ahead of the mean register arrival at FF, where hold is tightest.
+  tree one level at a time, timed after each move. A level is worth 20 to 35 ps
+  at FF, where hold is tightest, so the leaf stays at the level whose lead over
+  the mean register arrival at FF is nearest 30 ps, and never less than 20 ps.
   A level that gains nothing, as far from the clock pin the wire up to a higher
-  net can, is taken back, and hold repair covers the rest at the channel mouth.
-  On the routed slice the SRAMs are clocked 13 to 53 ps ahead of the mean at FF
-  and 2 to 93 ps at SS. The early clock also gives the read path that time.
-  A leaf that moves up can leave the buffers that fed it without a load, and
-  those are removed (22 in the release run).
+  net can, ends the climb, and hold repair covers the rest at the channel
+  mouth. The early clock also gives the read path that time. A leaf that moves
+  up can leave the buffers that fed it without a load, and those are removed
+  (10 in release 1.1).
 * **Port clock gates.** The level-0 issue gates and the issue write gates take
   their enables straight from the hop input ports. A gate's clock pin runs ahead
-  of the mean by its whole gated subtree, about 150 ps at SS, so the 250 ps of
-  the hop budget shrink by that much for the gating check. A gate whose check
-  still misses the 10 ps setup margin after setup repair gets a buffer in front
-  of its clock pin, which moves the gate and its registers about 15 ps later.
-  The buffer stays only if those registers are then within 20 ps of the mean at
-  both corners. Clock gates are open to sizing, but the DC gates are barred,
-  because their enable setup is about twice that of the others.
+  of the mean by its whole gated subtree, the gate and one or two buffer levels,
+  so the 250 ps of the hop budget shrink by that much for the gating check. A
+  gate whose check still misses the 10 ps setup margin after setup repair gets
+  a buffer in front of its clock pin, which moves the gate and its registers
+  about 15 ps later. The buffer stays only if those registers are then within
+  20 ps of the mean at both corners (no gate needed one in release 1.1). Clock
+  gates are open to sizing, but the DC gates are barred, because their enable
+  setup is about twice that of the others.
 
 The capture and launch registers must be clocked within 5% of the period
 (41.7 ps) of the mean at every corner, since the top's hop budgets count from it.
 
-Hold repair adds about 4,900 buffers (4,857 in the release run), which bring the
-utilization from 53.6% after placement to 55.4%. Most sit between the links of
-the scan chains and on the hop input and output paths, and the run record
-"Clock insertion delay and hold buffers" sorts them by endpoint group. The 40 ps of hold that each end of a hop keeps is counted
-from the mean, and the 5% derates on each side of a 300 ps tree take most of it.
+Hold repair
+-----------
+
+The repair after the tree fixes setup only, with 10 ps of margin. Its moves can
+still bring a few endpoints under the hold margin, and it pads those (35 buffers
+on 18 endpoints in release 1.1). Hold is repaired after global routing, where
+the wires are known, with 5 ps of margin at SS and FF. In release 1.0 hold was
+repaired after the tree on placement estimates, which put in three quarters of
+the hold buffers, and half of those were not needed once routed.
+
+After detailed routing the routed database is timed again on extracted wires
+at both corners (``flow/eco_hold.tcl``). Where an endpoint keeps less than
+3 ps of hold, one repair round runs with the standing cells locked, and the
+changed nets are routed again incrementally. In release 1.1 the routed slice
+kept 22.1 ps at SS and 8.8 ps at FF, so no round ran. In a trial build with RVT
+clock buffers the round ran: 52 endpoints were under 3 ps, and after it none,
+with 13.4 ps at SS and 10.5 ps at FF (run record "Release 1.1 sign-off run").
+
+Hold buffers by endpoint group at FF, from the hold buffer report
+(``make hold-buffers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - release 1.1
+   * - hop inputs
+     - 629
+     - 204
+   * - hop outputs
+     - 512
+     - 669
+   * - scan shift
+     - 1,793
+     - 17
+   * - SRAM inputs
+     - 187
+     - 14
+   * - record registers
+     - 1,200
+     - 681
+   * - others
+     - 536
+     - 87
+   * - all
+     - 4,857
+     - 1,672
+
+Both columns come from the same report, run on the release 1.1 layouts and on
+a rebuild of release 1.0.
+
+With the hold buffers the utilization is 54.6% after routing. The repair still
+inserts more than sign-off needs. Of the 1,672 buffers, 988 sit on chains whose
+worst path would keep 5 ps at both corners without them. The 40 ps of hold that each end of a hop
+keeps is counted from the mean, and the 5% derates on each side of a 200 ps tree
+take most of it.
+
+Spare cells
+-----------
+
+A set of tied-off spare cells is placed after global placement in each region of
+a grid of 6 columns by 5 rows over the core (``flow/spare_cells.tcl``), at the
+free spot nearest the region's centre that lies on rows and is clear of macros,
+placement blockages and the port register strips. Rows are cut around the SRAMs
+and in the channels, so no set lands there. Six sets sit in the south band,
+eighteen in the middle band in three rows and six in the north band. The
+integration note gives the set, its ties and how a metal-only fix uses it.
 
 Routing
 -------
@@ -360,9 +452,9 @@ in rows cut by the SRAM rows.
    * - global route, gcell edges over the reserve
      - 1, by one track, in the middle band
    * - signal wire (M2, M3, M4, M5)
-     - 214 mm (39, 53, 62, 59 mm)
+     - 206 mm (38, 53, 57, 58 mm)
    * - vias
-     - 203,795
+     - 185,140
    * - router violations
      - 0
 
@@ -396,12 +488,17 @@ Views
      - extracted parasitics
    * - ``lpm_slice.sdc``
      - the slice constraints
+   * - ``lpm_slice_ss_clock.txt``
+     - mean register clock arrival at SS, which the top's clock tree balances
+       against
 
 Each timing view is written in a session that loads its corner alone, since with
 several corners loaded every view takes the slow corner's clock-to-output. The
 views are written from the constraints without the input driver, which the model
-would otherwise count into every arc. They are views of this layout, so they are
-not committed.
+would otherwise count into every arc. The mean register arrival is read in the
+same session as the SS view, so it too has no input driver (196.7 ps in release
+1.1, against the 205.6 ps of the clock depth report). The views belong to this
+layout, so they are not committed.
 
 Checks
 ------

@@ -239,12 +239,14 @@ stay in the pending list with a reason that starts with ``tool:``.
 
 ``make kamsack_lpm.ir-share`` stands in for the top share. It runs the same
 grid analysis on the final layout with the bumps as sources, draws the current
-of each slice at its via points, scaled to 62.5 mW (62.3 mW measured in the release run), and the
-top's cells at their measured power, with M8 and M9 at the check's 0.401 ohm a
+of each slice at its via points, scaled to 62.5 mW (62.3 mW measured in the
+release 1.0 run), and the top's cells at their measured power, with M8 and M9 at the check's 0.401 ohm a
 square. With the slices drawn as the sign-off check draws them, it reproduces the
 sign-off figures within 0.01 points. ``make kamsack_lpm.ir-share-fault`` gives it the
 slices at seven times their power, and each strap's current at its midpoint,
-which it must refuse. The README has the figures of the release run.
+which it must refuse. ``make kamsack_lpm.ir-share-spec`` runs the same check
+with each slice's SRAMs at the specification's 2.5 mW a macro in place of
+their Liberty power (``DROP_SRAM_MW``). The README has the figures of both.
 
 Clock
 -----
@@ -254,14 +256,45 @@ is close to the middle of the slices' clock pins, which lie along the spine at
 the centres of the slices' north edges from x 93 to 760 um. The farthest, on
 ``u_slice2`` and ``u_slice3``, are 430 and 470 um away.
 
-The clock tree stage balances the top registers against the slice
-registers. The slice's timing views give its insertion delay (about 285 ps at
-SS and 165 ps at FF from its clock pin to its registers in the release run), and the tree builder
-brings the slice clock pins in that much before the top's registers. Every hop
-is then timed between registers clocked alike, the hops into ``u_slice0`` and
-out of ``u_slice7`` included. The tree uses SLVT buffers (BUFx16f at the root,
-BUFx12f to BUFx4f below) within a skew limit of 25 ps, with its wires priced
-at M5.
+The tree is first built as one, from SLVT buffers (BUFx16f at the root, BUFx12f
+to BUFx4f below) within a skew limit of 25 ps, with its wires priced at M5. It
+then gets two sides, both fed from the clock port
+(``flow/kamsack_lpm/clock_branches.tcl``, with its settings in
+``flow/kamsack_lpm/config.mk``):
+
+* The top's registers hang on a trunk that is built again with the same cells
+  and no skew limit, with the slice clock pins taken off the net and the gated
+  subtrees standing.
+* The eight slice clock pins get a branch of their own from a BUFx16f at the
+  clock port. The farthest pins are 470 um away, so the branch takes the
+  strongest buffers (BUFx24, BUFx16f and BUFx12f) with up to 150 um between
+  them, and it is bounded to 10 ps of skew. Without the bound the tree builder
+  skews the slices along the chain in favour of the hop paths, which the hop
+  budgets do not allow, since they count from the mean arrival.
+
+Delay cells (BUFx8) then go in one at a time in front of whichever side is
+early, until the slices' mean register arrival leads the top's by 15 ps, within
+10 ps, at SS on placement estimates. The slices' mean is the arrival at their
+clock pins plus the mean register arrival that the slice view reports
+(``lpm_slice_ss_clock.txt``, 197.0 ps in release 1.1). In release 1.1 the
+top's registers came 172 ps before the slices' once the two sides stood, and
+nine delay cells went in front of the trunk. Every hop is then timed between registers
+clocked nearly alike, the hops into ``u_slice0`` and out of ``u_slice7``
+included. The balance is set at SS only, and at FF it follows from the ratio of
+the delays on the two sides.
+
+The repair after the tree fixes setup only, with 10 ps of margin. Hold is
+repaired after global routing with 15 ps of margin, and after detailed routing
+the routed database gets the same hold round as the slice (see the slice
+floorplan note, Hold repair). In release 1.0 the margin was 25 ps, and half of
+the top's hold buffers sat on scan links. The key inputs keep 30 ps of extra
+hold in the flow's constraints, which the repairs after placement and after the
+tree pad: the repair after the tree is run for setup, but it also pads the
+endpoints that lie under the hold margin, 229 of them with 575 buffers in
+release 1.1. The hold buffer report counts 913 hold buffers at the top (2,196 in
+release 1.0), 739 of them on the key inputs. The repair after placement
+inserted 86 and the repair after global routing 254. The routed top kept
+42.4 ps of hold at SS and 11.0 ps at FF, so no routed round ran.
 
 Every register on a port path, the result registers included, must lie within
 the sign-off limit of the mean arrival at the top registers, 5% of the period or
@@ -277,17 +310,17 @@ registers, as the locked sign-off limits count them, which assumes that the
 parser and the next stage are clocked at our insertion delay. The result
 registers therefore stay on the balanced tree. Counted from the clock pin, the
 results would have 833 - 25 - 415 = 393 ps for the clock, the flop and the
-output path, and the slices' insertion alone takes most of that. The run record
-"Clock tree and routing of the top" has the trial with an early branch for the
-result registers, which met that reading but broke hold at the result outputs
-against the mean, and the figures of the final tree.
+output path, and the clock of the result registers alone takes 393 to 401 ps of
+that at SS. The run record "Clock tree and routing of the top" has the trial
+with an early branch for the result registers, which met that reading but broke
+hold at the result outputs against the mean.
 
 The fabric clock has a separate tree with the same buffers.
 
-The figures below are from the release run (``make kamsack_lpm.port-skew`` and
-``make clock-depth``), on the slice hand-off views, with extracted parasitics,
-and take the clock of each register midway between its early and late
-arrival. The slice registers are read in flat timing.
+The figures below are from release 1.1 (``make clock-depth``), on the slice
+hand-off views, with extracted parasitics, and take the clock of each register
+midway between its early and late arrival. The slice clock pins and registers
+are read in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -296,23 +329,27 @@ arrival. The slice registers are read in flat timing.
      - SS (ps)
      - FF (ps)
    * - the top's, ``lookup_clk``, mean
-     - 469.6
-     - 301.6
-   * - port registers off that mean
-     - -11.0 to +7.1
-     - -6.6 to +3.7
+     - 403.6
+     - 254.2
+   * - key port registers
+     - 395.5 to 420.7
+     - 248.5 to 264.0
    * - result registers
-     - 458.6 to 464.7
-     - 301.1 to 305.3
+     - 392.9 to 400.6
+     - 251.1 to 259.2
+   * - slice clock pins
+     - 166.8 to 174.3
+     - 115.1 to 124.4
    * - the slices', mean of each copy
-     - 443.1 to 456.6
-     - 268.7 to 276.9
+     - 368.9 to 378.1
+     - 248.2 to 256.5
    * - the top's, ``fabric_clk``, mean
-     - 213.8
-     - 152.1
+     - 206.6
+     - 146.4
 
-The tree builder takes the insertion of a slice from the clock tree arcs of
-its view, and the slice mean comes 13 to 33 ps ahead of the top mean. The hops
+The top's mean came at 469.6 ps at SS in release 1.0, when one tree served both
+the slices and the registers. At SS the slices' mean now comes 25.5 to 34.7 ps
+ahead of the top's, and at FF between 6.0 ps ahead and 2.3 ps behind it. The hops
 have room for that, as the hop table of the flat timing shows.
 
 Ports
@@ -347,6 +384,12 @@ odd length ends in an inverter, so no chain inverts from ``scan_in`` to
 ``scan_out`` passes an AND gate with ``test_mode`` in front of its port buffer,
 so that the outputs stay low in functional mode as the interface note says. The
 RTL's clock gates take ``scan_en`` as their test enable.
+
+Once the clock tree stands, chains 8 and 9 are ordered again by clock gate and
+leaf net, as the slice chains are (see the slice floorplan note, Scan). In
+release 1.1 chain 8 crosses 74 leaf nets, 9 of them between clock gates, and
+chain 9 crosses 11. The top then has 10 hold buffers on scan links, against
+1,120 in release 1.0.
 
 Each slice holds its scan outputs low outside shift mode, and its timing
 views, written in the functional mode, give ``scan_out`` no arc. The top's layout
@@ -404,6 +447,16 @@ Placement now repairs at SS and FF together, as every later stage does, with
 each corner's view of the slice.
 
 The picture of the placed top is written by ``make kamsack_lpm.image``.
+
+After global placement a set of tied-off spare cells goes into each region of a
+grid of 8 columns by 3 rows over the core (``flow/spare_cells.tcl``), at the
+free spot nearest the region's centre that lies on rows and is clear of the
+slices, the blockages and the notch. The channels between slices have no rows,
+and the soft blockage at the west end of the spine keeps the sets off the
+repeater sites. Sets stand along the spine, along the north edge above the
+upper row, along the south edge below the lower row, in the end margins and
+beside the notch. The three regions over the notch have no free spot and hold
+none. The integration note gives the set and how a metal-only fix uses it.
 
 Routing
 -------

@@ -9,9 +9,10 @@ feeds its M9 supply straps from the bumps, clocks it as this note says and
 connects its ports. The ports and registers are in the interface note, and the
 floorplans in the slice and top floorplan notes.
 
-The figures below are from the release run (run record "Release 1.0 sign-off
-run"). A figure whose path passes through an SRAM rests on the typical-only
-timing view of the macro with a 10% derate and is an estimate.
+The figures below are from the release 1.1 sign-off run (run record "Release
+1.1 sign-off run") unless they name another run. A figure whose path passes
+through an SRAM rests on the typical-only timing view of the macro with a 10%
+derate and is an estimate.
 
 Outline
 -------
@@ -29,17 +30,21 @@ blocks the notch on all layers. The hand-off views give the L instead:
 * The GDS draws the L on the kit's boundary layer (100/0) and as the die area
   (235/0), and has no placement-blockage marker over the notch.
 
-A placement tool sees the L only where its technology LEF defines the
+A placement tool sees the L only where its technology defines the
 ``OVERLAP`` layer, and the kit's technology LEF has that layer commented out.
-We tried both with OpenROAD on the release run's abstract, with the block at
-the origin and one inverter in a row in the notch (run record "Release 1.0
-sign-off run", Outline probe). With the kit's technology LEF, OpenROAD warns
-(ODB-0176), drops the polygon, and its detailed placer refuses the inverter
-(DPL-0036). With the layer restored in a copy of the technology LEF, the
-inverter is placed in the notch and the placement check passes. We did not try
-a router on the notch. ``make handoff`` checks that no GDS shape or label and no LEF pin
-or obstruction of ours lies in the notch and that both boundaries are the L,
-and ``make handoff.notch-faults`` must see five planted faults refused.
+``make handoff.outline-probe`` reads the abstract into OpenROAD with the block
+at the origin and one inverter in a row of the notch, and we ran it on the
+abstracts of both release runs, with the same outcome (run records "Release
+1.0 sign-off run" and "Release 1.1 sign-off run", Outline probe).
+With the kit's technology LEF alone, OpenROAD warns (ODB-0176), drops the
+polygon, and its detailed placer refuses the inverter (DPL-0036). With the
+``OVERLAP`` layer added to the database before the abstract is read, the
+inverter is placed in the notch and the placement check passes, while an
+inverter in the leg is still refused. No kit file needs to be changed for
+this. We did not try a router on the notch. ``make handoff`` checks that no
+GDS shape or label and no LEF pin or obstruction of ours lies in the notch and
+that both boundaries are the L, and ``make handoff.notch-faults`` must see five
+planted faults refused.
 
 The eight slices inside are placed as the top floorplan note gives, the lower
 row mirrored about the y axis (MY) and the upper row about the x axis (MX).
@@ -52,8 +57,7 @@ shift mode both run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The port budgets of the specification (keys 330 ps in, results 415 ps out,
 AHB-Lite 1.0 ns) count from the mean clock arrival at our port registers, not
-from the clock pins. The top registers are balanced against the slice trees,
-and the lookup clock reaches them well after the pin:
+from the clock pins. The lookup clock reaches them well after the pin:
 
 .. list-table::
    :header-rows: 1
@@ -62,43 +66,56 @@ and the lookup clock reaches them well after the pin:
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - the top's ``lookup_clk`` port registers, mean
-     - 473
-     - 364
-     - 305
-   * - the top's ``fabric_clk`` port registers, mean
-     - 220
-     - 178
-     - 157
+   * - the top's ``lookup_clk`` registers, mean
+     - 404
+     - 306
+     - 254
+   * - the top's key port registers
+     - 396 to 421
+     - 300 to 318
+     - 249 to 264
+   * - the top's result registers
+     - 393 to 401
+     - 301 to 307
+     - 251 to 259
+   * - the top's ``fabric_clk`` registers, mean
+     - 207
+     - 167
+     - 146
    * - the slices' registers, mean of each copy (flat)
-     - 443 to 457
-     - 331 to 341
-     - 269 to 277
+     - 369 to 378
+     - 289 to 298
+     - 248 to 257
 
-The port-register figures are sign-off's, and the slices' come from the flat
-clock depth report (``make clock-depth``), both in the release run.
+The figures come from the clock depth reports of release 1.1
+(``make clock-depth``), with extracted parasitics, and take each register's
+clock midway between its early and late arrival.
 
 The parser's key registers, the next-hop stage's result registers and the
 fabric's AHB-Lite registers must therefore be clocked at our insertion delay
 at each corner, which the chip's clock tree balances by taking the figures
 above as the block's clock latency. Counted from the pin instead, the results
-could not meet 415 ps with slices about 285 ps deep, and the design review
-(case R14) records the trial that showed it. Our port registers lie within
-5% of the period of that mean at SS and FF (``make kamsack_lpm.port-skew``).
+could not meet 415 ps, and the design review (case R14) records the trial that
+showed it. Our port registers lie within 5% of the period of that mean at SS
+and FF (``make kamsack_lpm.port-skew``).
 
-The lookup clock passes about 14 levels of buffers in the top. At SS it
-reaches the slices' clock pins after 162 to 177 ps (three buffers, a 26 to
-36 ps branch and about 53 ps of wire), and the tree in each slice adds 284 ps
-(6.9 buffer levels, 229 ps, one clock gate, 25 ps, and 30 ps of wire), so the
-slice registers sit at 443 to 457 ps. The top balances its registers against
-them with about 354 ps of buffers. Roughly 300 ps of the top tree is there
-only to wait for the slices. The SRAM clock pins inside a slice come 54 ps
-ahead of its registers at SS, for the SRAMs' 50 ps of input hold.
+At SS the lookup clock reaches the slices' clock pins after 169 to 177 ps, on
+a branch of its own from the clock port through five or six strong buffers.
+The tree in each slice adds 202 to 204 ps (7.5 buffer levels and one clock
+gate on average), so the slice registers sit at 369 to 378 ps. The top's
+registers hang on a separate trunk, with nine delay cells (about 170 ps) in
+front of it so that they come after the slices' registers, 26 to 35 ps later
+at SS. The SRAM clock pins inside a slice come 31 to 83 ps ahead of its
+registers at SS and 23 to 46 ps at FF, for the SRAMs' 50 ps of input hold.
 
-A shallower slice tree would cut the insertion delay at every corner. The run
-record "Clock insertion delay and hold buffers" estimates 70 to 100 ps at SS
-from a tree that splits four to eight ways per level near its root, which we
-have not built.
+Release 1.1 cut the insertion delay of the top's registers at SS from 470 ps
+to 404 ps, and the slice registers alone now come 206 ps after the slice
+clock pin instead of 284 ps. The trunk of each slice tree above its clock
+gates is built a second time once the gated subtrees stand, from SLVT buffers,
+which give most of the cut; the slices hang on a branch of their own rather
+than on the top's register tree (run record "Release 1.1 sign-off run",
+Targets). The chip's tree must allow for the new figures above, not those of
+release 1.0.
 
 Resets
 ------
@@ -176,7 +193,7 @@ written from the slice's constraints by ``make kamsack_lpm.budgets``
 
 The flat timing of both levels (``make kamsack_lpm.flat-timing``, extracted
 parasitics, one session per corner) holds each hop path to these
-budgets at every instance. In the release run no hop path within its budgets
+budgets at every instance. In release 1.1 no hop path within its budgets
 failed flat, and the worst hops were:
 
 .. list-table::
@@ -187,27 +204,28 @@ failed flat, and the worst hops were:
      - hold at SS
      - hold at FF
    * - top to ``u_slice0``
-     - +219.9 ps
-     - +112.6 ps
-     - +58.6 ps
+     - +134.7 ps
+     - +125.1 ps
+     - +33.4 ps
    * - between neighbours in a row (worst)
-     - +375.3 ps
-     - +86.3 ps
-     - +32.1 ps
+     - +382.2 ps
+     - +94.8 ps
+     - +29.0 ps
    * - ``u_slice2`` to ``u_slice3`` (the corner)
-     - +114.6 ps
-     - +150.6 ps
-     - +69.2 ps
+     - +144.6 ps
+     - +161.5 ps
+     - +73.6 ps
    * - ``u_slice7`` to top
-     - +107.6 ps
-     - +253.1 ps
-     - +115.6 ps
+     - +161.1 ps
+     - +223.2 ps
+     - +128.9 ps
 
-At FF, 82 hop paths fall up to 6.8 ps short of the 40 ps output hold budget
-when the launching register's clock is read at its early arrival, as flat
-timing reads it. Read at the mean arrival, from which the budgets count, every
-instance keeps at least 12.8 ps inside the budget, and flat hold passes. The
-full table, per instance and mode, is ``flat_timing/hops.txt``.
+At FF, 117 hop paths in each mode fall up to 7.6 ps short of the 40 ps output
+hold budget when the launching register's clock is read at its early arrival,
+as flat timing reads it (82 and 90 paths, up to 6.8 ps, in release 1.0). Read
+at the mean arrival, from which the budgets count, every instance keeps at
+least 10.2 ps inside the budget in both modes, and flat hold passes. The full
+table, per instance and mode, is ``flat_timing/hops.txt``.
 
 Scan
 ----
@@ -250,40 +268,68 @@ even and VSS where it is odd, each feeding its net's two straps under a 16 um
 pad, 85 bumps of each net (the top floorplan note gives the rule). A sparser
 bump pattern needs the drop checked again.
 
-In the workload run of the testbench at TT the block draws 506 mW. Each slice
-draws 62.3 mW, as measured by the slice sign-off (mostly its 16 SRAMs at 1.345 pJ a
-clock edge from their Liberty view), and the top cells draw 6.4 mW. That is
-about 0.72 A on each rail at 0.7 V. The SRAM figures are estimates, because the
-macro's power view is its typical one.
+In the workload run of the testbench at TT the block draws 507 mW. Each slice
+draws 62.6 mW, as measured by the slice sign-off, and the top cells draw
+6.4 mW. That is about 0.72 A on each rail at 0.7 V. Of the slice's power,
+53.8 mW is its 16 SRAMs at 3.36 mW each (1.345 pJ a clock edge and leakage,
+from their Liberty view), and 8.80 mW is its cells, 2.74 mW of it in the
+clock tree. The SRAM figures are estimates, because the macro's power view is
+its typical one.
 
-The specification allows 3% of static drop per rail, and we share it as 2%
-for the top and 1% for the slice. The slice share is the drop measured by the
-slice sign-off run, with its M5 straps fed along their whole length. The top
-share runs from the bumps to the M4 to M5 vias of the slices and includes the
-M8 and M9 mesh, the via stacks and the M5 straps of the slices.
+The specification allows 3% of static drop per rail with 2.5 mW a SRAM, and
+we share it as 2% for the top and 1% for the slice. The slice share is the
+drop measured by the slice sign-off run, with its M5 straps fed along their
+whole length. The top share runs from the bumps to the M4 to M5 vias of the
+slices and includes the M8 and M9 mesh, the via stacks and the M5 straps of
+the slices.
+
+Sign-off takes the SRAMs' power from Liberty, so its drop figures are on the
+conservative side of the specification. The top share was computed at both
+powers. At 2.5 mW a SRAM each slice draws 48.80 mW (its cells' 8.80 mW and
+16 x 2.5 mW).
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
+   * - SRAM power
+     - rail
      - top share, worst slice point
      - slice drop
      - sum
      - top cells
-   * - VDD
-     - 1.60%
-     - 0.21%
-     - 1.82%
-     - 0.93%
-   * - VSS
+   * - 2.5 mW
+     - VDD
+     - 1.25%
+     - 0.24%, upper bound
      - 1.48%
-     - 0.21%
-     - 1.69%
-     - 0.76%
+     - 0.97%
+   * - 2.5 mW
+     - VSS
+     - 1.16%
+     - 0.24%, upper bound
+     - 1.40%
+     - 0.64%
+   * - 3.36 mW (Liberty)
+     - VDD
+     - 1.60%
+     - 0.24%
+     - 1.83%
+     - 0.98%
+   * - 3.36 mW (Liberty)
+     - VSS
+     - 1.48%
+     - 0.24%
+     - 1.72%
+     - 0.70%
 
-The top's share is ``make kamsack_lpm.ir-share``, which draws each slice's
-current at its M4 to M5 vias and the top cells at their measured power. The
-slice figure is from the slice sign-off. Both are from the release run.
+The top share is ``make kamsack_lpm.ir-share`` at the Liberty power and
+``make kamsack_lpm.ir-share-spec`` at 2.5 mW, which draw each slice's current
+at its M4 to M5 vias and the top cells at their measured power. Both ran in the
+release 1.1 run, with each slice at the 62.6 mW that its sign-off measures (run record "Static drop at the top" gives the
+method). The slice figure is from the slice sign-off in the release 1.1 run
+(0.235% VDD, 0.240% VSS). That check reads the macros' power from Liberty and
+cannot be given a lower one, so no run gives the slice drop at 2.5 mW, and the
+0.24% stands as its upper bound.
 
 The sum adds the worst point of each level, which need not lie in the same
 place, so it bounds the drop at any cell of a slice. The drop check of the
@@ -369,6 +415,120 @@ the order is the same in both rows, so neighbours face each other pin for pin
 and the corner hop's wires from ``u_slice2`` to ``u_slice3`` nest without
 crossing.
 
+Spare cells
+-----------
+
+Both levels carry tied-off spare cells, so that a later logic fix can be made
+in the metal and via layers alone. The placement hook ``flow/spare_cells.tcl``
+adds them right after global placement and scan stitching, before the clock
+tree, and they are legalized and routed with the rest. The grid and the set
+are placement settings of each level (``SPARE_REGIONS`` and ``SPARE_SET`` in
+``flow/lpm_slice/config.mk`` and ``flow/kamsack_lpm/config.mk``).
+
+The core of each level is divided into equal regions, 6 columns by 5 rows in
+the slice and 8 by 3 at the top. A region's set is placed at the free spot
+nearest its centre that lies on rows and is clear of macros, placement
+blockages and the port register strips. Rows are cut around the SRAMs, in the
+SRAM channels, in the channels between slices and at the notch, so no spare
+lands there, and the soft blockage over the repeater sites at the west end of
+the spine keeps them out of those too.
+
+* In the slice each of the 30 regions holds a set: six in the south band (y
+  about 13.5 um), eighteen in the middle band at about 60.5, 87 and 114 um, and
+  six in the north band (about 161 um).
+* At the top 21 of the 24 regions hold a set: eight along the spine (y about
+  213 um), six along the north edge above the upper row, three along the south
+  edge below the lower row, and four in the end margins and beside the notch.
+  The three regions over the notch have no free spot and hold none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use
+     - slice
+     - top
+   * - ``INVx2``
+     - inverter, or the complement of a mux select
+     - 60
+     - 42
+   * - ``NAND2x1``
+     - NAND, or an inverter with one input left tied high
+     - 60
+     - 21
+   * - ``NOR2x1``
+     - NOR, or an inverter with one input left tied low
+     - 60
+     - 21
+   * - ``AO22x1``
+     - two-input mux, with the select on A1, its complement on B1 and the data
+       on A2 and B2 (the kit has no mux cell)
+     - 30
+     - 21
+   * - ``SDFHx1``
+     - scan flip-flop, as in the design
+     - 30
+     - 21
+   * - ``ICGx1``
+     - clock gate
+     - none
+     - 21
+   * - all spare cells
+     -
+     - 240 (1.13% of 21,321 standard cells)
+     - 147 (1.30% of 11,268 standard cells)
+   * - ``TIEHIx1`` and ``TIELOx1``
+     - one of each in every region
+     - 60
+     - 42
+
+Each region has its own tie cells, whose nets are ``spare_rRcC_tie_high`` and
+``spare_rRcC_tie_low`` (rows and columns count from the south-west corner).
+NAND inputs are tied high and all other inputs low, the clock pins of the
+flip-flops and clock gates included, so every gate input sits at its
+non-controlling value where it has one and no clock reaches a spare. Outputs
+are left open. The spare gates, clock gates, tie cells and tie nets are
+dont_touch, so repair neither sizes, buffers nor removes them. The spare
+flip-flops are not, because the tree builder stops on a dont_touch register.
+They are no sinks of the tree and lie on no scan chain. Cells are named
+``spare_rRcC_KIND_N`` (``spare_r2c3_nand2_1``, for example).
+
+``make lpm_slice.spares`` and ``make kamsack_lpm.spares`` write the list of a
+final layout, with each spare's name, cell, place, orientation and region, to
+``build/flow/LEVEL/reports/spares.txt``. The list fails when the layout has no
+spare, when a spare input is on a net that no tie cell drives, or when a spare
+output drives anything. ``make LEVEL.spares-faults`` must see four planted
+faults refused.
+
+A metal-only fix takes spares near the logic that it changes and is a script
+on the routed database (``6_final.odb``) that moves no cell:
+
+#. Open an incremental global route (``global_route -start_incremental``).
+#. For each spare taken, clear dont_touch on it and on its region's tie nets,
+   because the database refuses to connect or disconnect a pin of either while
+   it is set. Move the inputs that the fix needs from the tie net to their nets,
+   and connect the output to the net that it will drive, after taking that
+   net's old driver or the moved loads off.
+#. Destroy the wires of every net whose pins changed, tie nets included
+   (``odb::dbWire_destroy``), close the global route
+   (``global_route -end_incremental``) and run ``detailed_route``.
+#. Rename each spare taken without the ``spare_`` prefix. Instance names are
+   not drawn, so the masks do not change, and the list of the patched layout
+   still holds only free spares.
+#. Write the result as ``6_1_fill.odb`` with its SDC under a new
+   ``FLOW_VARIANT`` and run ``make do-6_report do-gds``.
+
+The fix has its own sign-off configuration with the same limits and a
+``[frozen]`` table that keeps ``base_layers``, which holds the change to the
+metal and via layers. A spare flip-flop taken into use gets its clock from a
+leaf net of the tree, which the ``clock_tree`` item of ``[frozen]`` counts, so
+it is listed under ``except`` with its reason. It also stays off the scan
+chains unless the fix stitches it in.
+
+The counts and places above are those of release 1.1. A change of the
+floorplan or of the settings moves them, and the list of the new layout gives
+them again.
+
 Estimates and open items
 ------------------------
 
@@ -378,8 +538,10 @@ Estimates and open items
   the macro, with a 10% derate on its timing, and are estimates.
 * DRC ran on the windows that the command samples (58 of 288 in the slice,
   740 of 3,698 in the top), not on the whole layout.
-* The L outline reaches a placement tool only where its technology LEF has the
-  ``OVERLAP`` layer, which the kit's has commented out.
+* The L outline reaches a placement tool only where its technology has the
+  ``OVERLAP`` layer, which the kit's technology LEF has commented out. In
+  OpenROAD the layer can be created in the database before the abstract is
+  read.
 * The timing views are written at the functional clock periods. Shift timing
   across the block is in the flat timing reports and the shift-mode
   constraints.

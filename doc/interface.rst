@@ -21,8 +21,9 @@ The port budgets (keys 330 ps in, results 415 ps out, AHB-Lite 1.0 ns) count
 from the mean clock arrival at our port registers, not from the clock pins.
 The parser, the next-hop stage and the fabric must therefore be clocked at our
 insertion delay, which the chip's clock tree balances. At SS the lookup clock
-reaches our registers about 470 ps after the ``lookup_clk`` pin, because the
-top registers are balanced against the slice trees (about 285 ps deep).
+reaches our registers about 400 ps after the ``lookup_clk`` pin (404 ps in
+release 1.1), just after the slices' registers, which lie about 205 ps down
+each slice tree. The integration note gives the figures at each corner.
 
 .. list-table::
    :header-rows: 1

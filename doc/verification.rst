@@ -208,7 +208,9 @@ Two project checks run beside the bench. ``make four-state`` runs a short
 reset bench in four states on the RTL and on the placed netlists of both
 levels, and fails when any output is unknown after reset (case R6).
 ``make scan-shift`` traces every scan chain of the placed netlists against the
-flow's chain report and shifts random bits through all of them. Each has a
+flow's chain report and shifts random bits through all of them. The chains are
+ordered again after the clock tree, so a netlist of a later stage is traced
+against the report of the ordered chains. Each has a
 ``-faults`` target that plants known faults and must see them refused. The
 check of the bench for unknown outputs means nothing in Verilator, which has
 two states.
@@ -331,7 +333,9 @@ Not checked
 * Every bit of a word read from each bank at each level in each lane. A mux
   bit stuck at zero shows only where some word read through it holds a one,
   and many bits of the base, map and child fields are zero in every word that
-  a given level and bank give the ``nibble`` run.
+  a given level and bank give the ``nibble`` run. Walked through the deep
+  table as loaded (``deep_load.hex``), its keys read 63 level and bank pairs,
+  and 2,275 of their 4,032 word bits are zero in every word read.
 * The cycle in which the fabric side raises its reset request, which changes
   nothing that the ports show.
 * The increment in the cycle in which the lookup domain takes a count, below
