@@ -38,6 +38,10 @@ abstract, drew the layout pictures of both levels (``make
 lpm_slice.route-image kamsack_lpm.route-image``) for the documents, and
 printed the table below with ``make release-table``.
 
+CI (``.ci/run``) passed from a clean checkout of commit 3f2f67b, which adds
+this record and the documents of the release to 51b2a6d, with an empty home
+folder and a cleared environment, in 10.0 minutes.
+
 Verdicts
 --------
 

@@ -243,10 +243,8 @@ It runs the testbench at both levels, the clock gate check, the mutants and
 coverage, the slice's flow through placement with its layout, floorplan and
 SLVT checks and the equivalence proof, and the early sign-off of both levels.
 It passed from a clean checkout with an empty home folder and a cleared
-environment at commit 3b2ec33 (release 1.1 with the before-and-after table
-script) in 15.0 minutes, and at 9442808 (with the drop share reading the
-slice's power and the documents of release 1.1) in 10.2 minutes. The commits
-after 9442808 change only documents.
+environment at commit 3f2f67b (release 1.1 with its documents) in 10.0
+minutes. The commits after 3f2f67b change only documents.
 
     make signoff                 # both levels to GDS, both sign-off runs, every own check, the hand-off set
     make signoff-release         # the command's release run of each level
