@@ -8,7 +8,11 @@ SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
 # The kit models only its RVT cells. The other flavours are copies under their own names.
 SIM_CELL_MODELS := $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SIM_SRAM_MODEL := tb/models/fakeram_256x64.v
-SIM_RTL := $(sort $(lpm_slice_RTL) $(kamsack_lpm_RTL)) tb/models/ICGx1_ASAP7_75t_R.v $(SIM_SRAM_MODEL)
+# The RTL and the top's layout that the runs read: rtl/ and the top's own folder, or an ECO's copy
+# of the RTL and its layout (SIM_RTL_DIR, SIM_TOP_LAYOUT).
+SIM_RTL_DIR ?= rtl
+SIM_TOP_LAYOUT ?= kamsack_lpm
+SIM_RTL := $(sort $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(lpm_slice_RTL) $(kamsack_lpm_RTL))) tb/models/ICGx1_ASAP7_75t_R.v $(SIM_SRAM_MODEL)
 SIM_SLICES := u_slice0,u_slice1,u_slice2,u_slice3,u_slice4,u_slice5,u_slice6,u_slice7
 
 $(SIM_DIR)/models/cells.f: $(SIM_CELL_MODELS) tools/sim.mk
@@ -27,12 +31,18 @@ $(SIM_DIR)/models/cells.f: $(SIM_CELL_MODELS) tools/sim.mk
 # Written from the current database on every run, with the chain report of the same moment. The
 # chains are ordered again once the clock tree is built, which has a report of its own.
 SIM_CHAIN_REPORT = $(if $(filter 2_% 3_%,$(SIM_STAGE)),scan_chains.txt,scan_chains_ordered.txt)
-$(SIM_DIR)/netlist/%.v: $(BUILD)/flow/%/$(SIM_STAGE).odb FORCE
-	@mkdir -p $(dir $@)
-	DATABASE=$< NETLIST=$@.new $(LAYOUT_EXE) -exit -no_init -threads $(SIM_THREADS) flow/write_netlist.tcl \
-	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	cp $(BUILD)/flow/$*/reports/$(SIM_CHAIN_REPORT) $(SIM_DIR)/netlist/$*.chains.txt
-	mv $@.new $@
+# $(call sim_netlist,LEVEL,LAYOUT FOLDER)
+define sim_netlist
+$(SIM_DIR)/netlist/$(1).v: $(BUILD)/flow/$(2)/$(SIM_STAGE).odb FORCE
+	@mkdir -p $$(dir $$@)
+	DATABASE=$$< NETLIST=$$@.new $(LAYOUT_EXE) -exit -no_init -threads $(SIM_THREADS) flow/write_netlist.tcl \
+	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	cp $(BUILD)/flow/$(1)/reports/$$(SIM_CHAIN_REPORT) $(SIM_DIR)/netlist/$(1).chains.txt
+	mv $$@.new $$@
+endef
+
+$(eval $(call sim_netlist,lpm_slice,lpm_slice))
+$(eval $(call sim_netlist,kamsack_lpm,$(SIM_TOP_LAYOUT)))
 
 SIM_NETLISTS := $(SIM_DIR)/netlist/lpm_slice.v $(SIM_DIR)/netlist/kamsack_lpm.v
 
@@ -55,7 +65,7 @@ four-state: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
 # The bench must refuse the RTL with the reset of one result flag removed.
 four-state-faults:
 	rm -rf $(SIM_DIR)/four_state_faults && mkdir -p $(SIM_DIR)/four_state_faults
-	$(PYTHON) tests/cases/sim_faults.py reset_removed --out $(SIM_DIR)/four_state_faults/rtl $(filter rtl/%,$(SIM_RTL))
+	$(PYTHON) tests/cases/sim_faults.py reset_removed --out $(SIM_DIR)/four_state_faults/rtl $(filter-out tb/%,$(SIM_RTL))
 	printf '%s\n' $(abspath $(SIM_DIR)/four_state_faults/rtl)/*.v $(abspath $(filter tb/%,$(SIM_RTL)) tb/four_state_tb.sv) \
 	  > $(SIM_DIR)/four_state_faults/rtl.f
 	@if $(SIM_RUN) -f $(SIM_DIR)/four_state_faults/rtl.f --top four_state_tb > $(SIM_DIR)/four_state_faults/rtl.log 2>&1; then \
@@ -151,6 +161,7 @@ scan-shift-faults: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
 # checker reaches inside the design, so it runs here and not in sign-off's bench.
 GATE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
 GATE_DIR := $(SIM_DIR)/clock_gates
+GATE_PLUSARGS ?=
 
 # $(call gate_runs,FOLDER,RTL) runs every bench run on the RTL and fails unless each passes
 define gate_runs
@@ -158,7 +169,7 @@ define gate_runs
 	printf '%s\n' $(abspath tb/kamsack_lpm_tb.sv tb/clock_gate_check.sv $(2)) > $(1)/files.f
 	@failed=""; \
 	for run in $(GATE_RUNS); do \
-	  $(SIM_RUN) -Itb -f $(1)/files.f --top kamsack_lpm_tb +test=$$run > $(1)/$$run.log 2>&1 || true; \
+	  $(SIM_RUN) -Itb -f $(1)/files.f --top kamsack_lpm_tb +test=$$run $(GATE_PLUSARGS) > $(1)/$$run.log 2>&1 || true; \
 	  if grep -q '^BENCH PASS' $(1)/$$run.log && ! grep -q -i -E 'BENCH FAIL|^error' $(1)/$$run.log; then \
 	    echo "$$run: pass, $$(grep -c '^GATE ' $(1)/$$run.log) gates"; \
 	  else \
@@ -175,7 +186,7 @@ clock-gates:
 # The check must refuse the RTL with the slice's launch gate enabled in every cycle.
 clock-gates-faults:
 	rm -rf $(GATE_DIR)/faults && mkdir -p $(GATE_DIR)/faults
-	$(PYTHON) tests/cases/sim_faults.py gate_always_on --out $(GATE_DIR)/faults/rtl $(filter rtl/%,$(SIM_RTL))
+	$(PYTHON) tests/cases/sim_faults.py gate_always_on --out $(GATE_DIR)/faults/rtl $(filter-out tb/%,$(SIM_RTL))
 	@if $(MAKE) --no-print-directory GATE_RUNS=registers GATE_FAULT_RTL=1 clock-gates-fault-run > $(GATE_DIR)/faults/run.log 2>&1; then \
 	  echo "clock gate check passed a gate enabled in every cycle"; exit 1; \
 	fi
