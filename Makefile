@@ -160,3 +160,4 @@ include tools/sim.mk
 include flow/handoff.mk
 include flow/clock_depth.mk
 include flow/spares.mk
+include flow/eco.mk

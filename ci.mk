@@ -47,20 +47,25 @@ ci.early: ci.slice
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --early $(CI_TOP_BUILD)/flow/kamsack_lpm/synth.v -D slice_views=$(CI_SLICE_VIEWS)
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off of the slice and then of the top, and the
-# checks of our own on the final layouts. Every step runs even when an earlier one fails,
-# and the target fails at the end if any did.
-SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.views signoff.kamsack_lpm \
+# Rebuilds release 1.1's layouts of both levels and holds them to that release's digests, makes
+# the hit-mask ECO on the top, runs the sign-off of the slice and of the ECO top, and the checks
+# of our own on the final layouts. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did.
+SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.final base.digest base.digest-faults \
+  kamsack_lpm.views signoff.kamsack_lpm_hit_mask kamsack_lpm.hit-mask-base-equiv \
+  kamsack_lpm.base-check kamsack_lpm.base-check-faults \
   lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing four-state scan-shift \
   design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
-  clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares handoff
+  clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares kamsack_lpm.spares-used-fault handoff
+SIGNOFF_SIM := SIM_STAGE=6_final SIM_TOP_LAYOUT=kamsack_lpm_hit_mask SIM_RTL_DIR=$(HIT_MASK_DIR)/rtl \
+  GATE_PLUSARGS=$(HIT_MASK_EXPECT)
 
 .PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step $$(date -u +%H:%M:%S)"; \
-	  $(MAKE) --no-print-directory SIM_STAGE=6_final $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_SIM) $$step || failed="$$failed $$step"; \
 	done; \
 	echo "== end $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -68,13 +73,14 @@ signoff:
 signoff.lpm_slice: lpm_slice.views
 	$(SIGNOFF) run signoff/lpm_slice.toml
 
-signoff.kamsack_lpm: kamsack_lpm.views
+# Release 1.1's top, on its own layout
+signoff.kamsack_lpm: kamsack_lpm.final
 	$(SIGNOFF) run signoff/kamsack_lpm.toml
 
 # SLVT share and cell count of each level and of the whole design, placed and final
 design.slvt: lpm_slice.views kamsack_lpm.views
 	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/3_place.def $(lpm_slice_DIR)/3_place.def:8
-	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_DIR)/6_final.def $(lpm_slice_DIR)/6_final.def:8
+	$(PYTHON) scripts/slvt_share.py --limit 25 $(kamsack_lpm_RELEASE_DIR)/6_final.def $(lpm_slice_DIR)/6_final.def:8
 
 # BEFORE AND AFTER
 # The table of two releases, each read from a build that holds both levels' final layouts, their
@@ -95,14 +101,14 @@ release-table:
 	  --before-slice-def $(BEFORE_FLOW)/lpm_slice/6_final.def --before-top-def $(BEFORE_FLOW)/kamsack_lpm/6_final.def \
 	  --before-clocks $(BEFORE_CLOCKS) --before-flat $(BEFORE_FLOW)/kamsack_lpm/flat \
 	  --after-slice-report $(BUILD)/signoff/lpm_slice/report.json --after-top-report $(BUILD)/signoff/kamsack_lpm/report.json \
-	  --after-slice-def $(lpm_slice_DIR)/6_final.def --after-top-def $(kamsack_lpm_DIR)/6_final.def \
+	  --after-slice-def $(lpm_slice_DIR)/6_final.def --after-top-def $(kamsack_lpm_RELEASE_DIR)/6_final.def \
 	  --after-clocks $(CLOCK_DEPTH_DIR) --after-flat $(kamsack_lpm_FLAT_DIR)
 
 # RELEASE BARS
 # The command's release run of each level, in folders of their own, on the layouts that the
 # sign-off target built. It refuses a level with any row still open.
-.PHONY: signoff-release signoff-release.lpm_slice signoff-release.kamsack_lpm
-signoff-release: signoff-release.lpm_slice signoff-release.kamsack_lpm
+.PHONY: signoff-release signoff-release.lpm_slice signoff-release.kamsack_lpm signoff-release.kamsack_lpm_hit_mask
+signoff-release: signoff-release.lpm_slice signoff-release.kamsack_lpm_hit_mask
 
-signoff-release.lpm_slice signoff-release.kamsack_lpm: signoff-release.%:
+signoff-release.lpm_slice signoff-release.kamsack_lpm signoff-release.kamsack_lpm_hit_mask: signoff-release.%:
 	$(SIGNOFF) run signoff/$*.toml --release --out $(BUILD)/release/$*

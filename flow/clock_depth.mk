@@ -2,7 +2,7 @@
 # Reports on the final layouts of both levels, one corner a session, with their SPEF. The
 # layouts are only read, so they can come from another build by these variables.
 CLOCK_SLICE_DIR ?= $(lpm_slice_DIR)
-CLOCK_TOP_DIR ?= $(kamsack_lpm_DIR)
+CLOCK_TOP_DIR ?= $(kamsack_lpm_RELEASE_DIR)
 CLOCK_SLICE_VIEWS ?= $(lpm_slice_VIEWS)
 CLOCK_DEPTH_DIR ?= $(BUILD)/clocks
 CLOCK_CORNERS := ss tt ff

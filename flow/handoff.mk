@@ -38,12 +38,12 @@ $(HANDOFF_WORK)/kamsack_lpm_model.sdc: $(kamsack_lpm_SDC) $(HANDOFF_WORK)/kamsac
 	sed '/^set_driving_cell/d' $< > $@
 	echo 'unset_case_analysis [get_ports test_mode]' >> $@
 
-$(HANDOFF_TOP)/kamsack_lpm_%.lib: $(kamsack_lpm_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice_%.lib \
+$(HANDOFF_TOP)/kamsack_lpm_%.lib: $(kamsack_lpm_RELEASE_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice_%.lib \
     $(HANDOFF_WORK)/kamsack_lpm_model.sdc $(HANDOFF_WORK)/kamsack_lpm.inputs
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_WORK)/kamsack_lpm_views_$*.log,\
 	  LIBS='$(handoff_corner_libs_$*) $(handoff_sram_libs) $(lpm_slice_VIEWS)/lpm_slice_$*.lib' CORNER=$* \
-	  DATABASE=$(kamsack_lpm_DIR)/6_final.odb SPEF=$(kamsack_lpm_DIR)/6_final.spef \
+	  DATABASE=$(kamsack_lpm_RELEASE_DIR)/6_final.odb SPEF=$(kamsack_lpm_RELEASE_DIR)/6_final.spef \
 	  SDC=$(HANDOFF_WORK)/kamsack_lpm_model.sdc LIB=$@ \
 	  $(if $(filter ss,$*),LEF=$(HANDOFF_WORK)/kamsack_lpm_abstract.lef) \
 	  $(LAYOUT_RUN) flow/write_views.tcl)
@@ -56,16 +56,16 @@ $(HANDOFF_TOP)/kamsack_lpm.lef: $(HANDOFF_WORK)/kamsack_lpm_abstract.lef $(HANDO
 	$(PYTHON) scripts/lef_outline.py --outline $(HANDOFF_WORK)/kamsack_lpm_outline.txt --macro kamsack_lpm $< $@
 
 # TOP GDS
-$(HANDOFF_TOP)/kamsack_lpm.gds: $(kamsack_lpm_DIR)/6_final.gds $(HANDOFF_WORK)/kamsack_lpm_outline.txt
+$(HANDOFF_TOP)/kamsack_lpm.gds: $(kamsack_lpm_RELEASE_DIR)/6_final.gds $(HANDOFF_WORK)/kamsack_lpm_outline.txt
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/gds_boundary.py --outline $(HANDOFF_WORK)/kamsack_lpm_outline.txt --technology $(HANDOFF_LAYER_MAP) \
 	  --merged lpm_slice:8 $< $@
 
 # NETLISTS AND PARASITICS
 # The kit has one RC corner, so each level has one SPEF.
-$(HANDOFF_TOP)/kamsack_lpm.v $(HANDOFF_TOP)/kamsack_lpm.spef: $(HANDOFF_TOP)/kamsack_lpm.%: $(kamsack_lpm_DIR)/6_final.odb
+$(HANDOFF_TOP)/kamsack_lpm.v $(HANDOFF_TOP)/kamsack_lpm.spef: $(HANDOFF_TOP)/kamsack_lpm.%: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(kamsack_lpm_DIR)/6_final.$* $@
+	cp $(kamsack_lpm_RELEASE_DIR)/6_final.$* $@
 
 $(addprefix $(HANDOFF_SLICE)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spef): $(HANDOFF_SLICE)/%: $(lpm_slice_VIEWS)/%
 	@mkdir -p $(@D)
@@ -74,11 +74,11 @@ $(addprefix $(HANDOFF_SLICE)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spe
 # CONSTRAINTS BY MODE
 # Plain SDC of one mode each, written from a session of that mode on the routed layout, with
 # the port budgets resolved against its clock tree.
-$(HANDOFF_TOP)/kamsack_lpm_%.sdc: $(kamsack_lpm_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice_ss.lib $(HANDOFF_WORK)/kamsack_lpm.inputs
+$(HANDOFF_TOP)/kamsack_lpm_%.sdc: $(kamsack_lpm_RELEASE_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice_ss.lib $(HANDOFF_WORK)/kamsack_lpm.inputs
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_WORK)/kamsack_lpm_sdc_$*.log,\
 	  SIGNOFF_MODE=$* LIBS='$(KIT_SS_LIBS) $(handoff_sram_libs) $(lpm_slice_VIEWS)/lpm_slice_ss.lib' \
-	  DATABASE=$(kamsack_lpm_DIR)/6_final.odb SPEF=$(kamsack_lpm_DIR)/6_final.spef SDC=$(kamsack_lpm_SDC) OUTPUT=$@ \
+	  DATABASE=$(kamsack_lpm_RELEASE_DIR)/6_final.odb SPEF=$(kamsack_lpm_RELEASE_DIR)/6_final.spef SDC=$(kamsack_lpm_SDC) OUTPUT=$@ \
 	  $(LAYOUT_RUN) scripts/write_mode_sdc.tcl)
 
 $(HANDOFF_SLICE)/lpm_slice_%.sdc: $(lpm_slice_DIR)/6_final.odb $(HANDOFF_WORK)/lpm_slice.inputs
@@ -90,7 +90,7 @@ $(HANDOFF_SLICE)/lpm_slice_%.sdc: $(lpm_slice_DIR)/6_final.odb $(HANDOFF_WORK)/l
 
 # PIN ORDER
 # The slice's table also gives each pin's edge and order in the two orientations of its rows.
-$(HANDOFF_TOP)/kamsack_lpm_pins.csv: $(kamsack_lpm_DIR)/6_final.odb $(HANDOFF_WORK)/kamsack_lpm_outline.txt
+$(HANDOFF_TOP)/kamsack_lpm_pins.csv: $(kamsack_lpm_RELEASE_DIR)/6_final.odb $(HANDOFF_WORK)/kamsack_lpm_outline.txt
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_WORK)/kamsack_lpm_pins.log,\
 	  DATABASE=$< OUTLINE=$(HANDOFF_WORK)/kamsack_lpm_outline.txt TABLE=$@ $(LAYOUT_RUN) scripts/pin_order.tcl)

@@ -1,29 +1,41 @@
 # SPARE CELLS
 # Each level's final layout is listed spare by spare, and the list fails on a layout without
-# spares or with a spare that is no longer tied off.
+# spares or with a spare that is no longer tied off. Spares that an ECO took are named by its
+# report, and must be wired in instead.
 SPARE_LEFS := $(foreach lef,$(KIT_CELL_LEFS),--lef $(lef))
 
-# $(call spare_list,DEF,REPORT)
-spare_list = $(PYTHON) scripts/spare_list.py --def $(1) $(SPARE_LEFS) > $(2)
+# $(call spare_list,DEF,REPORT,USED)
+spare_list = $(PYTHON) scripts/spare_list.py --def $(1) $(SPARE_LEFS) $(if $(3),--used-report $(3)) > $(2)
 
+# $(call spare_rules,LEVEL,LAYOUT FOLDER,ECO REPORT)
 define spare_rules
 .PHONY: $(1).spares $(1).spares-faults
-$(1).spares: $$($(1)_DIR)/6_final.odb
-	$$(call spare_list,$$($(1)_DIR)/6_final.def,$$($(1)_DIR)/reports/spares.txt) \
-	  || { tail -25 $$($(1)_DIR)/reports/spares.txt; exit 1; }
-	@sed -n '/ spare cells and /,$$$$p' $$($(1)_DIR)/reports/spares.txt
+$(1).spares: $(2)/6_final.odb
+	$$(call spare_list,$(2)/6_final.def,$(2)/reports/spares.txt,$(3)) \
+	  || { tail -25 $(2)/reports/spares.txt; exit 1; }
+	@sed -n '/ spare cells and /,$$$$p' $(2)/reports/spares.txt
 
 # The list must refuse a layout with a known fault.
-$(1).spares-faults: $$($(1)_DIR)/6_final.odb
-	rm -rf $$($(1)_DIR)/spare_faults && mkdir -p $$($(1)_DIR)/spare_faults
-	$(PYTHON) tests/cases/spare_faults.py $$($(1)_DIR)/6_final.def $$($(1)_DIR)/spare_faults
+$(1).spares-faults: $(2)/6_final.odb
+	rm -rf $(2)/spare_faults && mkdir -p $(2)/spare_faults
+	$(PYTHON) tests/cases/spare_faults.py $(2)/6_final.def $(2)/spare_faults
 	@for fault in input_cut input_on_logic output_used no_spares; do \
-	  if $$(call spare_list,$$($(1)_DIR)/spare_faults/$$$$fault.def,$$($(1)_DIR)/spare_faults/$$$$fault.txt); then \
+	  if $$(call spare_list,$(2)/spare_faults/$$$$fault.def,$(2)/spare_faults/$$$$fault.txt,$(3)); then \
 	    echo "spare list passed $$$$fault, which has a fault"; exit 1; \
 	  fi; \
-	  echo "refused $$$$fault: $$$$(grep -A1 FAILED $$($(1)_DIR)/spare_faults/$$$$fault.txt | tail -1 | cut -c1-120)"; \
+	  echo "refused $$$$fault: $$$$(grep -A1 FAILED $(2)/spare_faults/$$$$fault.txt | tail -1 | cut -c1-120)"; \
 	done
 endef
 
-$(eval $(call spare_rules,lpm_slice))
-$(eval $(call spare_rules,kamsack_lpm))
+$(eval $(call spare_rules,lpm_slice,$(lpm_slice_DIR)))
+$(eval $(call spare_rules,kamsack_lpm,$(kamsack_lpm_RELEASE_DIR),$(kamsack_lpm_RELEASE_DIR)/reports/eco_hit_mask.txt))
+
+# The ECO's spares must be refused where they are still tied off, on release 1.1's top.
+.PHONY: kamsack_lpm.spares-used-fault
+kamsack_lpm.spares-used-fault: $(kamsack_lpm_DIR)/6_final.odb $(kamsack_lpm_RELEASE_DIR)/6_final.odb
+	mkdir -p $(kamsack_lpm_RELEASE_DIR)/spare_faults
+	@if $(call spare_list,$(kamsack_lpm_DIR)/6_final.def,$(kamsack_lpm_RELEASE_DIR)/spare_faults/used_still_tied.txt,\
+	    $(kamsack_lpm_RELEASE_DIR)/reports/eco_hit_mask.txt); then \
+	  echo "spare list passed release 1.1's top with the ECO's spares named as used"; exit 1; \
+	fi
+	@echo "refused used_still_tied: $$(grep -A1 FAILED $(kamsack_lpm_RELEASE_DIR)/spare_faults/used_still_tied.txt | tail -1 | cut -c1-120)"

@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used-report", help="an ECO report whose 'spares used:' line names the spares it took")
     args = parser.parse_args()
     pins = read_pins(args.lef)
     components, nets = read_def(args.def_path)
@@ -104,6 +105,17 @@ def main():
     if not spares:
         failures.append(f"no cell named {args.prefix}* in {args.def_path}")
 
+    # Spares taken by an ECO must be wired into the logic, inputs and output
+    used = set()
+    if args.used_report:
+        with open(args.used_report) as report:
+            lines = [line.split(":", 1)[1].split() for line in report if line.startswith("spares used:")]
+        if len(lines) != 1 or not lines[0]:
+            sys.exit(f"{args.used_report}: no single 'spares used:' line naming spares")
+        used = set(lines[0])
+        for name in sorted(used - set(spares)):
+            failures.append(f"{name} is named as used but is not a spare of {args.def_path}")
+
     rows = []
     for name in spares:
         master, x, y, orient = components[name]
@@ -116,6 +128,16 @@ def main():
             continue
         if TIE.match(master):
             continue
+        if name in used:
+            for pin, direction in sorted(pins[master].items()):
+                net = net_of.get((name, pin))
+                if net is None:
+                    failures.append(f"{name}/{pin} is used but open")
+                elif direction == "INPUT" and is_tie_net(net):
+                    failures.append(f"{name}/{pin} is used but still on the tie net {net}")
+                elif direction != "INPUT" and len(nets[net]) < 2:
+                    failures.append(f"{name}/{pin} is used but drives nothing")
+            continue
         for pin, direction in sorted(pins[master].items()):
             net = net_of.get((name, pin))
             if direction == "INPUT":
@@ -127,10 +149,11 @@ def main():
                 loads = [f"{inst}/{load}" for inst, load in nets[net] if (inst, load) != (name, pin)]
                 failures.append(f"{name}/{pin} drives {net} ({', '.join(loads[:3])})")
 
-    print(f"{'name':<28} {'cell':<22} {'x (um)':>9} {'y (um)':>9} {'orient':>6}  region")
+    print(f"{'name':<28} {'cell':<22} {'x (um)':>9} {'y (um)':>9} {'orient':>6}  region  state")
     for name, master, x, y, orient, region in rows:
         place = f"{x:>9.3f} {y:>9.3f} {orient:>6}" if x is not None else f"{'-':>9} {'-':>9} {'-':>6}"
-        print(f"{name:<28} {master:<22} {place}  {region}")
+        state = "used" if name in used else "tie" if TIE.match(master) else "free"
+        print(f"{name:<28} {master:<22} {place}  {region:<6}  {state}")
 
     cells = sum(1 for master, *rest in components.values() if master in pins and not master.startswith(FILL))
     by_type = collections.Counter(master for name, master, *rest in rows)
@@ -141,6 +164,8 @@ def main():
           f"among {cells} standard cells without fill and taps ({100.0 * gates / max(cells, 1):.2f}% spare)")
     for master, count in sorted(by_type.items()):
         print(f"  {master:<22} {count:>4}")
+    if used:
+        print(f"{len(used)} spare cells used: {' '.join(sorted(used))}")
 
     if failures:
         print("SPARE LIST FAILED")

@@ -1,7 +1,7 @@
 # SLICE BUDGETS
 # The port budgets that the slice was closed against, read from its hand-off constraints in
 # each mode. Flat timing holds every copy of the slice to this one set.
-kamsack_lpm_FLAT_DIR := $(kamsack_lpm_DIR)/flat
+kamsack_lpm_FLAT_DIR := $(kamsack_lpm_RELEASE_DIR)/flat
 kamsack_lpm_BUDGETS := $(kamsack_lpm_FLAT_DIR)/lpm_slice_budgets.txt
 kamsack_lpm_SLICE_SDC := $(SLICE_VIEWS)/lpm_slice.sdc
 kamsack_lpm_SLICE_BUDGETS = LIBS='$(kamsack_lpm_SLOW_LIBS)' SLICE=lpm_slice NETLIST=$(kamsack_lpm_SLICE_NETLIST) \

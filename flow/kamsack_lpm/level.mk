@@ -98,16 +98,22 @@ kamsack_lpm.grt: $(kamsack_lpm_DIR)/5_1_grt.odb
 kamsack_lpm.route: $(kamsack_lpm_DIR)/5_route.odb
 kamsack_lpm.final: $(kamsack_lpm_DIR)/6_final.gds
 
-# HAND-OFF VIEWS
-kamsack_lpm_VIEWS := $(kamsack_lpm_DIR)/views
+# RELEASED LAYOUT
+# Release 1.2 is release 1.1's routed top with the hit mask made in its wires and vias, in a
+# folder of its own (flow/eco.mk). The views, the checks of the final layout and the hand-off
+# read it, and the base layout above stays as release 1.1 built it.
+kamsack_lpm_RELEASE_DIR := $(BUILD)/flow/kamsack_lpm_hit_mask
 
-$(kamsack_lpm_VIEWS)/kamsack_lpm.gds: $(kamsack_lpm_DIR)/6_final.gds
+# HAND-OFF VIEWS
+kamsack_lpm_VIEWS := $(kamsack_lpm_RELEASE_DIR)/views
+
+$(kamsack_lpm_VIEWS)/kamsack_lpm.gds: $(kamsack_lpm_RELEASE_DIR)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(kamsack_lpm_VIEWS)/kamsack_lpm.v $(kamsack_lpm_VIEWS)/kamsack_lpm.spef: $(kamsack_lpm_VIEWS)/kamsack_lpm.%: $(kamsack_lpm_DIR)/6_final.odb
+$(kamsack_lpm_VIEWS)/kamsack_lpm.v $(kamsack_lpm_VIEWS)/kamsack_lpm.spef: $(kamsack_lpm_VIEWS)/kamsack_lpm.%: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
 	mkdir -p $(@D)
-	cp $(kamsack_lpm_DIR)/6_final.$* $@
+	cp $(kamsack_lpm_RELEASE_DIR)/6_final.$* $@
 
 $(kamsack_lpm_VIEWS)/kamsack_lpm.sdc: $(kamsack_lpm_SDC)
 	mkdir -p $(@D)
@@ -130,25 +136,26 @@ kamsack_lpm_PORT_SKEW = LIBS='$(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS) 
   SPREAD_LIMIT_PS=30
 
 .PHONY: kamsack_lpm.port-skew kamsack_lpm.port-skew-faults
-kamsack_lpm.port-skew: $(kamsack_lpm_DIR)/6_final.odb
-	$(foreach corner,slow fast,$(call kamsack_lpm_PORT_SKEW,$(corner)) DATABASE=$< SPEF=$(kamsack_lpm_DIR)/6_final.spef \
-	  REPORT=$(kamsack_lpm_DIR)/reports/port_skew_$(corner).txt \
-	  $(LAYOUT_RUN) flow/kamsack_lpm/port_skew.tcl > $(kamsack_lpm_DIR)/logs/port_skew_$(corner).log 2>&1 \
-	  || { tail -3 $(kamsack_lpm_DIR)/logs/port_skew_$(corner).log; exit 1; }; \
-	  cat $(kamsack_lpm_DIR)/reports/port_skew_$(corner).txt;)
+kamsack_lpm.port-skew: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
+	mkdir -p $(kamsack_lpm_RELEASE_DIR)/reports $(kamsack_lpm_RELEASE_DIR)/logs
+	$(foreach corner,slow fast,$(call kamsack_lpm_PORT_SKEW,$(corner)) DATABASE=$< SPEF=$(kamsack_lpm_RELEASE_DIR)/6_final.spef \
+	  REPORT=$(kamsack_lpm_RELEASE_DIR)/reports/port_skew_$(corner).txt \
+	  $(LAYOUT_RUN) flow/kamsack_lpm/port_skew.tcl > $(kamsack_lpm_RELEASE_DIR)/logs/port_skew_$(corner).log 2>&1 \
+	  || { tail -3 $(kamsack_lpm_RELEASE_DIR)/logs/port_skew_$(corner).log; exit 1; }; \
+	  cat $(kamsack_lpm_RELEASE_DIR)/reports/port_skew_$(corner).txt;)
 
 # The port skew check must refuse a layout with a known clocking fault.
-kamsack_lpm.port-skew-faults: $(kamsack_lpm_DIR)/6_final.odb
-	rm -rf $(kamsack_lpm_DIR)/port_skew_faults && mkdir -p $(kamsack_lpm_DIR)/port_skew_faults
-	DATABASE=$< FAULT_DIR=$(kamsack_lpm_DIR)/port_skew_faults \
-	  $(LAYOUT_RUN) tests/cases/port_skew_faults.tcl > $(kamsack_lpm_DIR)/port_skew_faults/write.log 2>&1
+kamsack_lpm.port-skew-faults: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
+	rm -rf $(kamsack_lpm_RELEASE_DIR)/port_skew_faults && mkdir -p $(kamsack_lpm_RELEASE_DIR)/port_skew_faults
+	DATABASE=$< FAULT_DIR=$(kamsack_lpm_RELEASE_DIR)/port_skew_faults \
+	  $(LAYOUT_RUN) tests/cases/port_skew_faults.tcl > $(kamsack_lpm_RELEASE_DIR)/port_skew_faults/write.log 2>&1
 	@for fault in key_register_early result_register_late; do \
-	  if $(call kamsack_lpm_PORT_SKEW,slow) DATABASE=$(kamsack_lpm_DIR)/port_skew_faults/$$fault.odb \
-	      SPEF=$(kamsack_lpm_DIR)/6_final.spef REPORT=/dev/null \
-	      $(LAYOUT_RUN) flow/kamsack_lpm/port_skew.tcl > $(kamsack_lpm_DIR)/port_skew_faults/$$fault.log 2>&1; then \
+	  if $(call kamsack_lpm_PORT_SKEW,slow) DATABASE=$(kamsack_lpm_RELEASE_DIR)/port_skew_faults/$$fault.odb \
+	      SPEF=$(kamsack_lpm_RELEASE_DIR)/6_final.spef REPORT=/dev/null \
+	      $(LAYOUT_RUN) flow/kamsack_lpm/port_skew.tcl > $(kamsack_lpm_RELEASE_DIR)/port_skew_faults/$$fault.log 2>&1; then \
 	    echo "port skew check passed $$fault, which has a fault"; exit 1; \
 	  fi; \
-	  echo "refused $$fault: $$(grep 'PORT SKEW FAILED' $(kamsack_lpm_DIR)/port_skew_faults/$$fault.log | cut -c1-160)"; \
+	  echo "refused $$fault: $$(grep 'PORT SKEW FAILED' $(kamsack_lpm_RELEASE_DIR)/port_skew_faults/$$fault.log | cut -c1-160)"; \
 	done
 
 # BUMPS
@@ -162,10 +169,10 @@ kamsack_lpm.bumps: $(kamsack_lpm_DIR)/3_place.checked
 
 # ROUTED IMAGE
 .PHONY: kamsack_lpm.route-image
-kamsack_lpm.route-image: $(kamsack_lpm_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(kamsack_lpm_DIR)/6_final.def IMAGE=$(kamsack_lpm_DIR)/6_final.png IMAGE_RESOLUTION=0.75 \
+kamsack_lpm.route-image: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(kamsack_lpm_RELEASE_DIR)/6_final.def IMAGE=$(kamsack_lpm_RELEASE_DIR)/6_final.png IMAGE_RESOLUTION=0.75 \
 	  LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(SLICE_LEF)' \
-	  openroad -exit -no_init flow/kamsack_lpm/route_image.tcl > $(kamsack_lpm_DIR)/logs/route_image.log 2>&1
+	  openroad -exit -no_init flow/kamsack_lpm/route_image.tcl > $(kamsack_lpm_RELEASE_DIR)/logs/route_image.log 2>&1
 
 # FLOORPLAN CHECK
 .PHONY: kamsack_lpm.floorplan-check
