@@ -88,6 +88,17 @@ $(HANDOFF_SLICE)/lpm_slice_%.sdc: $(lpm_slice_DIR)/6_final.odb $(HANDOFF_WORK)/l
 	  DATABASE=$(lpm_slice_DIR)/6_final.odb SPEF=$(lpm_slice_DIR)/6_final.spef SDC=$(lpm_slice_SDC) OUTPUT=$@ \
 	  $(LAYOUT_RUN) scripts/write_mode_sdc.tcl)
 
+# SPARE LISTS
+# Each level's spares with their places, the top's with the spares that the ECO took.
+$(HANDOFF_TOP)/kamsack_lpm_spares.txt: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	$(call spare_list,$(kamsack_lpm_RELEASE_DIR)/6_final.def,$@,$(kamsack_lpm_RELEASE_DIR)/reports/eco_hit_mask.txt) \
+	  || { rm -f $@; exit 1; }
+
+$(HANDOFF_SLICE)/lpm_slice_spares.txt: $(lpm_slice_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	$(call spare_list,$(lpm_slice_DIR)/6_final.def,$@) || { rm -f $@; exit 1; }
+
 # PIN ORDER
 # The slice's table also gives each pin's edge and order in the two orientations of its rows.
 $(HANDOFF_TOP)/kamsack_lpm_pins.csv: $(kamsack_lpm_RELEASE_DIR)/6_final.odb $(HANDOFF_WORK)/kamsack_lpm_outline.txt
@@ -131,8 +142,8 @@ handoff.notch-faults: $(HANDOFF_WORK)/kamsack_lpm.notch-checked
 	done
 
 # THE SET
-HANDOFF_FILES := $(addprefix $(HANDOFF_TOP)/kamsack_lpm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.csv) \
-  $(addprefix $(HANDOFF_SLICE)/lpm_slice,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.csv)
+HANDOFF_FILES := $(addprefix $(HANDOFF_TOP)/kamsack_lpm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.csv _spares.txt) \
+  $(addprefix $(HANDOFF_SLICE)/lpm_slice,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.csv _spares.txt)
 
 # Flat timing and the slice's port budgets are copied from their own run once both pass.
 .PHONY: handoff

@@ -89,3 +89,19 @@ kamsack_lpm.flat-timing-faults: $(kamsack_lpm_FLAT_INPUTS)
 	  || { echo "flat timing failed the late clock, but not at the hop from u_slice4 to u_slice5 within its budgets"; exit 1; }
 	@echo "refused late_clock: $$(grep 'FLAT TIMING FAILED' $(kamsack_lpm_FLAT_DIR)/faults/late_clock.log | cut -c1-160)"
 	@grep '^u_slice4 to u_slice5' $(kamsack_lpm_FLAT_DIR)/faults/hops_late_clock.txt
+
+# HOP HOLD PARTS
+# Each hop output that falls short of the output hold budget at FF, read at the early arrival,
+# split into its clock, derate and data parts, with a summary by instance. HOP_HOLD_BEFORE names
+# the parts file of an earlier build, to set each part beside its earlier value.
+HOP_HOLD_BEFORE ?=
+
+.PHONY: kamsack_lpm.hop-hold-parts
+kamsack_lpm.hop-hold-parts: $(kamsack_lpm_FLAT_INPUTS)
+	mkdir -p $(kamsack_lpm_FLAT_DIR)
+	$(foreach mode,func shift,$(call kamsack_lpm_FLAT,fast,$(mode)) TOP_SPEF=$(kamsack_lpm_VIEWS)/kamsack_lpm.spef \
+	  PARTS=$(kamsack_lpm_FLAT_DIR)/hop_hold_parts_$(mode).txt REPORT=$(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).txt \
+	  BEFORE=$(if $(HOP_HOLD_BEFORE),$(subst MODE,$(mode),$(HOP_HOLD_BEFORE))) \
+	  $(LAYOUT_RUN) scripts/hop_hold_parts.tcl > $(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).log 2>&1 \
+	  || { tail -5 $(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).log; exit 1; }; \
+	  cat $(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).txt;)
