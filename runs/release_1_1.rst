@@ -42,6 +42,37 @@ CI (``.ci/run``) passed from a clean checkout of commit 3f2f67b, which adds
 this record and the documents of the release to 51b2a6d, with an empty home
 folder and a cleared environment, in 10.0 minutes.
 
+Layout checksums
+----------------
+
+The final layouts and the slice's views of this run, read from its build
+(written later from that same build, which was kept, by
+``scripts/layout_digest.py``), are listed in ``runs/release_1_1_layouts.sha256``.
+A DEF, database, netlist, SPEF, LEF or Liberty file is digested byte for byte.
+A GDS stream dates its library and each cell with the time at which it was
+written, so its digest is taken with those dates zeroed, and every other byte
+as written. Two builds of the same layout differ in those dates alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``lpm_slice/6_final.def``
+     - ``d048eb37d012065243e3c3fdfb0dc6eeda3068bd18576dcb31f62a7b86331bf0``
+   * - ``lpm_slice/6_final.gds`` (dates zeroed)
+     - ``6e10f99e3b7bad7c7434569364aa6fe5dca5f0eead1c7f98deec0dc8685feb31``
+   * - ``kamsack_lpm/6_final.def``
+     - ``fd1488c08ae4253a5a38234bca477c01f376015b7efde34e80abb88f8bde66e9``
+   * - ``kamsack_lpm/6_final.gds`` (dates zeroed)
+     - ``3a5dd619e48bbe26d3bf5aa382a6705ec5c7bbedf9586e227372582d5acfe002``
+
+``make base.digest`` rebuilds both levels where needed and compares all 15
+files of the list. Run in the working checkout on a rebuild of both levels
+from commit 3ee5047, it printed ``LAYOUT DIGEST PASSED: 15 files equal to
+runs/release_1_1_layouts.sha256``, and ``make base.digest-faults`` saw a list
+with one digest changed refused.
+
 Verdicts
 --------
 
