@@ -161,3 +161,4 @@ include flow/handoff.mk
 include flow/clock_depth.mk
 include flow/spares.mk
 include flow/eco.mk
+include flow/base_check.mk
