@@ -10,6 +10,11 @@ NODES_PER_LEVEL = 512
 HOP_MASK = (1 << 20) - 1
 ADDRESS_MASK = NODES_PER_LEVEL - 1
 
+# Release 1.1, which the frozen RTL implements, keeps hit set on a result whose record met an
+# uncorrectable word below a match. Release 1.2 clears it.
+RELEASES = ("1.1", "1.2")
+RELEASE = "1.2"
+
 # NODE WORD FIELDS
 BASE_MASK = HOP_MASK
 MAP_SHIFT = 20
@@ -327,15 +332,21 @@ class Memory:
             word = apply_inject(encode(write.data), write.inject)
             self.words[write.level][write.address & ADDRESS_MASK] = word
 
-    def lookup(self, address, network):
-        """The lookup step of the specification, level by level."""
+    def lookup(self, address, network, release=RELEASE, reads=None):
+        """The lookup step of the specification, level by level, with the result port of a release.
+
+        Each node read is appended to reads, when given, as (level, node address, stored word).
+        """
+        assert release in RELEASES
         best = self.defaults[network]
         assert best is not None, "default route of network %d not written" % network
-        hit = corrected = uncorrectable = False
+        matched = corrected = uncorrectable = False
         node = nibble(address, 0)
         for level in range(LEVELS):
             word = self.words[level].get(node & ADDRESS_MASK)
             assert word is not None, "lookup reads unwritten node %d at level %d" % (node, level)
+            if reads is not None:
+                reads.append((level, node & ADDRESS_MASK, word))
             data, single, double = decode(word)
             if double:
                 uncorrectable = True
@@ -345,26 +356,29 @@ class Memory:
             if node_fields["map"] >> network & 1:
                 below = node_fields["map"] & ((1 << network) - 1)
                 best = (node_fields["base"] + bin(below).count("1")) & HOP_MASK
-                hit = True
+                matched = True
             if level == LEVELS - 1 or not node_fields["child_valid"]:
                 break
             node = (node_fields["child_block"] << 4) | nibble(address, level + 1)
-        return Result(best, hit, corrected, uncorrectable)
+        return Result(best, matched, corrected, uncorrectable, release)
 
 
 class Result:
-    def __init__(self, next_hop, hit, corrected, uncorrectable):
+    def __init__(self, next_hop, matched, corrected, uncorrectable, release=RELEASE):
         self.next_hop = next_hop
-        self.hit = hit
+        self.matched = matched
+        self.hit = matched and not (uncorrectable and release != "1.1")
         self.corrected = corrected
         self.uncorrectable = uncorrectable
 
     def key(self):
-        return (self.next_hop, self.hit, self.corrected, self.uncorrectable)
+        return (self.next_hop, self.hit, self.corrected, self.uncorrectable, self.matched)
 
     def hex(self):
-        return "%06x" % ((int(self.uncorrectable) << 22) | (int(self.corrected) << 21)
-                         | (int(self.hit) << 20) | self.next_hop)
+        """Bit 23 marks a next hop of a trie level whose hit the result port clears."""
+        masked = self.matched and not self.hit
+        return "%06x" % ((int(masked) << 23) | (int(self.uncorrectable) << 22)
+                         | (int(self.corrected) << 21) | (int(self.hit) << 20) | self.next_hop)
 
 
 def check_against_prefixes(trie, memory, address, network, result):
