@@ -1,21 +1,27 @@
 # CONTINUOUS INTEGRATION
-# Each landing runs the bench at both levels, the clock gate check, the mutants, the slice's flow through
-# placement with its checks and equivalence proof, and the early sign-off of both levels.
+# Each landing runs the bench at both levels and on the ECO's RTL, the clock gate check, the mutants,
+# the slice's flow through placement with its checks and equivalence proof, and the early sign-off of
+# both levels.
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
 
 .PHONY: ci ci.bench ci.gates ci.mutants ci.slice ci.early
 ci: ci.bench ci.gates ci.mutants ci.slice ci.early
 
+# Release 1.1's top runs on rtl/ and release 1.2's on the ECO's patched copy.
 ci.bench:
+	$(MAKE) --no-print-directory eco.hit_mask.rtl
+	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --only lock,design,bench --out $(CI_DIR)/kamsack_lpm_hit_mask.bench
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --only lock,design,bench --out $(CI_DIR)/kamsack_lpm.bench
 	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench --out $(CI_DIR)/lpm_slice.bench
 
 ci.gates:
-	$(MAKE) --no-print-directory clock-gates clock-gates-faults
+	$(MAKE) --no-print-directory eco.hit_mask.rtl
+	$(MAKE) --no-print-directory SIM_RTL_DIR=$(HIT_MASK_DIR)/rtl GATE_PLUSARGS=$(HIT_MASK_EXPECT) clock-gates clock-gates-faults
 
 ci.mutants:
-	$(SIGNOFF) run signoff/kamsack_lpm.toml --only mutants,coverage --out $(CI_DIR)/kamsack_lpm.mutants
+	$(MAKE) --no-print-directory eco.hit_mask.rtl
+	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --only mutants,coverage --out $(CI_DIR)/kamsack_lpm_hit_mask.mutants
 
 ci.slice:
 	$(MAKE) --no-print-directory lpm_slice.place
@@ -43,8 +49,9 @@ ci.early: ci.slice
 	mkdir -p $(CI_SLICE_VIEWS)
 	sed '/^set_driving_cell/d' $(lpm_slice_SDC) > $(CI_SLICE_VIEWS)/lpm_slice_model.sdc
 	$(foreach corner,ss tt ff,$(call ci_slice_view,$(corner)))
-	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) SLICE_VIEWS=$(abspath $(CI_SLICE_VIEWS)) kamsack_lpm.synth
+	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) SLICE_VIEWS=$(abspath $(CI_SLICE_VIEWS)) kamsack_lpm.synth eco.hit_mask.synth
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --early $(CI_TOP_BUILD)/flow/kamsack_lpm/synth.v -D slice_views=$(CI_SLICE_VIEWS)
+	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --early $(CI_TOP_BUILD)/eco/hit_mask/synth.v -D slice_views=$(CI_SLICE_VIEWS)
 
 # SIGN-OFF
 # Rebuilds release 1.1's layouts of both levels and holds them to that release's digests, makes

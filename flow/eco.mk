@@ -5,6 +5,9 @@
 HIT_MASK_DIR := $(BUILD)/eco/hit_mask
 HIT_MASK_PATCHES := $(sort $(wildcard eco/hit_mask/*.patch))
 
+# The model's expectations for the ECO's RTL, which the bench reads in place of rtl/'s
+HIT_MASK_EXPECT := +expect=tests/cases/release_1_2/
+
 $(HIT_MASK_DIR)/rtl.inputs: FORCE
 	$(call digest,$@,$(wildcard rtl/*.v) $(HIT_MASK_PATCHES),)
 

@@ -30,7 +30,7 @@ gds = "$layout/6_final.gds"
 start = "build/flow/kamsack_lpm/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the hit mask is made from tied-off spare cells, rewired and routed between M1 and M7"
+reason = "the hit mask is made from tied-off spare cells, rewired and routed on V1 to M7"
 
 # Ten nets change their pins: in each lane the hit register's old D net, the flag's D net and the
 # mask's two new nets, and the tie nets of the two spare groups. The router may move a few
@@ -112,3 +112,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# FAULTS
+# Mutants of the hit mask, patched into the copy of the RTL in the build folder
+[[fault]]
+patch = "tests/faults/hit_mask_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hit_mask_other_lane.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hit_mask_before_swap.patch"
+fails = "bench"

@@ -144,6 +144,7 @@ module kamsack_lpm_tb;
   logic [103:0] update_file [0:255];
   logic [131:0] key_file [0:1024];
   logic [23:0] expect_file [0:16400];
+  string expect_folder = "tests/cases/";   // release 1.2's expectations are in tests/cases/release_1_2/
   int load_count = 0;
   int update_count = 0;
   int key_count = 0;
@@ -151,6 +152,7 @@ module kamsack_lpm_tb;
   logic [MAX_VERSIONS-1:0] default_version = '0;
   logic key_stable [0:1023];
   logic key_flagged [0:1023];
+  int key_path [0:1023];          // 1 and 2 for the keys of the first two addresses sent with every network
 
   task automatic read_cases(string load_name, string update_name, string key_name);
     load_file[0] = '0;
@@ -162,7 +164,7 @@ module kamsack_lpm_tb;
       update_count = int'(update_file[0]);
     end
     $readmemh({"tests/cases/", key_name, "_keys.hex"}, key_file);
-    $readmemh({"tests/cases/", key_name, "_expect.hex"}, expect_file);
+    $readmemh({expect_folder, key_name, "_expect.hex"}, expect_file);
     key_count = int'(key_file[0]);
     version_count = int'(expect_file[0]);
     if (load_count < 17 || key_count < 1 || version_count < 1 || version_count > MAX_VERSIONS)
@@ -173,6 +175,21 @@ module kamsack_lpm_tb;
       if (version != previous && update_file[index][103:100] == 4'h1)
         default_version[version] = 1'b1;
     end
+    for (int key = 0; key < key_count; key++)
+      key_path[key] = 0;
+    for (int key = 0, paths = 0; key < key_count && paths < 2; key++) begin
+      int networks = 0;
+      if (key_path[key] != 0)
+        continue;
+      for (int other = key; other < key_count; other++)
+        networks += int'(key_file[1 + other][127:0] == key_file[1 + key][127:0]);
+      if (networks < 16)
+        continue;
+      paths++;
+      for (int other = key; other < key_count; other++)
+        if (key_file[1 + other][127:0] == key_file[1 + key][127:0])
+          key_path[other] = paths;
+    end
     for (int key = 0; key < key_count; key++) begin
       key_stable[key] = 1'b1;
       key_flagged[key] = 1'b0;
@@ -181,12 +198,20 @@ module kamsack_lpm_tb;
           key_stable[key] = 1'b0;
         if (expected(key, version)[22:21] != 2'b00)
           key_flagged[key] = 1'b1;
+        if (expected(key, version)[23] && !expected(key, version)[22])
+          fail($sformatf("%s_expect.hex: key %0d has a masked hit without the uncorrectable flag", key_name, key));
       end
     end
   endtask
 
-  function automatic logic [22:0] expected(int key, int version);
-    return expect_file[1 + key * version_count + version][22:0];
+  // Bit 23 marks a next hop of a trie level whose hit the result port clears (release 1.2).
+  function automatic logic [23:0] expected(int key, int version);
+    return expect_file[1 + key * version_count + version];
+  endfunction
+
+  // The record met an uncorrectable word below a level that matched.
+  function automatic bit masked_case(logic [23:0] model);
+    return model[22] && (model[20] || model[23]);
   endfunction
 
   // LOOKUP SIDE STATE
@@ -205,8 +230,11 @@ module kamsack_lpm_tb;
   int idle_period [2] = '{0, 0};
   int idle_phase [2] = '{0, 0};
   bit idle_request [2] = '{1'b0, 1'b0};
+  bit move_request [2] = '{1'b0, 1'b0};   // the lane's next key is moved by the lane swap
   int pool = 0;                   // 0 all keys, 1 stable keys, 2 keys that change, 3 keys without flags,
-                                  // 4 corrected only, 5 uncorrectable only, 6 both flags
+                                  // 4 corrected only, 5 uncorrectable only, 6 both flags,
+                                  // 7 uncorrectable below a match, 8 and 9 the keys of the first and
+                                  // second address sent with every network
   int plan_pool [2][$];           // per lane, pools that override pool for a given number of keys
   int plan_left [2][$];
   bit sequential = 1'b0;
@@ -220,6 +248,7 @@ module kamsack_lpm_tb;
     logic [15:0] allowed;
     logic [1:0] defaults;
     logic optional;
+    logic moved;
   } pending_t;
 
   pending_t outstanding0 [$];
@@ -246,6 +275,9 @@ module kamsack_lpm_tb;
       4: return key_stable[key] && flags == 2'b01;
       5: return key_stable[key] && flags == 2'b10;
       6: return key_stable[key] && flags == 2'b11;
+      7: return key_stable[key] && masked_case(expected(key, 0));
+      8: return key_path[key] == 1;
+      9: return key_path[key] == 2;
       default: return 1'b0;
     endcase
   endfunction
@@ -329,6 +361,7 @@ module kamsack_lpm_tb;
         entry.allowed = allowed_versions(lane);
         entry.defaults = 2'(default_state);
         entry.optional = 1'b0;
+        entry.moved = move_request[lane];
         if (lane == 0)
           outstanding0.push_back(entry);
         else
@@ -338,6 +371,8 @@ module kamsack_lpm_tb;
     end else if (edge_number >= accept_from && !lookup_in_reset) begin
       slot_times.push_back(next_edge_ns);
     end
+    if (valid)
+      move_request[lane] = 1'b0;
     idle_request[lane] = 1'b0;
     if (lane == 0) begin
       key0_valid = valid;
@@ -365,6 +400,8 @@ module kamsack_lpm_tb;
   bit zero_until_result [2] = '{1'b0, 1'b0};
   bit checks_on = 1'b0;
   int version_seen [2][MAX_VERSIONS];
+  int masked_seen [2] = '{0, 0};  // per lane, results whose record met an uncorrectable word below a match
+  int moved_seen [2] = '{0, 0};   // of which the lane swap had moved the key
   int bounded_commits = 0;
 
   // Feasible pairs of (lane 0 version, lane 1 version) given every result so far.
@@ -396,11 +433,11 @@ module kamsack_lpm_tb;
   endfunction
 
   // A lookup reset sets every default route to next hop 0 until software writes them again.
-  function automatic bit fits(logic [22:0] model, logic [22:0] seen, logic [1:0] defaults);
-    if (defaults[1] && model == seen)
+  function automatic bit fits(logic [23:0] model, logic [22:0] seen, logic [1:0] defaults);
+    if (defaults[1] && model[22:0] == seen)
       return 1'b1;
     if (defaults[0])
-      return model[20] ? model == seen : seen == {model[22:20], 20'd0};
+      return model[20] || model[23] ? model[22:0] == seen : seen == {model[22:20], 20'd0};
     return 1'b0;
   endfunction
 
@@ -461,7 +498,7 @@ module kamsack_lpm_tb;
           string options = "";
           for (int version = 0; version < version_count; version++)
             if (head.allowed[version])
-              options = {options, $sformatf(" v%0d:%06h", version, expected(int'(head.key), version))};
+              options = {options, $sformatf(" v%0d:%06h", version, expected(int'(head.key), version)[22:0])};
           fail($sformatf("result port %0d: key %0d (edge %0d, tag %03h) gave %06h (unc,corr,hit,hop), allowed%s",
                          lane, head.key, head.edge_number, head.tag, seen, options));
           match = '1;
@@ -470,6 +507,10 @@ module kamsack_lpm_tb;
         for (int version = 0; version < MAX_VERSIONS; version++)
           if (match[version]) begin
             version_seen[lane][version]++;
+            if (masked_case(expected(int'(head.key), version))) begin
+              masked_seen[lane]++;
+              moved_seen[lane] += int'(head.moved);
+            end
             break;
           end
         if (window_open) begin
@@ -1031,6 +1072,9 @@ module kamsack_lpm_tb;
       end
     if (bounded_commits > 0)
       $display("%0d commits checked against the wait bound", bounded_commits);
+    if (masked_seen[0] + masked_seen[1] > 0)
+      $display("results that met an uncorrectable word below a match: %0d and %0d in lanes 0 and 1, of which %0d and %0d were moved by the lane swap",
+               masked_seen[0], masked_seen[1], moved_seen[0], moved_seen[1]);
     if (error_count == 0)
       $display("BENCH PASS");
     $finish;
@@ -1041,6 +1085,9 @@ module kamsack_lpm_tb;
   initial begin
     real limit_ns = 60000.0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("expect=%s", expect_folder));
+    if (expect_folder.len() > 0 && expect_folder[expect_folder.len() - 1] != "/")
+      expect_folder = {expect_folder, "/"};
     if (test_name == "saturation")
       limit_ns = 120000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));

@@ -25,6 +25,28 @@
     expect_retire_bound(done_ns[last_id % RING], 4);
   endtask
 
+  // One update in a slot of its own in both lanes, right behind a key of one deep path in each lane.
+  // Every node is written twice, once behind each path, and the two paths' blocks lie in different
+  // banks at every level. So one of the two writes meets a lane whose last lookup at that level read
+  // the bank that the write must leave alone, at the address of the other path's node.
+  task automatic path_slot(int index, int group);
+    int commit;
+    set_traffic(100, 100);
+    commit = queue_update(index);
+    wait_done(commit);
+    lookup_cycles(60);
+    lookup_sync();
+    plan_pool[0] = '{group};
+    plan_left[0] = '{1};
+    plan_pool[1] = '{group};
+    plan_left[1] = '{1};
+    lookup_sync();
+    idle_request[0] = 1'b1;
+    idle_request[1] = 1'b1;
+    lookup_cycles(2);
+    wait_retired(200);
+  endtask
+
   // RUNS
   task automatic test_workload();
     int cycles = 3000;
@@ -62,12 +84,11 @@
     set_traffic(100, 100);
     lookup_cycles(300);
 
-    // Writes beside the deep paths, the last two at levels 30 and 31
-    set_traffic(80, 80);
+    // Writes beside the deep paths, the last two at levels 30 and 31, each behind a key of the
+    // first deep path and then of the second
     for (int index = 1; index <= update_count; index++)
-      void'(queue_update(index));
-    bus_idle();
-    wait_retired();
+      path_slot(index, index % 2 ? 8 : 9);
+    set_traffic(80, 80);
     lookup_cycles(300);
     set_traffic(30, 30);
     lookup_cycles(200);
@@ -363,10 +384,32 @@
   endtask
 
   // BIT ERRORS AND COUNTERS
+  // One update whose slots come one at a time. The other lane takes the head in an empty slot, and
+  // in its next one the lane's key, which meets an uncorrectable word below a match, is moved into
+  // it. The lane itself is never empty, so only that move can retire the entry.
+  task automatic moved_write(int lane, int index);
+    int other = 1 - lane;
+    int commit;
+    commit = queue_update(index);
+    wait_done(commit);
+    lookup_cycles(60);
+    lookup_sync();
+    idle_request[other] = 1'b1;
+    lookup_cycles(20);
+    expect_status(4'b0100, 4'b0100, $sformatf("with the head taken by lane %0d alone", other));
+    lookup_sync();
+    idle_request[other] = 1'b1;
+    move_request[lane] = 1'b1;
+    plan_pool[lane] = '{7};
+    plan_left[lane] = '{1};
+    lookup_cycles(2);
+    wait_retired(200);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic resp;
-    read_cases("errors", "", "errors");
+    read_cases("errors", "errors", "errors");
     start();
     load_table();
     read_register(INJECT, value, resp);
@@ -384,9 +427,20 @@
     set_traffic(100, 100);
     repeat (30)
       read_counters(1'b0);
+
+    // Lane swaps, with clean keys around each moved one
+    pool = 3;
+    for (int index = 1; index <= update_count; index++)
+      moved_write(index <= update_count / 2 ? 0 : 1, index);
+    read_counters(1'b0);
+    pool = 0;
+    lookup_cycles(200);
     drain_lookups();
     read_counters(1'b1);
     read_counters(1'b1);
+    if (masked_seen[0] == 0 || masked_seen[1] == 0 || moved_seen[0] == 0 || moved_seen[1] == 0)
+      fail($sformatf("bench: %0d and %0d results met an uncorrectable word below a match, %0d and %0d of them moved",
+                     masked_seen[0], masked_seen[1], moved_seen[0], moved_seen[1]));
   endtask
 
   // REGISTERS AND BUS
