@@ -183,3 +183,18 @@ Cases found on the specification
      - The interface note states that the key sampled at edge 12 after the
        reset pin is sampled high is the first taken.
      - bench run ``lookup_reset``
+   * - R17
+     - Network 12 holds 2001:db8:aabb::/48 and 2001:db8:aabb:cc00::/56. A key
+       in the /56 whose level-13 node word has two bits flipped stops there
+       with the /48's next hop, flagged uncorrectable but with hit set. The
+       next-hop stage acts on ``resN_hit`` alone and forwards the packet on
+       the /48.
+     - high
+     - From release 1.2 the egress clears hit in every result with the
+       uncorrectable flag set. The next hop, the tag, both flags, the latency
+       and the error counters are unchanged. The RTL of release 1.1 is frozen
+       and keeps hit set, so the change is an ECO, signed off in its own
+       configuration (``kamsack_lpm-hit_mask``).
+     - bench run ``errors`` with the release 1.2 expectations, in both lanes,
+       across the lane swap and with the counters read back, and the three
+       faults of the hit mask in that configuration

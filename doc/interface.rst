@@ -82,7 +82,8 @@ each slice tree. The integration note gives the figures at each corner.
      - out
      - 1
      - ``lookup_clk``
-     - some trie level matched (clear when the default route was returned)
+     - some trie level matched and no node read had an uncorrectable error
+       (clear when the default route was returned)
    * - ``resN_corrected``
      - out
      - 1
@@ -193,12 +194,19 @@ The lookup walks the trie of its network (see the specification) and returns:
 * ``resN_next_hop`` is the result of the deepest node on the key's path whose
   network map has the key's network bit set, or the network's default route
   if there is none.
-* ``resN_hit`` is set when a node matched.
+* ``resN_hit`` is set when a node matched and ``resN_uncorrectable`` is clear.
 * ``resN_corrected`` is set when any node read by this lookup had a single-bit
   error, which was corrected and the corrected word used.
 * ``resN_uncorrectable`` is set when a node read by this lookup had an
-  uncorrectable error. The walk stops at that node, and the result is that of
-  the levels above it.
+  uncorrectable error. The walk stops at that node, and ``resN_next_hop`` is
+  that of the levels above it, possibly a shorter prefix than the table holds.
+  ``resN_hit`` is then clear, even where a level above matched, so that the
+  next stage never forwards on such a next hop as a match.
+
+Release 1.1 (the frozen RTL) keeps ``resN_hit`` set in a result with
+``resN_uncorrectable`` set when a level above the failing node matched.
+Release 1.2 clears it. The other result fields, the latency and the error
+counters are the same in both releases.
 
 Node writes
 -----------

@@ -109,6 +109,15 @@ At each level, for a live record:
 A record that is not live passes the level unchanged and does not enable the
 level's memory. The result is the best match with its flags after level 31.
 
+A record that meets an uncorrectable word keeps the best match of the levels
+above it, with hit still set when one of them matched. That match can be a
+shorter prefix than the table holds, and the next-hop stage acts on
+``resN_hit`` alone. From release 1.2 the egress therefore clears hit in every
+result whose uncorrectable flag is set, between its capture register and the
+result port register. The next hop, the tag, both error flags, the latency and
+the error counters stay as they are. Release 1.1, whose RTL is frozen, keeps
+hit set in such a result.
+
 Pipeline
 --------
 

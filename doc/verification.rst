@@ -18,16 +18,25 @@ flips that ``INJECT`` asks for (XORed, so both flips on one bit cancel), and
 walks a lookup level by level through the stored words, with the syndrome
 decode and the lookup step of section Lookup step. Each clean lookup is also
 checked against a plain longest-prefix search of the prefix list, so the trie
-builder and the walk check each other.
+builder and the walk check each other. The walk gives the result port of
+release 1.2, which clears hit when the uncorrectable flag is set, and
+``release="1.1"`` gives that of the frozen RTL, which keeps it.
 ``python3 model/lpm_model.py`` runs an exhaustive test of the code (every
 single flip corrected, every double flip detected on random words).
 
 ``python3 model/make_cases.py`` writes every file in ``tests/cases`` from the
 prefix lists, bit for bit the same on each run. Three prefix lists are
-generated there with a fixed seed and say so in their first line (``main``,
-``deep``, ``comb``), and two are written by hand (``small``, ``errors``).
-Child blocks are allocated alternately in the two memory banks of a level, so
-that a level with two or more blocks reads both banks.
+generated there with a fixed seed (``main``, ``deep``, ``comb``), and two are
+written by hand (``small``, ``errors``). Every generated file says so in its
+first line. Child blocks are allocated alternately in the two memory banks of
+a level, so that a level with two or more blocks reads both banks.
+
+The expectations of release 1.1, which the frozen RTL implements, are in
+``tests/cases`` and serve the base configurations. Those of release 1.2 are in
+``tests/cases/release_1_2``, with the same names, and serve the configuration
+of the hit mask ECO. Both releases share the other files. The two differ only
+in results whose record met an uncorrectable word below a level that matched
+(54 keys of ``errors`` and 3 of ``saturation``).
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +51,14 @@ that a level with two or more blocks reads both banks.
    * - ``NAME_keys.hex``
      - keys (network, address)
    * - ``NAME_expect.hex``
-     - result of each key in each table version (uncorrectable, corrected,
-       hit, next hop)
+     - result of each key in each table version (hit masked, uncorrectable,
+       corrected, hit, next hop)
 
-The first line of each file holds its entry count (the version count for
-``_expect``). A write only makes a new version when some key's result changes,
-so writes to blocks that no pointer reaches yet share a version.
+The first entry of each file holds its entry count (the version count for
+``_expect``). The hit masked bit is set where the next hop comes from a trie
+level but the result port clears hit (release 1.2). A write only makes a new
+version when some key's result changes, so writes to blocks that no pointer
+reaches yet share a version.
 
 How the bench checks
 --------------------
@@ -65,8 +76,14 @@ How the bench checks
   default route is not seen by one lane alone. A result that no pair
   explains fails the run.
 * A lookup reset returns every default route to next hop 0. Until software has
-  written them again, the bench expects next hop 0 for every result without a
-  hit.
+  written them again, the bench expects next hop 0 for every result whose next
+  hop is a default route.
+* The bench reads the expectations from the folder that ``+expect=`` names
+  (``tests/cases/`` unless given). The release 1.2 configuration passes
+  ``+expect=tests/cases/release_1_2/`` to every run, so there a result with
+  the uncorrectable flag must have hit clear. Per lane, the bench counts the
+  results whose record met an uncorrectable word below a level that matched,
+  and those of them whose key the lane swap had moved.
 * While ``resN_valid`` is low the result fields must hold, and after a lookup
   reset they must stay zero until the first result. ``scan_out`` must stay
   zero, and no output may be unknown.
@@ -112,12 +129,20 @@ the two clocks drift against each other.
        31, each with a different result. Two deep paths give levels 1 to 31 a
        block in each memory bank, and every key is sent in both lanes. The
        deep table also has a child pointer with its ignored upper bit set,
-       nodes written through the aliased upper address bit, reserved bits set
-       (all 13 on every node of the second path), and a level-31 node with
-       child valid set. After the load, nodes beside each path are written at
-       the low address of the other path's node in the other bank, and the
-       path nodes at levels 30 and 31 are changed by the last two writes,
-       which must show once ``PENDING`` clears.
+       nodes written through the aliased upper address bit, and both level-31
+       nodes on the paths with child valid set. At every level one node beside
+       each path holds a prefix of every network, and the other bits that the
+       lookup ignores (reserved bits, the result base of a node without a
+       prefix, the child block of a node without a child) are chosen so that
+       every word bit is one in some word that the keys read at each level and
+       bank and zero in another. After the load, nodes beside each path are
+       written at the low address of the other path's node in the other bank,
+       twice each, and the path nodes at levels 30 and 31 are changed by the
+       last two writes, which must show once ``PENDING`` clears. Each write
+       has a slot of its own in both lanes, right behind a key of the first
+       deep path for the first write of a node and of the second path for the
+       other. So one of the two writes meets a lane whose last lookup at that
+       level read the other bank, at the address of the other path's node.
      - R2
    * - ``alternate``
      - line rate with each lane idle once in 126 cycles, the lanes never idle
@@ -163,10 +188,19 @@ the two clocks drift against each other.
        keys of network 15 there must not hit. At every level 0 to 31, side
        nodes hold three single data flips whose syndromes together cover all
        eight bits, one check bit flip and one double flip, each met alone by
-       its keys. Every key is sent in both lanes. Counters
-       are read during traffic and after it, with exact totals. ``INJECT`` set
-       during a default-route write must not change it.
-     - bit errors, counters
+       its keys. Every key is sent in both lanes. Then both lanes are busy in
+       every cycle while six writes to nodes that no key reads are committed
+       one at a time. For each, one lane gets an empty slot and takes the
+       head, ``PENDING`` must still read 1, and in that lane's next empty slot
+       the other lane's key, one that meets an uncorrectable word below a
+       match, is moved into it. The entry must then retire, which only that
+       move can do. Three writes move keys of lane 0 and three of lane 1, with
+       clean keys in the cycles around. The run fails unless both lanes gave
+       results whose record met an uncorrectable word below a match, and
+       moved keys of both lanes gave such results. Counters are read during
+       traffic and after it, with exact totals. ``INJECT`` set during a
+       default-route write must not change it.
+     - bit errors, counters, R17
    * - ``registers``
      - read-back of every RW field, ERROR for unmapped, misaligned, wrong size
        and read-only accesses with no effect, IDLE transfers, transfers to
@@ -224,10 +258,16 @@ From the project root, with the simulation models of the SRAM and clock gate::
         -Itb tb/kamsack_lpm_tb.sv rtl/*.v tb/models/*.v -Mdir build/tb/obj -o kamsack_lpm_tb
     build/tb/obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
 
+For the hit mask ECO, the same build from the patched copy of the RTL in
+``build/eco/hit_mask/rtl`` runs with ``+expect=tests/cases/release_1_2/`` added.
+
 In the top's bench check by sign-off (``build/mut/bench_top``, on three
 cores), the twelve runs took 11.2 seconds together on the RTL, of which
 ``saturation`` took 5.9 (67,000 cycles of keys in both lanes) and ``bursts``
-0.3. On netlists ``saturation`` costs the most.
+0.3. On netlists ``saturation`` costs the most. With the single write slots of
+``nibble`` and the lane swaps of ``errors``, the twelve runs took 14.0 seconds
+one after another on the RTL of release 1.2, on a machine loaded with other
+jobs, of which ``saturation`` took 6.2 and ``nibble`` 2.1.
 In the slice's gatesim check with twelve runs it took about 25 seconds from
 each start on the synthesized netlist and 110 on the final one, and the check
 took 756 seconds, against 526 with ten runs in the slice's last whole sign-off
@@ -330,12 +370,22 @@ Not checked
 * The correction of a single flip at every data bit of every level in each
   lane. Only the data bits that the ``errors`` run flips at a level are
   checked there.
-* Every bit of a word read from each bank at each level in each lane. A mux
-  bit stuck at zero shows only where some word read through it holds a one,
-  and many bits of the base, map and child fields are zero in every word that
-  a given level and bank give the ``nibble`` run. Walked through the deep
-  table as loaded (``deep_load.hex``), its keys read 63 level and bank pairs,
-  and 2,275 of their 4,032 word bits are zero in every word read.
+* Read-data bits outside the deep table's reads. A read-data bit stuck at
+  either value shows only where a word read through it holds the other value,
+  and then as a corrected result. ``python3 model/read_bits.py`` walks the
+  keys of the deep table as loaded (``deep_load.hex``, whose keys the
+  ``nibble`` run sends in both lanes) and counts the word bits that hold one
+  value in every word that a level and bank give them. The keys read 63 level
+  and bank pairs, 4,032 word bits. Before the ignored bits of the table were
+  filled, 2,275 of them were zero in every word read (700 of the result base,
+  890 of the map, 194 of the child block, 395 reserved, 95 check bits and
+  child valid at level 31 in bank 1), and none was one in every word read. Now
+  none is zero or one in every word read. A bit stuck at zero in bit 27
+  (network 7's map bit) of bank 1 at every level, which the old table left
+  unseen, now fails ``nibble`` and ``rewrite``. What remains is bank 1 of
+  level 0, which no lookup reads because the root block is addressed by the
+  first nibble alone, and the reads of the other tables, which are not
+  counted.
 * The cycle in which the fabric side raises its reset request, which changes
   nothing that the ports show.
 * The increment in the cycle in which the lookup domain takes a count, below
@@ -372,6 +422,10 @@ survivors of the earlier runs are now caught.
      - 30
      - 19
      - 101
+   * - top, release 1.2 (``kamsack_lpm-hit_mask``)
+     - 30
+     - 19
+     - 101
 
 * Slice mutant 26 moves the column of d35 (network 15's map bit) in the
   correction at the slice's level 0 in lane 1 from {1,6,7} to {6,7}, so a
@@ -382,6 +436,53 @@ survivors of the earlier runs are now caught.
   level 8 in lane 0, but it clears that select only in the gate of bit 47, a
   reserved bit. Lane 0 does read bank 1 at level 8 in the ``nibble`` run (the
   second path's node), so the claim above holds. Every reserved bit was zero
-  in the words read there, which hid the mutant. With all reserved bits set
-  along the second path, sign-off catches it in ``rewrite``, which loads the
-  same table, and ``nibble`` fails on it as well (key 308 on result port 0).
+  in the words read there, which hid the mutant. With ones in the reserved
+  bits of the words read there, sign-off catches it in ``rewrite``, which
+  loads the same table, and ``nibble`` fails on it as well (key 306 on result
+  port 0 with the present table).
+* Top mutant 94 enables bank 1 at level 13 in lane 0 whenever the lane's last
+  record there pointed at bank 1, so a write into bank 0 also writes bank 1 at
+  the same address. ``nibble`` caught it only while a write happened to follow
+  such a record, and lost it once the filled table moved the timing of its
+  writes. With each write in a slot of its own behind a key of one deep path,
+  that no longer depends on the timing, and ``nibble`` catches it (key 380 on
+  result port 0).
+* No drawn mutant lies in the hit mask, which is two gates. Its faults are
+  below.
+
+Faults of the hit mask
+----------------------
+
+The release 1.2 configuration lists three faults of its own, each a patch in
+``tests/faults`` to the patched copy of the RTL in the build folder. The fault
+check of the sign-off command plants each in a copy of the project and must see
+the bench fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - first failure
+   * - ``hit_mask_dropped``
+     - hit leaves unmasked, as in release 1.1
+     - ``errors`` and ``saturation``, first key 426 of ``errors`` on result
+       port 1 with hit set beside the uncorrectable flag
+   * - ``hit_mask_other_lane``
+     - each lane's hit masked by the other lane's uncorrectable flag
+     - ``errors`` and ``saturation``, first the same key
+   * - ``hit_mask_before_swap``
+     - the mask taken from the capture register before the swap-back, which
+       holds the other lane's record whenever the ingress moved the key
+     - ``errors`` alone, key 741 on result port 0, a key that the lane swap
+       had moved
+
+The last is seen only with the lane swap, on a moved key that meets an
+uncorrectable word below a match while the other lane's capture register
+holds a clean record. The ``errors`` run therefore sends clean keys in the
+cycles around each moved one. The frozen RTL of release 1.1, run once with the
+release 1.2 expectations, fails ``errors`` and ``saturation`` with hit set
+beside the uncorrectable flag (first on keys 426 to 471 on result port 1 and 48
+to 56 on result port 0 in ``errors``, and on keys 65, 66 and 75 in both lanes in
+``saturation``), and passes the other ten runs.
+
