@@ -60,11 +60,11 @@ ci.early: ci.slice
 # target fails at the end if any did.
 SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.final base.digest base.digest-faults \
   kamsack_lpm.views signoff.kamsack_lpm_hit_mask kamsack_lpm.hit-mask-base-equiv \
-  kamsack_lpm.base-check kamsack_lpm.base-check-faults \
-  lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing four-state scan-shift \
+  kamsack_lpm.base-check kamsack_lpm.base-check-faults kamsack_lpm.hit-mask-paths \
+  lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing kamsack_lpm.hop-hold-parts four-state scan-shift \
   design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
   clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares kamsack_lpm.spares-used-fault handoff
-SIGNOFF_SIM := SIM_STAGE=6_final SIM_TOP_LAYOUT=kamsack_lpm_hit_mask SIM_RTL_DIR=$(HIT_MASK_DIR)/rtl \
+SIGNOFF_SIM = SIM_STAGE=6_final SIM_TOP_LAYOUT=kamsack_lpm_hit_mask SIM_RTL_DIR=$(HIT_MASK_DIR)/rtl \
   GATE_PLUSARGS=$(HIT_MASK_EXPECT)
 
 .PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
