@@ -18,6 +18,24 @@ kamsack_lpm,setup_slack_ns,0.107072
 kamsack_lpm,synth_cells,6241
 kamsack_lpm,timed_endpoints,14891
 kamsack_lpm,wire_length_um,321877
+kamsack_lpm-hit_mask,bench_latency_max_cycles,108
+kamsack_lpm-hit_mask,bench_latency_min_cycles,108
+kamsack_lpm-hit_mask,bench_lookups_per_cycle,2
+kamsack_lpm-hit_mask,bench_traffic_end_ns,6776
+kamsack_lpm-hit_mask,bench_traffic_start_ns,4274
+kamsack_lpm-hit_mask,cell_area_um2,1550.8
+kamsack_lpm-hit_mask,core_area_um2,361215
+kamsack_lpm-hit_mask,die_area_um2,363975
+kamsack_lpm-hit_mask,excepted_endpoints,892
+kamsack_lpm-hit_mask,exceptions,11
+kamsack_lpm-hit_mask,hold_slack_ns,0.014554
+kamsack_lpm-hit_mask,max_delays_ns,0.833
+kamsack_lpm-hit_mask,period_ns,0.8333
+kamsack_lpm-hit_mask,power_mw,507.229
+kamsack_lpm-hit_mask,setup_slack_ns,0.107072
+kamsack_lpm-hit_mask,synth_cells,6235
+kamsack_lpm-hit_mask,timed_endpoints,14891
+kamsack_lpm-hit_mask,wire_length_um,322136
 lpm_slice,bench_latency_max_cycles,108
 lpm_slice,bench_latency_min_cycles,108
 lpm_slice,bench_lookups_per_cycle,2
