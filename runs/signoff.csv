@@ -29,6 +29,7 @@ kamsack_lpm-hit_mask,die_area_um2,363975
 kamsack_lpm-hit_mask,excepted_endpoints,892
 kamsack_lpm-hit_mask,exceptions,11
 kamsack_lpm-hit_mask,hold_slack_ns,0.014554
+kamsack_lpm-hit_mask,latency_spread_cycles,0
 kamsack_lpm-hit_mask,max_delays_ns,0.833
 kamsack_lpm-hit_mask,period_ns,0.8333
 kamsack_lpm-hit_mask,power_mw,507.229
