@@ -60,7 +60,7 @@ ci.early: ci.slice
 # target fails at the end if any did.
 SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.final base.digest base.digest-faults \
   kamsack_lpm.views signoff.kamsack_lpm_hit_mask kamsack_lpm.hit-mask-base-equiv \
-  kamsack_lpm.base-check kamsack_lpm.base-check-faults kamsack_lpm.hit-mask-paths \
+  kamsack_lpm.base-check kamsack_lpm.base-check-faults kamsack_lpm.eco-drc kamsack_lpm.hit-mask-paths \
   lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing kamsack_lpm.hop-hold-parts four-state scan-shift \
   design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
   clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares kamsack_lpm.spares-used-fault handoff
