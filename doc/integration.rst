@@ -10,7 +10,9 @@ connects its ports. The ports and registers are in the interface note, and the
 floorplans in the slice and top floorplan notes.
 
 The figures below are from the release 1.1 sign-off run (run record "Release
-1.1 sign-off run") unless they name another run. A figure whose path passes
+1.1 sign-off run") unless they name another run. Release 1.2 changes one
+behaviour of the result port and no cell or clock (Result flags, below), and
+its run gave the same timing, power and drop figures. A figure whose path passes
 through an SRAM rests on the typical-only timing view of the macro with a 10%
 derate and is an estimate.
 
@@ -140,6 +142,26 @@ held low together for at least 16 cycles of each clock.
 
 With ``test_mode`` high the synchronizers are bypassed and each pin acts
 directly on its domain.
+
+Result flags
+------------
+
+From release 1.2 a result whose uncorrectable flag is set has its hit flag
+clear. Its next-hop index is still the best match that the record carried past
+the uncorrectable word, which may be shorter than the table's, or the network's
+default route when no level above matched. The next stage should therefore
+forward on ``resN_hit`` alone and treat ``resN_uncorrectable`` as a lookup
+that did not complete (drop, punt or default, as its own policy says). The tag,
+the next-hop index, both error flags, the latency of 108 cycles and the error
+counters are as in release 1.1, which left hit set in that case. The port
+timing is unchanged (interface note, result ports).
+
+The change was made as a metal-only ECO on release 1.1's routed top, from four
+of its spare cells (Spare cells, below). The top's GDS, netlist, SPEF and spare
+list in the hand-off set are release 1.2's. Its abstract, timing views,
+constraints and pin table are written from the same layout and equal release
+1.1's in outline, pins and port timing, and the slice's views are release
+1.1's, byte for byte.
 
 Port budgets
 ------------
@@ -387,6 +409,9 @@ its last step. Nothing of it is committed.
    * - pin order
      - ``kamsack_lpm_pins.csv``
      - ``lpm_slice_pins.csv``
+   * - spare cells
+     - ``kamsack_lpm_spares.txt``, the four used by release 1.2 marked
+     - ``lpm_slice_spares.txt``
 
 ``flat_timing/`` holds the flat timing reports of both levels (SS and FF, each
 mode, a summary by path group and the worst paths), the hop table and the
@@ -494,36 +519,93 @@ They are no sinks of the tree and lie on no scan chain. Cells are named
 ``spare_rRcC_KIND_N`` (``spare_r2c3_nand2_1``, for example).
 
 ``make lpm_slice.spares`` and ``make kamsack_lpm.spares`` write the list of a
-final layout, with each spare's name, cell, place, orientation and region, to
-``build/flow/LEVEL/reports/spares.txt``. The list fails when the layout has no
-spare, when a spare input is on a net that no tie cell drives, or when a spare
-output drives anything. ``make LEVEL.spares-faults`` must see four planted
-faults refused.
+final layout, with each spare's name, cell, place, orientation, region and
+state (free, tie or used), to ``reports/spares.txt`` in the layout's folder
+(``build/flow/lpm_slice`` and, for release 1.2's top,
+``build/flow/kamsack_lpm_hit_mask``). The list fails when the layout has no
+spare, when a free spare's input is on a net that no tie cell drives, or when a
+free spare's output drives anything. ``make LEVEL.spares-faults`` must see four
+planted faults refused. The hand-off set holds both lists.
 
 A metal-only fix takes spares near the logic that it changes and is a script
-on the routed database (``6_final.odb``) that moves no cell:
+on the routed database (``6_final.odb``) that moves no cell. Release 1.2's fix,
+the hit mask (``flow/kamsack_lpm/eco_hit_mask.tcl``), runs so:
 
-#. Open an incremental global route (``global_route -start_incremental``).
-#. For each spare taken, clear dont_touch on it and on its region's tie nets,
-   because the database refuses to connect or disconnect a pin of either while
-   it is set. Move the inputs that the fix needs from the tie net to their nets,
-   and connect the output to the net that it will drive, after taking that
-   net's old driver or the moved loads off.
-#. Destroy the wires of every net whose pins changed, tie nets included
-   (``odb::dbWire_destroy``), close the global route
-   (``global_route -end_incremental``) and run ``detailed_route``.
-#. Rename each spare taken without the ``spare_`` prefix. Instance names are
-   not drawn, so the masks do not change, and the list of the patched layout
-   still holds only free spares.
-#. Write the result as ``6_1_fill.odb`` with its SDC under a new
-   ``FLOW_VARIANT`` and run ``make do-6_report do-gds``.
+#. Find the two registers whose D changes and the spare groups nearest them
+   whose spares are still free, with every input on a tie net and the output
+   open.
+#. For each spare taken, clear dont_touch on it and, for the moment of the
+   change, on its region's tie net, because the database refuses to disconnect
+   a pin of either while it is set. Move its inputs from the tie net to their
+   new nets, connect its output, and move the register's D to the new net.
+#. Open an incremental global route (``global_route -start_incremental``),
+   destroy the wires of every net whose pins changed, tie nets included
+   (``odb::dbWire_destroy``), close it (``global_route -end_incremental``) and
+   run ``detailed_route``.
+#. Compare every instance's master, place, orientation and status with the
+   database before the change, stop if any differs, and write the result as
+   ``6_1_fill.odb`` with the base's SDC in a folder of its own
+   (``build/flow/kamsack_lpm_hit_mask``). The flow's final report and GDS
+   merge (``do-6_report``, ``do-gds``) then write it out as they wrote the
+   base.
+
+The hit mask takes four spares of the top, an inverter and a NOR2 in each
+lane, from the two groups on the north edge nearest the result port registers.
+Each lane's hit register now takes NOR2(INV(old D), the uncorrectable flag's
+D), so the mask sees the same reset and lane swap-back as both flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - spare
+     - cell
+     - place (um)
+     - distance to the hit register
+   * - 0
+     - ``spare_r2c4_inv_0``
+     - ``INVx2``
+     - 479.304, 417.150
+     - 33.5 um
+   * - 0
+     - ``spare_r2c4_nor2_0``
+     - ``NOR2x1``
+     - 480.006, 416.880
+     - 33.0 um
+   * - 1
+     - ``spare_r2c5_inv_0``
+     - ``INVx2``
+     - 585.198, 417.150
+     - 57.8 um
+   * - 1
+     - ``spare_r2c5_nor2_0``
+     - ``NOR2x1``
+     - 586.386, 417.150
+     - 59.0 um
+
+The other 143 spares of the top and all 240 of the slice stay tied off.
+
+A spare taken keeps its name, so the instance list of the changed layout is
+the base's. The spare list of the changed layout names the spares taken, from
+the fix's report, and holds them to their new wiring instead of their tie-off
+(``make kamsack_lpm.spares``). It must refuse release 1.1's top with those
+spares named as used (``make kamsack_lpm.spares-used-fault``).
 
 The fix has its own sign-off configuration with the same limits and a
-``[frozen]`` table that keeps ``base_layers``, which holds the change to the
-metal and via layers. A spare flip-flop taken into use gets its clock from a
-leaf net of the tree, which the ``clock_tree`` item of ``[frozen]`` counts, so
-it is listed under ``except`` with its reason. It also stays off the scan
-chains unless the fix stitches it in.
+``[frozen]`` table that keeps the ports, pins, outline, placement, base layers
+and clock tree of release 1.1's top, and its grid on M8 and M9. The fix may
+change the layers from V1 up. A pin that changes net gets new V1 vias onto its
+M1 shape, but the router draws no M1 wire, and each via's M1 pad lies inside
+the cell's own M1 pin, so the M1 layer of the GDS does not change.
+``make kamsack_lpm.base-check`` holds the fix to that: the instance lists of
+the two DEFs must be identical, and every GDS layer below V1, M1 and all front
+end layers included, must give an empty XOR. It lists the layers that changed
+with their area and the nets whose routing changed. Sign-off's ``[frozen]``
+check counts a via on both of its metal layers, so M1 is not among the layers
+that the table holds. A spare
+flip-flop taken into use would get its clock from a leaf net of the tree, which
+the ``clock_tree`` item counts, so it would be listed under ``except`` with its
+reason, and it would stay off the scan chains unless the fix stitched it in.
 
 The counts and places above are those of release 1.1. A change of the
 floorplan or of the settings moves them, and the list of the new layout gives

@@ -51,3 +51,6 @@ slice trial with a trunk of fewer stronger levels (view arrival 218.9 ps at SS; 
 slice trial with SRAM leaves on any trunk net and sized (view arrival 208.9 ps at SS; not kept),lpm_slice,"views, clock depth",,,,not read,not run,,clock_recovery.rst
 release 1.1 from a clean checkout at 51b2a6d,lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_1.rst
 release 1.1 from a clean checkout at 51b2a6d,kamsack_lpm,sign-off (OPEN: ir),107.1,0.0,14.6,2 (global route),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_1.rst
+hit-mask ECO on release 1.1's top (working checkout),kamsack_lpm,"metal-only ECO, detailed route",107.1,0.0,14.6,not reported (incremental),0 router violations,361215 core (60.9% utilization),release_1_2.rst
+release 1.2 from a clean checkout at b83e605,lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_2.rst
+release 1.2 from a clean checkout at b83e605,kamsack_lpm,"sign-off of the ECO (FAIL: record, one figure missing; OPEN: ir)",107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst
