@@ -158,10 +158,12 @@ timing is unchanged (interface note, result ports).
 
 The change was made as a metal-only ECO on release 1.1's routed top, from four
 of its spare cells (Spare cells, below). The top's GDS, netlist, SPEF and spare
-list in the hand-off set are release 1.2's. Its abstract, timing views,
-constraints and pin table are written from the same layout and equal release
-1.1's in outline, pins and port timing, and the slice's views are release
-1.1's, byte for byte.
+list in the hand-off set are release 1.2's. Its abstract, constraints and pin
+table are byte for byte release 1.1's. Its timing views differ from release
+1.1's in numbers alone, by at most 0.16 ps at SS, 0.10 ps at TT and 2.15 ps at
+FF (the setup and hold arcs of ``test_mode``, whose paths reach the hit
+registers through the lookup reset). The slice's views are release 1.1's, byte
+for byte (run record "Release 1.2: the hit mask as a metal-only ECO").
 
 Port budgets
 ------------

@@ -521,9 +521,12 @@ working checkout's build::
     stock rule V5.M6.AUX.2: 4 new and 4 gone marker(s), not judged; the base clip has 925
     ECO DRC PASSED in 1015 s
 
+On the release run's build, from the checkout of 9335b4f, the script gave the
+same table and ``ECO DRC PASSED in 794 s``.
+
 The four new V5.M6.AUX.2 markers stand at the ECO's four new VIA56 vias, and
-every V5 via in the region carries one (1,307 of 1,307 in the base). No other
-rule has a new marker. ``make kamsack_lpm.eco-drc-faults`` plants an M3
+every V5 via in the checked cuts carries one (1,307 of 1,307 in the base's
+cuts, 925 of them inside the tiles' squares). No other rule has a new marker. ``make kamsack_lpm.eco-drc-faults`` plants an M3
 rectangle 40 nm by 200 nm, 10 nm from an ECO wire, and the check refused it
 with one new M3.S.1 marker at the rectangle. With a rectangle of minimum width
 (18 nm) the deck's M3.S.1 finds nothing, because it leaves out gaps that touch
