@@ -496,7 +496,19 @@ shared the machine, and ended with one failed step, the top's sign-off::
 The top's whole sign-off was then repeated on the release run's build, from a
 checkout of commit 9335b4f (the renewed record file, and the DRC check of the
 ECO region below) whose build folder is that of the release run, with its own
-output folder (``build/signoff/kamsack_lpm-hit_mask-repeat``).
+output folder (``build/signoff/kamsack_lpm-hit_mask-repeat``). It took 63 min,
+of which drc 61, and gave::
+
+    PASS  frozen       11 of 11 items passed, 274 s
+    OPEN  ir           0 of 2 items passed, 1470 s
+    PASS  drc          3 of 3 items passed, 3661 s
+    PASS  faults       3 of 3 items passed, 202 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN kamsack_lpm-hit_mask (not signed off): 31 passed; open: ir; not applicable: antenna, rebuilt
+
+This is the release's verdict for the top: open on the two ``tool:`` drop rows
+alone. It comes from this repeated run, not from a second clean run of ``make
+signoff``.
 
 DRC of the changed region
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,71 @@ to the ingress parser.
 
 ![routed top with its eight slices](doc/kamsack_lpm_routed.png)
 
+The picture is release 1.1's top, from its release run. Release 1.2 differs from
+it in the wires of 11 nets near the result ports, which do not show at this scale.
+
+## Release 1.2
+
+Release 1.2 is commit b83e605. It makes one functional change: a result
+whose uncorrectable flag is set now has its hit flag clear, so that the next
+stage never forwards a packet on a best match that an uncorrectable word may
+have cut short (specification, Lookup step). The change is a metal-only ECO on
+release 1.1's routed top, made from four of its spare cells. The slices, and
+every cell of the top, are those of release 1.1. Release 1.2's layouts,
+sign-off runs and hand-off set were made by one run of `make signoff` at that
+commit, from a clean checkout with an empty build folder, followed by `make
+handoff` (run record "Release 1.2: the hit mask as a metal-only ECO", The
+release run). That run rebuilt release 1.1's layouts from the committed files
+and found them byte for byte those of the release 1.1 run (GDS with their
+dates of writing zeroed), then made the ECO and ran the sign-off of both
+levels. Every figure below comes from the release 1.2 run unless its row names
+another.
+
+* `lpm_slice` is signed off: SIGNOFF PASS. It is release 1.1's slice.
+* `kamsack_lpm` in its release 1.2 configuration
+  (`signoff/kamsack_lpm_hit_mask.toml`) is not signed off. In the release run
+  it passed every check but the drop check, which is open on the two rows of
+  `signoff/pending` that start with `tool:` (5.10% on VDD and 4.67% on VSS, as
+  in release 1.1), and the record check, because the record file lacked one
+  figure that the goals compute (the latency spread, 0). Commit 34f6f55 added
+  it, and the top's whole sign-off, repeated on the release run's build from a
+  checkout of 9335b4f, gave SIGNOFF OPEN: 31 checks passed, the record check
+  among them (21 of 21), and only the drop rows open. Its `[frozen]` check against release 1.1's top passed, with no cell added,
+  removed, moved or resized and 11 nets routed again.
+* The project checks pass, among them the base-layer check of the ECO, the
+  equivalence run of release 1.1's top against the patched RTL (it fails on the
+  two hit registers alone, as it must), flat timing across both levels, the
+  scan shift and four-state simulations on the ECO netlist, and the spare
+  lists with the used spares marked. The kit's DRC deck on the region that the
+  ECO changed (`make kamsack_lpm.eco-drc`, added after the release commit) found
+  no new marker on the release build, beside four of a rule that every V5 via
+  of the kit breaks.
+
+So the design as a whole is not signed off, and the hand-off views come from
+the release 1.2 run's routed databases.
+
+### What release 1.2 changed
+
+| figure | release 1.1 | release 1.2 | from |
+|---|---|---|---|
+| hit flag of a result whose uncorrectable flag is set | as carried from the levels above | clear | specification; bench runs `errors` and `saturation` |
+| spare cells used at the top | none of 147 | 4: `spare_r2c4_inv_0`, `spare_r2c4_nor2_0` (lane 0), `spare_r2c5_inv_0`, `spare_r2c5_nor2_0` (lane 1) | `make kamsack_lpm.spares` |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 | sign-off, `[frozen]` |
+| nets routed again | | 11 (the 10 whose pins changed and one neighbour) | `make kamsack_lpm.base-check` |
+| GDS layers changed | | V1 to M7; M1 and all layers below it unchanged | `make kamsack_lpm.base-check` |
+| new DRC markers in the changed region | | none, beside 4 of V5.M6.AUX.2, a rule that every V5 via there breaks (925 markers in the base) | `make kamsack_lpm.eco-drc`, on the release build |
+| worst setup into the hit registers at SS (func) | +306.1 ps | +174.2 ps | `make kamsack_lpm.hit-mask-paths` |
+| worst hold into the hit registers at FF (func) | +95.3 ps | +144.0 ps | `make kamsack_lpm.hit-mask-paths` |
+| top slack, setup at SS (func, shift) | +107.1, +277.6 ps | +107.1, +277.6 ps | top sign-off |
+| top slack, hold at SS and FF | +40.8, +14.6 ps | +40.8, +14.6 ps | top sign-off |
+| flat slack, setup at SS (func, shift) | +34.0, +269.4 ps | +34.0, +269.4 ps | `make kamsack_lpm.flat-timing` |
+| flat slack, hold at SS and FF | +34.4, +10.9 ps | +34.4, +10.9 ps | `make kamsack_lpm.flat-timing` |
+| port skew of `lookup_clk` at the top | 17.7 ps | 17.7 ps | top sign-off |
+| deep-table word bits read that are zero in every word | 2,275 of 4,032 | 0 of 4,032 | `python3 model/read_bits.py` |
+
+Release 1.1's figures in this table are from the release 1.1 run, and its
+changed-path figures from release 1.1's top in the release 1.2 run's build.
+
 ## Release 1.1
 
 Release 1.1 is commit 51b2a6d. Its layouts, sign-off runs and hand-off set
@@ -125,12 +190,12 @@ drop rows alone.
 
 ## Targets
 
-| target | specification | measured in release 1.1 | from |
+| target | specification | measured in release 1.2 | from |
 |---|---|---|---|
 | throughput | at least 1.984 lookups a clock | 2.000 | bench run `workload` |
 | latency | at most 116 clocks, the same for every lookup | 108 (min 108, max 108) | all twelve bench runs |
 | lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +38.0 ps at SS, hold +16.2 ps at SS and +10.1 ps at FF | slice sign-off |
-| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +107.1 ps at SS, hold +40.8 ps at SS and +14.6 ps at FF | top sign-off |
+| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +107.1 ps at SS, hold +40.8 ps at SS and +14.6 ps at FF | top sign-off, release 1.2 configuration |
 | flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +34.0 ps (func) and +269.4 ps (shift) at SS, hold +34.4 ps at SS and +10.9 ps at FF, 0 hop paths within budgets fail | `make kamsack_lpm.flat-timing` |
 | port budgets | keys 330 ps, results 415 ps, AHB-Lite 1.0 ns | met, counted from the mean clock arrival | top sign-off |
 | port skew | 5% of the period (41.7 ps) | slice 18.4 ps, top 17.7 ps (`lookup_clk`) and 6.5 ps (`fabric_clk`) | both sign-off runs |
@@ -143,7 +208,7 @@ drop rows alone.
 | static IR drop, worst slice point, both levels | 3% | 1.48% VDD and 1.40% VSS with the top share at 2.5 mW, 1.83% and 1.72% at the Liberty power | sum of the two rows above |
 | DRC | clean (no class beyond a stock block's) | 0 router and 0 deck violations at both levels | both sign-off runs |
 | LVS | clean | pass at both levels | both sign-off runs |
-| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,200 and 6,241, final 21,321 and 11,268 standard cells, whole design 181,836 and 128 SRAMs | sign-off, `make design.slvt` |
+| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,200 and 6,243 (the top from the ECO's RTL), final 21,321 and 11,268 standard cells, whole design 181,836 and 128 SRAMs | sign-off, `make design.slvt` |
 | RTL coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.3% | both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, top 100% and 95% | both sign-off runs |
 
@@ -164,60 +229,79 @@ Closed: the specification and interface, the reference model, the RTL of both
 levels, the self-checking testbench (twelve runs at both levels) with the
 clock gate check beside it, both levels from synthesis to GDS, the slice's
 sign-off, flat timing across both levels, the slice port budgets, the hand-off
-set with the L outline and pin tables, the integration note, and release 1.1's
-clock trees, scan order, hold repair after routing and spare cells.
+set with the L outline, pin tables and spare lists, the integration note,
+release 1.1's clock trees, scan order, hold repair after routing and spare
+cells, and release 1.2's hit mask: its specification, model and bench, the ECO
+mechanism (`eco/`, `flow/eco.mk`), the metal-only stage on release 1.1's routed
+top, the base-layer check, the equivalence of the ECO layout with the patched
+RTL, and the timing of the changed paths.
 
-Release 1.1's targets: the scan-shift hold buffers of the slice are 17 (at
-most 500), the slice has 1,672 hold buffers (at most 2,500), and the mean
-register arrival at SS fell by 77.8 ps in the slice and by 66.0 ps at the top's
-port registers (at least 60 ps). The means that the task named were not all
-taken: the slice tree is not shallower (above), and the SRAM clock leads at FF
-are 22.8 to 46.3 ps rather than near 30 ps. Two later trials, a trunk of fewer
-and stronger levels and SRAM leaves hung on any net of the trunk, came out
-later once routed and were not kept (run record "Clock trees, hold buffers and
-spare cells for release 1.1", Fewer levels and SRAM leads, tried again).
+Release 1.2's bench checks the mask where it matters: in the `errors` run, 131
+results in lane 0 and 144 in lane 1 whose record met an uncorrectable word
+below a level that matched, three of them in each lane moved by the lane swap,
+with the error counters read back, and the run fails if any count is zero.
+Three mutants of the mask (dropped, taken from the other lane, taken before the
+swap-back) are planted as faults of the release 1.2 configuration and fail the
+bench. The read-path bit gap is closed: every word bit that the deep table's
+keys read is now both set and clear in some word read (before, 2,275 of 4,032
+were always zero), and a read-data bit stuck at zero fails the `nibble` and
+`rewrite` runs. Bank 1 of level 0 is read by no lookup, since the root is
+addressed by the first nibble alone, and the other tables' reads are not
+counted (test plan, Not checked).
 
 Open:
 
-* The top's two drop rows (`tool:`), above. Tried again in this release's run;
-  the check still draws each slice's current at its straps' midpoints.
+* The top's two drop rows (`tool:`), above. Measured again in this release's
+  run; the check still draws each slice's current at its straps' midpoints.
 * DRC at both levels runs on the windows that the command samples
   (58 of 288 windows of the slice, 740 of 3,698 of the top), not on the whole layout.
-* Six clock-gate mutants survive in sign-off's mutant check, because the check
-  that kills them reaches inside the design and runs beside the bench
-  (`make clock-gates`).
+* Six clock-gate mutants survive in sign-off's mutant checks, because the
+  check that kills them reaches inside the design and runs beside the bench
+  (`make clock-gates`). No mutant that sign-off draws lands in the two gates of
+  the hit mask, which is why the mask's mutants are planted as faults.
 * Flat hold at FF: read with the launching register's clock at its early
   arrival, 117 hop paths in each mode fall up to 7.6 ps short of the slices'
   40 ps output hold budget (82 and 90, up to 6.8 ps, in release 1.0). Read
   from the mean arrival, from which the budgets count, every instance keeps at
   least 10.2 ps inside it in both modes, and flat hold passes by at least
-  29.0 ps on every hop (integration note, Port budgets).
+  29.0 ps on every hop (integration note, Port budgets). The cause, the same in
+  all eight copies, is that release 1.1's hold repair after routing left 15
+  slice outputs without the hold buffer that release 1.0 gave them, because
+  the slice's own constraints read them at 12.4 ps or more (run record "Release
+  1.2: the hit mask as a metal-only ECO", Hop outputs short of the output hold
+  budget at FF). Nothing was changed
+  for it in release 1.2.
 * The slice's clock tree is built from SLVT buffers and draws 2.74 mW of clock
-  power against 2.15 mW in release 1.0 (above).
+  power against 2.15 mW in release 1.0 (0.6 mW a slice, 4.9 mW in all).
 * The hold repair after global routing still inserts more than sign-off needs:
   790 of the slice's 1,211 hold buffer chains would keep 5 ps at every corner
   without their buffers. At the top, 739 of the 913 hold buffers sit on the key
   inputs, whose 30 ps of extra hold in the flow's constraints the repairs
   after placement and after the tree pad (the latter is run for setup, but pads
-  the endpoints under the hold margin too: 575 buffers at the top).
+  the endpoints under the hold margin too: 575 buffers at the top). These and
+  the clock power above are left for a recovery release after 1.2.
 * The scripted hold round on the routed database found nothing to repair in the
   release layouts. It ran for real only in trial builds of the slice: with a
   raised margin (107 endpoints), and at its own margin in the two later trials
   (167 endpoints and one).
-* Bench bit coverage of the read path. The keys of the deep table read 63
-  level and bank pairs, and 2,275 of their 4,032 word bits are zero in every
-  word read, so a read-data bit stuck at zero there changes no result of the
-  bench. The testbench is locked for this release.
 * Weaknesses we know of are listed in the test plan (Not checked) and in the
   run records.
 
-## RTL freeze
+## RTL freeze and ECOs
 
 The RTL is frozen as it stands in commit 653760e, the last commit that changed
-`rtl/`. Every figure above was made from it. A change to `rtl/` now needs a
-reason from a report, a review or a failing test, and is made as an ECO. The
-ECO is a patch in `eco/` that make applies to a copy, with a separate sign-off
-configuration.
+`rtl/`. Release 1.1's layouts are built from it, and so are release 1.2's
+slices and every cell of its top. A change to `rtl/` needs a reason from a
+report, a review or a failing test, and is made as an ECO: a patch in `eco/`
+that make applies to a copy of `rtl/` in the build folder, a script on the
+routed database of the frozen layout, and a sign-off configuration of its own
+with the same limits, a `[frozen]` table against the frozen layout and its own
+goals. Release 1.2's hit mask is the first: `eco/hit_mask/lpm_egress.patch`,
+`make eco.hit_mask.rtl` and `eco.hit_mask.synth` for the patched copy and its
+reference netlist, `flow/kamsack_lpm/eco_hit_mask.tcl` (`make
+kamsack_lpm.hit-mask`) for the layout, and `signoff/kamsack_lpm_hit_mask.toml`.
+The testbench reads the model's expectations for the patched copy from
+`tests/cases/release_1_2/`, and those for `rtl/` from `tests/cases/`.
 
 ## Documents
 
@@ -239,18 +323,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench at both levels, the clock gate check, the mutants and
-coverage, the slice's flow through placement with its layout, floorplan and
-SLVT checks and the equivalence proof, and the early sign-off of both levels.
-It passed from a clean checkout with an empty home folder and a cleared
-environment at commit 3f2f67b (release 1.1 with its documents) in 10.0
-minutes. The commits after 3f2f67b change only documents.
+It runs the testbench at both levels and on the ECO's patched RTL, the clock
+gate check, the mutants and coverage of the release 1.2 top, the slice's flow
+through placement with its layout, floorplan and SLVT checks and the
+equivalence proof, and the early sign-off of both levels and of the ECO's
+configuration. It passed from a clean checkout with an empty home folder and a
+cleared environment at commit b83e605 (release 1.2) in 16.4 minutes and at
+commit 2927b4e in 18.9 minutes, each while other runs shared the machine. The
+commits after 2927b4e change only documents.
 
-    make signoff                 # both levels to GDS, both sign-off runs, every own check, the hand-off set
-    make signoff-release         # the command's release run of each level
+    make signoff                 # release 1.1's layouts, their digests, the ECO, both sign-off runs, every own check, the hand-off set
+    make signoff-release         # the command's release run of the slice and of the release 1.2 top
     make handoff                 # the hand-off set alone, into build/handoff
     make handoff.outline-probe   # what a placement tool makes of the top's L abstract
+    make kamsack_lpm.hit-mask    # the metal-only ECO on release 1.1's routed top
+    make kamsack_lpm.base-check  # the ECO against release 1.1's top: instances and every layer below V1
+    make base.digest             # release 1.1's layouts against the digests of its release run
     make release-table BEFORE_BUILD=...   # release 1.0 beside release 1.1, from two builds
-    python3 model/make_cases.py
+    python3 model/make_cases.py  # the cases of both releases
+    python3 model/read_bits.py   # word bits that the deep table's keys read
 
 `build/` holds all results and is not committed.
