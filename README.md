@@ -251,6 +251,11 @@ counted (test plan, Not checked).
 
 Open:
 
+* Release 1.2's clean-checkout run ended with the top failing the record check
+  on one figure missing from the record file. The top's OPEN verdict comes from
+  its whole sign-off repeated on that run's build after the figure was added
+  (34f6f55); a second clean run of `make signoff` at a later commit has not been
+  made.
 * The top's two drop rows (`tool:`), above. Measured again in this release's
   run; the check still draws each slice's current at its straps' midpoints.
 * DRC at both levels runs on the windows that the command samples
