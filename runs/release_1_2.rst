@@ -455,7 +455,59 @@ the patched copy with release 1.2's expectations, and refused its fault.
 The release run
 ---------------
 
-We cloned commit b83e605 into an empty folder beside the locked limits, with
+Release 1.2 is commit 23ae13f. We cloned it into an empty folder beside the
+locked limits, with an empty build folder, and ran ``make signoff`` at 8
+threads, then ``make handoff``. ``make signoff`` took 1 h 55 min (23:04:28 to
+00:59:33 UTC, 21 to 22 December) and ended without error; ``make handoff``
+took 1.2 minutes. Excerpts of its log::
+
+    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    LAYOUT DIGEST PASSED: 15 files equal to runs/release_1_1_layouts.sha256
+    refused: lpm_slice/6_final.odb differs from build/eco/faults/changed_digest.sha256
+    PASS  frozen       11 of 11 items passed, 167 s
+    OPEN  ir           0 of 2 items passed, 1346 s
+            fail drop/VDD: 5.1033 % (at most 2), 35.7 mV at u_slice1 (261.048, 98.28) [open: tool: ...]
+            fail drop/VSS: 4.6657 % (at most 2), 32.7 mV at u_slice6 (592.176, 328.32) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 3527 s
+    PASS  faults       3 of 3 items passed, 150 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN kamsack_lpm-hit_mask (not signed off): 31 passed; open: ir; not applicable: antenna, rebuilt
+    == kamsack_lpm.hit-mask-base-equiv
+            fail registers: 2 of 1877 registers' next states differ from the RTL: u_egress.res0_hit, u_egress.res1_hit
+    BASE LAYER CHECK PASSED in 66 s
+    ECO DRC PASSED in 486 s
+
+* The run rebuilt both levels of release 1.1 from ``rtl/`` and the committed
+  flow, and ``make base.digest`` found the final DEFs, databases, netlists,
+  SPEFs and GDS of both levels and the slice's views equal to those of the
+  release 1.1 run (the GDS with their dates zeroed); ``base.digest-faults``
+  saw a list with one digest changed refused.
+* The slice passed, as release 1.1's slice, with its record check (19 of 19).
+* The top's sign-off of the release 1.2 configuration passed every check but
+  the drop rows, which are open on the two ``tool:`` rows as in release 1.1.
+  This is the release's verdict for the top.
+* The ECO layout is byte for byte that of the first run at b83e605 below (DEF,
+  netlist and SPEF; GDS with their dates zeroed), and so is the hand-off set
+  (34 files). Every figure of the ECO, the changed paths, flat timing, port
+  skew, drop share and spare lists in this record is therefore the same in
+  both runs.
+* Every other step passed: the equivalence run of release 1.1's top against
+  the patched RTL failed on the two hit registers alone (equiv and rtl), the
+  base-layer check and its three faults, the DRC of the changed region (the
+  same table as below), the changed-path report, port skew at both levels,
+  flat timing, the hop hold parts, the four-state and scan shift simulations on
+  the patched RTL and the ECO netlist, SLVT, both floorplan checks, the drop
+  share (1.60% and 1.48% at the Liberty power, 1.25% and 1.16% at 2.5 mW a
+  SRAM), the clock gate check on the patched RTL with release 1.2's
+  expectations, the clock depth and hold buffer reports, both spare lists and
+  the used-spare fault, and the hand-off set.
+
+The first release run, at b83e605
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first clean run, of commit b83e605, did not end as the release needs.
+
+We cloned that commit into an empty folder beside the locked limits, with
 an empty build folder, and ran ``make signoff`` at 8 threads. It took 2 h 11 min
 (19:40:48 to 21:51:49), longer than release 1.1's 1 h 26 min because other runs
 shared the machine, and ended with one failed step, the top's sign-off::
@@ -493,9 +545,9 @@ shared the machine, and ended with one failed step, the top's sign-off::
   fault, and the hand-off set. ``make handoff`` in the same checkout then ended
   without error in 1.2 minutes.
 
-The top's whole sign-off was then repeated on the release run's build, from a
+The top's whole sign-off was then repeated on that run's build, from a
 checkout of commit 9335b4f (the renewed record file, and the DRC check of the
-ECO region below) whose build folder is that of the release run, with its own
+ECO region below) whose build folder is that of the first run, with its own
 output folder (``build/signoff/kamsack_lpm-hit_mask-repeat``). It took 63 min,
 of which drc 61, and gave::
 
@@ -506,16 +558,15 @@ of which drc 61, and gave::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF OPEN kamsack_lpm-hit_mask (not signed off): 31 passed; open: ir; not applicable: antenna, rebuilt
 
-This is the release's verdict for the top: open on the two ``tool:`` drop rows
-alone. It comes from this repeated run, not from a second clean run of ``make
-signoff``.
+That repeated run was open on the two ``tool:`` drop rows alone, as the
+release run at 23ae13f then was.
 
 DRC of the changed region
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's DRC samples windows (740 of 3,698 at the top), so it does not show
 that every changed shape is clean. ``make kamsack_lpm.eco-drc``
-(``scripts/eco_drc.py``, added after the release commit) runs the kit's deck
+(``scripts/eco_drc.py``, added after the first release run) runs the kit's deck
 on the changed shapes grown by 3 um (3,265 um2 in 32 tiles of 20 um, each
 clipped flat with 2 um around it), cut the same way from both layouts, and
 refuses every marker of the ECO's cut that the base's cut does not have at the
@@ -533,8 +584,10 @@ working checkout's build::
     stock rule V5.M6.AUX.2: 4 new and 4 gone marker(s), not judged; the base clip has 925
     ECO DRC PASSED in 1015 s
 
-On the release run's build, from the checkout of 9335b4f, the script gave the
-same table and ``ECO DRC PASSED in 794 s``.
+On the first release run's build, from the checkout of 9335b4f, the script
+gave the same table and ``ECO DRC PASSED in 794 s``; in the release run at
+23ae13f, where ``make signoff`` runs it, the same table and ``ECO DRC PASSED
+in 486 s``.
 
 The four new V5.M6.AUX.2 markers stand at the ECO's four new VIA56 vias, and
 every V5 via in the checked cuts carries one (1,307 of 1,307 in the base's
@@ -558,13 +611,13 @@ Not checked, and weaknesses
 * The hit mask's mutants are planted as faults because the sign-off draw puts
   none in its two gates.
 * Process slips: the first attempt at the region's DRC ran from a fresh
-  checkout on the release run's build with make, whose date checks found the
+  checkout on the first release run's build with make, whose date checks found the
   fresh checkout newer than the built slice views. Make rewrote the slice's
   SS and FF timing views and abstract and removed the top's synthesis and
   floorplan files (``1_*``, ``2_*``) of release 1.1 before we stopped it. The
-  rewritten views are byte for byte the release run's (``make base.digest``'s
+  rewritten views are byte for byte that run's (``make base.digest``'s
   list passed on them again), and no final layout was touched, but that build
   no longer holds the top's floorplan database. The repeated top sign-off was
   running on the same build at the time, and its timing checks had ended before
-  the views were rewritten. The region's DRC on the release build was then run
+  the views were rewritten. The region's DRC on that build was then run
   by the script alone.

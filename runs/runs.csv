@@ -54,4 +54,6 @@ release 1.1 from a clean checkout at 51b2a6d,kamsack_lpm,sign-off (OPEN: ir),107
 hit-mask ECO on release 1.1's top (working checkout),kamsack_lpm,"metal-only ECO, detailed route",107.1,0.0,14.6,not reported (incremental),0 router violations,361215 core (60.9% utilization),release_1_2.rst
 release 1.2 from a clean checkout at b83e605,lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_2.rst
 release 1.2 from a clean checkout at b83e605,kamsack_lpm,"sign-off of the ECO (FAIL: record, one figure missing; OPEN: ir)",107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst
-release 1.2 top repeated on the release build at 9335b4f,kamsack_lpm,sign-off of the ECO (OPEN: ir),107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst
+release 1.2 top repeated on the build of the b83e605 run at 9335b4f,kamsack_lpm,sign-off of the ECO (OPEN: ir),107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst
+release 1.2 from a clean checkout at 23ae13f (release),lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_2.rst
+release 1.2 from a clean checkout at 23ae13f (release),kamsack_lpm,sign-off of the ECO (OPEN: ir),107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst

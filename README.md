@@ -18,7 +18,7 @@ it in the wires of 11 nets near the result ports, which do not show at this scal
 
 ## Release 1.2
 
-Release 1.2 is commit b83e605. It makes one functional change: a result
+Release 1.2 is commit 23ae13f. It makes one functional change: a result
 whose uncorrectable flag is set now has its hit flag clear, so that the next
 stage never forwards a packet on a best match that an uncorrectable word may
 have cut short (specification, Lookup step). The change is a metal-only ECO on
@@ -35,23 +35,23 @@ another.
 
 * `lpm_slice` is signed off: SIGNOFF PASS. It is release 1.1's slice.
 * `kamsack_lpm` in its release 1.2 configuration
-  (`signoff/kamsack_lpm_hit_mask.toml`) is not signed off. In the release run
-  it passed every check but the drop check, which is open on the two rows of
-  `signoff/pending` that start with `tool:` (5.10% on VDD and 4.67% on VSS, as
-  in release 1.1), and the record check, because the record file lacked one
-  figure that the goals compute (the latency spread, 0). Commit 34f6f55 added
-  it, and the top's whole sign-off, repeated on the release run's build from a
-  checkout of 9335b4f, gave SIGNOFF OPEN: 31 checks passed, the record check
-  among them (21 of 21), and only the drop rows open. Its `[frozen]` check against release 1.1's top passed, with no cell added,
-  removed, moved or resized and 11 nets routed again.
+  (`signoff/kamsack_lpm_hit_mask.toml`) is not signed off: SIGNOFF OPEN, with
+  31 checks passed, the record check among them (21 of 21), and only the drop
+  check open, on the two rows of `signoff/pending` that start with `tool:`
+  (5.10% on VDD and 4.67% on VSS, as in release 1.1). Its `[frozen]` check
+  against release 1.1's top passed, with no cell added, removed, moved or
+  resized and 11 nets routed again.
 * The project checks pass, among them the base-layer check of the ECO, the
   equivalence run of release 1.1's top against the patched RTL (it fails on the
-  two hit registers alone, as it must), flat timing across both levels, the
-  scan shift and four-state simulations on the ECO netlist, and the spare
-  lists with the used spares marked. The kit's DRC deck on the region that the
-  ECO changed (`make kamsack_lpm.eco-drc`, added after the release commit) found
-  no new marker on the release build, beside four of a rule that every V5 via
-  of the kit breaks.
+  two hit registers alone, as it must), the kit's DRC deck on the region that
+  the ECO changed (`make kamsack_lpm.eco-drc`: no new marker, beside four of a
+  rule that every V5 via of the kit breaks), flat timing across both levels,
+  the scan shift and four-state simulations on the ECO netlist, and the spare
+  lists with the used spares marked.
+* A first clean run at commit b83e605 ended with the top failing the record
+  check, on one figure (the latency spread) missing from the record file;
+  commit 34f6f55 added it. The release run above made the same layouts, byte
+  for byte, and the same figures.
 
 So the design as a whole is not signed off, and the hand-off views come from
 the release 1.2 run's routed databases.
@@ -65,7 +65,7 @@ the release 1.2 run's routed databases.
 | cells added, removed, moved, resized | | 0, 0, 0, 0 | sign-off, `[frozen]` |
 | nets routed again | | 11 (the 10 whose pins changed and one neighbour) | `make kamsack_lpm.base-check` |
 | GDS layers changed | | V1 to M7; M1 and all layers below it unchanged | `make kamsack_lpm.base-check` |
-| new DRC markers in the changed region | | none, beside 4 of V5.M6.AUX.2, a rule that every V5 via there breaks (925 markers in the base) | `make kamsack_lpm.eco-drc`, on the release build |
+| new DRC markers in the changed region | | none, beside 4 of V5.M6.AUX.2, a rule that every V5 via there breaks (925 markers in the base) | `make kamsack_lpm.eco-drc` |
 | worst setup into the hit registers at SS (func) | +306.1 ps | +174.2 ps | `make kamsack_lpm.hit-mask-paths` |
 | worst hold into the hit registers at FF (func) | +95.3 ps | +144.0 ps | `make kamsack_lpm.hit-mask-paths` |
 | top slack, setup at SS (func, shift) | +107.1, +277.6 ps | +107.1, +277.6 ps | top sign-off |
@@ -251,11 +251,6 @@ counted (test plan, Not checked).
 
 Open:
 
-* Release 1.2's clean-checkout run ended with the top failing the record check
-  on one figure missing from the record file. The top's OPEN verdict comes from
-  its whole sign-off repeated on that run's build after the figure was added
-  (34f6f55); a second clean run of `make signoff` at a later commit has not been
-  made.
 * The top's two drop rows (`tool:`), above. Measured again in this release's
   run; the check still draws each slice's current at its straps' midpoints.
 * DRC at both levels runs on the windows that the command samples
