@@ -328,9 +328,10 @@ gate check, the mutants and coverage of the release 1.2 top, the slice's flow
 through placement with its layout, floorplan and SLVT checks and the
 equivalence proof, and the early sign-off of both levels and of the ECO's
 configuration. It passed from a clean checkout with an empty home folder and a
-cleared environment at commit b83e605 (release 1.2) in 16.4 minutes and at
-commit 2927b4e in 18.9 minutes, each while other runs shared the machine. The
-commits after 2927b4e change only documents.
+cleared environment at commit b83e605 in 16.4 minutes, at commit 2927b4e in
+18.9 minutes, each while other runs shared the machine, and at commit 8a9e3c5
+in 15.2 minutes. The commits after 2927b4e, release 1.2's commit 23ae13f
+among them, change only documents.
 
     make signoff                 # release 1.1's layouts, their digests, the ECO, both sign-off runs, every own check, the hand-off set
     make signoff-release         # the command's release run of the slice and of the release 1.2 top
