@@ -161,5 +161,3 @@ include flow/handoff.mk
 include flow/clock_depth.mk
 include flow/spares.mk
 include flow/eco.mk
-include flow/base_check.mk
-include flow/eco_drc.mk

@@ -1,27 +1,23 @@
 # CONTINUOUS INTEGRATION
-# Each landing runs the bench at both levels and on the ECO's RTL, the clock gate check, the mutants,
-# the slice's flow through placement with its checks and equivalence proof, and the early sign-off of
-# both levels.
+# Each landing runs the bench at both levels, the hit mask's place in the RTL, the clock gate check,
+# the mutants, the slice's flow through placement with its checks and equivalence proof, and the
+# early sign-off of both levels.
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
 
 .PHONY: ci ci.bench ci.gates ci.mutants ci.slice ci.early
 ci: ci.bench ci.gates ci.mutants ci.slice ci.early
 
-# Release 1.1's top runs on rtl/ and release 1.2's on the ECO's patched copy.
 ci.bench:
-	$(MAKE) --no-print-directory eco.hit_mask.rtl
-	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --only lock,design,bench --out $(CI_DIR)/kamsack_lpm_hit_mask.bench
+	$(MAKE) --no-print-directory rtl.hit-mask
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --only lock,design,bench --out $(CI_DIR)/kamsack_lpm.bench
 	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench --out $(CI_DIR)/lpm_slice.bench
 
 ci.gates:
-	$(MAKE) --no-print-directory eco.hit_mask.rtl
-	$(MAKE) --no-print-directory SIM_RTL_DIR=$(HIT_MASK_DIR)/rtl GATE_PLUSARGS=$(HIT_MASK_EXPECT) clock-gates clock-gates-faults
+	$(MAKE) --no-print-directory clock-gates clock-gates-faults
 
 ci.mutants:
-	$(MAKE) --no-print-directory eco.hit_mask.rtl
-	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --only mutants,coverage --out $(CI_DIR)/kamsack_lpm_hit_mask.mutants
+	$(SIGNOFF) run signoff/kamsack_lpm.toml --only mutants,coverage --out $(CI_DIR)/kamsack_lpm.mutants
 
 ci.slice:
 	$(MAKE) --no-print-directory lpm_slice.place
@@ -49,23 +45,18 @@ ci.early: ci.slice
 	mkdir -p $(CI_SLICE_VIEWS)
 	sed '/^set_driving_cell/d' $(lpm_slice_SDC) > $(CI_SLICE_VIEWS)/lpm_slice_model.sdc
 	$(foreach corner,ss tt ff,$(call ci_slice_view,$(corner)))
-	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) SLICE_VIEWS=$(abspath $(CI_SLICE_VIEWS)) kamsack_lpm.synth eco.hit_mask.synth
+	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) SLICE_VIEWS=$(abspath $(CI_SLICE_VIEWS)) kamsack_lpm.synth
 	$(SIGNOFF) run signoff/kamsack_lpm.toml --early $(CI_TOP_BUILD)/flow/kamsack_lpm/synth.v -D slice_views=$(CI_SLICE_VIEWS)
-	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --early $(CI_TOP_BUILD)/eco/hit_mask/synth.v -D slice_views=$(CI_SLICE_VIEWS)
 
 # SIGN-OFF
-# Rebuilds release 1.1's layouts of both levels and holds them to that release's digests, makes
-# the hit-mask ECO on the top, runs the sign-off of the slice and of the ECO top, and the checks
-# of our own on the final layouts. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did.
-SIGNOFF_STEPS := lpm_slice.views signoff.lpm_slice kamsack_lpm.final base.digest base.digest-faults \
-  kamsack_lpm.views signoff.kamsack_lpm_hit_mask kamsack_lpm.hit-mask-base-equiv \
-  kamsack_lpm.base-check kamsack_lpm.base-check-faults kamsack_lpm.eco-drc kamsack_lpm.hit-mask-paths \
+# Builds both levels, runs the sign-off of each and the checks of our own on the final layouts,
+# and writes the hand-off set. Every step runs even when an earlier one fails, and the target
+# fails at the end if any did.
+SIGNOFF_STEPS := rtl.hit-mask lpm_slice.views signoff.lpm_slice kamsack_lpm.final kamsack_lpm.views signoff.kamsack_lpm \
   lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing kamsack_lpm.hop-hold-parts four-state scan-shift \
   design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
-  clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares kamsack_lpm.spares-used-fault handoff
-SIGNOFF_SIM = SIM_STAGE=6_final SIM_TOP_LAYOUT=kamsack_lpm_hit_mask SIM_RTL_DIR=$(HIT_MASK_DIR)/rtl \
-  GATE_PLUSARGS=$(HIT_MASK_EXPECT)
+  clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares handoff
+SIGNOFF_SIM = SIM_STAGE=6_final
 
 .PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
 signoff:
@@ -80,7 +71,6 @@ signoff:
 signoff.lpm_slice: lpm_slice.views
 	$(SIGNOFF) run signoff/lpm_slice.toml
 
-# Release 1.1's top, on its own layout
 signoff.kamsack_lpm: kamsack_lpm.final
 	$(SIGNOFF) run signoff/kamsack_lpm.toml
 
@@ -114,8 +104,8 @@ release-table:
 # RELEASE BARS
 # The command's release run of each level, in folders of their own, on the layouts that the
 # sign-off target built. It refuses a level with any row still open.
-.PHONY: signoff-release signoff-release.lpm_slice signoff-release.kamsack_lpm signoff-release.kamsack_lpm_hit_mask
-signoff-release: signoff-release.lpm_slice signoff-release.kamsack_lpm_hit_mask
+.PHONY: signoff-release signoff-release.lpm_slice signoff-release.kamsack_lpm
+signoff-release: signoff-release.lpm_slice signoff-release.kamsack_lpm
 
-signoff-release.lpm_slice signoff-release.kamsack_lpm signoff-release.kamsack_lpm_hit_mask: signoff-release.%:
+signoff-release.lpm_slice signoff-release.kamsack_lpm: signoff-release.%:
 	$(SIGNOFF) run signoff/$*.toml --release --out $(BUILD)/release/$*

@@ -53,22 +53,23 @@
       "tb"
     ],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/*.hex",
+      "tests/cases/release_1_2/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=nibble",
-      "+test=alternate",
-      "+test=swap",
-      "+test=fifo_full",
-      "+test=lookup_reset",
-      "+test=fabric_reset",
-      "+test=rewrite",
-      "+test=errors",
-      "+test=registers",
-      "+test=bursts",
-      "+test=saturation"
+      "+test=workload +expect=tests/cases/release_1_2/",
+      "+test=nibble +expect=tests/cases/release_1_2/",
+      "+test=alternate +expect=tests/cases/release_1_2/",
+      "+test=swap +expect=tests/cases/release_1_2/",
+      "+test=fifo_full +expect=tests/cases/release_1_2/",
+      "+test=lookup_reset +expect=tests/cases/release_1_2/",
+      "+test=fabric_reset +expect=tests/cases/release_1_2/",
+      "+test=rewrite +expect=tests/cases/release_1_2/",
+      "+test=errors +expect=tests/cases/release_1_2/",
+      "+test=registers +expect=tests/cases/release_1_2/",
+      "+test=bursts +expect=tests/cases/release_1_2/",
+      "+test=saturation +expect=tests/cases/release_1_2/"
     ]
   },
   "spec": "doc/specification.rst",

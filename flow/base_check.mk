@@ -2,7 +2,7 @@
 # The ECO layout may differ from the base layout only in the metal and via layers from
 # ECO_LOWEST_LAYER up. Instances are compared in the DEF files, layers by XOR of the GDS files.
 BASE_TOP_DIR ?= $(BUILD)/flow/kamsack_lpm
-ECO_TOP_DIR ?= $(BUILD)/flow/kamsack_lpm_hit_mask
+ECO_TOP_DIR ?= $(BUILD)/flow/kamsack_lpm_$(ECO)
 ECO_LOWEST_LAYER ?= V1
 BASE_CHECK_KIT := --technology $(KIT_DIR)/KLayout/asap7.lyt --tech-lef $(KIT_TECH_LEF)
 BASE_CHECK_FAULTS := $(ECO_TOP_DIR)/base_check_faults

@@ -1,150 +1,101 @@
-# ECO: HIT MASK
-# The frozen RTL stays in rtl/. The change is a patch in eco/hit_mask/, applied to a copy of
-# rtl/, and the copy is synthesized on its own as the reference for the equivalence check of
-# the ECO layout. Release 1.1's layouts are built from rtl/ unchanged.
-HIT_MASK_DIR := $(BUILD)/eco/hit_mask
-HIT_MASK_PATCHES := $(sort $(wildcard eco/hit_mask/*.patch))
+# RTL ORIGIN
+# The RTL holds release 1.2's hit mask, which that release made as a metal-only change from the
+# patch in eco/hit_mask/. The patch must come off rtl/ cleanly and must not apply again, and the
+# check must refuse a copy of rtl/ without the mask.
+HIT_MASK_PATCH := eco/hit_mask/lpm_egress.patch
+HIT_MASK_CHECK := $(BUILD)/eco/hit_mask_check
 
-# The model's expectations for the ECO's RTL, which the bench reads in place of rtl/'s
-HIT_MASK_EXPECT := +expect=tests/cases/release_1_2/
+# $(call hit_mask_in,FOLDER) fails unless FOLDER/rtl holds the patch exactly once
+hit_mask_in = patch -p1 -R -s --dry-run -d $(1) < $(HIT_MASK_PATCH) > /dev/null \
+  && ! patch -p1 -N -s --dry-run -d $(1) < $(HIT_MASK_PATCH) > /dev/null
 
-$(HIT_MASK_DIR)/rtl.inputs: FORCE
-	$(call digest,$@,$(wildcard rtl/*.v) $(HIT_MASK_PATCHES),)
+.PHONY: rtl.hit-mask
+rtl.hit-mask:
+	@$(call hit_mask_in,.) || { echo "rtl/ does not hold $(HIT_MASK_PATCH) exactly once"; exit 1; }
+	@echo "rtl/ holds $(HIT_MASK_PATCH)"
+	rm -rf $(HIT_MASK_CHECK) && mkdir -p $(HIT_MASK_CHECK)
+	cp -r rtl $(HIT_MASK_CHECK)/rtl
+	patch -p1 -R -s -d $(HIT_MASK_CHECK) < $(HIT_MASK_PATCH)
+	@if $(call hit_mask_in,$(HIT_MASK_CHECK)); then echo "the check passed rtl/ without the hit mask"; exit 1; fi
+	@echo "refused rtl/ without the hit mask"
 
-$(HIT_MASK_DIR)/rtl/kamsack_lpm.v: $(HIT_MASK_DIR)/rtl.inputs
-	rm -rf $(HIT_MASK_DIR)/rtl
-	mkdir -p $(HIT_MASK_DIR)/rtl
-	cp rtl/*.v $(HIT_MASK_DIR)/rtl/
-	for patch in $(HIT_MASK_PATCHES); do patch -p1 -s -d $(HIT_MASK_DIR) < $$patch; done
+# METAL-ONLY CHANGES
+# A change NAME, given as ECO=NAME, is a patch set in eco/NAME/ that make applies to a copy of
+# rtl/, a stage script flow/kamsack_lpm/eco_NAME.tcl that rewires spare cells on the routed top
+# in a folder of its own, and a sign-off configuration signoff/kamsack_lpm_NAME.toml with the
+# top's limits, a [frozen] table against the routed top and goals of its own. The base-layer
+# check (flow/base_check.mk) and the DRC of the changed region (flow/eco_drc.mk) compare the
+# two layouts. Release 1.2's hit mask was made by these rules at its commit 23ae13f.
+ECO ?=
+ifneq ($(ECO),)
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_LAYOUT := $(BUILD)/flow/kamsack_lpm_$(ECO)
+
+$(ECO_DIR)/rtl.inputs: FORCE
+	$(call digest,$@,$(wildcard rtl/*.v) $(ECO_PATCHES),)
+
+$(ECO_DIR)/rtl/kamsack_lpm.v: $(ECO_DIR)/rtl.inputs
+	test -n "$(ECO_PATCHES)" || { echo "no patch in eco/$(ECO)"; exit 1; }
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp rtl/*.v $(ECO_DIR)/rtl/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch; done
 	touch $@
 
 # REFERENCE NETLIST
-hit_mask_DIR := $(HIT_MASK_DIR)
-hit_mask_TOP := kamsack_lpm
-hit_mask_RTL := $(patsubst rtl/%,$(HIT_MASK_DIR)/rtl/%,$(kamsack_lpm_RTL))
-hit_mask_SDC := $(kamsack_lpm_SDC)
+eco_DIR := $(ECO_DIR)
+eco_TOP := kamsack_lpm
+eco_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(kamsack_lpm_RTL))
+eco_SDC := $(kamsack_lpm_SDC)
 
-$(HIT_MASK_DIR)/synth.inputs: $(HIT_MASK_DIR)/rtl/kamsack_lpm.v FORCE
-	$(call digest,$@,$(hit_mask_RTL) $(hit_mask_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk,$(hit_mask_TOP))
+$(ECO_DIR)/synth.inputs: $(ECO_DIR)/rtl/kamsack_lpm.v FORCE
+	$(call digest,$@,$(eco_RTL) $(eco_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk,$(eco_TOP))
 
-$(HIT_MASK_DIR)/synth.v: $(HIT_MASK_DIR)/synth.inputs $(kamsack_lpm_SLICE_LIB)
-	$(call synthesize,hit_mask)
-	$(PYTHON) scripts/cell_count.py $@ > $(HIT_MASK_DIR)/reports/synth_count.txt
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs $(kamsack_lpm_SLICE_LIB)
+	$(call synthesize,eco)
+	$(PYTHON) scripts/cell_count.py $@ > $(ECO_DIR)/reports/synth_count.txt
 
-$(HIT_MASK_DIR)/synth.v: private KIT_MACRO_LEFS += $(kamsack_lpm_SLICE_LEF)
-$(HIT_MASK_DIR)/synth.v: private KIT_MACRO_LIBS += $(kamsack_lpm_SLICE_LIB)
+$(ECO_DIR)/synth.v: private KIT_MACRO_LEFS += $(kamsack_lpm_SLICE_LEF)
+$(ECO_DIR)/synth.v: private KIT_MACRO_LIBS += $(kamsack_lpm_SLICE_LIB)
 
-.PHONY: eco.hit_mask.rtl eco.hit_mask.synth
-eco.hit_mask.rtl: $(HIT_MASK_DIR)/rtl/kamsack_lpm.v
-eco.hit_mask.synth: $(HIT_MASK_DIR)/synth.v
+# LAYOUT
+# Made on the routed top, then written out by the flow's final report and GDS merge as the base
+# was. No cell is placed, moved or resized.
+kamsack_lpm_$(ECO)_DIR := $(ECO_LAYOUT)
+kamsack_lpm_$(ECO)_CONFIG := $(kamsack_lpm_CONFIG)
 
-# METAL-ONLY LAYOUT CHANGE
-# Made on release 1.1's routed top in a folder of its own, then written out by the flow's final
-# report and GDS merge as the base was. No cell is placed, moved or resized.
-kamsack_lpm_hit_mask_DIR := $(BUILD)/flow/kamsack_lpm_hit_mask
-kamsack_lpm_hit_mask_CONFIG := $(kamsack_lpm_CONFIG)
-HIT_MASK_LAYOUT := $(kamsack_lpm_hit_mask_DIR)
+$(ECO_LAYOUT)/eco.inputs: FORCE
+	$(call digest,$@,flow/kamsack_lpm/eco_$(ECO).tcl,)
 
-$(HIT_MASK_LAYOUT)/eco.inputs: FORCE
-	$(call digest,$@,flow/kamsack_lpm/eco_hit_mask.tcl,)
+$(ECO_LAYOUT)/6_1_fill.odb: $(kamsack_lpm_DIR)/6_final.odb $(ECO_LAYOUT)/eco.inputs
+	rm -f $(ECO_LAYOUT)/5_* $(ECO_LAYOUT)/6_*
+	mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+	cp $(kamsack_lpm_DIR)/5_route.sdc $(ECO_LAYOUT)/5_route.sdc
+	cp $(kamsack_lpm_DIR)/5_route.sdc $(ECO_LAYOUT)/6_1_fill.sdc
+	DATABASE=$< OUTPUT=$(ECO_LAYOUT)/6_1_fill_new.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(kamsack_lpm_TOP_LAYER) \
+	  REPORT=$(ECO_LAYOUT)/reports/eco_$(ECO).txt DRC_REPORT=$(ECO_LAYOUT)/reports/eco_$(ECO)_drc.rpt \
+	  $(LAYOUT_RUN) flow/kamsack_lpm/eco_$(ECO).tcl > $(ECO_LAYOUT)/logs/eco_$(ECO).log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/eco_$(ECO).log; exit 1; }
+	cat $(ECO_LAYOUT)/reports/eco_$(ECO).txt
+	mv $(ECO_LAYOUT)/6_1_fill_new.odb $@
 
-$(HIT_MASK_LAYOUT)/6_1_fill.odb: $(kamsack_lpm_DIR)/6_final.odb $(HIT_MASK_LAYOUT)/eco.inputs
-	rm -f $(HIT_MASK_LAYOUT)/5_* $(HIT_MASK_LAYOUT)/6_*
-	mkdir -p $(HIT_MASK_LAYOUT)/logs $(HIT_MASK_LAYOUT)/reports
-	cp $(kamsack_lpm_DIR)/5_route.sdc $(HIT_MASK_LAYOUT)/5_route.sdc
-	cp $(kamsack_lpm_DIR)/5_route.sdc $(HIT_MASK_LAYOUT)/6_1_fill.sdc
-	DATABASE=$< OUTPUT=$(HIT_MASK_LAYOUT)/6_1_fill_new.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(kamsack_lpm_TOP_LAYER) \
-	  REPORT=$(HIT_MASK_LAYOUT)/reports/eco_hit_mask.txt DRC_REPORT=$(HIT_MASK_LAYOUT)/reports/eco_hit_mask_drc.rpt \
-	  $(LAYOUT_RUN) flow/kamsack_lpm/eco_hit_mask.tcl > $(HIT_MASK_LAYOUT)/logs/eco_hit_mask.log 2>&1 \
-	  || { tail -20 $(HIT_MASK_LAYOUT)/logs/eco_hit_mask.log; exit 1; }
-	cat $(HIT_MASK_LAYOUT)/reports/eco_hit_mask.txt
-	mv $(HIT_MASK_LAYOUT)/6_1_fill_new.odb $@
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_1_fill.odb
+	rm -f $(ECO_LAYOUT)/6_final.* $(ECO_LAYOUT)/6_1_merged.gds
+	$(call layout_flow,kamsack_lpm_$(ECO)) do-6_final.sdc do-6_report \
+	  > $(ECO_LAYOUT)/logs/finish.log 2>&1 || { tail -40 $(ECO_LAYOUT)/logs/finish.log; exit 1; }
 
-$(HIT_MASK_LAYOUT)/6_final.odb: $(HIT_MASK_LAYOUT)/6_1_fill.odb
-	rm -f $(HIT_MASK_LAYOUT)/6_final.* $(HIT_MASK_LAYOUT)/6_1_merged.gds
-	$(call layout_flow,kamsack_lpm_hit_mask) do-6_final.sdc do-6_report \
-	  > $(HIT_MASK_LAYOUT)/logs/finish.log 2>&1 || { tail -40 $(HIT_MASK_LAYOUT)/logs/finish.log; exit 1; }
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(kamsack_lpm_SLICE_GDS)
+	$(call layout_flow,kamsack_lpm_$(ECO)) do-gds \
+	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -40 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 
-$(HIT_MASK_LAYOUT)/6_final.gds: $(HIT_MASK_LAYOUT)/6_final.odb $(kamsack_lpm_SLICE_GDS)
-	$(call layout_flow,kamsack_lpm_hit_mask) do-gds \
-	  > $(HIT_MASK_LAYOUT)/logs/gds.log 2>&1 || { tail -40 $(HIT_MASK_LAYOUT)/logs/gds.log; exit 1; }
+.PHONY: eco.rtl eco.synth eco.layout eco.signoff
+eco.rtl: $(ECO_DIR)/rtl/kamsack_lpm.v
+eco.synth: $(ECO_DIR)/synth.v
+eco.layout: $(ECO_LAYOUT)/6_final.gds
+eco.signoff: kamsack_lpm.views $(ECO_DIR)/synth.v $(ECO_LAYOUT)/6_final.gds
+	$(SIGNOFF) run signoff/kamsack_lpm_$(ECO).toml
 
-.PHONY: kamsack_lpm.hit-mask
-kamsack_lpm.hit-mask: $(HIT_MASK_LAYOUT)/6_final.gds
-
-# SIGN-OFF OF RELEASE 1.2
-.PHONY: signoff.kamsack_lpm_hit_mask
-signoff.kamsack_lpm_hit_mask: kamsack_lpm.views $(HIT_MASK_DIR)/synth.v
-	$(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml
-
-# BASE LAYOUTS
-# Release 1.1's layouts and slice views, rebuilt from rtl/ and the committed flow, must equal
-# those of its release run. A GDS is compared with its dates of writing zeroed.
-BASE_DIGESTS := runs/release_1_1_layouts.sha256
-base_digest = $(PYTHON) scripts/layout_digest.py --check $(1) \
-  $(foreach name,$(shell awk '!/^\#/ && NF == 3 { print $$3 }' $(BASE_DIGESTS)),--label $(name)=$(BUILD)/flow/$(name))
-
-.PHONY: base.digest base.digest-faults
-base.digest: lpm_slice.views kamsack_lpm.final
-	$(call base_digest,$(BASE_DIGESTS))
-
-# The comparison must refuse a list in which one file's digest differs.
-base.digest-faults: lpm_slice.views kamsack_lpm.final
-	mkdir -p $(BUILD)/eco/faults
-	awk '!/^#/ && NF == 3 && !done { $$1 = substr($$1, 2) "0"; done = 1 } { print }' $(BASE_DIGESTS) \
-	  > $(BUILD)/eco/faults/changed_digest.sha256
-	@if $(call base_digest,$(BUILD)/eco/faults/changed_digest.sha256) > $(BUILD)/eco/faults/changed_digest.log 2>&1; then \
-	  echo "the digest comparison passed a changed digest"; exit 1; \
-	fi
-	@grep -q 'LAYOUT DIGEST FAILED' $(BUILD)/eco/faults/changed_digest.log || { tail -5 $(BUILD)/eco/faults/changed_digest.log; exit 1; }
-	@echo "refused: $$(grep -A1 FAILED $(BUILD)/eco/faults/changed_digest.log | tail -1)"
-
-# CHANGED PATHS
-# Setup and hold of every path into the two hit registers and the two uncorrectable flags, on
-# release 1.1's top and on the ECO layout, at SS and FF in both modes.
-HIT_MASK_REGISTERS := u_egress.res0_hit$$_DFF_P_ u_egress.res1_hit$$_DFF_P_ \
-  u_egress.res0_uncorrectable$$_DFF_P_ u_egress.res1_uncorrectable$$_DFF_P_
-hit_mask_libs_slow = $(kamsack_lpm_SLOW_LIBS) $(kamsack_lpm_SLICE_LIB)
-hit_mask_libs_fast = $(kamsack_lpm_FAST_LIBS) $(kamsack_lpm_SLICE_FAST_LIB)
-
-.PHONY: kamsack_lpm.hit-mask-paths
-kamsack_lpm.hit-mask-paths: $(kamsack_lpm_DIR)/6_final.odb $(HIT_MASK_LAYOUT)/6_final.odb
-	rm -rf $(HIT_MASK_LAYOUT)/paths && mkdir -p $(HIT_MASK_LAYOUT)/paths
-	@for run in base:$(kamsack_lpm_DIR) eco:$(HIT_MASK_LAYOUT); do \
-	  for corner in slow fast; do \
-	    for mode in func shift; do \
-	      name=$${run%%:*}_$${corner}_$$mode; layout=$${run#*:}; \
-	      libs='$(hit_mask_libs_slow)'; [ $$corner = fast ] && libs='$(hit_mask_libs_fast)'; \
-	      LIBS="$$libs" DATABASE=$$layout/6_final.odb SPEF=$$layout/6_final.spef SDC=$(kamsack_lpm_SDC) RC_TCL=$(KIT_RC) \
-	        CORNER=$$corner MODE=$$mode REGISTERS='$(HIT_MASK_REGISTERS)' REPORT=$(HIT_MASK_LAYOUT)/paths/$$name.txt \
-	        $(LAYOUT_RUN) scripts/eco_paths.tcl > $(HIT_MASK_LAYOUT)/paths/$$name.log 2>&1 \
-	        || { tail -5 $(HIT_MASK_LAYOUT)/paths/$$name.log; exit 1; }; \
-	      tail -1 $(HIT_MASK_LAYOUT)/paths/$$name.log; \
-	    done; \
-	  done; \
-	done
-	for layout in base eco; do \
-	  echo "$$layout: worst path to each register, by corner, mode and check (slack in ps)"; \
-	  cat $(HIT_MASK_LAYOUT)/paths/$${layout}_*.txt | sort -k4,4 -k1,1 -k2,2 -k3,3 -k6,6n \
-	    | awk '{ key = $$1 " " $$2 " " $$3 " " $$4 } !(key in worst) { worst[key] = 1; print }'; \
-	done | tee $(HIT_MASK_LAYOUT)/reports/hit_mask_paths.txt
-
-# RELEASE 1.1 AGAINST THE PATCHED RTL
-# The equivalence checks of the ECO's configuration, run on release 1.1's top, must fail on the
-# two hit registers and on nothing else, which shows that the ECO is exactly the change.
-HIT_MASK_BASE_EQUIV := $(HIT_MASK_DIR)/base_equiv
-
-.PHONY: kamsack_lpm.hit-mask-base-equiv
-kamsack_lpm.hit-mask-base-equiv: $(kamsack_lpm_DIR)/6_final.gds $(HIT_MASK_DIR)/synth.v
-	@if $(SIGNOFF) run signoff/kamsack_lpm_hit_mask.toml --only equiv,rtl -D layout=$(kamsack_lpm_DIR) \
-	    --out $(HIT_MASK_BASE_EQUIV) > $(HIT_MASK_DIR)/base_equiv.log 2>&1; then \
-	  cat $(HIT_MASK_DIR)/base_equiv.log; echo "release 1.1's top passed against the patched RTL"; exit 1; \
-	fi
-	@grep -E '^(FAIL|PASS|SIGNOFF)|fail ' $(HIT_MASK_DIR)/base_equiv.log | cut -c1-200
-	@$(PYTHON) -c 'import json, sys; \
-	  checks = json.load(open("$(HIT_MASK_BASE_EQUIV)/report.json"))["checks"]; \
-	  failed = [(name, item["name"], item["text"]) for name in ("equiv", "rtl") for item in checks[name]["items"] if item["status"] != "pass"]; \
-	  alone = len(failed) == 2 and all(item == "registers" and text.startswith("2 of ") \
-	    and text.endswith(": u_egress.res0_hit, u_egress.res1_hit") for name, item, text in failed); \
-	  print("failed on the two hit registers alone" if alone else f"failed on more than the two hit registers: {failed}"); \
-	  sys.exit(0 if alone else 1)'
+ECO_TOP_DIR := $(ECO_LAYOUT)
+include flow/base_check.mk flow/eco_drc.mk
+endif

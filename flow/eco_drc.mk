@@ -2,7 +2,7 @@
 # The kit's deck runs on the region that the ECO changed, cut the same way from both layouts,
 # and every marker of the ECO's cut must stand at the same place in the base layout's cut.
 BASE_TOP_DIR ?= $(BUILD)/flow/kamsack_lpm
-ECO_TOP_DIR ?= $(BUILD)/flow/kamsack_lpm_hit_mask
+ECO_TOP_DIR ?= $(BUILD)/flow/kamsack_lpm_$(ECO)
 KLAYOUT ?= klayout
 ECO_DRC_DECK := $(KIT_DIR)/drc/asap7.lydrc
 ECO_DRC_REPORT := $(ECO_TOP_DIR)/reports/eco_drc.txt

@@ -89,10 +89,10 @@ $(HANDOFF_SLICE)/lpm_slice_%.sdc: $(lpm_slice_DIR)/6_final.odb $(HANDOFF_WORK)/l
 	  $(LAYOUT_RUN) scripts/write_mode_sdc.tcl)
 
 # SPARE LISTS
-# Each level's spares with their places, the top's with the spares that the ECO took.
+# Each level's spares with their places
 $(HANDOFF_TOP)/kamsack_lpm_spares.txt: $(kamsack_lpm_RELEASE_DIR)/6_final.odb
 	@mkdir -p $(@D)
-	$(call spare_list,$(kamsack_lpm_RELEASE_DIR)/6_final.def,$@,$(kamsack_lpm_RELEASE_DIR)/reports/eco_hit_mask.txt) \
+	$(call spare_list,$(kamsack_lpm_RELEASE_DIR)/6_final.def,$@) \
 	  || { rm -f $@; exit 1; }
 
 $(HANDOFF_SLICE)/lpm_slice_spares.txt: $(lpm_slice_DIR)/6_final.odb

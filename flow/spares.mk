@@ -28,14 +28,4 @@ $(1).spares-faults: $(2)/6_final.odb
 endef
 
 $(eval $(call spare_rules,lpm_slice,$(lpm_slice_DIR)))
-$(eval $(call spare_rules,kamsack_lpm,$(kamsack_lpm_RELEASE_DIR),$(kamsack_lpm_RELEASE_DIR)/reports/eco_hit_mask.txt))
-
-# The ECO's spares must be refused where they are still tied off, on release 1.1's top.
-.PHONY: kamsack_lpm.spares-used-fault
-kamsack_lpm.spares-used-fault: $(kamsack_lpm_DIR)/6_final.odb $(kamsack_lpm_RELEASE_DIR)/6_final.odb
-	mkdir -p $(kamsack_lpm_RELEASE_DIR)/spare_faults
-	@if $(call spare_list,$(kamsack_lpm_DIR)/6_final.def,$(kamsack_lpm_RELEASE_DIR)/spare_faults/used_still_tied.txt,\
-	    $(kamsack_lpm_RELEASE_DIR)/reports/eco_hit_mask.txt); then \
-	  echo "spare list passed release 1.1's top with the ECO's spares named as used"; exit 1; \
-	fi
-	@echo "refused used_still_tied: $$(grep -A1 FAILED $(kamsack_lpm_RELEASE_DIR)/spare_faults/used_still_tied.txt | tail -1 | cut -c1-120)"
+$(eval $(call spare_rules,kamsack_lpm,$(kamsack_lpm_RELEASE_DIR)))

@@ -10,8 +10,8 @@ NODES_PER_LEVEL = 512
 HOP_MASK = (1 << 20) - 1
 ADDRESS_MASK = NODES_PER_LEVEL - 1
 
-# Release 1.1, which the frozen RTL implements, keeps hit set on a result whose record met an
-# uncorrectable word below a match. Release 1.2 clears it.
+# Release 1.1 keeps hit set on a result whose record met an uncorrectable word below a match.
+# Release 1.2 clears it, and so does the RTL from release 1.3 on.
 RELEASES = ("1.1", "1.2")
 RELEASE = "1.2"
 

@@ -80,3 +80,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# FAULTS
+# Mutants of the hit mask, which the sign-off draw does not reach
+[[fault]]
+patch = "tests/faults/hit_mask_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hit_mask_other_lane.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hit_mask_before_swap.patch"
+fails = "bench"

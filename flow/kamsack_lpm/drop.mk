@@ -7,7 +7,7 @@
 # seven times their power, and each strap's current drawn at its midpoint, which is
 # sign-off's model of the slices (kamsack_lpm_IR_SLICE_CURRENTS=pins).
 kamsack_lpm_IR_SLICE_CURRENTS ?= build/signoff/lpm_slice/ir
-kamsack_lpm_IR_TOP_POWER ?= build/signoff/kamsack_lpm-hit_mask/power/instances.tsv
+kamsack_lpm_IR_TOP_POWER ?= build/signoff/kamsack_lpm/power/instances.tsv
 
 # With DROP_SRAM_MW unset the slices draw the power that the top's sign-off configuration gives
 # them (the slice's own sign-off figure), whose SRAM part is the macro's Liberty figure of about

@@ -99,10 +99,9 @@ kamsack_lpm.route: $(kamsack_lpm_DIR)/5_route.odb
 kamsack_lpm.final: $(kamsack_lpm_DIR)/6_final.gds
 
 # RELEASED LAYOUT
-# Release 1.2 is release 1.1's routed top with the hit mask made in its wires and vias, in a
-# folder of its own (flow/eco.mk). The views, the checks of the final layout and the hand-off
-# read it, and the base layout above stays as release 1.1 built it.
-kamsack_lpm_RELEASE_DIR := $(BUILD)/flow/kamsack_lpm_hit_mask
+# The views, the checks of the final layout and the hand-off read the layout built above. A
+# metal-only change would be made in a folder of its own (flow/eco.mk) and named here.
+kamsack_lpm_RELEASE_DIR := $(kamsack_lpm_DIR)
 
 # HAND-OFF VIEWS
 kamsack_lpm_VIEWS := $(kamsack_lpm_RELEASE_DIR)/views

@@ -1,128 +1,0 @@
-include = ["signoff/kamsack_lpm.limits.toml", "signoff/kamsack_lpm.bumps.toml"]
-name = "kamsack_lpm-hit_mask"
-design = "designs/kamsack_lpm_hit_mask.json"
-
-[vars]
-slice_views = "build/flow/lpm_slice/views"
-layout = "build/flow/kamsack_lpm_hit_mask"
-
-# The slices draw 62.6 mW each at TT in the workload, as the slice's own sign-off run
-# measures it. Their timing views carry no power.
-[power]
-macro_mw.lpm_slice = 62.6
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_trans[0]"]
-reason = "the slave treats sequential and nonsequential transfers alike and reads only the upper bit of HTRANS"
-
-# The ECO layout, and the patched RTL synthesized as the reference for equivalence
-[files]
-synth = "build/eco/hit_mask/synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-# METAL-ONLY CHANGE
-# The ECO is made on release 1.1's routed top. Every cell keeps its place, and only wires and
-# vias from the cells' pins up to M7 may change: a pin that changes net gets new vias onto its
-# M1 shape. The grid on M8 and M9 is held as well.
-[frozen]
-start = "build/flow/kamsack_lpm/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the hit mask is made from tied-off spare cells, rewired and routed on V1 to M7"
-
-# Ten nets change their pins: in each lane the hit register's old D net, the flag's D net and the
-# mask's two new nets, and the tie nets of the two spare groups. The router may move a few
-# neighbours as it routes them.
-[[goal]]
-figure = "cells_added"
-max = 0
-[[goal]]
-figure = "cells_removed"
-max = 0
-[[goal]]
-figure = "cells_moved"
-max = 0
-[[goal]]
-figure = "cells_resized"
-max = 0
-[[goal]]
-figure = "nets_rerouted"
-max = 15
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kamsack_lpm.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kamsack_lpm.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "lpm_slice"
-lef = "$slice_views/lpm_slice.lef"
-gds = "$slice_views/lpm_slice.gds"
-lib = { slow = "$slice_views/lpm_slice_ss.lib", typical = "$slice_views/lpm_slice_tt.lib", fast = "$slice_views/lpm_slice_ff.lib" }
-
-# PORT DRIVERS AND LOADS
-# Every input is driven by a BUFx4 and every output sees 4 fF, as the interface note states.
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# Scan ports carry no data outside shift mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["lookup_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "each reset pin feeds a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_bridge*lookup_request", "u_reset_bridge*fabric_request", "u_reset_bridge*lookup_busy_flag",
-        "u_reset_bridge*u_lookup_request_sync*second_stage*", "u_reset_bridge*u_fabric_request_sync*second_stage*",
-        "u_write_fifo*read_gray*", "u_write_fifo*write_gray*", "u_count_bridge*request", "u_count_bridge*acknowledge"]
-reason = "single request, echo and busy bits and Gray-coded FIFO pointers, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_write_fifo*storage*", "u_count_bridge*holding*", "u_count_bridge*request_lane"]
-reason = "FIFO words and the counter holding register are read only once the synchronized pointer or acknowledge shows them stable"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# FAULTS
-# Mutants of the hit mask, patched into the copy of the RTL in the build folder
-[[fault]]
-patch = "tests/faults/hit_mask_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/hit_mask_other_lane.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/hit_mask_before_swap.patch"
-fails = "bench"
