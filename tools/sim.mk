@@ -159,9 +159,9 @@ scan-shift-faults: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
 # CLOCK GATES
 # The bench with the clock gate checker bound to every gate, in each run of the bench. The
 # checker reaches inside the design, so it runs here and not in sign-off's bench.
-GATE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+GATE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(arg.split()[0].split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
 GATE_DIR := $(SIM_DIR)/clock_gates
-GATE_PLUSARGS ?=
+GATE_PLUSARGS ?= +expect=tests/cases/release_1_2/
 
 # $(call gate_runs,FOLDER,RTL) runs every bench run on the RTL and fails unless each passes
 define gate_runs
