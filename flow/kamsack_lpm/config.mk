@@ -50,6 +50,13 @@ export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_c
 export SPARE_REGIONS = 8 3
 export SPARE_SET = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 \
   SDFHx1_ASAP7_75t_R:1 ICGx1_ASAP7_75t_R:1
+# Each lane's result port registers and its key port valid register get groups of their own,
+# set as in the slice.
+export SPARE_PORT_REGISTERS = u_egress.res{lane}_valid u_egress.res{lane}_hit u_egress.res{lane}_uncorrectable \
+  u_ingress.port_valid[{lane}]
+export SPARE_PORT_LANES = 2
+export SPARE_PORT_SET = INVx2_ASAP7_75t_R:3 NAND2x1_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:2
+export SPARE_PORT_SPREAD = 20
 
 # CLOCK TREE
 # Both corners from here on, so that hold is repaired where it is signed off. Each corner

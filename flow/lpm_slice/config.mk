@@ -42,6 +42,14 @@ export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_cha
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export SPARE_REGIONS = 6 5
 export SPARE_SET = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AO22x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1
+# Each lane's hop output registers of valid, hit and uncorrectable, and its hop input valid
+# register, get groups of their own. A group holds the two inverters, NAND2 and NOR2 that the
+# spare lists ask for, and an inverter and a NOR2 more for a fix of the hit mask's size.
+export SPARE_PORT_REGISTERS = launch_valid[{lane}] lanes[{lane}].hit lanes[{lane}].uncorrectable \
+  levels[0].u_level.lanes[{lane}].issue_valid
+export SPARE_PORT_LANES = 2
+export SPARE_PORT_SET = INVx2_ASAP7_75t_R:3 NAND2x1_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:2
+export SPARE_PORT_SPREAD = 20
 
 # CLOCK TREE
 # Both corners from here on, so that hold is repaired where it is signed off. The SRAM has one
