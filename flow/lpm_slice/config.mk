@@ -60,6 +60,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+# Leaves are sized from their loads, smallest cell first, for a slew well inside sign-off's.
+export CLOCK_LEAF_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_LEAF_SLEW = 40
 export SLICE_SDC = $(PROJECT_ROOT)/constraints/lpm_slice.sdc
 export PORT_GATES_TCL = $(LEVEL_DIR)/port_gates.tcl
 export PORT_GATE_DELAY_CELL = BUFx2_ASAP7_75t_SL

@@ -4,6 +4,65 @@
 # the gated subtrees standing, the trunk leaves the routed registers about 65 ps earlier at the
 # slow corner.
 clock_tree_synthesis -clk_nets lookup_clk
+
+# LEAF SIZES
+# The tree builder gives almost every leaf a BUFx12f, about twice the drive that its 20 to 30
+# register clock pins need, and those leaves drew over half of the clock power. Each leaf that
+# drives only registers or an SRAM takes the smallest cell of CLOCK_LEAF_CELLS whose slew at its
+# loads stays within CLOCK_LEAF_SLEW at the slow corner, or the largest where none does. The
+# smaller input pins also unload the level above, so the mean register arrival hardly moves. The
+# SRAM leaves are sized before the SRAM clock step moves them up the tree.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set leaves {}
+set nets [list [[$block findBTerm lookup_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+      continue
+    }
+    if {[$master isSequential] || [$master isBlock]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend nets [$output getNet]
+    set cell [get_cells [$inst getName]]
+    if {![get_property [get_property $cell liberty_cell] is_buffer]} continue
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_master [[$load getInst] getMaster]
+      set gate [string match ICG* [$load_master getName]]
+      if {$gate || !([$load_master isSequential] || [$load_master isBlock])} {
+        set loads {}
+        break
+      }
+      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    if {[llength $loads]} {
+      lappend leaves [list $cell $loads]
+    }
+  }
+}
+
+set aim $::env(CLOCK_LEAF_SLEW)
+foreach leaf $leaves {
+  lassign $leaf cell loads
+  foreach size $::env(CLOCK_LEAF_CELLS) {
+    replace_cell $cell $size
+    set slew 0
+    foreach pin $loads {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $aim} break
+  }
+}
+puts "leaf sizes: [llength $leaves] leaves sized for $aim ps at their loads"
 detailed_placement
 
 # PORT BUDGETS
