@@ -5,6 +5,7 @@ EQUIV_EXE := /usr/local/bin/eqcheck
 SIM_EXE := /usr/local/bin/poppy
 
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
+HOLD_REPAIR_TCL := tools/hold_repair.tcl
 EQUIV_WALL_S ?= 1800
 
 # SYNTHESIS
