@@ -31,7 +31,7 @@ endef
 # $(call layout_flow,LEVEL)
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) HOLD_REPAIR_TCL=$(abspath $(HOLD_REPAIR_TCL)) \
   WORK_HOME=$(abspath $($(1)_DIR)) RESULTS_DIR=$(abspath $($(1)_DIR)) \
   LOG_DIR=$(abspath $($(1)_DIR))/logs REPORTS_DIR=$(abspath $($(1)_DIR))/reports \
   OBJECTS_DIR=$(abspath $($(1)_DIR))/objects
@@ -42,24 +42,38 @@ define write_def
 	mv $(2).new $(2)
 endef
 
-# HOLD ECO AFTER ROUTING
-# $(call eco_hold,LEVEL) times the routed database with extracted wires at both corners and, where
-# hold still misses the margin, runs one repair round with incremental routing in place.
+# EXTRACTION
+# $(call extract_spef,LEVEL,DEF,SPEF) extracts a routed layout with OpenROAD, as sign-off does. The
+# layout tool's own extraction read a scan link of the top 16 ps apart from sign-off's at FF.
+extract_spef = LEFS='$($(1)_LEFS)' DEF=$(2) SPEF=$(3).new RC_TCL=$(KIT_RC) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+  openroad -exit -no_init flow/extract_spef.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }; mv $(3).new $(3)
+
+# HOLD REPAIR AFTER ROUTING
+# $(call eco_hold,LEVEL) times the routed database at both corners and, where hold misses the
+# level's margin, runs a repair round with incremental routing in place, at most three. The repair
+# on global routes (flow/hold_restore_route.tcl) leaves it little to do.
 KIT_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-ECO_HOLD_MARGIN ?= 3
+hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $($(1)_CONFIG))
 
 define eco_hold
-	rm -f $($(1)_DIR)/5_route_eco.odb
-	SLOW_LIBS='$($(1)_ECO_SLOW_LIBS)' FAST_LIBS='$($(1)_ECO_FAST_LIBS)' \
-	  DATABASE=$($(1)_DIR)/5_route.odb OUTPUT=$($(1)_DIR)/5_route_eco.odb SDC=$($(1)_SDC) \
-	  RC_TCL=$(KIT_RC) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules DONT_USE_CELLS='$($(1)_DONT_USE)' \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_TOP_LAYER) FILL_CELLS='$(KIT_FILL_CELLS)' \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPORT=$($(1)_DIR)/reports/eco_hold.txt \
-	  DRC_REPORT=$($(1)_DIR)/reports/eco_hold_drc.rpt \
-	  $(LAYOUT_RUN) flow/eco_hold.tcl > $($(1)_DIR)/logs/eco_hold.log 2>&1 \
-	  || { tail -20 $($(1)_DIR)/logs/eco_hold.log; exit 1; }
+	rm -f $($(1)_DIR)/5_route_eco.odb $($(1)_DIR)/reports/eco_hold.txt
+	for round in 1 2 3; do \
+	  DATABASE=$($(1)_DIR)/5_route.odb DEF=$($(1)_DIR)/5_route_hold.def \
+	    $(LAYOUT_RUN) flow/write_def.tcl > $($(1)_DIR)/logs/eco_hold_def.log 2>&1 \
+	    || { tail -20 $($(1)_DIR)/logs/eco_hold_def.log; exit 1; }; \
+	  $(call extract_spef,$(1),$($(1)_DIR)/5_route_hold.def,$($(1)_DIR)/5_route_hold.spef); \
+	  SLOW_LIBS='$($(1)_ECO_SLOW_LIBS)' FAST_LIBS='$($(1)_ECO_FAST_LIBS)' ROUND=$$round \
+	    DATABASE=$($(1)_DIR)/5_route.odb SPEF=$($(1)_DIR)/5_route_hold.spef OUTPUT=$($(1)_DIR)/5_route_eco.odb \
+	    SDC=$($(1)_SDC) RC_TCL=$(KIT_RC) DONT_USE_CELLS='$($(1)_DONT_USE)' \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_TOP_LAYER) FILL_CELLS='$(KIT_FILL_CELLS)' \
+	    ECO_HOLD_MARGIN=$(call hold_margin,$(1)) HOLD_REPAIR_TCL=$(HOLD_REPAIR_TCL) REPORT=$($(1)_DIR)/reports/eco_hold.txt \
+	    DRC_REPORT=$($(1)_DIR)/reports/eco_hold_drc.rpt \
+	    $(LAYOUT_RUN) flow/eco_hold.tcl > $($(1)_DIR)/logs/eco_hold_$$round.log 2>&1 \
+	    || { tail -20 $($(1)_DIR)/logs/eco_hold_$$round.log; exit 1; }; \
+	  if [ ! -f $($(1)_DIR)/5_route_eco.odb ]; then break; fi; \
+	  mv $($(1)_DIR)/5_route_eco.odb $($(1)_DIR)/5_route.odb; \
+	done
 	cat $($(1)_DIR)/reports/eco_hold.txt
-	if [ -f $($(1)_DIR)/5_route_eco.odb ]; then mv $($(1)_DIR)/5_route_eco.odb $($(1)_DIR)/5_route.odb; fi
 endef
 
 # STAGES OF ONE LEVEL

@@ -72,8 +72,9 @@ if {$mode eq "shift"} {
 set key_ports [get_ports {key0_* key1_*}]
 set_input_delay {*}$lookup_reference -max $key_delay $key_ports
 if {$mode eq "flow"} {
-  # Flat timing takes the slices' registers into the mean arrival, and at FF the tree brings
-  # them in about 25 ps ahead of the top's, so the flow repairs the keys' hold with 30 ps more.
+  # Flat timing takes the slices' registers into the mean arrival, which in release 1.2 came 4 to
+  # 8 ps ahead of the top's own at FF and 29 ps at SS, so the flow repairs the keys' hold with
+  # 30 ps more.
   set_input_delay {*}$lookup_reference -min -30 $key_ports
 } else {
   set_input_delay {*}$lookup_reference -min 0 $key_ports

@@ -47,8 +47,36 @@ set hop_outputs [get_ports {out_* scan_out*}]
 set outside [at_mean_arrival lookup_clk]
 set_input_delay {*}$outside -max [expr {$hop_period - 25 - $slice_budget}] $hop_inputs
 set_input_delay {*}$outside -min $slice_hold $hop_inputs
-set_output_delay {*}$outside -max [expr {$hop_period - 25 - $slice_budget}] $hop_outputs
-set_output_delay {*}$outside -min [expr {10 - $slice_hold}] $hop_outputs
+if {$mode eq "flow"} {
+  # Flat timing reads the outputs' setup the same way, from the launching register's late
+  # arrival with the top's branch derated too, about 11 ps at SS (release 1.2). The repair holds
+  # them to the mean itself, taken at the slow corner where several are loaded.
+  set flat_setup_allowance 11
+  if {[catch {mean_clock_arrival lookup_clk slow} setup_mean]} {
+    set setup_mean [mean_clock_arrival lookup_clk]
+  }
+  set_output_delay -clock lookup_clk -max \
+    [expr {$hop_period - 25 - $slice_budget - $setup_mean + $flat_setup_allowance}] $hop_outputs
+} else {
+  set_output_delay {*}$outside -max [expr {$hop_period - 25 - $slice_budget}] $hop_outputs
+}
+if {$mode eq "flow"} {
+  # Flat timing reads a hop output at its driver, from the launching register's early clock
+  # arrival against the copy's mean arrival, with no common clock path credited back and with
+  # the top's branch to the slice clock pin derated too, into the light load of the next slice's
+  # pin. The repair holds the outputs to the mean itself, taken at the fast corner where several
+  # are loaded, into 1 fF. So read, release 1.2's hop outputs came 6 to 16 ps above flat timing,
+  # the most where an output's buffer stood far from its pin, and the allowance with the repair's
+  # margin covers that.
+  set flat_hold_allowance 12
+  if {[catch {mean_clock_arrival lookup_clk fast} hold_mean]} {
+    set hold_mean [mean_clock_arrival lookup_clk]
+  }
+  set_output_delay -clock lookup_clk -min [expr {10 - $slice_hold - $flat_hold_allowance - $hold_mean}] $hop_outputs
+  set_load -min 1 $hop_outputs
+} else {
+  set_output_delay {*}$outside -min [expr {10 - $slice_hold}] $hop_outputs
+}
 
 # SCAN ENABLE
 # The flow times scan_en as a slow input, so that it gets a buffer tree.

@@ -1,5 +1,6 @@
 # LOAD
-# Both corners in one session, with the routed wires extracted, as the flow repairs them.
+# Both corners in one session, as the flow repairs them, with the routed wires as OpenROAD
+# extracts them, as sign-off does.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -9,22 +10,17 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(RC_TCL)
+read_spef $::env(SPEF)
+# The constraints are read on the wires, since their mean clock arrival depends on them.
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OUTPUT).spef
-  read_spef $::env(OUTPUT).spef
-  file delete $::env(OUTPUT).spef
-}
-extract
-
 set margin $::env(ECO_HOLD_MARGIN)
-set report [open $::env(REPORT) w]
+set round $::env(ROUND)
+set report [open $::env(REPORT) a]
 
 proc worst_hold {corner} {
   set paths [find_timing_paths -path_delay min -scene $corner -group_path_count 1 -sort_by_slack]
@@ -47,13 +43,13 @@ proc under_margin {margin} {
 
 # HOLD AFTER ROUTING
 set before [under_margin $margin]
-puts $report [format "routed hold before the round: %s ps at slow, %s ps at fast, %d endpoints under %s ps" \
-  [worst_hold slow] [worst_hold fast] [llength $before] $margin]
+puts $report [format "round %d, routed hold: %s ps at slow, %s ps at fast, %d endpoints under %s ps" \
+  $round [worst_hold slow] [worst_hold fast] [llength $before] $margin]
 foreach end [lrange $before 0 49] {
   puts $report "  $end"
 }
 if {![llength $before]} {
-  puts $report "no round needed, the routed database is kept"
+  puts $report "no repair needed, the routed database is kept"
   close $report
   exit
 }
@@ -75,9 +71,11 @@ foreach inst [$block getInsts] {
 }
 
 # Standing cells are locked while the new and resized ones are legalized.
+set hold_before [llength [get_cells -quiet hold*]]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+source $::env(HOLD_REPAIR_TCL)
+repair_hold $margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -120,10 +118,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# HOLD AFTER THE ROUND
-extract
-set after [under_margin $margin]
-puts $report [format "round: %d nets routed again; hold after it: %s ps at slow, %s ps at fast, %d endpoints under %s ps" \
-  $touched [worst_hold slow] [worst_hold fast] [llength $after] $margin]
+set added [expr {[llength [get_cells -quiet hold*]] - $hold_before}]
+puts $report [format "round %d: %d hold buffers, %d nets routed again" $round $added $touched]
 close $report
-write_db $::env(OUTPUT)
+if {$added || $touched} {
+  write_db $::env(OUTPUT)
+}

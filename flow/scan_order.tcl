@@ -272,6 +272,8 @@ foreach clock [lsort -unique [lmap {chain entry} $chains {dict get $entry clock}
       }
       $buffer setLocation {*}[lmap value [dict get $chains $chain start] {expr {$value}}]
       $buffer setPlacementStatus PLACED
+      # The setup repair, which runs with hold released, would take it out again.
+      $buffer setDoNotTouch 1
     }
     foreach flop $order {
       set scan_input [$flop findITerm SI]

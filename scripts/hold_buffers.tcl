@@ -10,6 +10,8 @@ unset -nocomplain ::env(SIGNOFF_MODE)
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 read_spef $::env(SPEF)
+# The constraints are read again on the wires, since their mean clock arrival depends on them.
+read_sdc $::env(SDC)
 set clocks $::env(CLOCKS)
 set block [ord::get_db_block]
 set mean {}

@@ -99,13 +99,15 @@ def flat_slack(path, check):
     return float(search(rf"^{check}\s+worst\s+(-?[\d.]+) ps", path).group(1))
 
 
-def hops_over(path):
-    """Paths over a slice budget, summed over the hops: the third field from the right."""
+def hops_over(path, check=None):
+    """Paths over a slice budget, summed over the hops of one check or all: the third field from the right."""
     lines = read(path).splitlines()
     header = next((line for line in lines if line.startswith("hop ")), None)
     if header is None or not header.split()[-5:] == ["over", "fail", "worst", "path", "through"]:
         raise Missing(f"{path}: no header ending in over, fail and the worst path")
     rows = [line.split() for line in lines if line.startswith(("u_slice", "top "))]
+    if check is not None:
+        rows = [fields for fields in rows if fields[5] == check]
     if not rows:
         raise Missing(f"{path}: no hop rows")
     return sum(int(fields[-3]) for fields in rows)
@@ -144,11 +146,12 @@ def collect(args):
 
     f["utilisation"] = (figure(slice_report, "utilisation_pct"), figure(top_report, "utilisation_pct"))
 
-    slice_power = [figure(slice_report, name) for name in ("power_mw", "clock_power_mw", "sequential_power_mw")]
-    top_power = [figure(top_report, name) for name in ("power_mw", "clock_power_mw", "sequential_power_mw")]
+    names = ("power_mw", "clock_power_mw", "sequential_power_mw", "leakage_power_mw")
+    slice_power = [figure(slice_report, name) for name in names]
+    top_power = [figure(top_report, name) for name in names]
     top_macro = figure(top_report, "macro_power_mw")
     f["power"] = (slice_power, [top_power[0] - top_macro] + top_power[1:],
-                  [top_power[0], top_power[1] + COPIES * slice_power[1], top_power[2] + COPIES * slice_power[2]])
+                  [top_power[0]] + [top_power[index] + COPIES * slice_power[index] for index in (1, 2, 3)])
     f["slice_macro_mw"] = top_macro / COPIES
 
     f["insertion"] = {}
@@ -170,6 +173,8 @@ def collect(args):
                           min(flat_slack(os.path.join(flat, f"fast_{mode}.txt"), "hold") for mode in ("func", "shift")))
     f["hops_over"] = (hops_over(os.path.join(flat, "hops_fast_func.txt")),
                       hops_over(os.path.join(flat, "hops_fast_shift.txt")))
+    f["hops_over_setup"] = (hops_over(os.path.join(flat, "hops_slow_func.txt"), "setup"),
+                            hops_over(os.path.join(flat, "hops_slow_shift.txt"), "setup"))
     f["port_skew"] = (figure(slice_report, "port_skew_ns") * 1000.0, figure(top_report, "port_skew_ns") * 1000.0)
     return f
 
@@ -197,7 +202,7 @@ def rows(before, after):
         out.append(("utilization", level, f"{before['utilisation'][index]:.1f}%", f"{after['utilisation'][index]:.1f}%"))
     for index, level in enumerate(("slice", "top cells", "whole design")):
         def power(values):
-            return f"{values[0]:.1f} mW (clock {values[1]:.2f}, sequential {values[2]:.2f})"
+            return f"{values[0]:.1f} mW (clock {values[1]:.2f}, sequential {values[2]:.2f}, leakage {values[3]:.2f})"
         out.append(("workload power at TT", level, power(before["power"][index]), power(after["power"][index])))
     for corner in CORNERS:
         def insertion(values, index):
@@ -215,6 +220,8 @@ def rows(before, after):
                         ps(after["slack"][level][index]) + " ps"))
     out.append(("hop paths short of the output hold budget at FF, read at the early arrival", "flat (func, shift)",
                 pair(before["hops_over"]), pair(after["hops_over"])))
+    out.append(("hop paths over the output setup budget at SS, read at the late arrival", "flat (func, shift)",
+                pair(before["hops_over_setup"]), pair(after["hops_over_setup"])))
     for index, level in enumerate(("slice", "top")):
         out.append(("port skew, lookup clock", level, f"{before['port_skew'][index]:.1f} ps",
                     f"{after['port_skew'][index]:.1f} ps"))

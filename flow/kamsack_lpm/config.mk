@@ -7,6 +7,7 @@ export DESIGN_NAME = kamsack_lpm
 export DESIGN_NICKNAME = kamsack_lpm
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/kamsack_lpm/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # LIBRARIES
 # The slices enter as hardened blocks, by the abstract of the slice's own layout.
@@ -47,6 +48,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains.txt
+# Clocks are still ideal here, so the repair after placement sees no hold check. It also takes
+# the cell list, which it would otherwise not read.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/hold_restore_place.tcl
 export SPARE_REGIONS = 8 3
 export SPARE_SET = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 \
   SDFHx1_ASAP7_75t_R:1 ICGx1_ASAP7_75t_R:1
@@ -81,12 +86,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/scan_order.tcl
 export SCAN_ORDER_REPORT = $(PROJECT_ROOT)/build/flow/kamsack_lpm/reports/scan_chains_ordered.txt
 
 # ROUTING
+# Setup alone is repaired on the global routes, and hold after detailed routing alone: on the
+# global routes, 54 of the 94 chains into u_slice0 went to ends that the routed wires met by
+# 5 ps or more.
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hold_restore_route.tcl
+export GLOBAL_ROUTE_HOLD_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
 
 # GDS

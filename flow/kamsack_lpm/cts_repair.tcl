@@ -13,8 +13,12 @@ source $::env(SCAN_ORDER_TCL)
 estimate_parasitics -placement
 
 # SETUP REPAIR
-# Hold is repaired after global routing, where the wires are known.
+# Hold is repaired after detailed routing, where the wires are known. Padded here, it took 575
+# buffers (release 1.2).
+source [file join [file dirname [info script]] .. hold_release.tcl]
+release_hold
 repair_timing_helper -setup
+restore_hold 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -12,7 +12,9 @@ kamsack_lpm_CHECK_MODES := func shift flow
 
 kamsack_lpm_CONFIG := flow/kamsack_lpm/config.mk
 kamsack_lpm_FLOORPLAN_FILES := flow/kamsack_lpm/floorplan.tcl flow/kamsack_lpm/pdn.tcl flow/scan_swap.tcl
-kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/global_place.tcl flow/kamsack_lpm/scan_stitch.tcl flow/spare_cells.tcl
+kamsack_lpm_PLACE_FILES := flow/kamsack_lpm/global_place.tcl flow/kamsack_lpm/scan_stitch.tcl flow/spare_cells.tcl \
+  flow/dont_use.tcl flow/kamsack_lpm/place_repair.tcl flow/hold_release.tcl flow/hold_release_place.tcl \
+  flow/hold_restore_place.tcl
 
 # SLICE VIEWS
 # The slices are hardened blocks, seen through the views that the slice's own rules write, so
@@ -47,7 +49,7 @@ $(kamsack_lpm_DIR)/2_floorplan.odb: $(kamsack_lpm_SLICE_LEF) $(kamsack_lpm_SLICE
 
 # CLOCK TREE
 kamsack_lpm_CTS_FILES := flow/kamsack_lpm/cts.tcl flow/kamsack_lpm/cts_repair.tcl flow/kamsack_lpm/clock_branches.tcl \
-  flow/scan_order.tcl $(SLICE_VIEWS)/lpm_slice_ss_clock.txt
+  flow/scan_order.tcl flow/hold_release.tcl $(SLICE_VIEWS)/lpm_slice_ss_clock.txt
 
 $(kamsack_lpm_DIR)/cts.inputs: FORCE
 	$(call digest,$@,$(kamsack_lpm_CONFIG) $(kamsack_lpm_CTS_FILES) $(kamsack_lpm_SDC),)
@@ -61,7 +63,10 @@ $(kamsack_lpm_DIR)/4_cts.odb: $(kamsack_lpm_DIR)/3_place.checked $(kamsack_lpm_D
 # ROUTING
 # Global routing is its own stage, which fails on any overflow left, so that a layout is
 # judged before the detailed router starts.
-$(kamsack_lpm_DIR)/5_1_grt.odb: $(kamsack_lpm_DIR)/4_cts.odb
+$(kamsack_lpm_DIR)/grt.inputs: FORCE
+	$(call digest,$@,flow/kamsack_lpm/global_route.tcl flow/hold_release.tcl flow/hold_restore_route.tcl $(HOLD_REPAIR_TCL),)
+
+$(kamsack_lpm_DIR)/5_1_grt.odb: $(kamsack_lpm_DIR)/4_cts.odb $(kamsack_lpm_DIR)/grt.inputs
 	rm -f $(kamsack_lpm_DIR)/5_*
 	$(call layout_flow,kamsack_lpm) do-5_1_grt \
 	  > $(kamsack_lpm_DIR)/logs/grt.log 2>&1 || { tail -40 $(kamsack_lpm_DIR)/logs/grt.log; exit 1; }
@@ -70,9 +75,10 @@ kamsack_lpm_ECO_SLOW_LIBS = $(KIT_SS_LIBS) $(kamsack_lpm_SLICE_LIB)
 kamsack_lpm_ECO_FAST_LIBS = $(KIT_FF_LIBS) $(kamsack_lpm_SLICE_FAST_LIB)
 kamsack_lpm_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(kamsack_lpm_CONFIG))
 kamsack_lpm_TOP_LAYER := M7
+kamsack_lpm_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(kamsack_lpm_KIT_MACRO_LEFS) $(kamsack_lpm_SLICE_LEF)
 
 $(kamsack_lpm_DIR)/route.inputs: FORCE
-	$(call digest,$@,flow/eco_hold.tcl,$(ECO_HOLD_MARGIN))
+	$(call digest,$@,flow/eco_hold.tcl flow/extract_spef.tcl flow/via_resistance.tcl $(HOLD_REPAIR_TCL),$(call hold_margin,kamsack_lpm))
 
 $(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb $(kamsack_lpm_DIR)/route.inputs
 	rm -f $(kamsack_lpm_DIR)/5_2_* $(kamsack_lpm_DIR)/5_3_* $@
@@ -81,12 +87,16 @@ $(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb $(kamsack_lpm_DIR
 	$(call eco_hold,kamsack_lpm)
 
 # FINAL LAYOUT AND GDS
-# The final report writes the database, DEF, netlist and SPEF, and the GDS takes in the eight
-# slices from the slice GDS.
-$(kamsack_lpm_DIR)/6_final.odb: $(kamsack_lpm_DIR)/5_route.odb
+# The final report writes the database, DEF and netlist, and the SPEF is extracted again as
+# sign-off extracts it. The GDS takes in the eight slices from the slice GDS.
+$(kamsack_lpm_DIR)/finish.inputs: FORCE
+	$(call digest,$@,flow/kamsack_lpm/final_report.tcl flow/extract_spef.tcl flow/via_resistance.tcl,)
+
+$(kamsack_lpm_DIR)/6_final.odb: $(kamsack_lpm_DIR)/5_route.odb $(kamsack_lpm_DIR)/finish.inputs
 	rm -f $(kamsack_lpm_DIR)/6_*
 	$(call layout_flow,kamsack_lpm) do-finish \
 	  > $(kamsack_lpm_DIR)/logs/finish.log 2>&1 || { tail -40 $(kamsack_lpm_DIR)/logs/finish.log; exit 1; }
+	$(call extract_spef,kamsack_lpm,$(kamsack_lpm_DIR)/6_final.def,$(kamsack_lpm_DIR)/6_final.spef)
 
 $(kamsack_lpm_DIR)/6_final.gds: $(kamsack_lpm_DIR)/6_final.odb $(kamsack_lpm_SLICE_GDS)
 	$(call layout_flow,kamsack_lpm) do-gds \

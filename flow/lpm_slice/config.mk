@@ -7,6 +7,7 @@ export DESIGN_NAME = lpm_slice
 export DESIGN_NICKNAME = lpm_slice
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/lpm_slice/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/lpm_slice.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # LIBRARIES
 # Timing at the slow corner, with every flavour open to repair.
@@ -39,7 +40,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_ROOT)/build/flow/lpm_slice/reports/scan_chains.txt
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+# Clocks are still ideal here, so the repair after placement sees no hold check.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/hold_restore_place.tcl
 export SPARE_REGIONS = 6 5
 export SPARE_SET = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AO22x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1
 # Each lane's hop output registers of valid, hit and uncorrectable, and its hop input valid
@@ -77,7 +80,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+# Setup and hold misses are repaired on the global routes, and the hold margin after detailed
+# routing.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hold_restore_route.tcl
+export GLOBAL_ROUTE_HOLD_REPAIR = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

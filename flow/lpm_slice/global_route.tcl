@@ -6,3 +6,7 @@ set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.25
+
+# SETUP REPAIR ALONE
+source [file join [file dirname [info script]] .. hold_release.tcl]
+release_hold

@@ -11,7 +11,8 @@ lpm_slice_CHECK_MODES := func flow
 
 lpm_slice_CONFIG := flow/lpm_slice/config.mk
 lpm_slice_FLOORPLAN_FILES := flow/lpm_slice/floorplan.tcl flow/lpm_slice/pdn.tcl flow/scan_swap.tcl flow/supply_pins.tcl
-lpm_slice_PLACE_FILES := flow/scan_stitch.tcl flow/dont_use.tcl flow/spare_cells.tcl
+lpm_slice_PLACE_FILES := flow/scan_stitch.tcl flow/dont_use.tcl flow/spare_cells.tcl flow/lpm_slice/place_repair.tcl \
+  flow/hold_release.tcl flow/hold_release_place.tcl flow/hold_restore_place.tcl
 
 $(eval $(call level_rules,lpm_slice))
 
@@ -36,7 +37,7 @@ lpm_slice.floorplan-check-faults: $(lpm_slice_DIR)/3_place.checked
 
 # CLOCK TREE
 lpm_slice_CTS_FILES := flow/lpm_slice/cts.tcl flow/lpm_slice/cts_repair.tcl flow/lpm_slice/port_gates.tcl \
-  flow/lpm_slice/sram_clock.tcl flow/scan_order.tcl
+  flow/lpm_slice/sram_clock.tcl flow/scan_order.tcl flow/hold_release.tcl
 
 $(lpm_slice_DIR)/cts.inputs: FORCE
 	$(call digest,$@,$(lpm_slice_CONFIG) $(lpm_slice_CTS_FILES) $(lpm_slice_SDC),)
@@ -51,7 +52,7 @@ $(lpm_slice_DIR)/4_cts.odb: $(lpm_slice_DIR)/3_place.checked $(lpm_slice_DIR)/ct
 # Global routing is a stage of its own, so that a layout is judged before the detailed router
 # starts. The router stops on overflow that it cannot remove.
 $(lpm_slice_DIR)/grt.inputs: FORCE
-	$(call digest,$@,flow/lpm_slice/global_route.tcl,)
+	$(call digest,$@,flow/lpm_slice/global_route.tcl flow/hold_release.tcl flow/hold_restore_route.tcl $(HOLD_REPAIR_TCL),)
 
 $(lpm_slice_DIR)/5_1_grt.odb: $(lpm_slice_DIR)/4_cts.odb $(lpm_slice_DIR)/grt.inputs
 	rm -f $(lpm_slice_DIR)/5_*
@@ -64,9 +65,10 @@ lpm_slice_ECO_SLOW_LIBS = $(KIT_SS_LIBS) $(KIT_MACRO_LIBS)
 lpm_slice_ECO_FAST_LIBS = $(KIT_FF_LIBS) $(KIT_MACRO_LIBS)
 lpm_slice_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(lpm_slice_CONFIG))
 lpm_slice_TOP_LAYER := M5
+lpm_slice_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 $(lpm_slice_DIR)/route.inputs: FORCE
-	$(call digest,$@,flow/eco_hold.tcl,$(ECO_HOLD_MARGIN))
+	$(call digest,$@,flow/eco_hold.tcl flow/extract_spef.tcl flow/via_resistance.tcl $(HOLD_REPAIR_TCL),$(call hold_margin,lpm_slice))
 
 $(lpm_slice_DIR)/5_route.odb: $(lpm_slice_DIR)/5_1_grt.odb $(lpm_slice_DIR)/route.inputs
 	rm -f $(lpm_slice_DIR)/5_2_* $(lpm_slice_DIR)/5_3_* $(lpm_slice_DIR)/5_route.*
@@ -77,11 +79,16 @@ $(lpm_slice_DIR)/5_route.odb: $(lpm_slice_DIR)/5_1_grt.odb $(lpm_slice_DIR)/rout
 	$(call write_def,$@,$(lpm_slice_DIR)/5_route.def)
 
 # FINAL LAYOUT AND GDS
-# The final report writes the database, DEF, netlist and SPEF. The GDS merge is KLayout's.
-$(lpm_slice_DIR)/6_final.odb: $(lpm_slice_DIR)/5_route.odb
+# The final report writes the database, DEF and netlist, and the SPEF is extracted again as
+# sign-off extracts it. The GDS merge is KLayout's.
+$(lpm_slice_DIR)/finish.inputs: FORCE
+	$(call digest,$@,flow/lpm_slice/final_report.tcl flow/extract_spef.tcl flow/via_resistance.tcl,)
+
+$(lpm_slice_DIR)/6_final.odb: $(lpm_slice_DIR)/5_route.odb $(lpm_slice_DIR)/finish.inputs
 	rm -f $(lpm_slice_DIR)/6_*
 	$(call layout_flow,lpm_slice) do-finish \
 	  > $(lpm_slice_DIR)/logs/finish.log 2>&1 || { tail -40 $(lpm_slice_DIR)/logs/finish.log; exit 1; }
+	$(call extract_spef,lpm_slice,$(lpm_slice_DIR)/6_final.def,$(lpm_slice_DIR)/6_final.spef)
 
 $(lpm_slice_DIR)/6_final.gds: $(lpm_slice_DIR)/6_final.odb
 	$(call layout_flow,lpm_slice) do-gds \

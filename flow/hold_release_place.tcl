@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] hold_release.tcl]
+release_hold
