@@ -4,10 +4,10 @@ design = "design.json"
 [vars]
 slice_views = "build/flow/lpm_slice/views"
 
-# The slices draw 62.6 mW each at TT in the workload, as the slice's own sign-off run
+# The slices draw 62.0 mW each at TT in the workload, as the slice's own sign-off run
 # measures it. Their timing views carry no power.
 [power]
-macro_mw.lpm_slice = 62.6
+macro_mw.lpm_slice = 62.0
 
 [[allow]]
 what = "unread_input"
