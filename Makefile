@@ -130,7 +130,7 @@ $(1).check-faults: $$($(1)_DIR)/3_place.checked
 	rm -rf $$($(1)_DIR)/faults && mkdir -p $$($(1)_DIR)/faults
 	DATABASE=$$($(1)_DIR)/3_place.odb FAULT_DIR=$$($(1)_DIR)/faults \
 	  $(LAYOUT_RUN) tests/cases/layout_faults.tcl > $$($(1)_DIR)/faults/write.log 2>&1
-	sed '/^set_output_delay/d' $$($(1)_SDC) > $$($(1)_DIR)/faults/no_output_delay.sdc
+	sed -e '/set_output_delay.*\\$$$$/,/[^\\]$$$$/d' -e '/set_output_delay/d' $$($(1)_SDC) > $$($(1)_DIR)/faults/no_output_delay.sdc
 	{ cat $$($(1)_SDC); echo 'set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports absent_port]'; } \
 	  > $$($(1)_DIR)/faults/unmatched.sdc
 	@for fault in macro_overlap.odb:$$($(1)_SDC) open_supply.odb:$$($(1)_SDC) open_spare_clock.odb:$$($(1)_SDC) \
