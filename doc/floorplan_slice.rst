@@ -239,6 +239,14 @@ of 833.3 - 25 - 250 = 558.3 ps outside the slice. For hold, each slice promises
 uncertainty) and assumes 40 ps at its input, and the top spends that margin on the
 skew between slices. The same budgets hold in shift mode.
 
+Flat timing reads a hop output more strictly than the slice's own check: from the
+launching register's early (or late) clock arrival against the copy's mean, with
+no common clock path credited back, the top's branch derated too, and at the
+output's driver. The flow's mode of the constraints therefore holds the hop
+outputs to the mean itself, at the fast corner for hold into 1 fF with 12 ps
+more and at the slow corner for setup with 11 ps more, so that the repairs see
+the outputs as flat timing does. Sign-off's modes keep the budgets above.
+
 Power grid
 ----------
 
@@ -310,27 +318,40 @@ gates is therefore built a second time on the clock net alone, with the gated
 subtrees standing (``flow/lpm_slice/cts_repair.tcl``). In release 1.1 that took
 the latency at SS, as estimated at the tree, from 275 to 314 ps down to 203 to
 240 ps, with 37 ps of skew. That call names no buffers, and the tree builder
-takes SLVT ones: every clock buffer of the slice is SLVT, 319 of them BUFx12f.
-Most of the cut comes from that. Given the RVT buffers of release 1.0 instead,
-the second pass ended at 285 to 312 ps, and the routed mean register arrival of
-the slice's view was 263.2 ps at SS against 197.0 ps (run record "Release 1.1
-sign-off run", Targets).
+then keeps to SLVT families and gives every standing leaf behind the gates a
+BUFx12f, whatever its load (319 of 378 buffers in release 1.2). Given the RVT
+buffers of release 1.0 instead, the second pass ended at 285 to 312 ps, and the
+routed mean register arrival of the slice's view was 263.2 ps at SS against
+197.0 ps (run record "Release 1.1 sign-off run", Targets).
+
+From release 1.3 each leaf that drives only registers or an SRAM is then sized
+from its loads: it takes the smallest SLVT buffer whose slew at its loads stays
+within 40 ps at SS (``CLOCK_LEAF_CELLS``, ``CLOCK_LEAF_SLEW``). The clock power
+of the slice in the workload fell from 2.74 to 2.20 mW, and its registers came
+6 ps earlier at SS (run record "Release 1.3: the hit mask in the RTL, and hold,
+clock and spare recovery").
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
+     - release 1.3
    * - sinks (flip-flops, clock gates and SRAMs)
      - 6,553
+     - 6,553
    * - clock buffers
-     - 378, all SLVT, registers 8 or 9 levels deep (7.5 buffers on average)
+     - 378, all SLVT (7.5 buffers a register on average)
+     - 321, all SLVT (7.2 buffers a register on average)
    * - mean register latency, routed (SS, TT, FF)
      - 206, 158 and 133 ps
-   * - port registers, routed, farthest from the mean (SS, TT, FF)
-     - 15.8, 17.5 and 18.4 ps
+     - 200, 154 and 130 ps
+   * - port registers, routed, farthest from the mean (SS, FF)
+     - 15.8 and 18.4 ps
+     - 16.1 and 12.9 ps
    * - SRAM clock pins, routed, ahead of the mean (FF, SS)
      - 23 to 46 ps, 31 to 83 ps
+     - 20 to 35 ps, 40 to 62 ps
 
 Two parts of the tree are set after it is built.
 
@@ -362,20 +383,23 @@ The capture and launch registers must be clocked within 5% of the period
 Hold repair
 -----------
 
-The repair after the tree fixes setup only, with 10 ps of margin. Its moves can
-still bring a few endpoints under the hold margin, and it pads those (35 buffers
-on 18 endpoints in release 1.1). Hold is repaired after global routing, where
-the wires are known, with 5 ps of margin at SS and FF. In release 1.0 hold was
-repaired after the tree on placement estimates, which put in three quarters of
-the hold buffers, and half of those were not needed once routed.
+The repairs before detailed routing (after placement, after the tree and on
+global routes) run with hold released: the hold uncertainty is set far below
+zero while they run, and the constraints are read again after them
+(``flow/hold_release.tcl``). The repair for setup would otherwise pad every
+hold violation it finds. Hold is then repaired on the global routes where it
+misses (0 ps), with nothing kept in hand at ends that meet the margin, and to
+the 5 ps margin after detailed routing (``flow/eco_hold.tcl``). There the
+routed database is timed at both corners on its wires as OpenROAD extracts
+them, as sign-off does, and where an endpoint keeps less than 5 ps a repair
+round runs with the standing cells locked and the changed nets routed again
+incrementally, at most three rounds. In release 1.3 the first round repaired
+52 endpoints with 48 buffers, and the second found none under the margin.
 
-After detailed routing the routed database is timed again on extracted wires
-at both corners (``flow/eco_hold.tcl``). Where an endpoint keeps less than
-3 ps of hold, one repair round runs with the standing cells locked, and the
-changed nets are routed again incrementally. In release 1.1 the routed slice
-kept 22.1 ps at SS and 8.8 ps at FF, so no round ran. In a trial build with RVT
-clock buffers the round ran: 52 endpoints were under 3 ps, and after it none,
-with 13.4 ps at SS and 10.5 ps at FF (run record "Release 1.1 sign-off run").
+Release 1.2 repaired hold on global routes to 5 ps, where the repair kept slack
+in hand beyond the margin: 790 of its 1,211 chains would have kept 5 ps
+without their buffers once routed, 589 of them at ends that met the margin
+before the repair (run record of release 1.3, Causes).
 
 Hold buffers by endpoint group at FF, from the hold buffer report
 (``make hold-buffers``):
@@ -385,37 +409,43 @@ Hold buffers by endpoint group at FF, from the hold buffer report
 
    * - group
      - release 1.0
-     - release 1.1
+     - release 1.1 and 1.2
+     - release 1.3
    * - hop inputs
      - 629
      - 204
+     - 0
    * - hop outputs
      - 512
      - 669
+     - 938
    * - scan shift
      - 1,793
      - 17
+     - 1
    * - SRAM inputs
      - 187
      - 14
+     - 0
    * - record registers
      - 1,200
      - 681
+     - 41
    * - others
      - 536
      - 87
+     - 2
    * - all
      - 4,857
      - 1,672
+     - 982
 
-Both columns come from the same report, run on the release 1.1 layouts and on
-a rebuild of release 1.0.
-
-With the hold buffers the utilization is 54.6% after routing. The repair still
-inserts more than sign-off needs. Of the 1,672 buffers, 988 sit on chains whose
-worst path would keep 5 ps at both corners without them. The 40 ps of hold that each end of a hop
-keeps is counted from the mean, and the 5% derates on each side of a 200 ps tree
-take most of it.
+The columns come from the same report, run on a rebuild of release 1.0 and on
+the release runs of releases 1.1 and 1.3. In release 1.3 no chain would keep
+5 ps at both corners without its buffers. The hop outputs take most of them,
+because they are held to the output hold budget as flat timing reads it, where
+release 1.2's outputs kept it only where the repair had padded them. With the
+hold buffers the utilization is 54.3% after routing.
 
 Spare cells
 -----------

@@ -283,18 +283,21 @@ clocked nearly alike, the hops into ``u_slice0`` and out of ``u_slice7``
 included. The balance is set at SS only, and at FF it follows from the ratio of
 the delays on the two sides.
 
-The repair after the tree fixes setup only, with 10 ps of margin. Hold is
-repaired after global routing with 15 ps of margin, and after detailed routing
-the routed database gets the same hold round as the slice (see the slice
-floorplan note, Hold repair). In release 1.0 the margin was 25 ps, and half of
-the top's hold buffers sat on scan links. The key inputs keep 30 ps of extra
-hold in the flow's constraints, which the repairs after placement and after the
-tree pad: the repair after the tree is run for setup, but it also pads the
-endpoints that lie under the hold margin, 229 of them with 575 buffers in
-release 1.1. The hold buffer report counts 913 hold buffers at the top (2,196 in
-release 1.0), 739 of them on the key inputs. The repair after placement
-inserted 86 and the repair after global routing 254. The routed top kept
-42.4 ps of hold at SS and 11.0 ps at FF, so no routed round ran.
+The repairs after placement, after the tree and on global routes fix setup
+only, with 10 ps of margin and hold released (see the slice floorplan note, Hold
+repair). Hold is repaired after detailed routing alone, to 5 ps, in the same
+rounds as the slice's: on global routes, 54 of the 94 chains that a trial put
+on the hop into ``u_slice0`` went to ends that the routed wires met by 5 ps or
+more. In release 1.3 the first round repaired 184 endpoints with 431 buffers,
+the second two endpoints with one, and the third found none. The key inputs keep
+30 ps of extra hold in the flow's constraints, which flat timing needs at SS,
+where the slices' registers come 20 to 33 ps before the top's. The hold buffer
+report counts 432 hold buffers at the top (913 in release 1.2, 2,196 in release
+1.0): 430 on the key inputs, 2 on scan links and none elsewhere, and no chain
+would keep 5 ps without its buffers. Release 1.2's repair after the tree, run
+for setup, padded the 229 key registers that missed hold with 575 buffers, and
+its repair after placement put 84 delay cells that the flow's cell list bars on
+the key inputs, because that stage read no cell list. It now reads it.
 
 Every register on a port path, the result registers included, must lie within
 the sign-off limit of the mean arrival at the top registers, 5% of the period or

@@ -9,12 +9,12 @@ feeds its M9 supply straps from the bumps, clocks it as this note says and
 connects its ports. The ports and registers are in the interface note, and the
 floorplans in the slice and top floorplan notes.
 
-The figures below are from the release 1.1 sign-off run (run record "Release
-1.1 sign-off run") unless they name another run. Release 1.2 changes one
-behaviour of the result port and no cell or clock (Result flags, below), and
-its run gave the same timing, power and drop figures. A figure whose path passes
-through an SRAM rests on the typical-only timing view of the macro with a 10%
-derate and is an estimate.
+The figures below are from the release 1.3 sign-off run (run record "Release
+1.3: the hit mask in the RTL, and hold, clock and spare recovery") unless they
+name another run. Release 1.3 is a respin of both levels: the port behaviour
+is release 1.2's, and the cells, clock trees and timing are new. A figure whose
+path passes through an SRAM rests on the typical-only timing view of the macro
+with a 10% derate and is an estimate.
 
 Outline
 -------
@@ -69,27 +69,27 @@ from the clock pins. The lookup clock reaches them well after the pin:
      - TT (ps)
      - FF (ps)
    * - the top's ``lookup_clk`` registers, mean
-     - 404
-     - 306
-     - 254
+     - 396
+     - 302
+     - 252
    * - the top's key port registers
-     - 396 to 421
-     - 300 to 318
-     - 249 to 264
+     - 392 to 396
+     - 297 to 300
+     - 247 to 250
    * - the top's result registers
-     - 393 to 401
-     - 301 to 307
-     - 251 to 259
+     - 382 to 407
+     - 298 to 314
+     - 253 to 265
    * - the top's ``fabric_clk`` registers, mean
-     - 207
-     - 167
-     - 146
+     - 211
+     - 170
+     - 149
    * - the slices' registers, mean of each copy (flat)
-     - 369 to 378
-     - 289 to 298
-     - 248 to 257
+     - 364 to 376
+     - 287 to 298
+     - 246 to 258
 
-The figures come from the clock depth reports of release 1.1
+The figures come from the clock depth reports of release 1.3
 (``make clock-depth``), with extracted parasitics, and take each register's
 clock midway between its early and late arrival.
 
@@ -101,23 +101,21 @@ could not meet 415 ps, and the design review (case R14) records the trial that
 showed it. Our port registers lie within 5% of the period of that mean at SS
 and FF (``make kamsack_lpm.port-skew``).
 
-At SS the lookup clock reaches the slices' clock pins after 169 to 177 ps, on
+At SS the lookup clock reaches the slices' clock pins after 167 to 181 ps, on
 a branch of its own from the clock port through five or six strong buffers.
-The tree in each slice adds 202 to 204 ps (7.5 buffer levels and one clock
-gate on average), so the slice registers sit at 369 to 378 ps. The top's
-registers hang on a separate trunk, with nine delay cells (about 170 ps) in
-front of it so that they come after the slices' registers, 26 to 35 ps later
-at SS. The SRAM clock pins inside a slice come 31 to 83 ps ahead of its
-registers at SS and 23 to 46 ps at FF, for the SRAMs' 50 ps of input hold.
+The tree in each slice adds 194 to 199 ps (7.2 buffer levels and one clock
+gate on average), so the slice registers sit at 364 to 376 ps. The top's
+registers hang on a separate trunk, with delay cells in front of it so that
+they come after the slices' registers, 20 to 33 ps later at SS. The SRAM clock
+pins inside a slice come 40 to 62 ps ahead of its registers at SS and 20 to
+35 ps at FF, for the SRAMs' 50 ps of input hold.
 
 Release 1.1 cut the insertion delay of the top's registers at SS from 470 ps
-to 404 ps, and the slice registers alone now come 206 ps after the slice
-clock pin instead of 284 ps. The trunk of each slice tree above its clock
-gates is built a second time once the gated subtrees stand, from SLVT buffers,
-which give most of the cut; the slices hang on a branch of their own rather
-than on the top's register tree (run record "Release 1.1 sign-off run",
-Targets). The chip's tree must allow for the new figures above, not those of
-release 1.0.
+to 404 ps (run record "Release 1.1 sign-off run", Targets). In release 1.3 the
+slice's leaves are sized from their loads, which cuts the slice's clock power
+from 2.74 to 2.20 mW and leaves its registers 200 ps after the slice clock pin
+at SS (206 ps before), and the top's registers come at 396 ps. The chip's tree
+must allow for the figures above, not those of earlier releases.
 
 Resets
 ------
@@ -146,24 +144,21 @@ directly on its domain.
 Result flags
 ------------
 
-From release 1.2 a result whose uncorrectable flag is set has its hit flag
-clear. Its next-hop index is still the best match that the record carried past
+A result whose uncorrectable flag is set has its hit flag clear. Its next-hop index is still the best match that the record carried past
 the uncorrectable word, which may be shorter than the table's, or the network's
 default route when no level above matched. The next stage should therefore
 forward on ``resN_hit`` alone and treat ``resN_uncorrectable`` as a lookup
 that did not complete (drop, punt or default, as its own policy says). The tag,
 the next-hop index, both error flags, the latency of 108 cycles and the error
-counters are as in release 1.1, which left hit set in that case. The port
-timing is unchanged (interface note, result ports).
+counters are as in release 1.1, which left hit set in that case.
 
-The change was made as a metal-only ECO on release 1.1's routed top, from four
-of its spare cells (Spare cells, below). The top's GDS, netlist, SPEF and spare
-list in the hand-off set are release 1.2's. Its abstract, constraints and pin
-table are byte for byte release 1.1's. Its timing views differ from release
-1.1's in numbers alone, by at most 0.16 ps at SS, 0.10 ps at TT and 2.15 ps at
-FF (the setup and hold arcs of ``test_mode``, whose paths reach the hit
-registers through the lookup reset). The slice's views are release 1.1's, byte
-for byte (run record "Release 1.2: the hit mask as a metal-only ECO").
+Release 1.2 made this change in metal, from four spare cells of release 1.1's
+top. From release 1.3 it is in the RTL, two gates in the egress ahead of the
+result port registers, and both levels are laid out anew. The next stage sees
+the same behaviour, port list, pin order and outline as in release 1.2, and
+new timing views, netlists, SPEF and GDS for both levels. The port registers
+meet the same budgets (Port budgets, below) from new clock arrivals (Clocks,
+above).
 
 Port budgets
 ------------
@@ -217,7 +212,7 @@ written from the slice's constraints by ``make kamsack_lpm.budgets``
 
 The flat timing of both levels (``make kamsack_lpm.flat-timing``, extracted
 parasitics, one session per corner) holds each hop path to these
-budgets at every instance. In release 1.1 no hop path within its budgets
+budgets at every instance. In release 1.3 no hop path within its budgets
 failed flat, and the worst hops were:
 
 .. list-table::
@@ -228,28 +223,29 @@ failed flat, and the worst hops were:
      - hold at SS
      - hold at FF
    * - top to ``u_slice0``
-     - +134.7 ps
-     - +125.1 ps
-     - +33.4 ps
+     - +240.8 ps
+     - +78.1 ps
+     - +5.7 ps
    * - between neighbours in a row (worst)
-     - +382.2 ps
-     - +94.8 ps
-     - +29.0 ps
+     - +416.1 ps
+     - +83.8 ps
+     - +25.4 ps
    * - ``u_slice2`` to ``u_slice3`` (the corner)
-     - +144.6 ps
-     - +161.5 ps
-     - +73.6 ps
+     - +156.3 ps
+     - +142.1 ps
+     - +64.5 ps
    * - ``u_slice7`` to top
-     - +161.1 ps
-     - +223.2 ps
-     - +128.9 ps
+     - +190.6 ps
+     - +198.7 ps
+     - +123.6 ps
 
-At FF, 117 hop paths in each mode fall up to 7.6 ps short of the 40 ps output
-hold budget when the launching register's clock is read at its early arrival,
-as flat timing reads it (82 and 90 paths, up to 6.8 ps, in release 1.0). Read
-at the mean arrival, from which the budgets count, every instance keeps at
-least 10.2 ps inside the budget in both modes, and flat hold passes. The full
-table, per instance and mode, is ``flat_timing/hops.txt``.
+Read with the launching register's clock at its early arrival at FF, as flat
+timing reads it, every hop output of every copy now meets the 40 ps output hold
+budget, by at least 1.3 ps, in both modes, and none is over its setup budget at
+SS. In release 1.2, 117 hop paths in each mode fell up to 7.6 ps short of that
+hold budget. The slice's flow now holds its hop outputs to the budget as flat
+timing reads it (run record of release 1.3, Hop outputs and key inputs). The
+full table, per instance and mode, is ``flat_timing/hops.txt``.
 
 Scan
 ----
@@ -412,8 +408,8 @@ its last step. Nothing of it is committed.
      - ``kamsack_lpm_pins.csv``
      - ``lpm_slice_pins.csv``
    * - spare cells
-     - ``kamsack_lpm_spares.txt``, the four used by release 1.2 marked
-     - ``lpm_slice_spares.txt``
+     - ``kamsack_lpm_spares.txt``, with the spares near each lane's port registers
+     - ``lpm_slice_spares.txt``, likewise
 
 ``flat_timing/`` holds the flat timing reports of both levels (SS and FF, each
 mode, a summary by path group and the worst paths), the hop table and the
@@ -448,8 +444,8 @@ Spare cells
 Both levels carry tied-off spare cells, so that a later logic fix can be made
 in the metal and via layers alone. The placement hook ``flow/spare_cells.tcl``
 adds them right after global placement and scan stitching, before the clock
-tree, and they are legalized and routed with the rest. The grid and the set
-are placement settings of each level (``SPARE_REGIONS`` and ``SPARE_SET`` in
+tree, and they are legalized and routed with the rest. The grid, the set and
+the port register groups are placement settings of each level (``SPARE_*`` in
 ``flow/lpm_slice/config.mk`` and ``flow/kamsack_lpm/config.mk``).
 
 The core of each level is divided into equal regions, 6 columns by 5 rows in
@@ -468,6 +464,47 @@ the spine keeps them out of those too.
   edge below the lower row, and four in the end margins and beside the notch.
   The three regions over the notch have no free spot and hold none.
 
+From release 1.3 each lane's result and key port registers also get groups of
+their own, of three inverters, a NAND2 and two NOR2 with a tie cell of each
+kind, at the free spot nearest them. A lane's registers that lie within 20 um
+of each other share a group, and each group keeps 2.16 um off the core edge,
+where the port buffers sit. A fix of the hit mask's size (an inverter and a
+NOR2 a lane) then leaves the need below still met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - registers
+   * - top
+     - ``lane0a``, ``lane1a``
+     - ``u_egress.res0_valid``, ``u_egress.res1_valid``
+   * - top
+     - ``lane0b``, ``lane1b``
+     - ``u_egress.resN_hit`` and ``u_egress.resN_uncorrectable``
+   * - top
+     - ``lane0c``, ``lane1c``
+     - ``u_ingress.port_valid[N]``, the key port valid register
+   * - slice
+     - ``lane0a``
+     - ``launch_valid[0]``, ``lanes[0].hit``, ``lanes[0].uncorrectable`` (they drive
+       ``out_valid``, ``out_hit`` and ``out_uncorrectable``)
+   * - slice
+     - ``lane1a``, ``lane1b``
+     - ``launch_valid[1]``, and ``lanes[1].hit`` with ``lanes[1].uncorrectable``
+   * - slice
+     - ``lane0b``, ``lane1c``
+     - ``levels[0].u_level.lanes[N].issue_valid``, which captures ``in_valid[N]``
+
+The spare list of each level counts, for each of these registers, the free
+spares within 30 um of it (between cell centres, Manhattan) by kind, each spare
+counted for one lane only, and fails where a register has fewer than two
+inverters, a NAND2 and a NOR2. In the release 1.3 layouts every register has at
+least two inverters, a NAND2 and two NOR2 of its own lane within 30 um, the
+nearest of each kind 0.4 to 10.5 um away. The two key valid registers of the
+top lie 0.4 um apart, and their lanes have one NAND2 each.
+
 .. list-table::
    :header-rows: 1
 
@@ -477,16 +514,16 @@ the spine keeps them out of those too.
      - top
    * - ``INVx2``
      - inverter, or the complement of a mux select
+     - 75
      - 60
-     - 42
    * - ``NAND2x1``
      - NAND, or an inverter with one input left tied high
-     - 60
-     - 21
+     - 65
+     - 27
    * - ``NOR2x1``
      - NOR, or an inverter with one input left tied low
-     - 60
-     - 21
+     - 70
+     - 33
    * - ``AO22x1``
      - two-input mux, with the select on A1, its complement on B1 and the data
        on A2 and B2 (the kit has no mux cell)
@@ -500,14 +537,14 @@ the spine keeps them out of those too.
      - clock gate
      - none
      - 21
-   * - all spare cells
+   * - all spare cells, grid and port groups
      -
-     - 240 (1.13% of 21,321 standard cells)
-     - 147 (1.30% of 11,268 standard cells)
+     - 270 (1.31% of 20,649 standard cells)
+     - 183 (1.76% of 10,420 standard cells)
    * - ``TIEHIx1`` and ``TIELOx1``
-     - one of each in every region
-     - 60
-     - 42
+     - one of each in every region and port group
+     - 70
+     - 54
 
 Each region has its own tie cells, whose nets are ``spare_rRcC_tie_high`` and
 ``spare_rRcC_tie_low`` (rows and columns count from the south-west corner).
@@ -523,15 +560,17 @@ They are no sinks of the tree and lie on no scan chain. Cells are named
 ``make lpm_slice.spares`` and ``make kamsack_lpm.spares`` write the list of a
 final layout, with each spare's name, cell, place, orientation, region and
 state (free, tie or used), to ``reports/spares.txt`` in the layout's folder
-(``build/flow/lpm_slice`` and, for release 1.2's top,
-``build/flow/kamsack_lpm_hit_mask``). The list fails when the layout has no
-spare, when a free spare's input is on a net that no tie cell drives, or when a
-free spare's output drives anything. ``make LEVEL.spares-faults`` must see four
-planted faults refused. The hand-off set holds both lists.
+(``build/flow/lpm_slice`` and ``build/flow/kamsack_lpm``), with the port
+registers' counts. The list fails when the layout has no spare, when a free
+spare's input is on a net that no tie cell drives, when a free spare's output
+drives anything, or when a port register lacks its spares. ``make
+LEVEL.spares-faults`` must see five planted faults refused. The hand-off set
+holds both lists.
 
 A metal-only fix takes spares near the logic that it changes and is a script
-on the routed database (``6_final.odb``) that moves no cell. Release 1.2's fix,
-the hit mask (``flow/kamsack_lpm/eco_hit_mask.tcl``), runs so:
+on the routed database (``6_final.odb``) that moves no cell, given to make as
+``ECO=NAME`` (``flow/eco.mk``). Release 1.2's fix, the hit mask
+(``flow/kamsack_lpm/eco_hit_mask.tcl`` at its commit 23ae13f), ran so:
 
 #. Find the two registers whose D changes and the spare groups nearest them
    whose spares are still free, with every input on a tie net and the output
@@ -547,14 +586,14 @@ the hit mask (``flow/kamsack_lpm/eco_hit_mask.tcl``), runs so:
 #. Compare every instance's master, place, orientation and status with the
    database before the change, stop if any differs, and write the result as
    ``6_1_fill.odb`` with the base's SDC in a folder of its own
-   (``build/flow/kamsack_lpm_hit_mask``). The flow's final report and GDS
+   (``build/flow/kamsack_lpm_NAME``). The flow's final report and GDS
    merge (``do-6_report``, ``do-gds``) then write it out as they wrote the
    base.
 
-The hit mask takes four spares of the top, an inverter and a NOR2 in each
-lane, from the two groups on the north edge nearest the result port registers.
-Each lane's hit register now takes NOR2(INV(old D), the uncorrectable flag's
-D), so the mask sees the same reset and lane swap-back as both flags.
+The hit mask took four spares of release 1.1's top, an inverter and a NOR2 in
+each lane, from the two groups on the north edge nearest the result port
+registers. Each lane's hit register took NOR2(INV(old D), the uncorrectable
+flag's D), so the mask saw the same reset and lane swap-back as both flags.
 
 .. list-table::
    :header-rows: 1
@@ -585,21 +624,22 @@ D), so the mask sees the same reset and lane swap-back as both flags.
      - 586.386, 417.150
      - 59.0 um
 
-The other 143 spares of the top and all 240 of the slice stay tied off.
+Lane 1's spares stood 58 um from its register because the nearest group held
+one NOR2, which lane 0 had taken. The lane groups of release 1.3 stand 0.9 to
+1.9 um from the hit registers.
 
 A spare taken keeps its name, so the instance list of the changed layout is
 the base's. The spare list of the changed layout names the spares taken, from
 the fix's report, and holds them to their new wiring instead of their tie-off
-(``make kamsack_lpm.spares``). It must refuse release 1.1's top with those
-spares named as used (``make kamsack_lpm.spares-used-fault``).
+(the report is the third argument of the spare rules in ``flow/spares.mk``).
 
 The fix has its own sign-off configuration with the same limits and a
 ``[frozen]`` table that keeps the ports, pins, outline, placement, base layers
-and clock tree of release 1.1's top, and its grid on M8 and M9. The fix may
+and clock tree of the routed top, and its grid on M8 and M9. The fix may
 change the layers from V1 up. A pin that changes net gets new V1 vias onto its
 M1 shape, but the router draws no M1 wire, and each via's M1 pad lies inside
 the cell's own M1 pin, so the M1 layer of the GDS does not change.
-``make kamsack_lpm.base-check`` holds the fix to that: the instance lists of
+``make ECO=NAME kamsack_lpm.base-check`` holds the fix to that: the instance lists of
 the two DEFs must be identical, and every GDS layer below V1, M1 and all front
 end layers included, must give an empty XOR. It lists the layers that changed
 with their area and the nets whose routing changed. Sign-off's ``[frozen]``
@@ -609,7 +649,7 @@ flip-flop taken into use would get its clock from a leaf net of the tree, which
 the ``clock_tree`` item counts, so it would be listed under ``except`` with its
 reason, and it would stay off the scan chains unless the fix stitched it in.
 
-The counts and places above are those of release 1.1. A change of the
+The counts and places above are those of release 1.3. A change of the
 floorplan or of the settings moves them, and the list of the new layout gives
 them again.
 

@@ -16,6 +16,17 @@ to the ingress parser.
 The picture is release 1.1's top, from its release run. Release 1.2 differs from
 it in the wires of 11 nets near the result ports, which do not show at this scale.
 
+## Release 1.3, in progress
+
+From commit 2c0525d the RTL holds release 1.2's hit mask, and the flow takes back
+hold buffers, clock power and spare placement at their causes (run record
+"Release 1.3: the hit mask in the RTL, and hold, clock and spare recovery", in
+progress). Commit cb62e0b is the candidate for release 1.3, and its release run
+from a clean checkout has not ended. Until it has, release 1.2 below is the
+released design, rebuilt from its own commit 23ae13f, and the make targets that
+this section and the next name for releases 1.1 and 1.2 are those of their
+commits.
+
 ## Release 1.2
 
 Release 1.2 is commit 23ae13f. It makes one functional change: a result
