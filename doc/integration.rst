@@ -288,11 +288,11 @@ even and VSS where it is odd, each feeding its net's two straps under a 16 um
 pad, 85 bumps of each net (the top floorplan note gives the rule). A sparser
 bump pattern needs the drop checked again.
 
-In the workload run of the testbench at TT the block draws 507 mW. Each slice
-draws 62.6 mW, as measured by the slice sign-off, and the top cells draw
-6.4 mW. That is about 0.72 A on each rail at 0.7 V. Of the slice's power,
+In the workload run of the testbench at TT the block draws 502 mW. Each slice
+draws 62.0 mW, as measured by the slice sign-off, and the top cells draw
+6.3 mW. That is about 0.72 A on each rail at 0.7 V. Of the slice's power,
 53.8 mW is its 16 SRAMs at 3.36 mW each (1.345 pJ a clock edge and leakage,
-from their Liberty view), and 8.80 mW is its cells, 2.74 mW of it in the
+from their Liberty view), and 8.25 mW is its cells, 2.20 mW of it in the
 clock tree. The SRAM figures are estimates, because the macro's power view is
 its typical one.
 
@@ -305,7 +305,7 @@ the slices.
 
 Sign-off takes the SRAMs' power from Liberty, so its drop figures are on the
 conservative side of the specification. The top share was computed at both
-powers. At 2.5 mW a SRAM each slice draws 48.80 mW (its cells' 8.80 mW and
+powers. At 2.5 mW a SRAM each slice draws 48.25 mW (its cells' 8.25 mW and
 16 x 2.5 mW).
 
 .. list-table::
@@ -319,41 +319,41 @@ powers. At 2.5 mW a SRAM each slice draws 48.80 mW (its cells' 8.80 mW and
      - top cells
    * - 2.5 mW
      - VDD
-     - 1.25%
-     - 0.24%, upper bound
-     - 1.48%
-     - 0.97%
+     - 1.24%
+     - 0.20%, upper bound
+     - 1.44%
+     - 0.88%
    * - 2.5 mW
      - VSS
-     - 1.16%
-     - 0.24%, upper bound
-     - 1.40%
-     - 0.64%
+     - 1.15%
+     - 0.19%, upper bound
+     - 1.34%
+     - 0.65%
    * - 3.36 mW (Liberty)
      - VDD
      - 1.60%
-     - 0.24%
-     - 1.83%
-     - 0.98%
+     - 0.20%
+     - 1.79%
+     - 0.89%
    * - 3.36 mW (Liberty)
      - VSS
      - 1.48%
-     - 0.24%
-     - 1.72%
-     - 0.70%
+     - 0.19%
+     - 1.67%
+     - 0.74%
 
 The top share is ``make kamsack_lpm.ir-share`` at the Liberty power and
 ``make kamsack_lpm.ir-share-spec`` at 2.5 mW, which draw each slice's current
 at its M4 to M5 vias and the top cells at their measured power. Both ran in the
-release 1.1 run, with each slice at the 62.6 mW that its sign-off measures (run record "Static drop at the top" gives the
-method). The slice figure is from the slice sign-off in the release 1.1 run
-(0.235% VDD, 0.240% VSS). That check reads the macros' power from Liberty and
-cannot be given a lower one, so no run gives the slice drop at 2.5 mW, and the
-0.24% stands as its upper bound.
+release 1.3 run, with each slice at the 62.0 mW that its sign-off measures
+(run record "Static drop at the top" gives the method). The slice figure is
+from the slice sign-off in the release 1.3 run (0.199% VDD, 0.191% VSS). That
+check reads the macros' power from Liberty and cannot be given a lower one, so
+no run gives the slice drop at 2.5 mW, and the 0.20% stands as its upper bound.
 
 The sum adds the worst point of each level, which need not lie in the same
 place, so it bounds the drop at any cell of a slice. The drop check of the
-sign-off command at the top reads about 5.1% on VDD and 4.7% on VSS at the slices, because its
+sign-off command at the top reads about 5.05% on VDD and 4.62% on VSS at the slices, because its
 solver draws each slice's current at the middle of each M5 strap, 4 um of
 0.12 um M5 from the nearest via stack. Those two rows stay open in the pending
 list (run record "Static drop at the top").

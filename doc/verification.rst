@@ -256,10 +256,10 @@ From the project root, with the simulation models of the SRAM and clock gate::
 
     verilator --binary --timing --timescale 1ns/1ps --top-module kamsack_lpm_tb \
         -Itb tb/kamsack_lpm_tb.sv rtl/*.v tb/models/*.v -Mdir build/tb/obj -o kamsack_lpm_tb
-    build/tb/obj/kamsack_lpm_tb +test=workload +period_ns=0.8333
+    build/tb/obj/kamsack_lpm_tb +test=workload +period_ns=0.8333 +expect=tests/cases/release_1_2/
 
-For the hit mask ECO, the same build from the patched copy of the RTL in
-``build/eco/hit_mask/rtl`` runs with ``+expect=tests/cases/release_1_2/`` added.
+The RTL computes release 1.2's results, whose expectations are in
+``tests/cases/release_1_2/``, and every run names that folder.
 
 In the top's bench check by sign-off (``build/mut/bench_top``, on three
 cores), the twelve runs took 11.2 seconds together on the RTL, of which
@@ -426,6 +426,10 @@ survivors of the earlier runs are now caught.
      - 30
      - 19
      - 101
+   * - top, release 1.3 (the mask in the RTL, release run)
+     - 30
+     - 19
+     - 101 (4, 26 and 100 set aside by the command)
 
 * Slice mutant 26 moves the column of d35 (network 15's map bit) in the
   correction at the slice's level 0 in lane 1 from {1,6,7} to {6,7}, so a
@@ -453,8 +457,9 @@ survivors of the earlier runs are now caught.
 Faults of the hit mask
 ----------------------
 
-The release 1.2 configuration lists three faults of its own, each a patch in
-``tests/faults`` to the patched copy of the RTL in the build folder. The fault
+The top's configuration lists three faults of its own, each a patch in
+``tests/faults`` to ``rtl/lpm_egress.v`` (in release 1.2, to the patched copy of
+the RTL in the build folder). The fault
 check of the sign-off command plants each in a copy of the project and must see
 the bench fail.
 

@@ -57,3 +57,8 @@ release 1.2 from a clean checkout at b83e605,kamsack_lpm,"sign-off of the ECO (F
 release 1.2 top repeated on the build of the b83e605 run at 9335b4f,kamsack_lpm,sign-off of the ECO (OPEN: ir),107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst
 release 1.2 from a clean checkout at 23ae13f (release),lpm_slice,sign-off (PASS),38.0,0.0,10.1,1 (global route),0 (58 of 288 windows),27285 core (54.6% utilization),release_1_2.rst
 release 1.2 from a clean checkout at 23ae13f (release),kamsack_lpm,sign-off of the ECO (OPEN: ir),107.1,0.0,14.6,not reported (incremental),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_2.rst
+release 1.3 last trial build (working checkout; its layouts equal the release's),lpm_slice,"sign-off slack, clocks, electrical, power; record renewed",27.4,0.0,5.2,0 (global route),not run,27285 core (54.3% utilization),release_1_3.rst
+release 1.3 last trial build (working checkout; its layouts equal the release's),kamsack_lpm,"sign-off slack, clocks, electrical, power; record renewed",133.9,0.0,5.7,7 (global route),not run,361215 core (60.9% utilization),release_1_3.rst
+release 1.3 first run at 4488964 (stopped in the top's layout),lpm_slice,sign-off (PASS),27.4,0.0,5.2,0 (global route),0 (58 of 288 windows),27285 core (54.3% utilization),release_1_3.rst
+release 1.3 from a clean checkout at cb62e0b (release),lpm_slice,sign-off (PASS),27.4,0.0,5.2,0 (global route),0 (58 of 288 windows),27285 core (54.3% utilization),release_1_3.rst
+release 1.3 from a clean checkout at cb62e0b (release),kamsack_lpm,sign-off (OPEN: ir),133.9,0.0,5.7,7 (global route),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_3.rst

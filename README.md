@@ -13,19 +13,121 @@ to the ingress parser.
 
 ![routed top with its eight slices](doc/kamsack_lpm_routed.png)
 
-The picture is release 1.1's top, from its release run. Release 1.2 differs from
-it in the wires of 11 nets near the result ports, which do not show at this scale.
+The picture is release 1.3's top, from its release run.
 
-## Release 1.3, in progress
+## Release 1.3
 
-From commit 2c0525d the RTL holds release 1.2's hit mask, and the flow takes back
-hold buffers, clock power and spare placement at their causes (run record
-"Release 1.3: the hit mask in the RTL, and hold, clock and spare recovery", in
-progress). Commit cb62e0b is the candidate for release 1.3, and its release run
-from a clean checkout has not ended. Until it has, release 1.2 below is the
-released design, rebuilt from its own commit 23ae13f, and the make targets that
-this section and the next name for releases 1.1 and 1.2 are those of their
-commits.
+Release 1.3 is commit cb62e0b. It is a respin of both levels. The hit mask that
+release 1.2 made in metal is now in the RTL (`rtl/lpm_egress.v`), and the
+layouts take back the hold buffers, clock power and spare placement that
+releases 1.1 and 1.2 left listed, each at its cause, with the specification's
+targets, limits and margins unchanged. The hop outputs now meet the slices'
+40 ps output hold budget as flat timing reads it. Release 1.3's layouts,
+sign-off runs and hand-off set were made by one run of `make signoff` at that
+commit, from a clean checkout with an empty build folder, followed by `make
+signoff-release.lpm_slice` and `make handoff` (run record "Release 1.3: the hit
+mask in the RTL, and hold, clock and spare recovery", The release run). Every
+figure below comes from that run unless its row names another.
+
+* `lpm_slice` is signed off: SIGNOFF PASS, with 29 checks passed and the
+  record check among them (19 of 19), and also in the command's release run
+  (`make signoff-release.lpm_slice`, SIGNOFF PASS with 29 passed).
+* `kamsack_lpm` is not signed off: SIGNOFF OPEN, with 30 checks passed, the
+  record check among them (21 of 21) and the three planted hit-mask faults
+  refused, and only the drop check open, on the two rows of `signoff/pending`
+  that start with `tool:` (5.05% on VDD and 4.62% on VSS, against 5.10% and
+  4.67% in release 1.2). Sign-off's equivalence check proves the routed top
+  equal to `rtl/`.
+* The project checks pass: the hit mask's place in the RTL, flat timing across
+  both levels with no hop path short of the output hold budget at FF or over the
+  setup budget at SS (117 short paths in each mode in release 1.2), port skew,
+  the four-state and scan shift simulations on the routed netlists of both
+  levels, SLVT, both floorplan checks, the drop share, the clock gate check,
+  the clock depth and hold buffer reports, the spare lists with each lane's port
+  registers, and the hand-off set.
+
+So the design as a whole is not signed off, and the hand-off views come from
+the release 1.3 run's routed databases.
+
+### What release 1.3 changed
+
+Printed by `scripts/release_table.py`, the script of `make release-table`,
+with release 1.2's column read from the build of its release run at 23ae13f
+(its top is the hit-mask layout, whose cells are release 1.1's) and release
+1.3's from the release run's build.
+
+| figure | level | release 1.2 | release 1.3 |
+|---|---|---|---|
+| standard cells, final | slice | 21,321 | 20,649 |
+| standard cells, final | top | 11,268 | 10,420 |
+| standard cells, final | whole design | 181,836 | 175,612 |
+| hold buffers | slice | 1,672 | 982 |
+| hold buffers | top | 913 | 432 |
+| hold buffers | whole design | 14,289 | 8,288 |
+| clock buffers and clock gates | slice | 378 and 43 | 321 and 43 |
+| clock buffers and clock gates | top | 181 and 9 | 191 and 9 |
+| clock buffers and clock gates | whole design | 3,205 and 353 | 2,759 and 353 |
+| spare cells and their tie cells | slice | 240 and 60 | 270 and 70 |
+| spare cells and their tie cells | top | 147 and 42 | 183 and 54 |
+| spare cells and their tie cells | whole design | 2,067 and 522 | 2,343 and 614 |
+| utilization | slice | 54.6% | 54.3% |
+| utilization | top | 60.9% | 60.9% |
+| workload power at TT | slice | 62.6 mW (clock 2.74, sequential 4.66, leakage 2.11) | 62.0 mW (clock 2.20, sequential 4.62, leakage 2.11) |
+| workload power at TT | top cells | 6.4 mW (clock 1.62, sequential 1.84, leakage 0.02) | 6.3 mW (clock 1.68, sequential 1.83, leakage 0.02) |
+| workload power at TT | whole design | 507.2 mW (clock 23.54, sequential 39.09, leakage 16.91) | 502.3 mW (clock 19.29, sequential 38.79, leakage 16.93) |
+| insertion delay at SS | slice registers, slice alone | 205.8 ps | 199.5 ps |
+| insertion delay at SS | top's port registers | 403.6 ps | 396.2 ps |
+| insertion delay at SS | registers of each slice, flat | 368.9 to 378.1 ps | 363.6 to 375.8 ps |
+| insertion delay at TT | slice registers, slice alone | 158.3 ps | 153.7 ps |
+| insertion delay at TT | top's port registers | 306.1 ps | 302.0 ps |
+| insertion delay at TT | registers of each slice, flat | 289.4 to 297.8 ps | 286.6 to 298.3 ps |
+| insertion delay at FF | slice registers, slice alone | 133.4 ps | 129.5 ps |
+| insertion delay at FF | top's port registers | 254.2 ps | 252.0 ps |
+| insertion delay at FF | registers of each slice, flat | 248.2 to 256.5 ps | 246.1 to 257.6 ps |
+| slack, setup at SS, func | slice | +38.0 ps | +36.7 ps |
+| slack, setup at SS, shift | slice | +38.0 ps | +27.4 ps |
+| slack, hold at SS | slice | +16.2 ps | +8.4 ps |
+| slack, hold at FF | slice | +10.1 ps | +5.2 ps |
+| slack, setup at SS, func | top | +107.1 ps | +133.9 ps |
+| slack, setup at SS, shift | top | +277.6 ps | +298.0 ps |
+| slack, hold at SS | top | +40.8 ps | +36.1 ps |
+| slack, hold at FF | top | +14.6 ps | +5.7 ps |
+| slack, setup at SS, func | flat | +34.0 ps | +43.6 ps |
+| slack, setup at SS, shift | flat | +269.4 ps | +292.0 ps |
+| slack, hold at SS | flat | +34.4 ps | +34.4 ps |
+| slack, hold at FF | flat | +10.9 ps | +5.3 ps |
+| hop paths short of the output hold budget at FF, read at the early arrival | flat (func, shift) | 117 and 117 | 0 and 0 |
+| hop paths over the output setup budget at SS, read at the late arrival | flat (func, shift) | 0 and 0 | 0 and 0 |
+| port skew, lookup clock | slice | 18.4 ps | 15.9 ps |
+| port skew, lookup clock | top | 17.7 ps | 14.6 ps |
+| SLVT share | slice | 8.9% | 12.8% |
+| SLVT share | top | 6.8% | 5.5% |
+| SLVT share | whole design | 8.8% | 12.4% |
+
+Each slice is counted into the top's workload power at 62.6 mW (release 1.2) and 62.0 mW (release 1.3).
+
+The recovery in figures, against what was asked (run record of release 1.3):
+
+| item | asked | release 1.2 | release 1.3 |
+|---|---|---|---|
+| spare hold chains at 5 ps, every corner | at most 10% at each level | slice 790 of 1,211, top 159 of 375 | 0 of 490, 0 of 179 |
+| hold buffers in the slice | at most 800 | 1,672 | 982 (missed: 938 on the hop outputs, below) |
+| hold buffers at the top, key inputs, scan shift and the rest | before and after | 739, 10 and 164 (913) | 430, 2 and 0 (432) |
+| hop paths short of the 40 ps output hold budget at FF, early arrival | none, in func and shift | 117 and 117, up to 7.6 ps | 0 and 0, the worst 1.3 ps inside |
+| slice clock power in the workload at TT | at most 2.40 mW | 2.74 mW | 2.20 mW |
+| slice's mean register arrival at SS | at most 20 ps later than 205.8 ps | 205.8 ps | 199.5 ps |
+| port skew, slice and top | within 41.7 ps | 18.4 and 17.7 ps | 15.9 and 14.6 ps |
+| free spares within 30 um of each lane's result and key port registers | two inverters, a NAND2 and a NOR2 | lane 1's nearest 58 um away | every register met, the nearest 0.4 to 10.5 um away |
+| spare cells, slice and top | at least release 1.1's 240 and 147 | 240 and 147 | 270 and 183 |
+
+The slice's hold buffers miss the 800 asked for. 938 of its 982 sit on the 441
+hop outputs, which are now held to the output hold budget as flat timing reads
+it; without their chains they would keep -12.4 ps on average at FF against the
+5 ps margin, and a buffer gives about 13 ps there, so most outputs take two.
+Release 1.2's outputs kept the budget only where its repair had padded them, and
+117 paths fell short. The slice tree stays SLVT, now with each leaf sized from
+its loads; the SLVT share of the slice rose from 8.9% to 12.8% (limit 25%), and
+its setup slack at SS fell from +38.0 to +27.4 ps in shift.
 
 ## Release 1.2
 
@@ -64,8 +166,9 @@ another.
   commit 34f6f55 added it. The release run above made the same layouts, byte
   for byte, and the same figures.
 
-So the design as a whole is not signed off, and the hand-off views come from
-the release 1.2 run's routed databases.
+So the design as a whole was not signed off, and release 1.2's hand-off views
+came from its run's routed databases. The make targets that this section and
+the next name are those of commit 23ae13f.
 
 ### What release 1.2 changed
 
@@ -201,25 +304,25 @@ drop rows alone.
 
 ## Targets
 
-| target | specification | measured in release 1.2 | from |
+| target | specification | measured in release 1.3 | from |
 |---|---|---|---|
 | throughput | at least 1.984 lookups a clock | 2.000 | bench run `workload` |
 | latency | at most 116 clocks, the same for every lookup | 108 (min 108, max 108) | all twelve bench runs |
-| lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +38.0 ps at SS, hold +16.2 ps at SS and +10.1 ps at FF | slice sign-off |
-| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +107.1 ps at SS, hold +40.8 ps at SS and +14.6 ps at FF | top sign-off, release 1.2 configuration |
-| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +34.0 ps (func) and +269.4 ps (shift) at SS, hold +34.4 ps at SS and +10.9 ps at FF, 0 hop paths within budgets fail | `make kamsack_lpm.flat-timing` |
+| lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +36.7 ps (func) and +27.4 ps (shift) at SS, hold +8.4 ps at SS and +5.2 ps at FF | slice sign-off |
+| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +133.9 ps (func) and +298.0 ps (shift) at SS, hold +36.1 ps at SS and +5.7 ps at FF | top sign-off |
+| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +43.6 ps (func) and +292.0 ps (shift) at SS, hold +34.4 ps at SS and +5.3 ps at FF, 0 hop paths within budgets fail, none short of or over a slice budget | `make kamsack_lpm.flat-timing` |
 | port budgets | keys 330 ps, results 415 ps, AHB-Lite 1.0 ns | met, counted from the mean clock arrival | top sign-off |
-| port skew | 5% of the period (41.7 ps) | slice 18.4 ps, top 17.7 ps (`lookup_clk`) and 6.5 ps (`fabric_clk`) | both sign-off runs |
-| SLVT share | at most 25% of cells | slice 8.9%, top 6.8%, whole design 8.8% | `make design.slvt` |
-| slice outline | rectangular, 53% utilization | 155.952 x 174.96 um, 54.6% routed | slice sign-off |
+| port skew | 5% of the period (41.7 ps) | slice 15.9 ps, top 14.6 ps (`lookup_clk`) and 2.0 ps (`fabric_clk`) | both sign-off runs |
+| SLVT share | at most 25% of cells | slice 12.8%, top 5.5%, whole design 12.4% | `make design.slvt` |
+| slice outline | rectangular, 53% utilization | 155.952 x 174.96 um, 54.3% routed | slice sign-off |
 | die | L, bounding box 2:1, notch 40% x 45% | 853.2 x 426.6 um, notch 341.28 x 191.97 um | top sign-off (goal), notch check |
 | channels between slices | at most 12 um | 10.8 um | top floorplan note |
-| static IR drop, slice | 1% of the 3%, at 2.5 mW a SRAM | 0.24% VDD, 0.24% VSS at the Liberty power, an upper bound | slice sign-off |
-| static IR drop, top | 2% of the 3%, at 2.5 mW a SRAM | project check 1.25% VDD and 1.16% VSS, and 1.60% and 1.48% at the Liberty power, sign-off 5.10% and 4.67% at the Liberty power (open, `tool:`) | `make kamsack_lpm.ir-share-spec` and `make kamsack_lpm.ir-share` in the release run, top sign-off |
-| static IR drop, worst slice point, both levels | 3% | 1.48% VDD and 1.40% VSS with the top share at 2.5 mW, 1.83% and 1.72% at the Liberty power | sum of the two rows above |
+| static IR drop, slice | 1% of the 3%, at 2.5 mW a SRAM | 0.20% VDD, 0.19% VSS at the Liberty power, an upper bound | slice sign-off |
+| static IR drop, top | 2% of the 3%, at 2.5 mW a SRAM | project check 1.24% VDD and 1.15% VSS, and 1.60% and 1.48% at the Liberty power, sign-off 5.05% and 4.62% at the Liberty power (open, `tool:`) | `make kamsack_lpm.ir-share-spec` and `make kamsack_lpm.ir-share` in the release run, top sign-off |
+| static IR drop, worst slice point, both levels | 3% | 1.44% VDD and 1.34% VSS with the top share at 2.5 mW, 1.79% and 1.67% at the Liberty power | sum of the two rows above |
 | DRC | clean (no class beyond a stock block's) | 0 router and 0 deck violations at both levels | both sign-off runs |
 | LVS | clean | pass at both levels | both sign-off runs |
-| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,200 and 6,243 (the top from the ECO's RTL), final 21,321 and 11,268 standard cells, whole design 181,836 and 128 SRAMs | sign-off, `make design.slvt` |
+| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,238 and 6,239, final 20,649 and 10,420 standard cells, whole design 175,612 and 128 SRAMs | sign-off, `make design.slvt` |
 | RTL coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.3% | both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, top 100% and 95% | both sign-off runs |
 
@@ -228,91 +331,95 @@ view of the macro with a 10% derate and are estimates.
 
 The drop rows are on the conservative side. Sign-off takes the SRAMs' power
 from the macro's Liberty view, 3.36 mW a macro at 1.2 GHz, which is 53.8 of the
-slice's 62.6 mW in the workload, where the specification fixes 2.5 mW. The top
+slice's 62.0 mW in the workload, where the specification fixes 2.5 mW. The top
 share was also computed at 2.5 mW a macro, with each slice at its cells'
-8.80 mW plus 16 x 2.5 mW. The slice's drop comes only from sign-off,
+8.25 mW plus 16 x 2.5 mW. The slice's drop comes only from sign-off,
 which reads the macros' power from Liberty and cannot be given a lower figure,
-so its 0.24% stands as an upper bound.
+so its 0.20% stands as an upper bound.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL of both
-levels, the self-checking testbench (twelve runs at both levels) with the
-clock gate check beside it, both levels from synthesis to GDS, the slice's
-sign-off, flat timing across both levels, the slice port budgets, the hand-off
-set with the L outline, pin tables and spare lists, the integration note,
-release 1.1's clock trees, scan order, hold repair after routing and spare
-cells, and release 1.2's hit mask: its specification, model and bench, the ECO
-mechanism (`eco/`, `flow/eco.mk`), the metal-only stage on release 1.1's routed
-top, the base-layer check, the equivalence of the ECO layout with the patched
-RTL, and the timing of the changed paths.
+levels with the hit mask, the self-checking testbench (twelve runs at both
+levels, locked) with the clock gate check beside it, both levels from synthesis
+to GDS, the slice's sign-off, flat timing across both levels with no hop path
+short of or over a slice budget, the slice port budgets, the hand-off set with
+the L outline, pin tables and spare lists, the integration note, and release
+1.3's recovery: hold repaired at its cause with no spare chain at 5 ps at either
+level, the top's post-tree setup repair no longer padding hold, the slice's
+clock tree sized from its loads (2.20 mW of clock power against 2.74 mW), and
+spare groups of their own within 30 um of each lane's result and key port
+registers.
 
-Release 1.2's bench checks the mask where it matters: in the `errors` run, 131
-results in lane 0 and 144 in lane 1 whose record met an uncorrectable word
-below a level that matched, three of them in each lane moved by the lane swap,
-with the error counters read back, and the run fails if any count is zero.
-Three mutants of the mask (dropped, taken from the other lane, taken before the
-swap-back) are planted as faults of the release 1.2 configuration and fail the
-bench. The read-path bit gap is closed: every word bit that the deep table's
-keys read is now both set and clear in some word read (before, 2,275 of 4,032
-were always zero), and a read-data bit stuck at zero fails the `nibble` and
-`rewrite` runs. Bank 1 of level 0 is read by no lookup, since the root is
-addressed by the first nibble alone, and the other tables' reads are not
-counted (test plan, Not checked).
+The bench checks the mask where it matters: in the `errors` run, 131 results in
+lane 0 and 144 in lane 1 whose record met an uncorrectable word below a level
+that matched, three of them in each lane moved by the lane swap, with the error
+counters read back, and the run fails if any count is zero. Three mutants of
+the mask (dropped, taken from the other lane, taken before the swap-back) are
+planted as faults of the top's configuration and fail the bench. Every word bit
+that the deep table's keys read is both set and clear in some word read, and a
+read-data bit stuck at zero fails the `nibble` and `rewrite` runs. Bank 1 of
+level 0 is read by no lookup, since the root is addressed by the first nibble
+alone, and the other tables' reads are not counted (test plan, Not checked).
 
 Open:
 
 * The top's two drop rows (`tool:`), above. Measured again in this release's
   run; the check still draws each slice's current at its straps' midpoints.
+* The slice holds 982 hold buffers against the 800 that the recovery asked for.
+  938 of them sit on the 441 hop outputs, which are now held to the output hold
+  budget as flat timing reads it. Without their chains they would keep
+  -12.4 ps on average at FF against the 5 ps margin, and a buffer gives about
+  13 ps there, so most outputs take two (run record of release 1.3, Hold
+  buffers).
 * DRC at both levels runs on the windows that the command samples
   (58 of 288 windows of the slice, 740 of 3,698 of the top), not on the whole layout.
-* Six clock-gate mutants survive in sign-off's mutant checks, because the
-  check that kills them reaches inside the design and runs beside the bench
-  (`make clock-gates`). No mutant that sign-off draws lands in the two gates of
-  the hit mask, which is why the mask's mutants are planted as faults.
-* Flat hold at FF: read with the launching register's clock at its early
-  arrival, 117 hop paths in each mode fall up to 7.6 ps short of the slices'
-  40 ps output hold budget (82 and 90, up to 6.8 ps, in release 1.0). Read
-  from the mean arrival, from which the budgets count, every instance keeps at
-  least 10.2 ps inside it in both modes, and flat hold passes by at least
-  29.0 ps on every hop (integration note, Port budgets). The cause, the same in
-  all eight copies, is that release 1.1's hold repair after routing left 15
-  slice outputs without the hold buffer that release 1.0 gave them, because
-  the slice's own constraints read them at 12.4 ps or more (run record "Release
-  1.2: the hit mask as a metal-only ECO", Hop outputs short of the output hold
-  budget at FF). Nothing was changed
-  for it in release 1.2.
-* The slice's clock tree is built from SLVT buffers and draws 2.74 mW of clock
-  power against 2.15 mW in release 1.0 (0.6 mW a slice, 4.9 mW in all).
-* The hold repair after global routing still inserts more than sign-off needs:
-  790 of the slice's 1,211 hold buffer chains would keep 5 ps at every corner
-  without their buffers. At the top, 739 of the 913 hold buffers sit on the key
-  inputs, whose 30 ps of extra hold in the flow's constraints the repairs
-  after placement and after the tree pad (the latter is run for setup, but pads
-  the endpoints under the hold margin too: 575 buffers at the top). These and
-  the clock power above are left for a recovery release after 1.2.
-* The scripted hold round on the routed database found nothing to repair in the
-  release layouts. It ran for real only in trial builds of the slice: with a
-  raised margin (107 endpoints), and at its own margin in the two later trials
-  (167 endpoints and one).
+* Six clock-gate mutants survive in sign-off's mutant checks, five in the
+  slice and one at the top, because the check that kills them reaches inside the design and runs
+  beside the bench (`make clock-gates`). No mutant that sign-off draws lands in
+  the two gates of the hit mask, which is why the mask's mutants are planted as
+  faults.
+* The keys' 30 ps of extra hold in the flow's constraints is needed at SS only,
+  where the top's tree, balanced to the slices' timing views, puts the top's
+  registers 20 to 33 ps after the slices' registers flat. At FF it costs key
+  buffers that the FF reading alone would not need (430 of the top's 432 hold
+  buffers sit on the keys). The top's tree was not changed.
+* The metal-only rules of `flow/eco.mk` have no change at this commit. Their RTL
+  and reference netlist steps were run on a probe patch; their layout steps last
+  ran as release 1.2's hit mask at 23ae13f.
 * Weaknesses we know of are listed in the test plan (Not checked) and in the
   run records.
 
-## RTL freeze and ECOs
+## RTL and metal-only changes
 
-The RTL is frozen as it stands in commit 653760e, the last commit that changed
-`rtl/`. Release 1.1's layouts are built from it, and so are release 1.2's
-slices and every cell of its top. A change to `rtl/` needs a reason from a
-report, a review or a failing test, and is made as an ECO: a patch in `eco/`
-that make applies to a copy of `rtl/` in the build folder, a script on the
-routed database of the frozen layout, and a sign-off configuration of its own
-with the same limits, a `[frozen]` table against the frozen layout and its own
-goals. Release 1.2's hit mask is the first: `eco/hit_mask/lpm_egress.patch`,
-`make eco.hit_mask.rtl` and `eco.hit_mask.synth` for the patched copy and its
-reference netlist, `flow/kamsack_lpm/eco_hit_mask.tcl` (`make
-kamsack_lpm.hit-mask`) for the layout, and `signoff/kamsack_lpm_hit_mask.toml`.
-The testbench reads the model's expectations for the patched copy from
-`tests/cases/release_1_2/`, and those for `rtl/` from `tests/cases/`.
+`rtl/` is the RTL of commit 653760e, which releases 1.0 to 1.2 were built from,
+with release 1.2's hit mask folded in: `eco/hit_mask/lpm_egress.patch` applied
+as it stands and nothing else (run record of release 1.3, The RTL change). The
+reason for the change is release 1.2's (specification, Lookup step). `make
+rtl.hit-mask` checks that the patch comes off `rtl/` cleanly and does not apply
+again, and refuses a copy of `rtl/` without the mask. The bench and both design
+files read release 1.2's expectations (`tests/cases/release_1_2/`), the model's
+default release is 1.2, and release 1.1's expectations are no longer written.
+
+Release 1.2 is rebuilt from its own commit: `make signoff` at 23ae13f, from a
+clean checkout with an empty build folder, rebuilds release 1.1's layouts from
+`rtl/` as it then stood, checks them against release 1.1's digests, and makes
+the hit mask on the routed top in metal alone, as its release run did.
+
+A change to `rtl/` needs a reason from a report, a review or a failing test.
+On a released layout it is made as a metal-only change, as release 1.2's was,
+by the rules of `flow/eco.mk` given `ECO=NAME`: a patch set in `eco/NAME/`
+that make applies to a copy of `rtl/` (`make ECO=NAME eco.rtl`) and
+synthesizes as the reference netlist (`eco.synth`), a stage script
+`flow/kamsack_lpm/eco_NAME.tcl` that rewires spare cells on the routed top in a
+folder of its own (`eco.layout`), a sign-off configuration
+`signoff/kamsack_lpm_NAME.toml` with the top's limits, a `[frozen]` table
+against the routed top and goals of its own (`eco.signoff`), and the
+base-layer check and the DRC of the changed region (`kamsack_lpm.base-check`,
+`kamsack_lpm.eco-drc`). The spares near each lane's port registers are listed
+in the hand-off set. At this commit there is no such change; the rules' RTL
+and reference netlist steps were run on a probe patch, and their layout steps
+last ran as release 1.2's hit mask at 23ae13f.
 
 ## Documents
 
@@ -334,25 +441,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench at both levels and on the ECO's patched RTL, the clock
-gate check, the mutants and coverage of the release 1.2 top, the slice's flow
-through placement with its layout, floorplan and SLVT checks and the
-equivalence proof, and the early sign-off of both levels and of the ECO's
-configuration. It passed from a clean checkout with an empty home folder and a
-cleared environment at commit b83e605 in 16.4 minutes, at commit 2927b4e in
-18.9 minutes, each while other runs shared the machine, and at commit 8a9e3c5
-in 15.2 minutes. The commits after 2927b4e, release 1.2's commit 23ae13f
-among them, change only documents.
+It runs the testbench at both levels with the lock check, the check that
+`rtl/` holds the hit mask, the clock gate check, the top's mutants and
+coverage, the slice's flow through placement with its layout, floorplan and
+SLVT checks and their faults and the equivalence proof, and the early
+sign-off of both levels. It passed from a clean checkout with an empty home folder and a cleared
+environment at commit cb62e0b, release 1.3's, in 14.7 minutes (884 s).
 
-    make signoff                 # release 1.1's layouts, their digests, the ECO, both sign-off runs, every own check, the hand-off set
-    make signoff-release         # the command's release run of the slice and of the release 1.2 top
+    make signoff                 # both levels, both sign-off runs, every own check, the hand-off set
+    make signoff-release         # the command's release run of the slice and of the top
     make handoff                 # the hand-off set alone, into build/handoff
     make handoff.outline-probe   # what a placement tool makes of the top's L abstract
-    make kamsack_lpm.hit-mask    # the metal-only ECO on release 1.1's routed top
-    make kamsack_lpm.base-check  # the ECO against release 1.1's top: instances and every layer below V1
-    make base.digest             # release 1.1's layouts against the digests of its release run
-    make release-table BEFORE_BUILD=...   # release 1.0 beside release 1.1, from two builds
-    python3 model/make_cases.py  # the cases of both releases
+    make hold-buffers clock-depth            # the hold buffer and clock depth reports of both levels
+    make kamsack_lpm.hop-hold-parts HOP_HOLD_BEFORE=...   # hop pins' hold parts, beside an earlier build's
+    make release-table BEFORE_BUILD=...      # two releases side by side, from two builds
+    make rtl.hit-mask            # rtl/ holds release 1.2's hit mask exactly once
+    make ECO=NAME eco.layout     # a metal-only change on the routed top (flow/eco.mk)
+    python3 model/make_cases.py  # the bench's cases and release 1.2's expectations
     python3 model/read_bits.py   # word bits that the deep table's keys read
 
 `build/` holds all results and is not committed.
