@@ -248,7 +248,9 @@ Trial builds
 
 Each trial built both levels at 8 threads in one build folder and was read with the hold buffer
 reports, flat timing, the hop hold parts and sign-off's slack, clocks, electrical and power
-checks. Hold buffers are counted in the final layouts, and spare chains at 5 ps.
+checks. The trials went on through detailed routing rather than stopping at global route, because
+both levels build in about fifteen minutes and the hold fixes act on the routed wires. The global
+route stage fails on overflow that it cannot remove, and no trial failed there. Hold buffers are counted in the final layouts, and spare chains at 5 ps.
 
 .. list-table::
    :header-rows: 1
