@@ -111,7 +111,7 @@ The recovery in figures, against what was asked (run record of release 1.3):
 | item | asked | release 1.2 | release 1.3 |
 |---|---|---|---|
 | spare hold chains at 5 ps, every corner | at most 10% at each level | slice 790 of 1,211, top 159 of 375 | 0 of 490, 0 of 179 |
-| hold buffers in the slice | at most 800 | 1,672 | 982 (missed: 938 on the hop outputs, below) |
+| hold buffers in the slice | at most 800 | 1,672 | 982, a miss (938 on the hop outputs, below) |
 | hold buffers at the top, key inputs, scan shift and the rest | before and after | 739, 10 and 164 (913) | 430, 2 and 0 (432) |
 | hop paths short of the 40 ps output hold budget at FF, early arrival | none, in func and shift | 117 and 117, up to 7.6 ps | 0 and 0, the worst 1.3 ps inside |
 | slice clock power in the workload at TT | at most 2.40 mW | 2.74 mW | 2.20 mW |
@@ -122,11 +122,11 @@ The recovery in figures, against what was asked (run record of release 1.3):
 
 The slice's hold buffers miss the 800 asked for. 938 of its 982 sit on the 441
 hop outputs, which are now held to the output hold budget as flat timing reads
-it; without their chains they would keep -12.4 ps on average at FF against the
+it. Without their chains they would keep -12.4 ps on average at FF against the
 5 ps margin, and a buffer gives about 13 ps there, so most outputs take two.
 Release 1.2's outputs kept the budget only where its repair had padded them, and
 117 paths fell short. The slice tree stays SLVT, now with each leaf sized from
-its loads; the SLVT share of the slice rose from 8.9% to 12.8% (limit 25%), and
+its loads. The SLVT share of the slice rose from 8.9% to 12.8% (limit 25%), and
 its setup slack at SS fell from +38.0 to +27.4 ps in shift.
 
 ## Release 1.2
