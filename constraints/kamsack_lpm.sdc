@@ -10,12 +10,36 @@ if {$mode ni {func shift flow}} {
   error "unknown mode $mode"
 }
 
+# SPEED GRADE
+# One layout is signed off at two grades, and each sign-off configuration names its own. The
+# flow builds at the faster one. The key and result budgets keep their share of the period.
+if {[info exists ::env(LOOKUP_GRADE)]} {
+  set grade $::env(LOOKUP_GRADE)
+} else {
+  set grade 1300
+}
+switch -- $grade {
+  1200 {
+    set grade_period 833.3
+    set grade_key_delay 330
+    set grade_result_delay 415
+  }
+  1300 {
+    set grade_period 769.2
+    set grade_key_delay 305
+    set grade_result_delay 383
+  }
+  default {
+    error "unknown speed grade $grade"
+  }
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
   set lookup_period 10000
   set fabric_period 10000
 } else {
-  set lookup_period 833.3
+  set lookup_period $grade_period
   set fabric_period 2000
 }
 create_clock -name lookup_clk -period $lookup_period [get_ports lookup_clk]
@@ -62,8 +86,8 @@ if {$mode eq "shift"} {
   set ahb_delay 2000
   set scan_delay 2000
 } else {
-  set key_delay 330
-  set result_delay 415
+  set key_delay $grade_key_delay
+  set result_delay $grade_result_delay
   set ahb_delay 1000
   set scan_delay 100
 }
@@ -119,15 +143,15 @@ if {$mode eq "flow"} {
 # clocks. One lookup period bounds its wire, and a synchronizer needs no hold check.
 set_input_delay {*}$lookup_reference 0 [get_ports lookup_rst_n]
 set_input_delay {*}$fabric_reference 0 [get_ports fabric_rst_n]
-set_max_delay 833 -ignore_clock_latency -from [get_ports {lookup_rst_n fabric_rst_n}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {lookup_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {lookup_rst_n fabric_rst_n}]
 
 # CROSSINGS
 # The write FIFO, the reset handshake and the counter handshake cross between the two clocks
 # through Gray pointers and two-flop synchronizers. One lookup period bounds the skew between
 # the bits of a pointer and the age of FIFO and holding-register data when the other side reads it.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks lookup_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks lookup_clk] -to [get_clocks fabric_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks lookup_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks lookup_clk] -to [get_clocks fabric_clk]
 # The synchronizers settle these crossings, so hold between the clocks means nothing.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks lookup_clk]
 set_false_path -hold -from [get_clocks lookup_clk] -to [get_clocks fabric_clk]

@@ -12,11 +12,33 @@ if {$mode ni {func shift flow}} {
   error "unknown mode $mode"
 }
 
+# SPEED GRADE
+# One layout is signed off at two grades, and each sign-off configuration names its own. The
+# flow builds at the faster one. Of each hop, a slice owns the same share at both grades.
+if {[info exists ::env(LOOKUP_GRADE)]} {
+  set grade $::env(LOOKUP_GRADE)
+} else {
+  set grade 1300
+}
+switch -- $grade {
+  1200 {
+    set grade_period 833.3
+    set slice_budget 250
+  }
+  1300 {
+    set grade_period 769.2
+    set slice_budget 230
+  }
+  default {
+    error "unknown speed grade $grade"
+  }
+}
+
 # LOOKUP CLOCK
 if {$mode eq "shift"} {
   set lookup_period 10000
 } else {
-  set lookup_period 833.3
+  set lookup_period $grade_period
 }
 create_clock -name lookup_clk -period $lookup_period [get_ports lookup_clk]
 set_clock_uncertainty -setup 25 [get_clocks lookup_clk]
@@ -34,13 +56,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # HOP PORTS
-# Of each hop's period, 250 ps belong to each slice, counted from the mean clock arrival at its
-# registers, and the rest to the top wire. Each slice also keeps 40 ps at both ends for hold,
-# which the top spends on skew between slices. Shift mode keeps the slice's 250 ps and gives
-# the top the rest of its longer period, so the budgets add up to one hop in both modes.
+# Of each hop's period, the slice budget (250 ps at 1.2 GHz, 230 ps at 1.3 GHz) belongs to each
+# slice, counted from the mean clock arrival at its registers, and the rest to the top wire.
+# Each slice also keeps 40 ps at both ends for hold, which the top spends on skew between
+# slices. Shift mode keeps the slice's budget and gives the top the rest of its longer period,
+# so the budgets add up to one hop in both modes.
 source /opt/signoff/sdc.tcl
 set hop_period $lookup_period
-set slice_budget 250
 set slice_hold 40
 set hop_inputs [get_ports {in_* scan_in*}]
 set hop_outputs [get_ports {out_* scan_out*}]
