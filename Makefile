@@ -175,3 +175,18 @@ include flow/handoff.mk
 include flow/clock_depth.mk
 include flow/spares.mk
 include flow/eco.mk
+
+# SLVT BY STAGE
+# The share after each stage of a level's flow, so that a rise can be put down to its stage.
+SLVT_STAGES := 3_3_place_gp:global_placement 3_4_place_resized:placement_slew_and_load_repair \
+  3_6_place_repair_timing:placement_timing_repair 4_1_cts:clock_tree_and_its_repair \
+  5_1_grt:global_route_and_its_repair 5_2_route:detailed_route 5_route:routed_hold_rounds 6_final:final
+
+.PHONY: lpm_slice.slvt-stages kamsack_lpm.slvt-stages
+lpm_slice.slvt-stages kamsack_lpm.slvt-stages: %.slvt-stages: %.final
+	printf '%-32s %8s %8s %7s\n' stage cells SLVT share > $($*_DIR)/reports/slvt_stages.txt
+	$(foreach pair,$(SLVT_STAGES),STAGE=$(word 2,$(subst :, ,$(pair))) DATABASE=$($*_DIR)/$(word 1,$(subst :, ,$(pair))).odb \
+	  LIMIT_PCT=25 REPORT=$($*_DIR)/reports/slvt_stages.txt $(LAYOUT_RUN) scripts/slvt_stages.tcl \
+	  > $($*_DIR)/logs/slvt_stages.log 2>&1 || { tail -3 $($*_DIR)/logs/slvt_stages.log; exit 1; };)
+	cat $($*_DIR)/reports/slvt_stages.txt
+	@! grep -q 'FAIL$$' $($*_DIR)/reports/slvt_stages.txt || { echo "SLVT over 25% after a stage"; exit 1; }

@@ -52,13 +52,13 @@ ci.early: ci.slice
 # Builds both levels, runs the sign-off of each and the checks of our own on the final layouts,
 # and writes the hand-off set. Every step runs even when an earlier one fails, and the target
 # fails at the end if any did.
-SIGNOFF_STEPS := rtl.hit-mask lpm_slice.views signoff.lpm_slice kamsack_lpm.final kamsack_lpm.views signoff.kamsack_lpm \
-  lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing kamsack_lpm.hop-hold-parts four-state scan-shift \
-  design.slvt lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
+SIGNOFF_STEPS := rtl.hit-mask lpm_slice.views signoff.lpm_slice signoff.lpm_slice_1300 kamsack_lpm.final kamsack_lpm.views \
+  signoff.kamsack_lpm signoff.kamsack_lpm_1300 lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing-grades \
+  kamsack_lpm.hop-hold-parts four-state scan-shift design.slvt lpm_slice.slvt-stages kamsack_lpm.slvt-stages lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
   clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares handoff
 SIGNOFF_SIM = SIM_STAGE=6_final
 
-.PHONY: signoff signoff.lpm_slice signoff.kamsack_lpm design.slvt
+.PHONY: signoff signoff.lpm_slice signoff.lpm_slice_1300 signoff.kamsack_lpm signoff.kamsack_lpm_1300 design.slvt
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -68,11 +68,12 @@ signoff:
 	echo "== end $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-signoff.lpm_slice: lpm_slice.views
-	$(SIGNOFF) run signoff/lpm_slice.toml
+# Both speed grades judge the same layouts, each in a folder of its own.
+signoff.lpm_slice signoff.lpm_slice_1300: signoff.%: lpm_slice.views
+	$(SIGNOFF) run signoff/$*.toml
 
-signoff.kamsack_lpm: kamsack_lpm.final
-	$(SIGNOFF) run signoff/kamsack_lpm.toml
+signoff.kamsack_lpm signoff.kamsack_lpm_1300: signoff.%: kamsack_lpm.final
+	$(SIGNOFF) run signoff/$*.toml
 
 # SLVT share and cell count of each level and of the whole design, placed and final
 design.slvt: lpm_slice.views kamsack_lpm.views
@@ -104,8 +105,8 @@ release-table:
 # RELEASE BARS
 # The command's release run of each level, in folders of their own, on the layouts that the
 # sign-off target built. It refuses a level with any row still open.
-.PHONY: signoff-release signoff-release.lpm_slice signoff-release.kamsack_lpm
-signoff-release: signoff-release.lpm_slice signoff-release.kamsack_lpm
+.PHONY: signoff-release $(addprefix signoff-release.,lpm_slice lpm_slice_1300 kamsack_lpm kamsack_lpm_1300)
+signoff-release: $(addprefix signoff-release.,lpm_slice lpm_slice_1300 kamsack_lpm kamsack_lpm_1300)
 
-signoff-release.lpm_slice signoff-release.kamsack_lpm: signoff-release.%:
+$(addprefix signoff-release.,lpm_slice lpm_slice_1300 kamsack_lpm kamsack_lpm_1300): signoff-release.%:
 	$(SIGNOFF) run signoff/$*.toml --release --out $(BUILD)/release/$*

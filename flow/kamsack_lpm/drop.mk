@@ -6,18 +6,20 @@
 # own drop analysis draws it. It holds the top's share to 2%. It must refuse the slices at
 # seven times their power, and each strap's current drawn at its midpoint, which is
 # sign-off's model of the slices (kamsack_lpm_IR_SLICE_CURRENTS=pins).
-kamsack_lpm_IR_SLICE_CURRENTS ?= build/signoff/lpm_slice/ir
-kamsack_lpm_IR_TOP_POWER ?= build/signoff/kamsack_lpm/power/instances.tsv
+# It runs at the faster grade's workload power.
+kamsack_lpm_IR_CONFIG := signoff/kamsack_lpm_1300.toml
+kamsack_lpm_IR_SLICE_CURRENTS ?= build/signoff/lpm_slice_1300/ir
+kamsack_lpm_IR_TOP_POWER ?= build/signoff/kamsack_lpm_1300/power/instances.tsv
 
 # With DROP_SRAM_MW unset the slices draw the power that the top's sign-off configuration gives
 # them (the slice's own sign-off figure), whose SRAM part is the macro's Liberty figure of about
-# 3.36 mW. Set to a figure, each slice draws
+# 3.4 mW at 1.2 GHz and 3.6 mW at 1.3 GHz. Set to a figure, each slice draws
 # its cells at their power in the slice's sign-off workload plus its 16 SRAMs at that figure,
 # and its via currents are scaled to the sum. The specification names 2.5 mW a SRAM.
 DROP_SRAM_MW ?=
 DROP_SPEC_SRAM_MW := 2.5
-kamsack_lpm_IR_SLICE_MW := $(shell sed -n 's/^macro_mw\.lpm_slice = \([0-9.]*\)$$/\1/p' signoff/kamsack_lpm.toml)
-kamsack_lpm_IR_SLICE_POWER ?= build/signoff/lpm_slice/power/instances.tsv
+kamsack_lpm_IR_SLICE_MW := $(shell sed -n 's/^macro_mw\.lpm_slice = \([0-9.]*\)$$/\1/p' $(kamsack_lpm_IR_CONFIG))
+kamsack_lpm_IR_SLICE_POWER ?= build/signoff/lpm_slice_1300/power/instances.tsv
 kamsack_lpm_IR_INPUTS := $(kamsack_lpm_RELEASE_DIR)/6_final.odb $(kamsack_lpm_IR_TOP_POWER) scripts/top_ir_share.tcl \
   $(if $(filter pins,$(kamsack_lpm_IR_SLICE_CURRENTS)),,$(addprefix $(kamsack_lpm_IR_SLICE_CURRENTS)/,VDD.current.csv VSS.current.csv))
 kamsack_lpm_IR_SHARE = LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(kamsack_lpm_SLICE_LEF)' \
@@ -29,7 +31,7 @@ kamsack_lpm_IR_SHARE = LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) 
 
 .PHONY: kamsack_lpm.ir-share kamsack_lpm.ir-share-spec kamsack_lpm.ir-share-fault
 kamsack_lpm.ir-share: $(kamsack_lpm_IR_INPUTS) $(if $(DROP_SRAM_MW),$(kamsack_lpm_IR_SLICE_POWER))
-	@test -n "$(kamsack_lpm_IR_SLICE_MW)" || { echo "no macro_mw.lpm_slice in signoff/kamsack_lpm.toml"; exit 1; }
+	@test -n "$(kamsack_lpm_IR_SLICE_MW)" || { echo "no macro_mw.lpm_slice in $(kamsack_lpm_IR_CONFIG)"; exit 1; }
 	@mkdir -p $(kamsack_lpm_RELEASE_DIR)/reports $(kamsack_lpm_RELEASE_DIR)/logs
 	$(call kamsack_lpm_IR_SHARE,$(kamsack_lpm_IR_SLICE_MW),$(kamsack_lpm_RELEASE_DIR)/reports/ir_share.txt,,$(DROP_SRAM_MW)) > $(kamsack_lpm_RELEASE_DIR)/logs/ir_share.log 2>&1 \
 	  || { tail -3 $(kamsack_lpm_RELEASE_DIR)/logs/ir_share.log; exit 1; }
@@ -37,7 +39,7 @@ kamsack_lpm.ir-share: $(kamsack_lpm_IR_INPUTS) $(if $(DROP_SRAM_MW),$(kamsack_lp
 
 # The same check with the SRAMs at the specification's power
 kamsack_lpm.ir-share-spec: $(kamsack_lpm_IR_INPUTS) $(kamsack_lpm_IR_SLICE_POWER)
-	@test -n "$(kamsack_lpm_IR_SLICE_MW)" || { echo "no macro_mw.lpm_slice in signoff/kamsack_lpm.toml"; exit 1; }
+	@test -n "$(kamsack_lpm_IR_SLICE_MW)" || { echo "no macro_mw.lpm_slice in $(kamsack_lpm_IR_CONFIG)"; exit 1; }
 	@mkdir -p $(kamsack_lpm_RELEASE_DIR)/reports $(kamsack_lpm_RELEASE_DIR)/logs
 	$(call kamsack_lpm_IR_SHARE,$(kamsack_lpm_IR_SLICE_MW),$(kamsack_lpm_RELEASE_DIR)/reports/ir_share_spec.txt,,$(DROP_SPEC_SRAM_MW)) \
 	  > $(kamsack_lpm_RELEASE_DIR)/logs/ir_share_spec.log 2>&1 || { tail -3 $(kamsack_lpm_RELEASE_DIR)/logs/ir_share_spec.log; exit 1; }

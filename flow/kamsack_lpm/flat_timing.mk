@@ -1,11 +1,13 @@
 # SLICE BUDGETS
 # The port budgets that the slice was closed against, read from its hand-off constraints in
-# each mode. Flat timing holds every copy of the slice to this one set.
-kamsack_lpm_FLAT_DIR := $(kamsack_lpm_RELEASE_DIR)/flat
+# each mode. Flat timing holds every copy of the slice to this one set. FLAT_GRADE names the
+# speed grade (1200 or 1300), whose budgets and period both levels' constraints then take.
+FLAT_GRADE ?= 1300
+kamsack_lpm_FLAT_DIR := $(kamsack_lpm_RELEASE_DIR)/flat$(if $(filter-out 1300,$(FLAT_GRADE)),_$(FLAT_GRADE))
 kamsack_lpm_BUDGETS := $(kamsack_lpm_FLAT_DIR)/lpm_slice_budgets.txt
 kamsack_lpm_SLICE_SDC := $(SLICE_VIEWS)/lpm_slice.sdc
-kamsack_lpm_SLICE_BUDGETS = LIBS='$(kamsack_lpm_SLOW_LIBS)' SLICE=lpm_slice NETLIST=$(kamsack_lpm_SLICE_NETLIST) \
-  SDC=$(1) MODE=$(2) BUDGETS=$(3)
+kamsack_lpm_SLICE_BUDGETS = LOOKUP_GRADE=$(FLAT_GRADE) LIBS='$(kamsack_lpm_SLOW_LIBS)' SLICE=lpm_slice \
+  NETLIST=$(kamsack_lpm_SLICE_NETLIST) SDC=$(1) MODE=$(2) BUDGETS=$(3)
 
 .PHONY: kamsack_lpm.budgets kamsack_lpm.budgets-faults
 kamsack_lpm.budgets: $(kamsack_lpm_BUDGETS)
@@ -35,7 +37,7 @@ kamsack_lpm.budgets-faults: scripts/slice_budgets.tcl $(kamsack_lpm_SLICE_SDC) $
 # Both levels' final netlists and SPEF, in each mode at each corner, with every hop held to
 # the slice budgets. A run that fails leaves the others to run, and the target fails at the
 # end. The hop table takes setup and hold at SS and hold at FF from the four runs.
-kamsack_lpm_FLAT = LIBS='$(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS) $(kamsack_lpm_SLICE_FAST_LIB),$(kamsack_lpm_SLOW_LIBS) $(kamsack_lpm_SLICE_LIB))' \
+kamsack_lpm_FLAT = LOOKUP_GRADE=$(FLAT_GRADE) LIBS='$(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS) $(kamsack_lpm_SLICE_FAST_LIB),$(kamsack_lpm_SLOW_LIBS) $(kamsack_lpm_SLICE_LIB))' \
   TOP=kamsack_lpm SLICE=lpm_slice CLOCK=lookup_clk SDC=$(kamsack_lpm_SDC) BUDGETS=$(kamsack_lpm_BUDGETS) \
   TOP_NETLIST=$(kamsack_lpm_VIEWS)/kamsack_lpm.v SLICE_NETLIST=$(kamsack_lpm_SLICE_NETLIST) SLICE_SPEF=$(kamsack_lpm_SLICE_SPEF) \
   CORNER=$(1) MODE=$(2) HOP_CHECKS='$(if $(filter fast,$(1)),hold,setup hold)'
@@ -43,7 +45,16 @@ kamsack_lpm_FLAT_INPUTS := $(addprefix $(kamsack_lpm_VIEWS)/kamsack_lpm.,v spef)
   scripts/flat_timing.tcl $(kamsack_lpm_SDC) $(kamsack_lpm_BUDGETS)
 kamsack_lpm_FLAT_RUNS := slow_func slow_shift fast_func fast_shift
 
-.PHONY: kamsack_lpm.flat-timing kamsack_lpm.flat-timing-faults
+.PHONY: kamsack_lpm.flat-timing kamsack_lpm.flat-timing-faults kamsack_lpm.flat-timing-grades
+# Both grades on the same layouts; the target fails at the end if either does.
+kamsack_lpm.flat-timing-grades:
+	@status=0; \
+	for grade in 1200 1300; do \
+	  echo "== flat timing at grade $$grade"; \
+	  $(MAKE) --no-print-directory kamsack_lpm.flat-timing FLAT_GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
 kamsack_lpm.flat-timing: $(kamsack_lpm_FLAT_INPUTS)
 	mkdir -p $(kamsack_lpm_FLAT_DIR)
 	rm -f $(kamsack_lpm_FLAT_DIR)/hops*.txt
