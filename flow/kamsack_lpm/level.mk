@@ -90,13 +90,25 @@ $(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb $(kamsack_lpm_DIR
 # The final report writes the database, DEF and netlist, and the SPEF is extracted again as
 # sign-off extracts it. The GDS takes in the eight slices from the slice GDS.
 $(kamsack_lpm_DIR)/finish.inputs: FORCE
-	$(call digest,$@,flow/kamsack_lpm/final_report.tcl flow/extract_spef.tcl flow/via_resistance.tcl,)
+	$(call digest,$@,flow/kamsack_lpm/final_report.tcl flow/extract_spef.tcl flow/via_resistance.tcl flow/final_timing.tcl,)
+
+# The stock report times the layout on the layout tool's own extraction, so no figure is taken
+# from it. The final timing report reads the SPEF extracted above, in the flow's mode and in
+# func, one corner a session.
+kamsack_lpm_FINAL_TIMING = LIBS='$(if $(filter fast,$(2)),$(kamsack_lpm_ECO_FAST_LIBS),$(kamsack_lpm_ECO_SLOW_LIBS))' \
+  DATABASE=$(kamsack_lpm_DIR)/6_final.odb SPEF=$(kamsack_lpm_DIR)/6_final.spef SDC=$(kamsack_lpm_SDC) MODE=$(1) CORNER=$(2) \
+  CHECKS='$(if $(filter fast,$(2)),hold,setup hold)' REPORT=$(kamsack_lpm_DIR)/reports/6_final_timing.txt \
+  $(LAYOUT_RUN) flow/final_timing.tcl > $(kamsack_lpm_DIR)/logs/final_timing_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(kamsack_lpm_DIR)/logs/final_timing_$(1)_$(2).log; exit 1; }
 
 $(kamsack_lpm_DIR)/6_final.odb: $(kamsack_lpm_DIR)/5_route.odb $(kamsack_lpm_DIR)/finish.inputs
 	rm -f $(kamsack_lpm_DIR)/6_*
 	$(call layout_flow,kamsack_lpm) do-finish \
 	  > $(kamsack_lpm_DIR)/logs/finish.log 2>&1 || { tail -40 $(kamsack_lpm_DIR)/logs/finish.log; exit 1; }
 	$(call extract_spef,kamsack_lpm,$(kamsack_lpm_DIR)/6_final.def,$(kamsack_lpm_DIR)/6_final.spef)
+	rm -f $(kamsack_lpm_DIR)/reports/6_final_timing.txt
+	$(foreach mode,flow func,$(foreach corner,slow fast,$(call kamsack_lpm_FINAL_TIMING,$(mode),$(corner));))
+	cat $(kamsack_lpm_DIR)/reports/6_final_timing.txt
 
 $(kamsack_lpm_DIR)/6_final.gds: $(kamsack_lpm_DIR)/6_final.odb $(kamsack_lpm_SLICE_GDS)
 	$(call layout_flow,kamsack_lpm) do-gds \

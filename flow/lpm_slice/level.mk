@@ -82,13 +82,25 @@ $(lpm_slice_DIR)/5_route.odb: $(lpm_slice_DIR)/5_1_grt.odb $(lpm_slice_DIR)/rout
 # The final report writes the database, DEF and netlist, and the SPEF is extracted again as
 # sign-off extracts it. The GDS merge is KLayout's.
 $(lpm_slice_DIR)/finish.inputs: FORCE
-	$(call digest,$@,flow/lpm_slice/final_report.tcl flow/extract_spef.tcl flow/via_resistance.tcl,)
+	$(call digest,$@,flow/lpm_slice/final_report.tcl flow/extract_spef.tcl flow/via_resistance.tcl flow/final_timing.tcl,)
+
+# The stock report times the layout on the layout tool's own extraction, so no figure is taken
+# from it. The final timing report reads the SPEF extracted above, in the flow's mode and in
+# func, one corner a session.
+lpm_slice_FINAL_TIMING = LIBS='$(if $(filter fast,$(2)),$(lpm_slice_ECO_FAST_LIBS),$(lpm_slice_ECO_SLOW_LIBS))' \
+  DATABASE=$(lpm_slice_DIR)/6_final.odb SPEF=$(lpm_slice_DIR)/6_final.spef SDC=$(lpm_slice_SDC) MODE=$(1) CORNER=$(2) \
+  CHECKS='$(if $(filter fast,$(2)),hold,setup hold)' REPORT=$(lpm_slice_DIR)/reports/6_final_timing.txt \
+  $(LAYOUT_RUN) flow/final_timing.tcl > $(lpm_slice_DIR)/logs/final_timing_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(lpm_slice_DIR)/logs/final_timing_$(1)_$(2).log; exit 1; }
 
 $(lpm_slice_DIR)/6_final.odb: $(lpm_slice_DIR)/5_route.odb $(lpm_slice_DIR)/finish.inputs
 	rm -f $(lpm_slice_DIR)/6_*
 	$(call layout_flow,lpm_slice) do-finish \
 	  > $(lpm_slice_DIR)/logs/finish.log 2>&1 || { tail -40 $(lpm_slice_DIR)/logs/finish.log; exit 1; }
 	$(call extract_spef,lpm_slice,$(lpm_slice_DIR)/6_final.def,$(lpm_slice_DIR)/6_final.spef)
+	rm -f $(lpm_slice_DIR)/reports/6_final_timing.txt
+	$(foreach mode,flow func,$(foreach corner,slow fast,$(call lpm_slice_FINAL_TIMING,$(mode),$(corner));))
+	cat $(lpm_slice_DIR)/reports/6_final_timing.txt
 
 $(lpm_slice_DIR)/6_final.gds: $(lpm_slice_DIR)/6_final.odb
 	$(call layout_flow,lpm_slice) do-gds \
