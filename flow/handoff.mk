@@ -71,20 +71,22 @@ $(addprefix $(HANDOFF_SLICE)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spe
 	@mkdir -p $(@D)
 	cp $< $@
 
-# CONSTRAINTS BY MODE
-# Plain SDC of one mode each, written from a session of that mode on the routed layout, with
-# the port budgets resolved against its clock tree.
+# CONSTRAINTS BY MODE AND GRADE
+# Plain SDC of one mode and speed grade each (kamsack_lpm_func_1300.sdc), written from a session
+# of that mode on the routed layout, with the port budgets resolved against its clock tree.
+handoff_mode = SIGNOFF_MODE=$(word 1,$(subst _, ,$(1))) LOOKUP_GRADE=$(word 2,$(subst _, ,$(1)))
+
 $(HANDOFF_TOP)/kamsack_lpm_%.sdc: $(kamsack_lpm_RELEASE_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice_ss.lib $(HANDOFF_WORK)/kamsack_lpm.inputs
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_WORK)/kamsack_lpm_sdc_$*.log,\
-	  SIGNOFF_MODE=$* LIBS='$(KIT_SS_LIBS) $(handoff_sram_libs) $(lpm_slice_VIEWS)/lpm_slice_ss.lib' \
+	  $(call handoff_mode,$*) LIBS='$(KIT_SS_LIBS) $(handoff_sram_libs) $(lpm_slice_VIEWS)/lpm_slice_ss.lib' \
 	  DATABASE=$(kamsack_lpm_RELEASE_DIR)/6_final.odb SPEF=$(kamsack_lpm_RELEASE_DIR)/6_final.spef SDC=$(kamsack_lpm_SDC) OUTPUT=$@ \
 	  $(LAYOUT_RUN) scripts/write_mode_sdc.tcl)
 
 $(HANDOFF_SLICE)/lpm_slice_%.sdc: $(lpm_slice_DIR)/6_final.odb $(HANDOFF_WORK)/lpm_slice.inputs
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_WORK)/lpm_slice_sdc_$*.log,\
-	  SIGNOFF_MODE=$* LIBS='$(KIT_SS_LIBS) $(handoff_sram_libs)' \
+	  $(call handoff_mode,$*) LIBS='$(KIT_SS_LIBS) $(handoff_sram_libs)' \
 	  DATABASE=$(lpm_slice_DIR)/6_final.odb SPEF=$(lpm_slice_DIR)/6_final.spef SDC=$(lpm_slice_SDC) OUTPUT=$@ \
 	  $(LAYOUT_RUN) scripts/write_mode_sdc.tcl)
 
@@ -142,18 +144,24 @@ handoff.notch-faults: $(HANDOFF_WORK)/kamsack_lpm.notch-checked
 	done
 
 # THE SET
-HANDOFF_FILES := $(addprefix $(HANDOFF_TOP)/kamsack_lpm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.csv _spares.txt) \
-  $(addprefix $(HANDOFF_SLICE)/lpm_slice,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.csv _spares.txt)
+HANDOFF_SDC := func_1200 shift_1200 func_1300 shift_1300
+HANDOFF_FILES := $(addprefix $(HANDOFF_TOP)/kamsack_lpm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _pins.csv _spares.txt) \
+  $(foreach sdc,$(HANDOFF_SDC),$(HANDOFF_TOP)/kamsack_lpm_$(sdc).sdc $(HANDOFF_SLICE)/lpm_slice_$(sdc).sdc) \
+  $(addprefix $(HANDOFF_SLICE)/lpm_slice,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _pins.csv _spares.txt)
 
-# Flat timing and the slice's port budgets are copied from their own run once both pass.
+# Flat timing and the slice's port budgets of each grade are copied from their own runs once
+# they pass.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/kamsack_lpm.notch-checked kamsack_lpm.flat-timing kamsack_lpm.budgets
+handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/kamsack_lpm.notch-checked kamsack_lpm.flat-timing-grades
 	rm -rf $(HANDOFF_DIR)/flat_timing
-	mkdir -p $(HANDOFF_DIR)/flat_timing
-	for report in slow_func slow_shift fast_func fast_shift; do \
-	  test -s $(kamsack_lpm_FLAT_DIR)/$$report.txt || { echo "no flat timing report $$report.txt"; exit 1; }; \
+	for grade in 1200 1300; do \
+	  flat=$(kamsack_lpm_RELEASE_DIR)/flat$$( [ $$grade = 1300 ] || echo _$$grade ); \
+	  for report in slow_func slow_shift fast_func fast_shift lpm_slice_budgets; do \
+	    test -s $$flat/$$report.txt || { echo "no flat timing report $$flat/$$report.txt"; exit 1; }; \
+	  done; \
+	  mkdir -p $(HANDOFF_DIR)/flat_timing/$$grade; \
+	  cp $$flat/*.txt $(HANDOFF_DIR)/flat_timing/$$grade/; \
 	done
-	cp $(kamsack_lpm_FLAT_DIR)/*.txt $(HANDOFF_DIR)/flat_timing/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l
 
 # OUTLINE PROBE
