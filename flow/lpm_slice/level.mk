@@ -114,10 +114,10 @@ lpm_slice.final: $(lpm_slice_DIR)/6_final.odb
 lpm_slice.gds: $(lpm_slice_DIR)/6_final.gds
 
 # PORT SKEW
-# Registers at the hop ports must be clocked within 5% of the period (41.7 ps) of the mean
+# Registers at the hop ports must be clocked within 5% of the 1.3 GHz period (38.5 ps) of the mean
 # register arrival at every corner, because the top's hop budgets count from the mean. Run on
 # the final layout with its SPEF, and once with a limit of 1 ps, which it must refuse.
-lpm_slice_PORT_SKEW_PS := 41.66
+lpm_slice_PORT_SKEW_PS := 38.46
 port_skew = LIBS='$(2) $(KIT_MACRO_LIBS)' DATABASE=$(lpm_slice_DIR)/6_final.odb SPEF=$(lpm_slice_DIR)/6_final.spef \
   SDC=$(lpm_slice_SDC) MODE=func RC_TCL=$(KIT_RC) CORNER=$(1) LIMIT_PS=$(3) REPORT=$(4) \
   $(LAYOUT_RUN) scripts/port_skew.tcl
