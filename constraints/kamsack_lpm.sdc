@@ -96,10 +96,11 @@ if {$mode eq "shift"} {
 set key_ports [get_ports {key0_* key1_*}]
 set_input_delay {*}$lookup_reference -max $key_delay $key_ports
 if {$mode eq "flow"} {
-  # Flat timing takes the slices' registers into the mean arrival, which in release 1.2 came 4 to
-  # 8 ps ahead of the top's own at FF and 29 ps at SS, so the flow repairs the keys' hold with
-  # 30 ps more.
-  set_input_delay {*}$lookup_reference -min -30 $key_ports
+  # Flat timing takes the slices' registers into the mean arrival. With the top's port
+  # registers balanced on the slices' mean at both corners, the top that this flow made from
+  # release 1.3's placed top has its reference register 6.5 ps after the flat one at SS and
+  # ahead of it at TT and FF, so the flow repairs the keys' hold with 6 ps more.
+  set_input_delay {*}$lookup_reference -min -6 $key_ports
 } else {
   set_input_delay {*}$lookup_reference -min 0 $key_ports
 }

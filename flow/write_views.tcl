@@ -21,11 +21,20 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # CLOCK INSERTION
-# The top balances its registers against the mean arrival at the block's registers.
+# The top balances its registers against the mean arrival at the block's registers. That
+# arrival grows with the slew at the clock pin, which is 0 ps here and about 10 to 20 ps in the
+# routed top, so the report gives it at several slews and the top reads it at its own. The pin
+# is set back to 0 ps before the view is written.
 if {[info exists ::env(CLOCK_REPORT)]} {
+  set clock_port [get_ports lookup_clk]
   set file [open $::env(CLOCK_REPORT) w]
-  puts $file [format "lookup_clk mean register arrival %.1f ps" [mean_clock_arrival lookup_clk]]
+  foreach slew $::env(CLOCK_REPORT_SLEWS) {
+    set_input_transition $slew $clock_port
+    puts $file [format "lookup_clk mean register arrival %.1f ps at a clock pin slew of %g ps" \
+      [mean_clock_arrival lookup_clk] $slew]
+  }
   close $file
+  set_input_transition 0 $clock_port
 }
 
 # TIMING VIEW

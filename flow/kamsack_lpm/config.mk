@@ -75,13 +75,29 @@ export CLOCK_TRUNK_CELLS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_TRUNK_CELLS)} -root_buf $(CLOCK_ROOT_CELL) -max_skew 25
 export CLOCK_BRANCHES_TCL = $(LEVEL_DIR)/clock_branches.tcl
+# Each slice view's clock report gives the slice's mean register arrival at several slews of
+# its clock pin, read here as pairs of slew and arrival, the slow view's and the fast view's.
 SLICE_CLOCK ?= $(PROJECT_ROOT)/build/flow/lpm_slice/views/lpm_slice_ss_clock.txt
-export SLICE_INSERTION = $(shell sed -n 's/^lookup_clk mean register arrival \([0-9.]*\) ps$$/\1/p' $(SLICE_CLOCK))
-export SLICE_CLOCK_LEAD = 15
+SLICE_FAST_CLOCK ?= $(subst _ss_clock,_ff_clock,$(SLICE_CLOCK))
+slice_insertion = $(shell sed -n 's/^lookup_clk mean register arrival \([0-9.]*\) ps at a clock pin slew of \([0-9.]*\) ps$$/\2 \1/p' $(1))
+export SLICE_INSERTION = $(call slice_insertion,$(SLICE_CLOCK))
+export SLICE_FAST_INSERTION = $(call slice_insertion,$(SLICE_FAST_CLOCK))
+export CLOCK_BALANCE_INPUTS = key0_* key1_*
+export CLOCK_BALANCE_OUTPUTS = res0_* res1_*
+# The port registers are balanced on the slices' mean itself, with no lead, and must come within
+# 15 ps of every copy's mean at both corners. The allowance is how much later the balance's
+# estimates put the port registers against the copies than the routed wires do: 2.9 ps at SS
+# and 3.2 ps at FF when this flow took release 1.3's placed top from the tree to the final
+# layout.
+export SLICE_CLOCK_LEAD = 0
+export SLICE_CLOCK_ALLOWANCE = 4
+export SLICE_CLOCK_WINDOW = 15
 export SLICE_BRANCH_SKEW = 10
 export SLICE_BRANCH_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SLICE_BRANCH_STEP = 150
-export SLICE_DELAY_CELL = BUFx8_ASAP7_75t_SL
+export SLICE_LEAF_CELLS = BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+export SLICE_DELAY_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/kamsack_lpm.sdc

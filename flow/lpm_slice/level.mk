@@ -138,11 +138,14 @@ lpm_slice.port-skew-fault: $(lpm_slice_DIR)/6_final.odb
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own corner, from the constraints without
-# the input driver, which would otherwise be counted into every arc of the view.
+# the input driver, which would otherwise be counted into every arc of the view. Beside each
+# view, its clock report gives the mean register arrival at these slews of the clock pin (ps),
+# which span the slews that the top's branch gives the pin.
 lpm_slice_VIEWS := $(lpm_slice_DIR)/views
 lpm_slice_VIEW_LIBS_ss := $(KIT_SS_LIBS)
 lpm_slice_VIEW_LIBS_tt := $(KIT_TT_LIBS)
 lpm_slice_VIEW_LIBS_ff := $(KIT_FF_LIBS)
+lpm_slice_CLOCK_SLEWS := 0 10 20 40 80
 
 $(lpm_slice_VIEWS)/lpm_slice.sdc: $(lpm_slice_SDC)
 	@mkdir -p $(dir $@)
@@ -152,12 +155,14 @@ $(lpm_slice_VIEWS)/lpm_slice.sdc: $(lpm_slice_SDC)
 $(lpm_slice_VIEWS)/lpm_slice_%.lib: $(lpm_slice_DIR)/6_final.odb $(lpm_slice_VIEWS)/lpm_slice.sdc flow/write_views.tcl
 	LIBS='$(lpm_slice_VIEW_LIBS_$*) $(KIT_MACRO_LIBS)' CORNER=$* DATABASE=$(lpm_slice_DIR)/6_final.odb \
 	  SDC=$(lpm_slice_VIEWS)/lpm_slice_model.sdc SPEF=$(lpm_slice_DIR)/6_final.spef LIB=$@ \
-	  CLOCK_REPORT=$(lpm_slice_VIEWS)/lpm_slice_$*_clock.txt \
+	  CLOCK_REPORT=$(lpm_slice_VIEWS)/lpm_slice_$*_clock.txt CLOCK_REPORT_SLEWS='$(lpm_slice_CLOCK_SLEWS)' \
 	  $(if $(filter ss,$*),LEF=$(lpm_slice_VIEWS)/lpm_slice.lef) \
 	  $(LAYOUT_RUN) flow/write_views.tcl > $(lpm_slice_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(lpm_slice_DIR)/logs/views_$*.log; exit 1; }
 
 $(lpm_slice_VIEWS)/lpm_slice.lef $(lpm_slice_VIEWS)/lpm_slice_ss_clock.txt: $(lpm_slice_VIEWS)/lpm_slice_ss.lib
+$(lpm_slice_VIEWS)/lpm_slice_tt_clock.txt: $(lpm_slice_VIEWS)/lpm_slice_tt.lib
+$(lpm_slice_VIEWS)/lpm_slice_ff_clock.txt: $(lpm_slice_VIEWS)/lpm_slice_ff.lib
 
 $(lpm_slice_VIEWS)/lpm_slice.gds: $(lpm_slice_DIR)/6_final.gds
 	cp $< $@
@@ -169,7 +174,8 @@ $(lpm_slice_VIEWS)/lpm_slice.spef: $(lpm_slice_DIR)/6_final.odb
 	cp $(lpm_slice_DIR)/6_final.spef $@
 
 .PHONY: lpm_slice.views
-lpm_slice.views: $(addprefix $(lpm_slice_VIEWS)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc _ss_clock.txt)
+lpm_slice.views: $(addprefix $(lpm_slice_VIEWS)/lpm_slice,.lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc \
+  _ss_clock.txt _tt_clock.txt _ff_clock.txt)
 
 # ROUTED IMAGE
 .PHONY: lpm_slice.route-image
