@@ -71,9 +71,10 @@ set_input_delay {*}$outside -max [expr {$hop_period - 25 - $slice_budget}] $hop_
 set_input_delay {*}$outside -min $slice_hold $hop_inputs
 if {$mode eq "flow"} {
   # Flat timing reads the outputs' setup the same way, from the launching register's late
-  # arrival with the top's branch derated too, about 11 ps at SS (release 1.2). The repair holds
+  # arrival with the top's branch derated too, up to 14.2 ps at SS on the 1.3 GHz build, where
+  # u_slice7's egress outputs drive the top's wires. The repair holds
   # them to the mean itself, taken at the slow corner where several are loaded.
-  set flat_setup_allowance 11
+  set flat_setup_allowance 15
   if {[catch {mean_clock_arrival lookup_clk slow} setup_mean]} {
     set setup_mean [mean_clock_arrival lookup_clk]
   }
@@ -87,10 +88,10 @@ if {$mode eq "flow"} {
   # arrival against the copy's mean arrival, with no common clock path credited back and with
   # the top's branch to the slice clock pin derated too, into the light load of the next slice's
   # pin. The repair holds the outputs to the mean itself, taken at the fast corner where several
-  # are loaded, into 1 fF. So read, release 1.2's hop outputs came 6 to 16 ps above flat timing,
+  # are loaded, into 1 fF. So read, the 1.3 GHz build's hop outputs came up to 17.2 ps above flat timing,
   # the most where an output's buffer stood far from its pin, and the allowance with the repair's
   # margin covers that.
-  set flat_hold_allowance 12
+  set flat_hold_allowance 18
   if {[catch {mean_clock_arrival lookup_clk fast} hold_mean]} {
     set hold_mean [mean_clock_arrival lookup_clk]
   }

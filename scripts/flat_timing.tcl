@@ -121,6 +121,28 @@ foreach slice $slices {
   say [format "%-10s %5d registers, mean clock arrival %6.1f ps" $slice $count [dict get $mean $slice]]
 }
 
+# HOP OUTPUT ARRIVALS
+# Only when HOP_ARRIVALS names a file: each copy's output pins with the copy's mean, for the
+# allowances in the slice's flow constraints.
+if {[info exists ::env(HOP_ARRIVALS)] && $::env(HOP_ARRIVALS) ne ""} {
+  set arrivals [open $::env(HOP_ARRIVALS) w]
+  puts $arrivals "# corner mode instance pin mean min_rise min_fall max_rise max_fall slack_min_rise slack_min_fall slack_max_rise slack_max_fall, in ps"
+  foreach slice $slices {
+    foreach pin [get_pins $slice/*] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      if {[lindex [port_budget $port] 0] ne "output"} continue
+      # A pin on no net, such as an unread output of the last copy, reads as empty.
+      set times [lmap property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall
+        slack_min_rise slack_min_fall slack_max_rise slack_max_fall} {
+        set value [get_property $pin $property]
+        expr {$value eq "" ? "-" : $value}
+      }]
+      puts $arrivals [join [list $corner $mode $slice $port [dict get $mean $slice] {*}$times]]
+    }
+  }
+  close $arrivals
+}
+
 # PORT MARGINS
 # How much of its budget the part of a hop inside a slice leaves, read at the port pin for the
 # worse edge. An input's required time must come no earlier than the latest arrival that the

@@ -116,3 +116,56 @@ kamsack_lpm.hop-hold-parts: $(kamsack_lpm_FLAT_INPUTS)
 	  $(LAYOUT_RUN) scripts/hop_hold_parts.tcl > $(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).log 2>&1 \
 	  || { tail -5 $(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).log; exit 1; }; \
 	  cat $(kamsack_lpm_FLAT_DIR)/hop_hold_$(mode).txt;)
+
+# HOP ALLOWANCES
+# The allowances of the slice's flow constraints (flat_hold_allowance, flat_setup_allowance)
+# against what the layouts need: each hop output's distance from the mean clock arrival, on
+# the slice alone in the flow's mode (hold at FF into 1 fF, setup at SS) and in every copy
+# as flat timing reads it, at the 1.3 GHz grade that the flow builds at. The target fails
+# when either need exceeds its allowance by more than 0.5 ps. HOP_ALLOWANCE_SLICE names a
+# folder with the slice's 6_final.odb, 6_final.spef and views/, HOP_ALLOWANCE_TOP_VIEWS the
+# top's views, and HOP_HOLD_ALLOWANCE and HOP_SETUP_ALLOWANCE replace the constraints' values.
+# A flat timing run that fails on a check of its own has still written the arrivals, so its
+# failure is shown and the comparison holds the arrivals to a full set.
+HOP_ALLOWANCE_SLICE ?= $(lpm_slice_DIR)
+HOP_ALLOWANCE_TOP_VIEWS ?= $(kamsack_lpm_VIEWS)
+HOP_ALLOWANCE_DIR ?= $(kamsack_lpm_RELEASE_DIR)/hop_allowance
+HOP_HOLD_ALLOWANCE ?=
+HOP_SETUP_ALLOWANCE ?=
+hop_allowance_slice_views = $(HOP_ALLOWANCE_SLICE)/views
+hop_allowance_libs = $(if $(filter fast,$(1)),$(kamsack_lpm_FAST_LIBS),$(kamsack_lpm_SLOW_LIBS))
+hop_allowance_alone = LOOKUP_GRADE=1300 LIBS='$(call hop_allowance_libs,$(1))' CLOCK=lookup_clk CORNER=$(1) \
+  DATABASE=$(HOP_ALLOWANCE_SLICE)/6_final.odb SPEF=$(HOP_ALLOWANCE_SLICE)/6_final.spef SDC=$(lpm_slice_SDC) \
+  HOP_ARRIVALS=$(HOP_ALLOWANCE_DIR)/alone_$(1).txt \
+  $(LAYOUT_RUN) scripts/causes/hop_allowance.tcl > $(HOP_ALLOWANCE_DIR)/alone_$(1).log 2>&1 \
+  || { tail -5 $(HOP_ALLOWANCE_DIR)/alone_$(1).log; exit 1; }
+hop_allowance_flat = LOOKUP_GRADE=1300 CORNER=$(1) MODE=$(2) TOP=kamsack_lpm SLICE=lpm_slice CLOCK=lookup_clk \
+  LIBS='$(call hop_allowance_libs,$(1)) $(hop_allowance_slice_views)/lpm_slice_$(if $(filter fast,$(1)),ff,ss).lib' \
+  SDC=$(kamsack_lpm_SDC) BUDGETS=$(HOP_ALLOWANCE_DIR)/lpm_slice_budgets.txt \
+  TOP_NETLIST=$(HOP_ALLOWANCE_TOP_VIEWS)/kamsack_lpm.v TOP_SPEF=$(HOP_ALLOWANCE_TOP_VIEWS)/kamsack_lpm.spef \
+  SLICE_NETLIST=$(hop_allowance_slice_views)/lpm_slice.v SLICE_SPEF=$(hop_allowance_slice_views)/lpm_slice.spef \
+  HOP_CHECKS=hold REPORT=$(HOP_ALLOWANCE_DIR)/flat_$(1)_$(2).txt HOPS=$(HOP_ALLOWANCE_DIR)/hops_$(1)_$(2).txt \
+  HOP_ARRIVALS=$(HOP_ALLOWANCE_DIR)/flat_arrivals_$(1)_$(2).txt \
+  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(HOP_ALLOWANCE_DIR)/flat_$(1)_$(2).log 2>&1
+
+.PHONY: kamsack_lpm.hop-allowances
+kamsack_lpm.hop-allowances: scripts/causes/hop_allowance.tcl scripts/flat_timing.tcl scripts/slice_budgets.tcl \
+  scripts/hop_allowance.py $(lpm_slice_SDC) $(kamsack_lpm_SDC)
+	rm -rf $(HOP_ALLOWANCE_DIR) && mkdir -p $(HOP_ALLOWANCE_DIR)
+	$(foreach mode,func shift,LOOKUP_GRADE=1300 LIBS='$(kamsack_lpm_SLOW_LIBS)' SLICE=lpm_slice \
+	  NETLIST=$(hop_allowance_slice_views)/lpm_slice.v SDC=$(hop_allowance_slice_views)/lpm_slice.sdc MODE=$(mode) \
+	  BUDGETS=$(HOP_ALLOWANCE_DIR)/lpm_slice_budgets.txt.$(mode) \
+	  $(LAYOUT_RUN) scripts/slice_budgets.tcl > $(HOP_ALLOWANCE_DIR)/budgets_$(mode).log 2>&1 \
+	  || { tail -3 $(HOP_ALLOWANCE_DIR)/budgets_$(mode).log; exit 1; };)
+	cat $(HOP_ALLOWANCE_DIR)/lpm_slice_budgets.txt.func $(HOP_ALLOWANCE_DIR)/lpm_slice_budgets.txt.shift \
+	  > $(HOP_ALLOWANCE_DIR)/lpm_slice_budgets.txt
+	$(call hop_allowance_alone,fast)
+	$(call hop_allowance_alone,slow)
+	$(foreach corner,fast slow,$(foreach mode,func shift,$(call hop_allowance_flat,$(corner),$(mode)) \
+	  || echo "flat timing at $(corner) in $(mode): $$(tail -1 $(HOP_ALLOWANCE_DIR)/flat_$(corner)_$(mode).log)";))
+	$(PYTHON) scripts/hop_allowance.py --constraints $(lpm_slice_SDC) --budgets $(HOP_ALLOWANCE_DIR)/lpm_slice_budgets.txt \
+	  --alone $(HOP_ALLOWANCE_DIR)/alone_fast.txt $(HOP_ALLOWANCE_DIR)/alone_slow.txt \
+	  --flat $(foreach corner,fast slow,$(foreach mode,func shift,$(HOP_ALLOWANCE_DIR)/flat_arrivals_$(corner)_$(mode).txt)) \
+	  $(if $(HOP_HOLD_ALLOWANCE),--hold-allowance $(HOP_HOLD_ALLOWANCE)) \
+	  $(if $(HOP_SETUP_ALLOWANCE),--setup-allowance $(HOP_SETUP_ALLOWANCE)) \
+	  --table $(HOP_ALLOWANCE_DIR)/hop_allowances.txt --report $(HOP_ALLOWANCE_DIR)/report.txt
