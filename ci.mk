@@ -52,8 +52,8 @@ ci.early: ci.slice
 # Builds both levels, runs the sign-off of each and the checks of our own on the final layouts,
 # and writes the hand-off set. Every step runs even when an earlier one fails, and the target
 # fails at the end if any did.
-SIGNOFF_STEPS := rtl.hit-mask lpm_slice.views signoff.lpm_slice signoff.lpm_slice_1300 kamsack_lpm.final kamsack_lpm.views \
-  signoff.kamsack_lpm signoff.kamsack_lpm_1300 lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing-grades \
+SIGNOFF_STEPS := rtl.hit-mask lpm_slice.views signoff.lpm_slice-grades kamsack_lpm.final kamsack_lpm.views \
+  signoff.kamsack_lpm-grades lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing-grades \
   kamsack_lpm.hop-hold-parts four-state scan-shift design.slvt lpm_slice.slvt-stages kamsack_lpm.slvt-stages lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
   clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares handoff
 SIGNOFF_SIM = SIM_STAGE=6_final
@@ -68,7 +68,11 @@ signoff:
 	echo "== end $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Both speed grades judge the same layouts, each in a folder of its own.
+# Both speed grades judge the same layouts, each in a folder of its own, side by side.
+.PHONY: signoff.lpm_slice-grades signoff.kamsack_lpm-grades
+signoff.lpm_slice-grades signoff.kamsack_lpm-grades: signoff.%-grades:
+	$(MAKE) --no-print-directory -j2 signoff.$* signoff.$*_1300
+
 signoff.lpm_slice signoff.lpm_slice_1300: signoff.%: lpm_slice.views
 	$(SIGNOFF) run signoff/$*.toml
 

@@ -30,3 +30,7 @@ load_ff = 10
 name = "scan_out*"
 output_ns = [-0.03, 0.5142]
 load_ff = 10
+
+# The workload runs the lookup clock at this grade's period.
+[power]
+workload = "+test=workload +expect=tests/cases/release_1_2/ +period_ns=0.7692"
