@@ -54,7 +54,7 @@ ci.early: ci.slice
 # fails at the end if any did.
 SIGNOFF_STEPS := rtl.hit-mask lpm_slice.views signoff.lpm_slice-grades kamsack_lpm.final kamsack_lpm.views \
   signoff.kamsack_lpm-grades lpm_slice.port-skew kamsack_lpm.port-skew kamsack_lpm.flat-timing-grades \
-  kamsack_lpm.hop-hold-parts four-state scan-shift design.slvt lpm_slice.slvt-stages kamsack_lpm.slvt-stages lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
+  kamsack_lpm.hop-hold-parts kamsack_lpm.hop-allowances four-state scan-shift design.slvt lpm_slice.slvt-stages kamsack_lpm.slvt-stages lpm_slice.floorplan-check kamsack_lpm.floorplan-check kamsack_lpm.ir-share kamsack_lpm.ir-share-spec \
   clock-gates clock-depth hold-buffers lpm_slice.spares kamsack_lpm.spares handoff
 SIGNOFF_SIM = SIM_STAGE=6_final
 
