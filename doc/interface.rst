@@ -17,8 +17,9 @@ clock named in the table. Every output comes straight from a register. Timing
 assumes that a BUFx4 cell of the kit drives every input and that every output
 carries 4 fF.
 
-The port budgets (keys 330 ps in, results 415 ps out, AHB-Lite 1.0 ns) count
-from the mean clock arrival at our port registers, not from the clock pins.
+The port budgets (keys 330 ps in, results 415 ps out at 1.2 GHz; 305 and
+383 ps at the 1.3 GHz grade; AHB-Lite 1.0 ns) count from the mean clock
+arrival at our port registers, not from the clock pins.
 The parser, the next-hop stage and the fabric must therefore be clocked at our
 insertion delay, which the chip's clock tree balances. At SS the lookup clock
 reaches our registers about 400 ps after the ``lookup_clk`` pin (404 ps in
@@ -37,7 +38,7 @@ each slice tree. The integration note gives the figures at each corner.
      - in
      - 1
      -
-     - lookup clock, 1.2 GHz
+     - lookup clock, 1.2 GHz, or 1.3 GHz in the faster grade
    * - ``lookup_rst_n``
      - in
      - 1
@@ -463,6 +464,38 @@ registers and the ``in_`` ports go straight to its capture registers.
 
 That is 441 signals a direction. The other slice ports are ``lookup_clk``,
 ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+Each ``in_`` and ``out_`` port, and the scan ports in shift mode, has one
+budget in every placement of the slice, counted from the mean clock arrival
+at the slice's own registers, the latest time at SS and the earliest at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - grade
+     - time inside the slice, at most
+     - hold
+   * - ``in_*``, ``scan_in*``
+     - 1.2 GHz
+     - 250 ps from the port to the capture register
+     - the data changes no earlier than 40 ps after the mean arrival
+   * - ``in_*``, ``scan_in*``
+     - 1.3 GHz
+     - 230 ps
+     - as at 1.2 GHz
+   * - ``out_*``, ``scan_out*``
+     - 1.2 GHz
+     - 250 ps from the mean arrival to the port
+     - the port changes no earlier than 40 ps after the mean arrival
+   * - ``out_*``, ``scan_out*``
+     - 1.3 GHz
+     - 230 ps
+     - as at 1.2 GHz
+
+The slice's outputs are budgeted into 10 fF. The top keeps each slice output
+on a light load: where an output runs far across the top, a buffer sits just
+outside the slice edge at the pin.
 
 A record's fields other than ``valid`` are meaningful only while its valid bit
 is set, and the write fields only while a ``write_lane`` bit is set. A lane

@@ -3,7 +3,8 @@ Kamsack-LPM specification
 
 Kamsack-LPM is the longest-prefix-match engine of one 1.6 Tb/s ingress
 pipeline. It looks up two 128-bit keys per cycle of ``lookup_clk`` at 1.2 GHz,
-which covers the 2.38 G lookups/s of 64-byte frames at line rate. Each key
+which covers the 2.38 G lookups/s of 64-byte frames at line rate, and one
+layout also serves a 1.3 GHz speed grade (2.6 G lookups/s). Each key
 carries a network ID, one of 16 virtual routing instances, and all 16 share
 one merged trie with a 4-bit stride. A lookup walks the 32 levels of the trie,
 each level a pipeline stage with its own memory, as in "FPGA-based Router
@@ -205,8 +206,13 @@ Clocks
      - setup uncertainty
      - hold uncertainty
    * - ``lookup_clk``
-     - ``func``
+     - ``func``, 1.2 GHz grade
      - 0.8333 ns
+     - 25 ps
+     - 10 ps
+   * - ``lookup_clk``
+     - ``func``, 1.3 GHz grade
+     - 0.7692 ns
      - 25 ps
      - 10 ps
    * - ``fabric_clk``
@@ -221,7 +227,47 @@ Clocks
      - 10 ps
 
 The clocks are asynchronous. Setup is signed off at SS (0.63 V, 100 C) and
-hold at SS and FF, with 5% OCV and extracted parasitics.
+hold at SS and FF, with 5% OCV and extracted parasitics. Both grades are
+signed off on the same layouts, which are built at the 1.3 GHz period. The
+function, the latency of 108 cycles and the margins are the same at both.
+
+Hop budgets
+-----------
+
+Every hop is one register-to-register path in one cycle, and its budget is
+split between the launching slice, the top's channel and the capturing slice,
+each slice counting from the mean clock arrival at its own registers. The
+slices' part is the same share of the period less the setup uncertainty at
+both grades, and each end keeps 40 ps for hold, which the top spends on clock
+skew between slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - period
+     - after 25 ps of uncertainty
+     - each slice
+     - top's channel
+     - hold kept at each end
+   * - 1.2 GHz
+     - 833.3 ps
+     - 808.3 ps
+     - 250 ps
+     - 308.3 ps
+     - 40 ps
+   * - 1.3 GHz
+     - 769.2 ps
+     - 744.2 ps
+     - 230 ps
+     - 284.2 ps
+     - 40 ps
+
+At 1.3 GHz the slices keep 250/808.3 of the hop each, 230.2 ps, taken down to
+230 ps. The top's key and result budgets keep their share of the period in
+the same way (330 and 415 ps at 1.2 GHz, 305 and 383 ps at 1.3 GHz). In shift
+mode each slice keeps its budget and the top takes the rest of the 10 ns
+period. Flat timing holds every copy of the slice to these budgets.
 
 The record registers of each pipeline stage are on a clock gate
 (``lpm_clock_gate``, the kit's ICG cell) enabled by the stage's incoming valid

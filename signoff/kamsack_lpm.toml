@@ -1,9 +1,9 @@
 include = ["signoff/kamsack_lpm.limits.toml", "signoff/kamsack_lpm.bumps.toml", "signoff/kamsack_lpm_layout.toml"]
 
-# The slices draw 62.0 mW each at TT in the workload, as the slice's own sign-off run
+# The slices draw 61.9 mW each at TT in the workload, as the slice's own sign-off run
 # measures it. Their timing views carry no power.
 [power]
-macro_mw.lpm_slice = 62.0
+macro_mw.lpm_slice = 61.9
 
 [[mode]]
 name = "func"
