@@ -87,13 +87,21 @@ design.slvt: lpm_slice.views kamsack_lpm.views
 # BEFORE AND AFTER
 # The table of two releases, each read from a build that holds both levels' final layouts, their
 # sign-off reports, the clock depth and hold buffer reports and the flat timing reports. The
-# earlier release's build is named by BEFORE_BUILD; its parts may come from elsewhere.
+# earlier release's build is named by BEFORE_BUILD; its parts may come from elsewhere. This
+# build's first columns are its 1.2 GHz grade. With BEFORE_FLAT_2 (the earlier layouts' flat
+# timing at 1.3 GHz) and BEFORE_SIGNOFF_2 (their sign-off reports at 1.3 GHz, one folder a
+# configuration named as ours), the table adds the 1.3 GHz grade of both releases.
 BEFORE_BUILD ?=
 BEFORE_SIGNOFF ?= $(BEFORE_BUILD)/signoff
 BEFORE_FLOW ?= $(BEFORE_BUILD)/flow
 BEFORE_CLOCKS ?= $(BEFORE_BUILD)/clocks
+BEFORE_FLAT ?= $(BEFORE_FLOW)/kamsack_lpm/flat
+BEFORE_SIGNOFF_2 ?=
+BEFORE_FLAT_2 ?=
 RELEASE_NAMES ?= 'release 1.0' 'release 1.1'
 RELEASE_FORMAT ?= md
+RELEASE_FLAT_1200 := $(kamsack_lpm_RELEASE_DIR)/flat_1200
+RELEASE_FLAT_1300 := $(kamsack_lpm_RELEASE_DIR)/flat
 
 .PHONY: release-table
 release-table:
@@ -101,10 +109,15 @@ release-table:
 	$(PYTHON) scripts/release_table.py --names $(RELEASE_NAMES) --format $(RELEASE_FORMAT) \
 	  --before-slice-report $(BEFORE_SIGNOFF)/lpm_slice/report.json --before-top-report $(BEFORE_SIGNOFF)/kamsack_lpm/report.json \
 	  --before-slice-def $(BEFORE_FLOW)/lpm_slice/6_final.def --before-top-def $(BEFORE_FLOW)/kamsack_lpm/6_final.def \
-	  --before-clocks $(BEFORE_CLOCKS) --before-flat $(BEFORE_FLOW)/kamsack_lpm/flat \
+	  --before-clocks $(BEFORE_CLOCKS) --before-flat $(BEFORE_FLAT) \
 	  --after-slice-report $(BUILD)/signoff/lpm_slice/report.json --after-top-report $(BUILD)/signoff/kamsack_lpm/report.json \
 	  --after-slice-def $(lpm_slice_DIR)/6_final.def --after-top-def $(kamsack_lpm_RELEASE_DIR)/6_final.def \
-	  --after-clocks $(CLOCK_DEPTH_DIR) --after-flat $(kamsack_lpm_FLAT_DIR)
+	  --after-clocks $(CLOCK_DEPTH_DIR) --after-flat $(RELEASE_FLAT_1200) \
+	  $(if $(BEFORE_FLAT_2),--grades '1.2 GHz' '1.3 GHz' \
+	    --before-slice-report-2 $(BEFORE_SIGNOFF_2)/lpm_slice_1300/report.json \
+	    --before-top-report-2 $(BEFORE_SIGNOFF_2)/kamsack_lpm_1300/report.json --before-flat-2 $(BEFORE_FLAT_2) \
+	    --after-slice-report-2 $(BUILD)/signoff/lpm_slice_1300/report.json \
+	    --after-top-report-2 $(BUILD)/signoff/kamsack_lpm_1300/report.json --after-flat-2 $(RELEASE_FLAT_1300))
 
 # RELEASE BARS
 # The command's release run of each level, in folders of their own, on the layouts that the

@@ -5,6 +5,10 @@ Each release is read from one build: the sign-off reports of both levels (report
 final DEFs, the clock depth and hold buffer reports (make clock-depth hold-buffers) and the
 flat timing reports (make kamsack_lpm.flat-timing). Any figure that cannot be read stops the
 script; nothing is taken as zero.
+
+With --grades, each release also gives the sign-off reports and the flat timing reports of a
+second speed grade on the same layouts (--PREFIX-slice-report-2, --PREFIX-top-report-2 and
+--PREFIX-flat-2), and the table adds that grade's workload power, slack and hop rows.
 """
 import argparse
 import json
@@ -113,7 +117,34 @@ def hops_over(path, check=None):
     return sum(int(fields[-3]) for fields in rows)
 
 
-def collect(args):
+def grade_figures(slice_report, top_report, flat):
+    """The figures that change with the speed grade: power, slack and the hop counts."""
+    f = {}
+    names = ("power_mw", "clock_power_mw", "sequential_power_mw", "leakage_power_mw")
+    slice_power = [figure(slice_report, name) for name in names]
+    top_power = [figure(top_report, name) for name in names]
+    top_macro = figure(top_report, "macro_power_mw")
+    f["power"] = (slice_power, [top_power[0] - top_macro] + top_power[1:],
+                  [top_power[0]] + [top_power[index] + COPIES * slice_power[index] for index in (1, 2, 3)])
+    f["slice_macro_mw"] = top_macro / COPIES
+    f["slack"] = {}
+    for level, report in (("slice", slice_report), ("top", top_report)):
+        f["slack"][level] = (figure(report, "setup_slack_func_SS_ns") * 1000.0,
+                             figure(report, "setup_slack_shift_SS_ns") * 1000.0,
+                             figure(report, "hold_slack_func_SS_ns") * 1000.0,
+                             figure(report, "hold_slack_func_FF_ns") * 1000.0)
+    f["slack"]["flat"] = (flat_slack(os.path.join(flat, "slow_func.txt"), "setup"),
+                          flat_slack(os.path.join(flat, "slow_shift.txt"), "setup"),
+                          flat_slack(os.path.join(flat, "slow_func.txt"), "hold"),
+                          min(flat_slack(os.path.join(flat, f"fast_{mode}.txt"), "hold") for mode in ("func", "shift")))
+    f["hops_over"] = (hops_over(os.path.join(flat, "hops_fast_func.txt")),
+                      hops_over(os.path.join(flat, "hops_fast_shift.txt")))
+    f["hops_over_setup"] = (hops_over(os.path.join(flat, "hops_slow_func.txt"), "setup"),
+                            hops_over(os.path.join(flat, "hops_slow_shift.txt"), "setup"))
+    return f
+
+
+def collect(args, grades=False):
     slice_report = load_report(args.slice_report)
     top_report = load_report(args.top_report)
     clocks = args.clocks
@@ -146,13 +177,7 @@ def collect(args):
 
     f["utilisation"] = (figure(slice_report, "utilisation_pct"), figure(top_report, "utilisation_pct"))
 
-    names = ("power_mw", "clock_power_mw", "sequential_power_mw", "leakage_power_mw")
-    slice_power = [figure(slice_report, name) for name in names]
-    top_power = [figure(top_report, name) for name in names]
-    top_macro = figure(top_report, "macro_power_mw")
-    f["power"] = (slice_power, [top_power[0] - top_macro] + top_power[1:],
-                  [top_power[0]] + [top_power[index] + COPIES * slice_power[index] for index in (1, 2, 3)])
-    f["slice_macro_mw"] = top_macro / COPIES
+    f.update(grade_figures(slice_report, top_report, flat))
 
     f["insertion"] = {}
     for corner in CORNERS:
@@ -161,25 +186,13 @@ def collect(args):
             mean_arrival(os.path.join(clocks, f"top_{corner}.txt")),
             flat_slice_arrivals(os.path.join(clocks, f"flat_{corner}.txt")))
 
-    f["slack"] = {}
-    for level, report in (("slice", slice_report), ("top", top_report)):
-        f["slack"][level] = (figure(report, "setup_slack_func_SS_ns") * 1000.0,
-                             figure(report, "setup_slack_shift_SS_ns") * 1000.0,
-                             figure(report, "hold_slack_func_SS_ns") * 1000.0,
-                             figure(report, "hold_slack_func_FF_ns") * 1000.0)
-    f["slack"]["flat"] = (flat_slack(os.path.join(flat, "slow_func.txt"), "setup"),
-                          flat_slack(os.path.join(flat, "slow_shift.txt"), "setup"),
-                          flat_slack(os.path.join(flat, "slow_func.txt"), "hold"),
-                          min(flat_slack(os.path.join(flat, f"fast_{mode}.txt"), "hold") for mode in ("func", "shift")))
-    f["hops_over"] = (hops_over(os.path.join(flat, "hops_fast_func.txt")),
-                      hops_over(os.path.join(flat, "hops_fast_shift.txt")))
-    f["hops_over_setup"] = (hops_over(os.path.join(flat, "hops_slow_func.txt"), "setup"),
-                            hops_over(os.path.join(flat, "hops_slow_shift.txt"), "setup"))
     f["port_skew"] = (figure(slice_report, "port_skew_ns") * 1000.0, figure(top_report, "port_skew_ns") * 1000.0)
+    if grades:
+        f["grade2"] = grade_figures(load_report(args.slice_report_2), load_report(args.top_report_2), args.flat_2)
     return f
 
 
-def rows(before, after):
+def rows(before, after, grades=None):
     def n(value):
         return f"{value:,}"
 
@@ -200,10 +213,19 @@ def rows(before, after):
         out.append(("spare cells and their tie cells", level, pair(before["spares"][index]), pair(after["spares"][index])))
     for index, level in enumerate(("slice", "top")):
         out.append(("utilization", level, f"{before['utilisation'][index]:.1f}%", f"{after['utilisation'][index]:.1f}%"))
-    for index, level in enumerate(("slice", "top cells", "whole design")):
-        def power(values):
-            return f"{values[0]:.1f} mW (clock {values[1]:.2f}, sequential {values[2]:.2f}, leakage {values[3]:.2f})"
-        out.append(("workload power at TT", level, power(before["power"][index]), power(after["power"][index])))
+    def power(values):
+        return f"{values[0]:.1f} mW (clock {values[1]:.2f}, sequential {values[2]:.2f}, leakage {values[3]:.2f})"
+
+    def at(grade):
+        return f" at {grade}" if grade else ""
+
+    graded = [(grades[0] if grades else None, before, after)]
+    if grades:
+        graded.append((grades[1], before["grade2"], after["grade2"]))
+    for grade, first, second in graded:
+        for index, level in enumerate(("slice", "top cells", "whole design")):
+            out.append((f"workload power at TT{at(grade)}", level, power(first["power"][index]),
+                        power(second["power"][index])))
     for corner in CORNERS:
         def insertion(values, index):
             if index == 2:
@@ -214,14 +236,16 @@ def rows(before, after):
             out.append((f"insertion delay at {corner.upper()}", level,
                         insertion(before["insertion"][corner], index), insertion(after["insertion"][corner], index)))
     labels = ("setup at SS, func", "setup at SS, shift", "hold at SS", "hold at FF")
-    for level in ("slice", "top", "flat"):
-        for index, label in enumerate(labels):
-            out.append((f"slack, {label}", level, ps(before["slack"][level][index]) + " ps",
-                        ps(after["slack"][level][index]) + " ps"))
-    out.append(("hop paths short of the output hold budget at FF, read at the early arrival", "flat (func, shift)",
-                pair(before["hops_over"]), pair(after["hops_over"])))
-    out.append(("hop paths over the output setup budget at SS, read at the late arrival", "flat (func, shift)",
-                pair(before["hops_over_setup"]), pair(after["hops_over_setup"])))
+    for grade, first, second in graded:
+        for level in ("slice", "top", "flat"):
+            for index, label in enumerate(labels):
+                out.append((f"slack{at(grade)}, {label}", level, ps(first["slack"][level][index]) + " ps",
+                            ps(second["slack"][level][index]) + " ps"))
+    for grade, first, second in graded:
+        out.append((f"hop paths short of the output hold budget at FF, read at the early arrival{at(grade)}",
+                    "flat (func, shift)", pair(first["hops_over"]), pair(second["hops_over"])))
+        out.append((f"hop paths over the output setup budget at SS, read at the late arrival{at(grade)}",
+                    "flat (func, shift)", pair(first["hops_over_setup"]), pair(second["hops_over_setup"])))
     for index, level in enumerate(("slice", "top")):
         out.append(("port skew, lookup clock", level, f"{before['port_skew'][index]:.1f} ps",
                     f"{after['port_skew'][index]:.1f} ps"))
@@ -230,14 +254,20 @@ def rows(before, after):
     return out
 
 
+INPUTS = ("slice-report", "top-report", "slice-def", "top-def", "clocks", "flat")
+GRADE_INPUTS = ("slice-report-2", "top-report-2", "flat-2")
+
+
 def release_arguments(parser, prefix):
-    for name in ("slice-report", "top-report", "slice-def", "top-def", "clocks", "flat"):
+    for name in INPUTS:
         parser.add_argument(f"--{prefix}-{name}", required=True)
+    for name in GRADE_INPUTS:
+        parser.add_argument(f"--{prefix}-{name}")
 
 
 def pick(args, prefix):
     return argparse.Namespace(**{name.replace("-", "_"): getattr(args, f"{prefix}_{name.replace('-', '_')}")
-                                 for name in ("slice-report", "top-report", "slice-def", "top-def", "clocks", "flat")})
+                                 for name in INPUTS + GRADE_INPUTS})
 
 
 def main():
@@ -246,13 +276,20 @@ def main():
     release_arguments(parser, "after")
     parser.add_argument("--names", nargs=2, default=("before", "after"))
     parser.add_argument("--format", choices=("md", "rst"), default="md")
+    parser.add_argument("--grades", nargs=2, metavar=("FIRST", "SECOND"),
+                        help="names of the two speed grades; each release then gives the second grade's inputs")
     args = parser.parse_args()
+    if args.grades:
+        missing = [f"--{prefix}-{name}" for prefix in ("before", "after") for name in GRADE_INPUTS
+                   if getattr(args, f"{prefix}_{name.replace('-', '_')}") is None]
+        if missing:
+            parser.error("--grades needs " + ", ".join(missing))
     try:
-        before = collect(pick(args, "before"))
-        after = collect(pick(args, "after"))
+        before = collect(pick(args, "before"), bool(args.grades))
+        after = collect(pick(args, "after"), bool(args.grades))
     except (Missing, KeyError, ValueError) as error:
         sys.exit(f"release table: {error}")
-    table = rows(before, after)
+    table = rows(before, after, args.grades)
     header = ("figure", "level", args.names[0], args.names[1])
     if args.format == "md":
         print("| " + " | ".join(header) + " |")
@@ -267,7 +304,9 @@ def main():
                 print("     - " + cell)
     print()
     print(f"Each slice is counted into the top's workload power at {before['slice_macro_mw']:.1f} mW "
-          f"({args.names[0]}) and {after['slice_macro_mw']:.1f} mW ({args.names[1]}).")
+          f"({args.names[0]}) and {after['slice_macro_mw']:.1f} mW ({args.names[1]})"
+          + (f" at {args.grades[0]}, and at {before['grade2']['slice_macro_mw']:.1f} mW and "
+             f"{after['grade2']['slice_macro_mw']:.1f} mW at {args.grades[1]}" if args.grades else "") + ".")
 
 
 if __name__ == "__main__":
