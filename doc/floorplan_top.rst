@@ -272,16 +272,31 @@ then gets two sides, both fed from the clock port
   skews the slices along the chain in favour of the hop paths, which the hop
   budgets do not allow, since they count from the mean arrival.
 
-Delay cells (BUFx8) then go in one at a time in front of whichever side is
-early, until the slices' mean register arrival leads the top's by 15 ps, within
-10 ps, at SS on placement estimates. The slices' mean is the arrival at their
-clock pins plus the mean register arrival that the slice view reports
-(``lpm_slice_ss_clock.txt``, 197.0 ps in release 1.1). In release 1.1 the
-top's registers came 172 ps before the slices' once the two sides stood, and
-nine delay cells went in front of the trunk. Every hop is then timed between registers
-clocked nearly alike, the hops into ``u_slice0`` and out of ``u_slice7``
-included. The balance is set at SS only, and at FF it follows from the ratio of
-the delays on the two sides.
+Delay cells then go in one at a time in front of whichever side is early, until
+the key and result port registers' mean arrival lies within 15 ps of each slice
+copy's mean, at SS and at FF together, with no lead, on estimates from the
+extraction rules. A copy's mean is the arrival at its clock pin plus the mean
+register arrival that the slice view reports at the slew that pin sees: the
+views' clock reports (``lpm_slice_CORNER_clock.txt``) give it at five pin slews
+at each corner. The trunk's delay cells are BUFx24, which slow least from FF to
+SS, and a copy that comes early has its leaves trimmed. In release 1.4 the
+balance stopped at four delay cells with an estimated worst gap of 14.5 ps
+(port registers 398.6 ps against copies 385.3 to 390.9 ps at SS, 253.8 ps
+against 261.2 to 268.3 ps at FF). Flat timing of the routed layouts then read
+the key and result port registers at 401.8, 307.5 and 258.0 ps at SS, TT and
+FF, and the copies' means at 388.9 to 396.5, 306.1 to 315.1 and 262.9 to
+273.3 ps, within 12.9 and 7.6 ps at SS and TT, and 15.3 ps from ``u_slice7`` at
+FF, 0.3 ps beyond the 15 ps asked (run record of release 1.4). Before release
+1.4 the balance aimed the slices 15 ps ahead at SS alone, from the view's clock
+report at 0 ps of slew, which left the top's registers 20 to 33 ps after the
+slices at SS in release 1.3. Every hop is timed between registers clocked
+nearly alike, the hops into ``u_slice0`` and out of ``u_slice7`` included.
+
+Each slice output that runs over 30 um across the top (the corner hop out of
+``u_slice2`` and ``u_slice7``'s outputs to the egress, 484 nets) gets a BUFx4
+just outside the slice edge after global placement, kept from the repairs'
+buffer removal, so that every copy's outputs see the light load their 1.3 GHz
+budget takes (``flow/kamsack_lpm/global_place.tcl``).
 
 The repairs after placement, after the tree and on global routes fix setup
 only, with 10 ps of margin and hold released (see the slice floorplan note, Hold
@@ -290,10 +305,11 @@ rounds as the slice's: on global routes, 54 of the 94 chains that a trial put
 on the hop into ``u_slice0`` went to ends that the routed wires met by 5 ps or
 more. In release 1.3 the first round repaired 184 endpoints with 431 buffers,
 the second two endpoints with one, and the third found none. The key inputs keep
-30 ps of extra hold in the flow's constraints, which flat timing needs at SS,
-where the slices' registers come 20 to 33 ps before the top's. The hold buffer
-report counts 432 hold buffers at the top (913 in release 1.2, 2,196 in release
-1.0): 430 on the key inputs, 2 on scan links and none elsewhere, and no chain
+6 ps of extra hold in the flow's constraints (30 ps before release 1.4), the
+figure that flat timing needed at SS once the balance held at both corners. In
+release 1.4's run the hold buffer report counts 313 hold buffers at the top
+(432 in release 1.3, 913 in release 1.2, 2,196 in release 1.0): 246 on the
+key inputs, 62 on the hop into ``u_slice0`` and 5 on scan links, and no chain
 would keep 5 ps without its buffers. Release 1.2's repair after the tree, run
 for setup, padded the 229 key registers that missed hold with 575 buffers, and
 its repair after placement put 84 delay cells that the flow's cell list bars on

@@ -54,11 +54,12 @@ row mirrored about the y axis (MY) and the upper row about the x axis (MX).
 Clocks
 ------
 
-``lookup_clk`` (1.2 GHz) and ``fabric_clk`` (500 MHz) are asynchronous. In
+``lookup_clk`` (1.2 GHz, or 1.3 GHz in the faster grade) and ``fabric_clk``
+(500 MHz) are asynchronous. In
 shift mode both run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
-The port budgets of the specification (keys 330 ps in, results 415 ps out,
-AHB-Lite 1.0 ns) count from the mean clock arrival at our port registers, not
+The port budgets of the specification (keys 330 ps in, results 415 ps out at
+1.2 GHz, 305 and 383 ps at 1.3 GHz, AHB-Lite 1.0 ns) count from the mean clock arrival at our port registers, not
 from the clock pins. The lookup clock reaches them well after the pin:
 
 .. list-table::
@@ -69,29 +70,30 @@ from the clock pins. The lookup clock reaches them well after the pin:
      - TT (ps)
      - FF (ps)
    * - the top's ``lookup_clk`` registers, mean
-     - 396
-     - 302
-     - 252
+     - 401
+     - 307
+     - 258
    * - the top's key port registers
-     - 392 to 396
-     - 297 to 300
-     - 247 to 250
+     - 394 to 406
+     - 303 to 311
+     - 253 to 261
    * - the top's result registers
-     - 382 to 407
-     - 298 to 314
-     - 253 to 265
+     - 393 to 400
+     - 307 to 308
+     - 258 to 261
    * - the top's ``fabric_clk`` registers, mean
-     - 211
-     - 170
-     - 149
+     - 212
+     - 172
+     - 152
    * - the slices' registers, mean of each copy (flat)
-     - 364 to 376
-     - 287 to 298
-     - 246 to 258
+     - 389 to 397
+     - 306 to 315
+     - 263 to 273
 
-The figures come from the clock depth reports of release 1.3
+The figures come from the clock depth reports of release 1.4
 (``make clock-depth``), with extracted parasitics, and take each register's
-clock midway between its early and late arrival.
+clock midway between its early and late arrival. The layout is the same at both
+speed grades, so they hold for both.
 
 The parser's key registers, the next-hop stage's result registers and the
 fabric's AHB-Lite registers must therefore be clocked at our insertion delay
@@ -101,21 +103,48 @@ could not meet 415 ps, and the design review (case R14) records the trial that
 showed it. Our port registers lie within 5% of the period of that mean at SS
 and FF (``make kamsack_lpm.port-skew``).
 
-At SS the lookup clock reaches the slices' clock pins after 167 to 181 ps, on
+At SS the lookup clock reaches the slices' clock pins after 179 to 186 ps, on
 a branch of its own from the clock port through five or six strong buffers.
-The tree in each slice adds 194 to 199 ps (7.2 buffer levels and one clock
-gate on average), so the slice registers sit at 364 to 376 ps. The top's
-registers hang on a separate trunk, with delay cells in front of it so that
-they come after the slices' registers, 20 to 33 ps later at SS. The SRAM clock
-pins inside a slice come 40 to 62 ps ahead of its registers at SS and 20 to
-35 ps at FF, for the SRAMs' 50 ps of input hold.
+The tree in each slice adds about 215 ps (7.4 buffer levels and one clock gate
+on average), so the slice registers sit at 389 to 397 ps. The top's registers
+hang on a separate trunk, with delay cells in front of it so that the key and
+result port registers' mean lies close to each copy's mean at both SS and FF:
+within 12.9 ps at SS, 7.6 ps at TT and 15.3 ps at FF in release 1.4 (20 to
+33 ps later than the slices at SS in release 1.3). In release 1.3 the SRAM
+clock pins inside a slice came 40 to 62 ps ahead of its registers at SS and 20
+to 35 ps at FF, for the SRAMs' 50 ps of input hold.
 
 Release 1.1 cut the insertion delay of the top's registers at SS from 470 ps
-to 404 ps (run record "Release 1.1 sign-off run", Targets). In release 1.3 the
-slice's leaves are sized from their loads, which cuts the slice's clock power
-from 2.74 to 2.20 mW and leaves its registers 200 ps after the slice clock pin
-at SS (206 ps before), and the top's registers come at 396 ps. The chip's tree
-must allow for the figures above, not those of earlier releases.
+to 404 ps (run record "Release 1.1 sign-off run", Targets). Release 1.4 builds
+both levels at the 1.3 GHz period: the slice's tree is deeper (215 ps at SS
+from its clock pin, 200 ps in release 1.3) and the top's registers come at
+401 ps at SS (396 ps in release 1.3). The chip's tree must allow for the
+figures above, not those of earlier releases.
+
+The 1.3 GHz grade
+-----------------
+
+One layout serves both grades. At 1.3 GHz the next stage sees:
+
+* the lookup clock at 769.2 ps, with the same 25 ps setup and 10 ps hold
+  uncertainty and 5% derates as at 1.2 GHz, and the same insertion delays
+  (above);
+* the key inputs' budget at 305 ps and the results' at 383 ps, counted from the
+  mean clock arrival at our port registers as at 1.2 GHz; the AHB-Lite budgets
+  and ``fabric_clk`` do not change;
+* the same latency of 108 clocks, which is 83.1 ns at 1.3 GHz (89.9 ns at
+  1.2 GHz), and the same two lookups a clock, 2.6 G lookups/s;
+* the workload power at TT of 540 mW for the block (502 mW at 1.2 GHz), 66.6 mW
+  a slice and 6.9 mW of top cells, from release 1.4's sign-off runs at each
+  grade (Power, below);
+* the slices' hop budgets at 230 ps inside each slice (250 ps at 1.2 GHz), which
+  the chip does not see.
+
+The constraints of each grade are in the hand-off set as
+``LEVEL_MODE_GRADE.sdc`` (for instance ``kamsack_lpm_func_1300.sdc``), written
+from the one constraint file of each level with ``LOOKUP_GRADE`` set, and the
+flat timing reports of both grades are in ``flat_timing/1200/`` and
+``flat_timing/1300/``.
 
 Resets
 ------
@@ -288,13 +317,14 @@ even and VSS where it is odd, each feeding its net's two straps under a 16 um
 pad, 85 bumps of each net (the top floorplan note gives the rule). A sparser
 bump pattern needs the drop checked again.
 
-In the workload run of the testbench at TT the block draws 502 mW. Each slice
-draws 62.0 mW, as measured by the slice sign-off, and the top cells draw
-6.3 mW. That is about 0.72 A on each rail at 0.7 V. Of the slice's power,
-53.8 mW is its 16 SRAMs at 3.36 mW each (1.345 pJ a clock edge and leakage,
-from their Liberty view), and 8.25 mW is its cells, 2.20 mW of it in the
-clock tree. The SRAM figures are estimates, because the macro's power view is
-its typical one.
+In the workload run of the testbench at TT the block draws 502 mW at 1.2 GHz
+and 540 mW at 1.3 GHz (release 1.4's sign-off runs of each grade). Each slice
+draws 61.9 and 66.6 mW, as measured by the slice sign-off runs, and the top
+cells draw 6.5 and 6.9 mW. That is about 0.72 and 0.77 A on each rail at 0.7 V.
+Of the slice's 61.9 mW at 1.2 GHz, 53.8 mW is its 16 SRAMs at 3.36 mW each
+(from their Liberty view), and 8.1 mW is its cells, 2.27 mW of it in the clock
+tree (2.40 mW at 1.3 GHz). The SRAM figures are estimates, because the macro's
+power view is its typical one.
 
 The specification allows 3% of static drop per rail with 2.5 mW a SRAM, and
 we share it as 2% for the top and 1% for the slice. The slice share is the
