@@ -592,7 +592,8 @@ It runs the testbench at both levels with the lock check, the check that
 coverage, the slice's flow through placement with its layout, floorplan and
 SLVT checks and their faults and the equivalence proof, and the early
 sign-off of both levels. It passed from a clean checkout with an empty home folder and a cleared
-environment at commit cb62e0b, release 1.3's, in 14.7 minutes (884 s).
+environment at commit fd0e148, release 1.4's documents, in 26.9 minutes (1,613 s,
+with the top's two sign-off runs beside it).
 
     make signoff                 # both levels, both sign-off runs, every own check, the hand-off set
     make signoff-release         # the command's release run of the slice and of the top
