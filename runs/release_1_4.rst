@@ -357,7 +357,11 @@ hold parts, the hop allowance check (hold needs 17.06 ps against 18, setup 12.57
 10.5%), the SLVT share by stage, both floorplan checks, the clock gate check, the clock depth
 and hold buffer reports, both spare lists, and the hand-off set with each grade's constraints.
 The top's two sign-off runs were started again on the release build (``make
-signoff.kamsack_lpm-grades``, then the drop share checks).
+signoff.kamsack_lpm-grades``, 16:54 to 18:40 UTC) and gave SIGNOFF OPEN on the two drop rows
+alone: kamsack_lpm with 30 checks passed, the record check and the three hit-mask faults among
+them, setup +155.0 ps at SS and hold +5.2 ps at FF; kamsack_lpm_1300 with 29 passed, setup
++107.3 ps and hold +5.2 ps; drop 5.05% and 4.61% at 1.2 GHz, 5.43% and 4.96% at 1.3 GHz.
+Sign-off's equivalence check proved the routed top equal to ``rtl/`` in both.
 
 On the trial build of the same layouts the top's runs read open on the two drop rows alone but
 for the levels check, which failed because the slice's runs were rewriting their reports when
@@ -395,8 +399,8 @@ stage (to 15.5%), whose repair works the update stage at the new period.
 Not checked, and weaknesses
 ---------------------------
 
-* The top's sign-off of the release run is being repeated (above); until it ends, the top's
-  figures are the trial build's, on byte-identical DEF and netlists.
+* The top's sign-off runs of the release run were run again after the first pass was killed
+  (above), not inside one uninterrupted ``make signoff``.
 * The top's port registers are 15.3 ps from ``u_slice7``'s mean at FF, 0.3 ps beyond 15 ps.
 * Eight hop paths at 1.3 GHz end over a slice's output budget at the launching register's late
   arrival (seven out of ``u_slice7``, launch margin -3.3 ps, and one out of ``u_slice2``,

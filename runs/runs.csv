@@ -64,5 +64,5 @@ release 1.3 from a clean checkout at cb62e0b (release),lpm_slice,sign-off (PASS)
 release 1.3 from a clean checkout at cb62e0b (release),kamsack_lpm,sign-off (OPEN: ir),133.9,0.0,5.7,7 (global route),0 (740 of 3698 windows),361215 core (60.9% utilization),release_1_3.rst
 release 1.4 from a clean checkout at 6605114 (release) at 1.2 GHz,lpm_slice,sign-off (PASS),32.1,0.0,5.2,,passed (sampled windows),27285 core (54.3% utilization),release_1_4.rst
 release 1.4 from a clean checkout at 6605114 (release) at 1.3 GHz,lpm_slice,sign-off (PASS),12.1,0.0,5.2,,passed (sampled windows),27285 core (54.3% utilization),release_1_4.rst
-release 1.4 trial build of the release layouts at 1.2 GHz,kamsack_lpm,sign-off (FAIL: levels; OPEN: ir),155.0,0.0,5.2,,passed (sampled windows),361215 core (60.9% utilization),release_1_4.rst
-release 1.4 trial build of the release layouts at 1.3 GHz,kamsack_lpm,sign-off (FAIL: levels; OPEN: ir),107.3,0.0,5.2,,passed (sampled windows),361215 core (60.9% utilization),release_1_4.rst
+release 1.4 release build at 6605114 (top runs repeated) at 1.2 GHz,kamsack_lpm,sign-off (OPEN: ir),155.0,0.0,5.2,,passed (sampled windows),361215 core (60.9% utilization),release_1_4.rst
+release 1.4 release build at 6605114 (top runs repeated) at 1.3 GHz,kamsack_lpm,sign-off (OPEN: ir),107.3,0.0,5.2,,passed (sampled windows),361215 core (60.9% utilization),release_1_4.rst

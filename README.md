@@ -33,23 +33,24 @@ build from which the record file was renewed. What it gave:
 * `lpm_slice` and `lpm_slice_1300`: SIGNOFF PASS, 29 checks passed each, the
   record check among them, and SIGNOFF PASS in the command's release run of
   each.
-* `kamsack_lpm` and `kamsack_lpm_1300`: the two top sign-off runs of the
-  release run were killed by the machine's memory limit six minutes in, because
-  the two slice release runs had been started beside them. They were started
-  again on the release build at 16:54; until they finish, the top's figures
-  below come from the trial build's sign-off runs of the same layouts, where
-  both tops read SIGNOFF FAIL on the levels check alone (its slice reports were
-  being rewritten while the top runs started) and open on the two drop rows
-  (5.05% and 4.61% at 1.2 GHz, 5.43% and 4.96% at 1.3 GHz), with every other
-  check passed, the record check in record mode excepted. Sign-off's equivalence check
-  passed on the release build's top in both runs before they were killed.
+* `kamsack_lpm` and `kamsack_lpm_1300`: SIGNOFF OPEN on the two drop rows of
+  `signoff/pending` alone (`tool:`; 5.05% and 4.61% at 1.2 GHz, 5.43% and
+  4.96% at 1.3 GHz), with 30 and 29 checks passed, the record check among them,
+  and the three planted hit-mask faults refused at 1.2 GHz. Sign-off's
+  equivalence check proves the routed top equal to `rtl/`. The release run's
+  first top runs were killed by the machine's memory limit six minutes in,
+  because we had started the two slice release runs beside them; `make
+  signoff.kamsack_lpm-grades` then ran them again on the release build at the
+  same commit (16:54 to 18:40 UTC), with these verdicts, and the figures equal
+  those of the trial build.
 * Every other step of the release run passed: port skew at both levels, flat
   timing at both grades, the hop hold parts, the hop allowance check, the
   four-state and scan shift simulations on both routed netlists, SLVT, the SLVT
   share by stage, both floorplan checks, the clock gate check, the clock depth
   and hold buffer reports, both spare lists, and the hand-off set with each
   grade's constraints. The two drop share checks read the top's sign-off runs
-  and failed with them; they are run again after them.
+  and failed with them in the first pass; they were run again after the top's
+  runs (below).
 
 ### Release 1.3 beside release 1.4
 
@@ -57,7 +58,8 @@ Printed by `make release-table` with release 1.3's column read from a rebuild
 of its release commit cb62e0b (its layouts and figures equal release 1.3's),
 its 1.3 GHz rows from this commit's 1.3 GHz sign-off (`--only timing,power`)
 and flat timing run on those layouts, and release 1.4's column from the trial
-build whose layouts the release run reproduced.
+build whose layouts the release run reproduced; the release run's sign-off
+figures equal them.
 
 | figure | level | release 1.3 | release 1.4 |
 |---|---|---|---|
@@ -502,10 +504,6 @@ the top's tree balanced to the slices at SS and FF, the keys' extra hold at
 
 Open:
 
-* Release 1.4's top sign-off runs (both grades) are being run again on the
-  release build, since the release run's were killed by the memory limit; the
-  drop share checks follow them. The figures quoted come from the trial build
-  of the same layouts.
 * The top's port registers lie 15.3 ps from `u_slice7`'s mean at FF, 0.3 ps
   beyond the 15 ps asked (12.9 ps at SS, 7.6 ps at TT).
 * Eight hop paths at 1.3 GHz end over a slice's output budget at the late
