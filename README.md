@@ -49,8 +49,9 @@ build from which the record file was renewed. What it gave:
   share by stage, both floorplan checks, the clock gate check, the clock depth
   and hold buffer reports, both spare lists, and the hand-off set with each
   grade's constraints. The two drop share checks read the top's sign-off runs
-  and failed with them in the first pass; they were run again after the top's
-  runs (below).
+  and failed with them in the first pass. Run again after the top's runs, `make
+  kamsack_lpm.ir-share` passed at the 1.3 GHz workload power (each slice at
+  66.6 mW): 1.73% on VDD and 1.60% on VSS at the slices, against the top's 2%.
 
 ### Release 1.3 beside release 1.4
 
