@@ -363,7 +363,8 @@ them, setup +155.0 ps at SS and hold +5.2 ps at FF; kamsack_lpm_1300 with 29 pas
 +107.3 ps and hold +5.2 ps; drop 5.05% and 4.61% at 1.2 GHz, 5.43% and 4.96% at 1.3 GHz.
 Sign-off's equivalence check proved the routed top equal to ``rtl/`` in both. ``make kamsack_lpm.ir-share``
 then passed at the 1.3 GHz workload power: 1.725% on VDD and 1.598% on VSS at the slices, and
-0.889% and 0.762% at the top's cells (6.88 mW).
+0.889% and 0.762% at the top's cells (6.88 mW). ``make kamsack_lpm.ir-share-spec`` passed at 2.5 mW a SRAM
+(each slice at 48.48 mW): 1.256% on VDD and 1.163% on VSS at the slices.
 
 On the trial build of the same layouts the top's runs read open on the two drop rows alone but
 for the levels check, which failed because the slice's runs were rewriting their reports when

@@ -52,6 +52,9 @@ build from which the record file was renewed. What it gave:
   and failed with them in the first pass. Run again after the top's runs, `make
   kamsack_lpm.ir-share` passed at the 1.3 GHz workload power (each slice at
   66.6 mW): 1.73% on VDD and 1.60% on VSS at the slices, against the top's 2%.
+  `make kamsack_lpm.ir-share-spec`, at 2.5 mW a SRAM, read 1.26% and 1.16%.
+  Both ended with exit 0, so every step of `make signoff` has passed on the
+  release build.
 
 ### Release 1.3 beside release 1.4
 
