@@ -40,18 +40,24 @@ module lpm_egress (
 );
 
   // RETURNED RESET
-  reg returned_rst_n;
-  reg wave_pending;   // reset wave not yet seen at the capture
+  localparam WAVE_CYCLES = 4'd9;   // last low of the synchronized reset to the capture register
 
-  // The pending flag keeps the port closed between the synchronized reset
-  // ending and the forwarded reset arriving, because the chain still holds
-  // ones from before the reset.
+  reg       returned_rst_n;
+  reg [3:0] wave_count;
+
+  // The chain still holds the highs from before the reset, and from between
+  // two close pulses. So the port waits until the last pulse's low has reached
+  // the capture register, counted from the synchronized reset, and then until
+  // the returned reset reads high.
   always @(posedge lookup_clk) begin
     returned_rst_n <= tail_rst_n;
-    wave_pending <= ~lookup_reset_n | (wave_pending & returned_rst_n);
+    if (~lookup_reset_n)
+      wave_count <= WAVE_CYCLES;
+    else if (wave_count != 4'd0)
+      wave_count <= wave_count - 4'd1;
   end
 
-  assign port_waiting = wave_pending | ~returned_rst_n;
+  assign port_waiting = (wave_count != 4'd0) | ~returned_rst_n;
   assign port_hold = ~lookup_reset_n | port_waiting;
 
   // CAPTURE REGISTERS

@@ -16,16 +16,23 @@ module lpm_reset_bridge (
   output write_ready
 );
 
+  // Longer than a request's round trip with one extra cycle at each synchronizer: 12 lookup
+  // cycles at 1.3 GHz and 6 fabric cycles, against a 500 MHz fabric clock.
+  localparam LOOKUP_SETTLE = 14;
+  localparam FABRIC_SETTLE = 8;
+
   reg  lookup_request;
   reg  lookup_owed;
   reg  lookup_echo_late;
   reg  lookup_busy_flag;
+  reg  [LOOKUP_SETTLE-1:0] lookup_reset_age;
   wire lookup_echo;
   wire lookup_request_seen;  // fabric copy
 
   reg  fabric_request;
   reg  fabric_owed;
   reg  fabric_echo_late;
+  reg  [FABRIC_SETTLE-1:0] fabric_reset_age;
   wire fabric_echo;
   wire fabric_request_seen;  // lookup copy
 
@@ -42,13 +49,21 @@ module lpm_reset_bridge (
     .data_out (lookup_echo)
   );
 
-  // The request is raised once the domain's own reset has ended, and never
-  // while the echo of the last one is still up. Forcing it low in reset gives
-  // every register of the exchange a known value after the first reset.
+  // A request stays up until its own echo has come back, through a new reset
+  // too, which only leaves the next request owed. Cut short, it would let the
+  // other side clear its pointer and run again while this side still holds the
+  // old one. The next request is raised once the reset has ended and both the
+  // echo and its late copy have fallen.
+  wire lookup_raise = lookup_owed & lookup_reset_n & ~lookup_request & ~lookup_echo & ~lookup_echo_late;
+
+  // A reset held for LOOKUP_SETTLE cycles clears the request, since any echo is
+  // back by then. This is what takes the exchange out of its unknown power-up
+  // state.
   always @(posedge lookup_clk) begin
+    lookup_reset_age <= {lookup_reset_age[LOOKUP_SETTLE-2:0], 1'b1} & {LOOKUP_SETTLE{~lookup_reset_n}};
     lookup_echo_late <= lookup_echo;
-    lookup_owed <= ~lookup_reset_n | (lookup_owed & lookup_echo_late);
-    lookup_request <= lookup_reset_n & ~lookup_echo_late & (lookup_request | lookup_owed);
+    lookup_owed <= ~lookup_reset_n | (lookup_owed & ~lookup_raise);
+    lookup_request <= lookup_raise | (lookup_request & ~lookup_echo_late & ~lookup_reset_age[LOOKUP_SETTLE-1]);
     lookup_busy_flag <= ~lookup_reset_n | lookup_owed | lookup_request | lookup_waiting;
   end
 
@@ -76,10 +91,13 @@ module lpm_reset_bridge (
     .data_out (lookup_busy)
   );
 
+  wire fabric_raise = fabric_owed & fabric_reset_n & ~fabric_request & ~fabric_echo & ~fabric_echo_late;
+
   always @(posedge fabric_clk) begin
+    fabric_reset_age <= {fabric_reset_age[FABRIC_SETTLE-2:0], 1'b1} & {FABRIC_SETTLE{~fabric_reset_n}};
     fabric_echo_late <= fabric_echo;
-    fabric_owed <= ~fabric_reset_n | (fabric_owed & fabric_echo_late);
-    fabric_request <= fabric_reset_n & ~fabric_echo_late & (fabric_request | fabric_owed);
+    fabric_owed <= ~fabric_reset_n | (fabric_owed & ~fabric_raise);
+    fabric_request <= fabric_raise | (fabric_request & ~fabric_echo_late & ~fabric_reset_age[FABRIC_SETTLE-1]);
   end
 
   assign fabric_freeze = ~fabric_reset_n | fabric_owed | fabric_request | fabric_echo | lookup_request_seen;

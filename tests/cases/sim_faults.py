@@ -29,6 +29,19 @@ def reset_removed(args):
     print(f"{target}: res0_hit keeps its value through reset")
 
 
+def settle_removed(args):
+    """The lookup request of the reset exchange no longer cleared by a long reset."""
+    os.makedirs(args.out, exist_ok=True)
+    for path in args.rtl:
+        shutil.copy(path, args.out)
+    target = os.path.join(args.out, "lpm_reset_bridge.v")
+    text = open(target).read()
+    text = replace_once(text, r" & ~lookup_reset_age\[LOOKUP_SETTLE-1\]", "",
+                        "reset age term of lookup_request in lpm_reset_bridge.v")
+    open(target, "w").write(text)
+    print(f"{target}: lookup_request is kept through a reset of any length")
+
+
 def gate_always_on(args):
     """The slice's launch clock gate enabled in every cycle."""
     os.makedirs(args.out, exist_ok=True)
@@ -145,6 +158,11 @@ def main():
     reset.add_argument("--out", required=True, help="folder for the RTL copy")
     reset.add_argument("rtl", nargs="+")
     reset.set_defaults(plant=reset_removed)
+
+    settle = commands.add_parser("settle_removed")
+    settle.add_argument("--out", required=True, help="folder for the RTL copy")
+    settle.add_argument("rtl", nargs="+")
+    settle.set_defaults(plant=settle_removed)
 
     gate = commands.add_parser("gate_always_on")
     gate.add_argument("--out", required=True, help="folder for the RTL copy")
