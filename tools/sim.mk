@@ -47,19 +47,22 @@ $(eval $(call sim_netlist,kamsack_lpm,$(SIM_TOP_LAYOUT)))
 SIM_NETLISTS := $(SIM_DIR)/netlist/lpm_slice.v $(SIM_DIR)/netlist/kamsack_lpm.v
 
 # FOUR-STATE RESET
-# $(call four_state,NAME,SOURCES,RUN)
+# $(call four_state,NAME,SOURCES,RUN). The RTL run also binds the check of the reset exchange's
+# registers (tb/exchange_known.sv), whose names the netlists do not keep.
 define four_state
 	@mkdir -p $(SIM_DIR)/four_state
 	printf '%s\n' $(abspath $(2)) $(abspath tb/four_state_tb.sv) > $(SIM_DIR)/four_state/$(1).f
 	$(3) -f $(SIM_DIR)/four_state/$(1).f --top four_state_tb > $(SIM_DIR)/four_state/$(1).log 2>&1 \
 	  || { grep -E 'FAIL|error' $(SIM_DIR)/four_state/$(1).log | head -30; echo "four-state $(1): failed"; exit 1; }
 	grep -q '^FOUR-STATE PASS' $(SIM_DIR)/four_state/$(1).log || { tail -20 $(SIM_DIR)/four_state/$(1).log; exit 1; }
+	$(if $(filter tb/exchange_known.sv,$(2)),grep '^EXCHANGE PASS' $(SIM_DIR)/four_state/$(1).log \
+	  || { echo "four-state $(1): no verdict of the exchange check"; exit 1; })
 	sed -n '/ output /,$$p' $(SIM_DIR)/four_state/$(1).log
 endef
 
 .PHONY: four-state four-state-faults
 four-state: $(SIM_DIR)/models/cells.f $(SIM_NETLISTS)
-	$(call four_state,rtl,$(SIM_RTL),$(SIM_RUN))
+	$(call four_state,rtl,$(SIM_RTL) tb/exchange_known.sv,$(SIM_RUN))
 	$(call four_state,netlist,$(shell cat $(SIM_DIR)/models/cells.f 2>/dev/null) $(SIM_SRAM_MODEL) $(SIM_NETLISTS),$(SIM_NETLIST_RUN))
 
 # The bench must refuse the RTL with the reset of one result flag removed.
@@ -74,6 +77,15 @@ four-state-faults:
 	@grep -q 'res0_hit is unknown' $(SIM_DIR)/four_state_faults/rtl.log \
 	  || { echo "four-state bench failed the faulty RTL, but not on res0_hit"; tail -20 $(SIM_DIR)/four_state_faults/rtl.log; exit 1; }
 	@echo "refused the RTL without the reset of res0_hit: $$(grep -m1 'res0_hit is unknown' $(SIM_DIR)/four_state_faults/rtl.log)"
+	$(PYTHON) tests/cases/sim_faults.py settle_removed --out $(SIM_DIR)/four_state_faults/settle $(filter-out tb/%,$(SIM_RTL))
+	printf '%s\n' $(abspath $(SIM_DIR)/four_state_faults/settle)/*.v $(abspath $(filter tb/%,$(SIM_RTL)) tb/four_state_tb.sv tb/exchange_known.sv) \
+	  > $(SIM_DIR)/four_state_faults/settle.f
+	@if $(SIM_RUN) -f $(SIM_DIR)/four_state_faults/settle.f --top four_state_tb > $(SIM_DIR)/four_state_faults/settle.log 2>&1; then \
+	  echo "four-state bench passed the RTL whose lookup request outlives any reset"; exit 1; \
+	fi
+	@grep -q 'EXCHANGE FAIL at' $(SIM_DIR)/four_state_faults/settle.log \
+	  || { echo "four-state bench failed the faulty RTL, but not in the exchange check"; tail -20 $(SIM_DIR)/four_state_faults/settle.log; exit 1; }
+	@echo "refused the RTL whose lookup request outlives any reset: $$(grep -m1 'EXCHANGE FAIL at' $(SIM_DIR)/four_state_faults/settle.log)"
 
 # SCAN SHIFT
 SIM_SCAN_MODELS = --model-list $(SIM_DIR)/models/cells.f --models $(SIM_SRAM_MODEL)
