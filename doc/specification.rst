@@ -296,21 +296,31 @@ register at edge 3 and ``u_slice7``'s at edge 10, the egress sees it at edge
 
 The write FIFO and the counter handshake sit between the domains. Each domain
 turns its reset into a request flag that stays set until the other domain
-has synchronized it and echoed it back. Each domain freezes its side of the FIFO
+has synchronized it and echoed it back. A new reset does not end a request
+whose echo is still outstanding. It only leaves the next request owed. Each
+domain freezes its side of the FIFO
 and of the handshake (no push or pop, taken bits and handshake cleared) while
 its reset, its request, the echo of its request or the other domain's
 synchronized request is active. It clears its FIFO pointers only while the
 other side is known to be frozen, that is while the echo of its request or
 the other side's synchronized request is high, and drops its request one cycle
-after the clear. A new request waits until the echo of the previous one has
-fallen. So even a reset pulse of two cycles clears both sides, and no side
-zeroes its Gray pointer while the other still runs.
+after the clear. A new request waits until the echo of the previous one and
+its copy one cycle later have both fallen. So even two reset pulses of two
+cycles with one cycle between them clear both sides, and no side zeroes its
+Gray pointer while the other still runs.
 
 A request is raised in the first cycle after the synchronized reset of the
-domain ends. The key port is held while the synchronized lookup reset is
-asserted, and after it until the egress has seen the forwarded reset go low
-and then come back high from ``u_slice7``, so a short reset cannot release it
-on the capture register's value from before the reset.
+domain ends. A reset that lasts 14 lookup cycles or 8 fabric cycles clears
+its domain's request, which gives the exchange known values after power-up.
+No echo is still outstanding by then, because a round trip takes at most 12
+lookup cycles at 1.3 GHz and 6 fabric cycles, with one extra cycle at each
+synchronizer.
+
+The key port is held while the synchronized lookup reset is asserted, then
+for 9 cycles until the last low of the forwarded reset has reached the
+egress's capture register, and then until that register reads 1. The chain
+still holds the values from before the reset, and from between two close
+pulses, so neither can release the port.
 
 The fabric domain sees the lookup domain through a synchronized busy flag
 (lookup reset, its request, or the key port waiting for the forwarded reset).
