@@ -220,13 +220,15 @@ writes take effect in commit order.
 In the lookup domain the head of the FIFO is written into the copies of the
 table in both lanes. A node write needs an empty slot (a cycle in which the key
 port took no key) in each lane. Each lane takes the head in its first empty
-slot, and the entry retires when both lanes have taken it. In a
-cycle where only one lane has an empty slot and that lane has already taken
-the head, the key of the other lane is moved into the empty lane and the head
-is written into the lane that the key left. The result of the moved key is
-moved back before it leaves. It appears on the result port of its original
-lane with the same 108-cycle latency. A slot in which both lanes are empty serves both
-lanes at once.
+slot, and the entry retires when both lanes have taken it. An entry can take an
+empty slot from the fourth ``lookup_clk`` edge after its commit's data phase
+ends at the latest, and the next entry can take the slot after the one in which
+the entry ahead of it retires. In a cycle where only one lane has an empty slot
+and that lane has already taken the head, the key of the other lane is moved
+into the empty lane and the head is written into the lane that the key left.
+The result of the moved key is moved back before it leaves. It appears on the
+result port of its original lane with the same 108-cycle latency. A slot in
+which both lanes are empty serves both lanes at once.
 
 Request ordering:
 
@@ -244,10 +246,13 @@ Request ordering:
   Keys in the ingress stage in that cycle read the old route and every later
   key reads the new one.
 * ``STATUS.PENDING`` reads 0 once every committed entry has retired. Every key
-  that the key port samples after such a read sees all those writes.
+  that the key port samples after such a read sees all those writes, unless a
+  reset came between the commit and the read. A reset can drop entries, and it
+  sets ``REWRITE``.
 * FIFO full. A commit to a full FIFO holds the bus with wait states until an
-  entry retires. If the write path enters reset meanwhile, the commit ends
-  with an ERROR response and is dropped.
+  entry retires. If a lookup reset comes meanwhile, the commit ends with an
+  ERROR response and is dropped. A fabric reset ends it as it ends every
+  transfer, with ``ahb_readyout`` high and ``ahb_resp`` low, and drops it.
 * Every lookup slot is taken (keys in both lanes every cycle). Writes then
   wait. The engine still takes two keys per cycle.
 
@@ -259,7 +264,8 @@ The slave decodes ``ahb_addr[11:0]``. Only word transfers
 misaligned address, an address not in the table and a write to a read-only
 register end with the two-cycle ERROR response and have no effect. Every
 accepted access has no wait state, except ``COMMIT`` and ``DEFAULT`` on a full
-FIFO and the counter reads, which wait for the lookup domain.
+FIFO and the counter reads, which wait for the lookup domain. A counter read
+has at most 10 wait states before its OKAY or ERROR response.
 
 A transfer is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
 high in its address phase. SEQ is therefore handled as NONSEQ, and each
@@ -333,12 +339,17 @@ read's data phase with an OKAY response.
   lane only, or a parent whose child write was lost, and must be rewritten.
   A write of 1 clears it unless a lookup reset is in progress in that cycle.
 * ``READY`` is 1 when the write path and the lookup domain are both out of
-  reset. While it is 0, ``COMMIT``, ``DEFAULT``, ``COUNT0`` and ``COUNT1``
-  end with an ERROR response and have no effect. Other registers work.
+  reset. While it is 0, every access to ``COMMIT``, ``DEFAULT``, ``COUNT0``
+  and ``COUNT1``, a read included, ends with an ERROR response and has no
+  effect. Other registers work.
 * ``PENDING`` is 1 while the FIFO holds an entry that has not retired.
 * ``FULL`` is 1 while the FIFO holds 4 entries.
+* ``PENDING`` and ``FULL`` show a retirement in every read whose address phase
+  is sampled from the fifth ``fabric_clk`` edge after the key port samples the
+  slot in which the entry retires, at the latest.
 * ``PENDING`` and ``FULL`` read 0 while the fabric side of the write path is
-  in reset, because its entries are being dropped.
+  in reset. A lookup reset drops the FIFO's entries when its exchange begins,
+  after the pin has risen, and ``PENDING`` and ``FULL`` count them until then.
 * ``READY`` is sampled in the address phase. A commit taken with ``READY`` at
   1 whose write path enters reset before the entry is stored ends with OKAY and
   is dropped with the FIFO. The reset that dropped it also sets ``REWRITE``.
@@ -351,8 +362,11 @@ read's data phase with an OKAY response.
   one bit leave it unchanged. It does not apply to default routes.
 * The counters are 16 bits wide and stop at 0xFFFF. Each result port counts
   its results that have the flag set. A read returns both counts of a lane
-  and clears them. An increment in the cycle in which the lookup domain takes
-  the count is not in the returned value and is kept in the cleared counter.
+  and clears them. The counts are taken during the read's wait states. A read
+  returns every result presented before its address phase is sampled and none
+  presented after its data phase ends. An increment in the cycle in which the
+  lookup domain takes the count is not in the returned value and is kept in
+  the cleared counter.
 
 Resets
 ------
@@ -387,10 +401,13 @@ Fabric reset (``fabric_rst_n`` alone):
   reset. While the fabric domain is in reset the slave takes no transfer and
   drives ``ahb_readyout`` high, ``ahb_resp`` low and ``ahb_rdata`` zero.
   The first address phase taken is the one sampled at edge 2.
-* The FIFO is emptied on both sides, and so is the counter read handshake.
-  An entry that one lane has taken and the other has not is dropped, so the
-  lanes can differ until software rewrites that node. ``REWRITE`` comes out of
-  reset set.
+* The lookup side can still write the FIFO's entries until the exchange
+  (below) reaches it, after the pin has risen. The FIFO is then emptied on
+  both sides, and so is the counter read handshake. A counter read that the
+  reset cuts after the lookup domain has taken the counts loses them. An entry
+  that one lane has taken and the other has not is dropped, so the lanes can
+  differ until software rewrites that node. ``REWRITE`` comes out of reset
+  set.
 * The lookup pipeline and the counters keep running.
 
 Either reset reaches the other domain through a request that is held until the
@@ -399,7 +416,11 @@ the FIFO and of the counter handshake stay in reset until that exchange ends,
 so the FIFO pointers never disagree. ``READY`` rises after it ends. Each
 domain starts its request only when its reset has ended, so after a fabric
 reset ``READY`` reads 0 in every read whose address phase is sampled up to
-edge 6, however long the reset was.
+edge 6, however long the reset was. It reads 1 again from edge 13 at the
+latest. In a lookup reset ``READY`` reads 0 at the latest from the fifth
+``fabric_clk`` edge after the ``lookup_clk`` edge at which the pin is first
+sampled low, and 1 again at the latest from the eleventh ``fabric_clk`` edge
+after edge 0.
 
 With ``test_mode`` high the synchronizers are bypassed and each reset pin acts
 directly on its domain.
