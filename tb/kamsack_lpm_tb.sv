@@ -403,6 +403,8 @@ module kamsack_lpm_tb;
   int masked_seen [2] = '{0, 0};  // per lane, results whose record met an uncorrectable word below a match
   int moved_seen [2] = '{0, 0};   // of which the lane swap had moved the key
   int bounded_commits = 0;
+  int double_pulses = 0;
+  int status_checked = 0;
 
   // Feasible pairs of (lane 0 version, lane 1 version) given every result so far.
   bit feasible [MAX_VERSIONS][MAX_VERSIONS];
@@ -561,6 +563,32 @@ module kamsack_lpm_tb;
     drive_lane(0, edge_number);
     drive_lane(1, edge_number);
     scan_in = 10'($urandom);
+  end
+
+  // DROPPED KEYS
+  // Keys offered from the first edge of a lookup reset to the edge before the first key taken
+  // after it. A result that carries one of their tags names the edge of its key.
+  int dropped_from = 1 << 30;
+  int dropped_to = 1 << 30;
+  int offered_edge [2][4096];
+
+  always @(posedge lookup_clk) begin
+    if (key0_valid)
+      offered_edge[0][key0_tag] = cycle + 1;
+    if (key1_valid)
+      offered_edge[1][key1_tag] = cycle + 1;
+  end
+
+  always @(negedge lookup_clk) begin : dropped_key_check
+    bit valid;
+    int key_edge;
+    for (int lane = 0; lane < 2; lane++) begin
+      valid = lane == 0 ? res0_valid : res1_valid;
+      key_edge = offered_edge[lane][lane == 0 ? res0_tag : res1_tag];
+      if (valid === 1'b1 && key_edge >= dropped_from && key_edge < dropped_to)
+        fail($sformatf("result port %0d: tag %03h is that of the key sampled at edge %0d after the last lookup reset pulse, where keys before edge 12 are dropped",
+                       lane, lane == 0 ? res0_tag : res1_tag, key_edge - (dropped_to - 12)));
+    end
   end
 
   // Test sequences act a quarter period after an edge, clear of the key port's own step.
@@ -1072,6 +1100,8 @@ module kamsack_lpm_tb;
       end
     if (bounded_commits > 0)
       $display("%0d commits checked against the wait bound", bounded_commits);
+    if (double_pulses > 0)
+      $display("%0d pairs of close reset pulses, %0d STATUS reads checked around them", double_pulses, status_checked);
     if (masked_seen[0] + masked_seen[1] > 0)
       $display("results that met an uncorrectable word below a match: %0d and %0d in lanes 0 and 1, of which %0d and %0d were moved by the lane swap",
                masked_seen[0], masked_seen[1], moved_seen[0], moved_seen[1]);

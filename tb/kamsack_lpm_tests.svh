@@ -686,6 +686,245 @@
     lookup_cycles(100);
   endtask
 
+  // CLOSE RESET PULSES
+  // Pin sampled low at two fabric edges, high at gap edges and low at two more. A request issued on
+  // return has its address phase at edge 0.
+  task automatic pulse_fabric_reset_twice(int gap);
+    pulse_fabric_reset(2);
+    repeat (gap - 1) fabric_sync();
+    pulse_fabric_reset(2);
+    double_pulses++;
+  endtask
+
+  // Pin sampled low at first edges, high at gap edges and low at second edges. Keys from the first
+  // low edge to edge 11 of the second pulse are dropped, and results stop only after the first.
+  task automatic pulse_lookup_reset_twice(int first, int gap, int second);
+    pulse_lookup_reset(first);
+    dropped_from = accept_from - 12 - first;
+    dropped_to = 1 << 30;
+    repeat (gap) lookup_sync();
+    lookup_rst_n = 1'b0;
+    lookup_in_reset = 1'b1;
+    accept_from = 1 << 30;
+    lookup_release_ns = 1.0e12;
+    repeat (second) lookup_sync();
+    lookup_rst_n = 1'b1;
+    lookup_in_reset = 1'b0;
+    accept_from = cycle + 1 + 12;
+    lookup_release_ns = $realtime + 0.75 * period_ns;
+    dropped_to = accept_from;
+    double_pulses++;
+  endtask
+
+  function automatic real address_phase_ns(int id);
+    return done_ns[id % RING] - 2.0 * FABRIC_HALF_NS * real'(1 + done_waits[id % RING]);
+  endfunction
+
+  // Every replay update writes one node, so the table after update k is version k whatever it held
+  // before. Five of them leave both FIFO pointers at five, with the storage still holding the
+  // second to fifth words.
+  task automatic retire_five_versions();
+    set_traffic(0, 0);
+    drain_lookups();
+    order_reset();
+    committed_version = 0;
+    retired_version = 0;
+    for (int index = 1; index <= 5; index++)
+      void'(queue_update(index));
+    bus_idle();
+    wait_retired();
+    if (retired_version != 5)
+      fail($sformatf("bench: version %0d retired of the five written", retired_version));
+  endtask
+
+  // FABRIC RESET, TWO PULSES
+  task automatic test_fabric_double_reset();
+    int first_id;
+    int results;
+    real edge0_ns;
+    read_cases("small", "replay", "replay");
+    start();
+    load_table();
+    pool = 2;
+    for (int gap = 1; gap <= 3; gap++)
+      for (int phase = 0; phase < 5; phase++) begin
+        string what = $sformatf("after two fabric reset pulses of two cycles, %0d high between", gap);
+        retire_five_versions();
+        write_register(STATUS, 32'h1);
+        expect_status(4'b0010, 4'b1111, "with five writes retired");
+
+        // Lookups through the node, with an empty slot in about one cycle in three
+        set_traffic(67, 67);
+        lookup_cycles(40);
+        while (fabric_edge % 5 != phase)
+          fabric_sync();
+        pulse_fabric_reset_twice(gap);
+        edge0_ns = $realtime + 1.5 * FABRIC_HALF_NS;
+
+        // Reads with address phases at edges 0 to 6
+        first_id = next_id;
+        for (int read = 0; read <= 6; read++)
+          void'(issue(1'b0, STATUS, 32'h0));
+        bus_idle();
+        for (int id = first_id; id < next_id; id++) begin
+          logic [31:0] status = done_rdata[id % RING];
+          int edge_number = $rtoi((address_phase_ns(id) - edge0_ns) / (2.0 * FABRIC_HALF_NS) + 100.5) - 100;
+          if (edge_number != id - first_id)
+            fail($sformatf("bench: STATUS read %0d had its address phase at fabric edge %0d", id - first_id, edge_number));
+          else if (status[3:1] != 3'b000)
+            fail($sformatf("STATUS %01h in the read sampled at fabric edge %0d %s, expected READY, PENDING and FULL at 0 up to edge 6",
+                           status[3:0], edge_number, what));
+          status_checked++;
+        end
+        wait_ready();
+        expect_status(4'b0011, 4'b1111, what);
+
+        // Until software writes again, every lookup must see the fifth word
+        results = result_count;
+        lookup_cycles(LATENCY + 60);
+        if (result_count - results < LATENCY)
+          fail($sformatf("bench: %0d results checked %s", result_count - results, what));
+      end
+    drain_lookups();
+    if (double_pulses != 15)
+      fail($sformatf("bench: %0d pairs of fabric reset pulses", double_pulses));
+  endtask
+
+  // LOOKUP RESET, TWO PULSES
+  // STATUS read back to back from the first pulse until the exchange has long ended
+  task automatic double_lookup_reset(int first, int gap, int second, bit keys_after, output int first_id,
+                                     output real low_ns, output real release_ns);
+    first_id = next_id;
+    fork
+      begin
+        pulse_lookup_reset_twice(first, gap, second);
+        release_ns = lookup_release_ns;
+        low_ns = release_ns - real'(first + gap + second) * period_ns;
+        if (!keys_after)
+          set_traffic(0, 0);
+      end
+      begin
+        for (int read = 0; read < 32; read++)
+          void'(issue(1'b0, STATUS, 32'h0));
+        bus_idle();
+      end
+    join
+  endtask
+
+  task automatic test_lookup_double_reset();
+    int first_id;
+    real low_ns;
+    real release_ns;
+    int results;
+    read_cases("small", "replay", "replay");
+    start();
+    load_table();
+    set_traffic(100, 100);
+    lookup_cycles(150);
+    for (int first = 2; first <= 5; first++)
+      for (int second = 2; second <= 5; second++)
+        for (int gap = 1; gap <= 7; gap++) begin
+          string what = $sformatf("pulses of %0d and %0d cycles, %0d high between", first, second, gap);
+          bit seen_low = 1'b0;
+          double_lookup_reset(first, gap, second, 1'b1, first_id, low_ns, release_ns);
+
+          // READY may lag the pin's fall by the synchronizers, never the release of the key port
+          for (int id = first_id; id < next_id; id++) begin
+            logic [31:0] status = done_rdata[id % RING];
+            real sampled_ns = address_phase_ns(id);
+            if (!status[1])
+              seen_low = 1'b1;
+            else if (sampled_ns >= low_ns + SYNC_MARGIN_NS && sampled_ns < release_ns + 12.0 * period_ns)
+              fail($sformatf("STATUS %01h (READY 1) in the read sampled %0.1f ns after edge 0 of the last lookup reset pulse, before edge 12 (%s)",
+                             status[3:0], sampled_ns - release_ns, what));
+            status_checked++;
+          end
+          if (!seen_low)
+            fail($sformatf("READY never read 0 after two lookup reset pulses (%s)", what));
+          wait_ready();
+
+          // The key sampled at edge 12 has the first result
+          results = result_count;
+          lookup_cycles(LATENCY + 16);
+          if (result_count - results < LATENCY)
+            fail($sformatf("bench: %0d results checked after %s", result_count - results, what));
+        end
+    if (double_pulses != 112)
+      fail($sformatf("bench: %0d pairs of lookup reset pulses", double_pulses));
+  endtask
+
+  // The default routes again, and the first of them extra times more, so that both FIFO pointers
+  // stand away from zero with every entry retired. Default routes retire without a slot.
+  task automatic rewrite_defaults_more(int extra);
+    int routes = 0;
+    int first_route = 0;
+    default_state = 3;
+    for (int index = 1; index <= load_count; index++)
+      if (load_file[index][103:100] == 4'h1) begin
+        void'(queue_write(load_file[index], committed_version));
+        first_route = routes == 0 ? index : first_route;
+        routes++;
+      end
+    repeat (extra)
+      void'(queue_write(load_file[first_route], committed_version));
+    default_commit_count = committed_count + routes + extra;
+    bus_idle();
+    wait_retired();
+    if (routes == 0 || default_state != 2)
+      fail($sformatf("bench: %0d default routes were not seen to retire", routes));
+  endtask
+
+  // Entries waiting behind busy lanes, and an empty FIFO, through two pulses. The lanes are busy
+  // until the second pulse ends and then stay empty until READY, so that no key the port should
+  // drop comes into this run. Empty slots afterwards would take any entry the reset left behind.
+  task automatic test_lookup_double_status();
+    int first_id;
+    real low_ns;
+    real release_ns;
+    read_cases("small", "replay", "replay");
+    start();
+    load_table();
+    lane_cap[0] = 0;
+    lane_cap[1] = 0;
+    for (int held = 0; held <= 3; held++)
+      for (int first = 2; first <= 5; first++)
+        for (int gap = 1; gap <= 7; gap++) begin
+          int second = 2 + (first + gap + held) % 4;
+          string what = $sformatf("%0d entries held, pulses of %0d and %0d cycles, %0d high between",
+                                  held, first, second, gap);
+          bit pending_fell = 1'b0;
+          set_traffic(100, 100);
+          rewrite_defaults_more(1 + (first + gap) % 7);
+          for (int index = 1; index <= held; index++)
+            void'(queue_update(index));
+          bus_idle();
+          if (held > 0)
+            expect_status(4'b0110, 4'b1110, $sformatf("with %0d entries behind busy lanes", held));
+          for (int version = 1; version <= held; version++)
+            dropped[version] = 1'b1;
+          double_lookup_reset(first, gap, second, 1'b0, first_id, low_ns, release_ns);
+          for (int id = first_id; id < next_id; id++) begin
+            logic [31:0] status = done_rdata[id % RING];
+            real sampled_ns = address_phase_ns(id);
+            if (status[3])
+              fail($sformatf("STATUS %01h (FULL 1) in the read sampled %0.1f ns after the pin first fell (%s)",
+                             status[3:0], sampled_ns - low_ns, what));
+            if (status[2] && (held == 0 || pending_fell))
+              fail($sformatf("STATUS %01h (PENDING 1) in the read sampled %0.1f ns after the pin first fell, with the FIFO empty (%s)",
+                             status[3:0], sampled_ns - low_ns, what));
+            if (!status[2])
+              pending_fell = 1'b1;
+            status_checked++;
+          end
+          wait_ready();
+          expect_status(4'b0011, 4'b1111, {"after ", what});
+          set_traffic(85, 85);
+          lookup_cycles(LATENCY);
+        end
+    if (double_pulses != 112)
+      fail($sformatf("bench: %0d pairs of lookup reset pulses", double_pulses));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -700,6 +939,9 @@
       "registers": test_registers();
       "bursts": test_bursts();
       "saturation": test_saturation();
+      "fabric_double_reset": test_fabric_double_reset();
+      "lookup_double_reset": test_lookup_double_reset();
+      "lookup_double_status": test_lookup_double_status();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
