@@ -69,10 +69,7 @@
       "+test=errors +expect=tests/cases/release_1_2/",
       "+test=registers +expect=tests/cases/release_1_2/",
       "+test=bursts +expect=tests/cases/release_1_2/",
-      "+test=saturation +expect=tests/cases/release_1_2/",
-      "+test=fabric_double_reset +expect=tests/cases/release_1_2/",
-      "+test=lookup_double_reset +expect=tests/cases/release_1_2/",
-      "+test=lookup_double_status +expect=tests/cases/release_1_2/"
+      "+test=saturation +expect=tests/cases/release_1_2/"
     ]
   },
   "spec": "doc/specification.rst",

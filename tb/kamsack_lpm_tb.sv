@@ -1058,7 +1058,7 @@ module kamsack_lpm_tb;
     last_fields[1] = '0;
     foreach (version_seen[lane, version])
       version_seen[lane][version] = 0;
-    repeat (8) fabric_sync();
+    repeat (16) fabric_sync();
     fabric_rst_n = 1'b1;
     repeat (3) fabric_sync();
     bus_checks = 1'b1;
@@ -1118,7 +1118,7 @@ module kamsack_lpm_tb;
     void'($value$plusargs("expect=%s", expect_folder));
     if (expect_folder.len() > 0 && expect_folder[expect_folder.len() - 1] != "/")
       expect_folder = {expect_folder, "/"};
-    if (test_name == "saturation")
+    if (test_name == "saturation" || test_name == "lookup_reset")
       limit_ns = 120000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     fork

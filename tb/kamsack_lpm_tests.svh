@@ -737,14 +737,28 @@
       fail($sformatf("bench: version %0d retired of the five written", retired_version));
   endtask
 
+  // The loaded table again, with no lookup in flight and the write order model restarted, so that
+  // each part of the close-pulse tests starts from version 0 whatever the run did before.
+  task automatic reload_table();
+    set_traffic(0, 0);
+    drain_lookups();
+    order_reset();
+    committed_version = 0;
+    retired_version = 0;
+    dropped = '0;
+    pool = 0;
+    lane_cap[0] = 255;
+    lane_cap[1] = 255;
+    load_table();
+  endtask
+
   // FABRIC RESET, TWO PULSES
-  task automatic test_fabric_double_reset();
+  task automatic close_fabric_pulses();
     int first_id;
     int results;
     real edge0_ns;
-    read_cases("small", "replay", "replay");
-    start();
-    load_table();
+    int pairs = double_pulses;
+    reload_table();
     pool = 2;
     for (int gap = 1; gap <= 3; gap++)
       for (int phase = 0; phase < 5; phase++) begin
@@ -786,8 +800,8 @@
           fail($sformatf("bench: %0d results checked %s", result_count - results, what));
       end
     drain_lookups();
-    if (double_pulses != 15)
-      fail($sformatf("bench: %0d pairs of fabric reset pulses", double_pulses));
+    if (double_pulses - pairs != 15)
+      fail($sformatf("bench: %0d pairs of fabric reset pulses", double_pulses - pairs));
   endtask
 
   // LOOKUP RESET, TWO PULSES
@@ -811,14 +825,13 @@
     join
   endtask
 
-  task automatic test_lookup_double_reset();
+  task automatic close_lookup_pulses();
     int first_id;
     real low_ns;
     real release_ns;
     int results;
-    read_cases("small", "replay", "replay");
-    start();
-    load_table();
+    int pairs = double_pulses;
+    reload_table();
     set_traffic(100, 100);
     lookup_cycles(150);
     for (int first = 2; first <= 5; first++)
@@ -849,8 +862,8 @@
           if (result_count - results < LATENCY)
             fail($sformatf("bench: %0d results checked after %s", result_count - results, what));
         end
-    if (double_pulses != 112)
-      fail($sformatf("bench: %0d pairs of lookup reset pulses", double_pulses));
+    if (double_pulses - pairs != 112)
+      fail($sformatf("bench: %0d pairs of lookup reset pulses", double_pulses - pairs));
   endtask
 
   // The default routes again, and the first of them extra times more, so that both FIFO pointers
@@ -877,13 +890,12 @@
   // Entries waiting behind busy lanes, and an empty FIFO, through two pulses. The lanes are busy
   // until the second pulse ends and then stay empty until READY, so that no key the port should
   // drop comes into this run. Empty slots afterwards would take any entry the reset left behind.
-  task automatic test_lookup_double_status();
+  task automatic close_lookup_status();
     int first_id;
     real low_ns;
     real release_ns;
-    read_cases("small", "replay", "replay");
-    start();
-    load_table();
+    int pairs = double_pulses;
+    reload_table();
     lane_cap[0] = 0;
     lane_cap[1] = 0;
     for (int held = 0; held <= 3; held++)
@@ -921,8 +933,8 @@
           set_traffic(85, 85);
           lookup_cycles(LATENCY);
         end
-    if (double_pulses != 112)
-      fail($sformatf("bench: %0d pairs of lookup reset pulses", double_pulses));
+    if (double_pulses - pairs != 112)
+      fail($sformatf("bench: %0d pairs of lookup reset pulses", double_pulses - pairs));
   endtask
 
   task automatic run_test();
@@ -932,16 +944,18 @@
       "alternate": test_alternate();
       "swap": test_swap();
       "fifo_full": test_fifo_full();
-      "lookup_reset": test_lookup_reset();
+      "lookup_reset": begin
+        test_lookup_reset();
+        close_lookup_pulses();
+        close_lookup_status();
+        close_fabric_pulses();
+      end
       "fabric_reset": test_fabric_reset();
       "rewrite": test_rewrite();
       "errors": test_errors();
       "registers": test_registers();
       "bursts": test_bursts();
       "saturation": test_saturation();
-      "fabric_double_reset": test_fabric_double_reset();
-      "lookup_double_reset": test_lookup_double_reset();
-      "lookup_double_status": test_lookup_double_status();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
