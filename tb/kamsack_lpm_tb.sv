@@ -415,6 +415,15 @@ module kamsack_lpm_tb;
         feasible[a][b] = 1'b1;
   endfunction
 
+  // Versions that a reset dropped never reach the table, so the lanes may stand on either side
+  // of them and still be one entry apart.
+  function automatic int live_between(int a, int b);
+    int count = 0;
+    for (int version = (a < b ? a : b) + 1; version <= (a < b ? b : a); version++)
+      count += int'(!dropped[version]);
+    return count;
+  endfunction
+
   function automatic void order_step(logic [15:0] mask0, logic [15:0] mask1, int edge_number);
     bit reach [MAX_VERSIONS][MAX_VERSIONS];
     bit any = 1'b0;
@@ -423,7 +432,7 @@ module kamsack_lpm_tb;
         reach[a][b] = feasible[a][b] | (a > 0 && reach[a-1][b]) | (b > 0 && reach[a][b-1]);
     for (int a = 0; a < MAX_VERSIONS; a++)
       for (int b = 0; b < MAX_VERSIONS; b++) begin
-        bit ok = reach[a][b] && mask0[a] && mask1[b] && a - b <= 1 && b - a <= 1;
+        bit ok = reach[a][b] && mask0[a] && mask1[b] && live_between(a, b) <= 1;
         if (a != b && default_version[a > b ? a : b])
           ok = 1'b0;
         feasible[a][b] = ok;
