@@ -2,8 +2,8 @@ name,figure,value
 kamsack_lpm,bench_latency_max_cycles,108
 kamsack_lpm,bench_latency_min_cycles,108
 kamsack_lpm,bench_lookups_per_cycle,2
-kamsack_lpm,bench_traffic_end_ns,6776
-kamsack_lpm,bench_traffic_start_ns,4274
+kamsack_lpm,bench_traffic_end_ns,6791.9
+kamsack_lpm,bench_traffic_start_ns,4289.9
 kamsack_lpm,cell_area_um2,1564.4
 kamsack_lpm,core_area_um2,361215
 kamsack_lpm,die_area_um2,363975
@@ -21,8 +21,8 @@ kamsack_lpm,wire_length_um,322042
 kamsack_lpm_1300,bench_latency_max_cycles,108
 kamsack_lpm_1300,bench_latency_min_cycles,108
 kamsack_lpm_1300,bench_lookups_per_cycle,2
-kamsack_lpm_1300,bench_traffic_end_ns,6776
-kamsack_lpm_1300,bench_traffic_start_ns,4274
+kamsack_lpm_1300,bench_traffic_end_ns,6791.9
+kamsack_lpm_1300,bench_traffic_start_ns,4289.9
 kamsack_lpm_1300,cell_area_um2,1564.4
 kamsack_lpm_1300,core_area_um2,361215
 kamsack_lpm_1300,die_area_um2,363975
@@ -40,8 +40,8 @@ kamsack_lpm_1300,wire_length_um,322042
 lpm_slice,bench_latency_max_cycles,108
 lpm_slice,bench_latency_min_cycles,108
 lpm_slice,bench_lookups_per_cycle,2
-lpm_slice,bench_traffic_end_ns,6776
-lpm_slice,bench_traffic_start_ns,4274
+lpm_slice,bench_traffic_end_ns,6791.9
+lpm_slice,bench_traffic_start_ns,4289.9
 lpm_slice,cell_area_um2,3540.08
 lpm_slice,core_area_um2,27285.4
 lpm_slice,die_area_um2,27285.4
@@ -57,8 +57,8 @@ lpm_slice,wire_length_um,204320
 lpm_slice_1300,bench_latency_max_cycles,108
 lpm_slice_1300,bench_latency_min_cycles,108
 lpm_slice_1300,bench_lookups_per_cycle,2
-lpm_slice_1300,bench_traffic_end_ns,6776
-lpm_slice_1300,bench_traffic_start_ns,4274
+lpm_slice_1300,bench_traffic_end_ns,6791.9
+lpm_slice_1300,bench_traffic_start_ns,4289.9
 lpm_slice_1300,cell_area_um2,3540.08
 lpm_slice_1300,core_area_um2,27285.4
 lpm_slice_1300,die_area_um2,27285.4
