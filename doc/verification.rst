@@ -72,9 +72,9 @@ How the bench checks
   ``PENDING`` clear) to the last commit accepted. A run can narrow the set
   further where it knows more, for example while no lane has an empty slot.
 * Across results we keep all pairs of lane versions still possible. Each lane
-  moves forward only, the two lanes are at most one version apart, and a
-  default route is not seen by one lane alone. A result that no pair
-  explains fails the run.
+  moves forward only, the two lanes are at most one version apart (versions
+  that a reset dropped are not counted), and a default route is not seen by
+  one lane alone. A result that no pair explains fails the run.
 * A lookup reset returns every default route to next hop 0. Until software has
   written them again, the bench expects next hop 0 for every result whose next
   hop is a default route.
@@ -98,11 +98,14 @@ How the bench checks
   pass 0xFFFF, checks its reads against separate expected figures.
 * Every run ends with 108 cycles in which no key, write, counter read or reset
   is in flight, for the clock gate check below.
+* Every run starts with both resets held low together for 16 cycles of
+  ``fabric_clk``, the power-up length of the interface note.
 
 A run passes when its last line is ``BENCH PASS``. Each failure prints a line
 starting ``BENCH FAIL`` with the time, the lane, the key and the edge, and the
 run stops after ten failures or 200 ns after the first. Every run has a
-watchdog (60 us of simulated time, 120 us for ``saturation``, and
+watchdog (60 us of simulated time, 120 us for ``saturation`` and
+``lookup_reset``, and
 ``+watchdog_ns=`` changes it).
 
 Runs
@@ -164,8 +167,20 @@ the two clocks drift against each other.
        write of 1 that must not clear ``REWRITE``; two cycles with a full FIFO
        and a held commit that must end in ERROR, after which no dropped entry
        may appear; two cycles with a commit, a counter read and keys in the
-       first cycle after the reset.
-     - R4, R5, R13, R16
+       first cycle after the reset. Then close pairs of reset pulses, each
+       part from the loaded table. Lookup resets of 2 to 5 cycles with 1 to 7
+       cycles high between (112 pairs) and keys in both lanes every cycle: no
+       result for a key sampled before edge 12 of the last pulse, the key at
+       edge 12 has the first result, and ``READY`` reads 0 from 12 ns after
+       the pin first falls until edge 12. The same pairs with the FIFO
+       pointers away from zero and 0 to 3 entries held behind busy lanes, with
+       ``STATUS`` read back to back: ``FULL`` never reads 1, and ``PENDING``
+       never with the FIFO empty or after it has read 0. Fabric resets of two
+       cycles, 1 to 3 cycles apart, at five phases, after five writes to one
+       node have retired (both pointers at 5): the reads sampled at edges 0 to
+       6 show ``READY``, ``PENDING`` and ``FULL`` at 0, and every later lookup
+       returns the fifth word.
+     - R4, R5, R13, R16, close reset pulses
    * - ``fabric_reset``
      - one lane takes an entry and the other does not, then a fabric reset
        alone. Transfers at edges 0 and 1 must be ignored, ``REWRITE`` reads
@@ -240,7 +255,10 @@ four-state simulation and the layout checks, not by this bench.
 
 Two project checks run beside the bench. ``make four-state`` runs a short
 reset bench in four states on the RTL and on the placed netlists of both
-levels, and fails when any output is unknown after reset (case R6).
+levels, and fails when any output is unknown after reset (case R6). On the RTL
+it also binds ``tb/exchange_known.sv`` into the reset bridge, which fails when
+a register of the reset exchange is unknown once its domain has been out of
+reset for two round trips.
 ``make scan-shift`` traces every scan chain of the placed netlists against the
 flow's chain report and shifts random bits through all of them. The chains are
 ordered again after the clock tree, so a netlist of a later stage is traced
