@@ -198,3 +198,21 @@ Cases found on the specification
      - bench run ``errors`` with the release 1.2 expectations, in both lanes,
        across the lane swap and with the counters read back, and the three
        faults of the hit mask in that configuration
+   * - R18
+     - Five writes to one node retire, so both FIFO pointers stand at 5 with
+       the storage holding words 2 to 5. ``fabric_rst_n`` is low for two
+       cycles, high for one and low for two. The second reset cuts the fabric
+       request before its echo returns, the lookup side clears its read
+       pointer and leaves its freeze while the write pointer still reads 5, and
+       words 5, 2 and 3 are written into the table again. Two lookup pulses as
+       close cut the lookup request the same way (``PENDING`` 1 with the FIFO
+       empty), and the first pulse's forwarded reset releases the key port
+       while the second pulse is still coming down the chain.
+     - high
+     - From release 1.5 a request stays up through a new reset until its echo
+       returns, the next one waits for the echo and its late copy to fall,
+       and a reset of 14 lookup or 8 fabric cycles clears the request. The key
+       port waits until the last pulse's low has reached the egress and then
+       for the returned reset to read 1.
+     - bench run ``lookup_reset`` (close pulses of both resets) and the
+       exchange check of the four-state simulation
