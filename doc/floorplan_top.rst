@@ -279,14 +279,15 @@ extraction rules. A copy's mean is the arrival at its clock pin plus the mean
 register arrival that the slice view reports at the slew that pin sees: the
 views' clock reports (``lpm_slice_CORNER_clock.txt``) give it at five pin slews
 at each corner. The trunk's delay cells are BUFx24, which slow least from FF to
-SS, and a copy that comes early has its leaves trimmed. In release 1.4 the
-balance stopped at four delay cells with an estimated worst gap of 14.5 ps
-(port registers 398.6 ps against copies 385.3 to 390.9 ps at SS, 253.8 ps
-against 261.2 to 268.3 ps at FF). Flat timing of the routed layouts then read
-the key and result port registers at 401.8, 307.5 and 258.0 ps at SS, TT and
-FF, and the copies' means at 388.9 to 396.5, 306.1 to 315.1 and 262.9 to
-273.3 ps, within 12.9 and 7.6 ps at SS and TT, and 15.3 ps from ``u_slice7`` at
-FF, 0.3 ps beyond the 15 ps asked (run record of release 1.4). Before release
+SS, and a copy that comes early has its leaves trimmed. In release 1.5 the
+balance ended with four delay cells, three of them sized down to BUFx16f and
+one to BUFx12f, and an estimated worst gap of 12.3 ps (port registers 397.4 ps against copies 385.2 to
+391.6 ps at SS, 257.5 ps against 261.3 to 269.0 ps at FF). Flat timing of the
+routed layouts then read the top's lookup registers at 400.5, 310.8 and
+263.6 ps at SS, TT and FF, and the copies' means at 387.4 to 395.7, 305.7 to
+313.7 and 263.0 to 271.6 ps, within 13.1, 5.1 and 8.0 ps (run record of
+release 1.5). In release 1.4 the same balance left 15.3 ps to ``u_slice7`` at
+FF. Before release
 1.4 the balance aimed the slices 15 ps ahead at SS alone, from the view's clock
 report at 0 ps of slew, which left the top's registers 20 to 33 ps after the
 slices at SS in release 1.3. Every hop is timed between registers clocked
@@ -307,9 +308,9 @@ more. In release 1.3 the first round repaired 184 endpoints with 431 buffers,
 the second two endpoints with one, and the third found none. The key inputs keep
 6 ps of extra hold in the flow's constraints (30 ps before release 1.4), the
 figure that flat timing needed at SS once the balance held at both corners. In
-release 1.4's run the hold buffer report counts 313 hold buffers at the top
-(432 in release 1.3, 913 in release 1.2, 2,196 in release 1.0): 246 on the
-key inputs, 62 on the hop into ``u_slice0`` and 5 on scan links, and no chain
+release 1.5's run the hold buffer report counts 316 hold buffers at the top
+(313 in release 1.4, 432 in release 1.3, 913 in release 1.2, 2,196 in release
+1.0): 291 on the key inputs and 25 on the hop into ``u_slice0``, and one chain
 would keep 5 ps without its buffers. Release 1.2's repair after the tree, run
 for setup, padded the 229 key registers that missed hold with 575 buffers, and
 its repair after placement put 84 delay cells that the flow's cell list bars on

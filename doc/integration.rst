@@ -71,26 +71,26 @@ from the clock pins. The lookup clock reaches them well after the pin:
      - FF (ps)
    * - the top's ``lookup_clk`` registers, mean
      - 401
-     - 307
-     - 258
+     - 311
+     - 264
    * - the top's key port registers
-     - 394 to 406
-     - 303 to 311
-     - 253 to 261
+     - 396 to 410
+     - 305 to 317
+     - 257 to 268
    * - the top's result registers
-     - 393 to 400
-     - 307 to 308
-     - 258 to 261
+     - 392 to 406
+     - 309 to 318
+     - 265 to 271
    * - the top's ``fabric_clk`` registers, mean
-     - 212
-     - 172
-     - 152
+     - 232
+     - 188
+     - 166
    * - the slices' registers, mean of each copy (flat)
-     - 389 to 397
-     - 306 to 315
-     - 263 to 273
+     - 387 to 396
+     - 306 to 314
+     - 263 to 272
 
-The figures come from the clock depth reports of release 1.4
+The figures come from the clock depth reports of release 1.5
 (``make clock-depth``), with extracted parasitics, and take each register's
 clock midway between its early and late arrival. The layout is the same at both
 speed grades, so they hold for both.
@@ -103,13 +103,13 @@ could not meet 415 ps, and the design review (case R14) records the trial that
 showed it. Our port registers lie within 5% of the period of that mean at SS
 and FF (``make kamsack_lpm.port-skew``).
 
-At SS the lookup clock reaches the slices' clock pins after 179 to 186 ps, on
+At SS the lookup clock reaches the slices' clock pins after 177 to 185 ps, on
 a branch of its own from the clock port through five or six strong buffers.
 The tree in each slice adds about 215 ps (7.4 buffer levels and one clock gate
-on average), so the slice registers sit at 389 to 397 ps. The top's registers
+on average), so the slice registers sit at 387 to 396 ps. The top's registers
 hang on a separate trunk, with delay cells in front of it so that the key and
 result port registers' mean lies close to each copy's mean at both SS and FF:
-within 12.9 ps at SS, 7.6 ps at TT and 15.3 ps at FF in release 1.4 (20 to
+within 13.1 ps at SS, 5.1 ps at TT and 8.0 ps at FF in release 1.5 (20 to
 33 ps later than the slices at SS in release 1.3). In release 1.3 the SRAM
 clock pins inside a slice came 40 to 62 ps ahead of its registers at SS and 20
 to 35 ps at FF, for the SRAMs' 50 ps of input hold.
@@ -135,7 +135,7 @@ One layout serves both grades. At 1.3 GHz the next stage sees:
 * the same latency of 108 clocks, which is 83.1 ns at 1.3 GHz (89.9 ns at
   1.2 GHz), and the same two lookups a clock, 2.6 G lookups/s;
 * the workload power at TT of 540 mW for the block (502 mW at 1.2 GHz), 66.6 mW
-  a slice and 6.9 mW of top cells, from release 1.4's sign-off runs at each
+  a slice and 6.9 mW of top cells, from release 1.5's sign-off runs at each
   grade (Power, below);
 * the slices' hop budgets at 230 ps inside each slice (250 ps at 1.2 GHz), which
   the chip does not see.
@@ -318,7 +318,7 @@ pad, 85 bumps of each net (the top floorplan note gives the rule). A sparser
 bump pattern needs the drop checked again.
 
 In the workload run of the testbench at TT the block draws 502 mW at 1.2 GHz
-and 540 mW at 1.3 GHz (release 1.4's sign-off runs of each grade). Each slice
+and 540 mW at 1.3 GHz (release 1.5's sign-off runs of each grade). Each slice
 draws 61.9 and 66.6 mW, as measured by the slice sign-off runs, and the top
 cells draw 6.5 and 6.9 mW. That is about 0.72 and 0.77 A on each rail at 0.7 V.
 Of the slice's 61.9 mW at 1.2 GHz, 53.8 mW is its 16 SRAMs at 3.36 mW each
