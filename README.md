@@ -13,7 +13,92 @@ to the ingress parser.
 
 ![routed top with its eight slices](doc/kamsack_lpm_routed.png)
 
-The picture is release 1.4's top, from its release run.
+The picture is release 1.5's top, from its release run.
+
+## Release 1.5
+
+Release 1.5 mends the reset exchange between the two clock domains and the
+key port's release after a lookup reset, both of which failed when a reset pin
+was pulsed twice with a short high time between the pulses (specification,
+Resets). Two fabric reset pulses one or two cycles apart wrote retired FIFO
+entries into the table again, two close lookup pulses made `PENDING` and
+`FULL` show entries that the FIFO did not hold, and keys sampled before edge 12
+of the second lookup pulse were taken. A request of the exchange now stays up
+through a new reset until its echo returns, and the key port waits until the
+last pulse's forwarded reset has reached the egress (run record "Release 1.5:
+two close reset pulses"). The change is in `rtl/lpm_reset_bridge.v` and
+`rtl/lpm_egress.v`, so the top was laid out again by release 1.4's flow. The
+slices, the outline, the limits and both speed grades are release 1.4's. The
+bench's `lookup_reset` run now also sends close pulses of both resets, and
+fails on release 1.4's RTL. The interface note now bounds the crossings: how
+soon an entry can take a slot, how soon `STATUS` shows a retirement, when
+`READY` falls and rises around each reset, and how many wait states a counter
+read has.
+
+The release run is commit c5f69a0, from a clean checkout with an empty build
+folder, `make signoff` with eight threads (1 h 12 min, every step ended with
+exit 0), then `make signoff-release.lpm_slice` and `make
+signoff-release.lpm_slice_1300`. Its layouts are byte for byte those of the
+trial build from which the record file was renewed. What it gave:
+
+* `lpm_slice` and `lpm_slice_1300`: SIGNOFF PASS, 29 checks passed each, the
+  record check among them, and SIGNOFF PASS in the command's release run of
+  each.
+* `kamsack_lpm` and `kamsack_lpm_1300`: SIGNOFF OPEN on the two drop rows of
+  `signoff/pending` alone (`tool:`; 5.05% and 4.61% at 1.2 GHz, 5.43% and
+  4.96% at 1.3 GHz, as in release 1.4), with 30 and 29 checks passed, the
+  record check among them, and the three planted hit-mask faults refused at
+  1.2 GHz. Sign-off's equivalence check proves the routed top equal to `rtl/`.
+* Every other step of `make signoff` passed: port skew at both levels, flat
+  timing at both grades with no hop path within its budgets failing, the hop
+  hold parts, the hop allowance check, the four-state simulations (the RTL one
+  with the exchange check) and scan shift simulations on both routed netlists,
+  SLVT, the SLVT share by stage, both floorplan checks, the clock gate check,
+  the clock depth and hold buffer reports, both spare lists, and the hand-off
+  set with each grade's constraints. `make kamsack_lpm.ir-share` read 1.72% on
+  VDD and 1.60% on VSS at the slices at the 1.3 GHz workload power (66.6 mW a
+  slice), and `make kamsack_lpm.ir-share-spec`, at 2.5 mW a SRAM, 1.26% and
+  1.16%, against the top's 2%.
+
+Excerpts of the reports are in the run record of release 1.5, Release run.
+
+### Release 1.4 beside release 1.5
+
+Printed by `make release-table` for release 1.5 (its release run's build);
+release 1.4's column repeats the figures of its release run from the table in
+section Release 1.4 below. The slice's layout is release 1.4's, and its
+timing, cells and clock figures are equal in both releases. Its workload power
+reads 62.0 mW at 1.2 GHz against 61.9 mW, since the bench's workload, which the
+power check reads, now starts 15.9 ns later after the 16-cycle power-up reset.
+
+| figure | level | release 1.4 | release 1.5 |
+|---|---|---|---|
+| standard cells, final | top | 11,004 | 10,954 |
+| standard cells, final | whole design | 177,260 | 177,210 |
+| hold buffers | top | 313 (246 on the key inputs) | 316 (291 on the key inputs) |
+| clock buffers and clock gates | top | 218 and 9 | 204 and 9 |
+| workload power at TT, 1.2 and 1.3 GHz | slice | 61.9 and 66.6 mW | 62.0 and 66.6 mW |
+| workload power at TT, 1.2 and 1.3 GHz | top cells | 6.5 and 6.9 mW | 6.6 and 6.9 mW |
+| workload power at TT, 1.2 and 1.3 GHz | whole design | 501.7 and 539.7 mW | 501.8 and 539.7 mW |
+| insertion delay at SS, TT and FF | top's port registers | 400.8, 307.3 and 258.1 ps | 400.5, 310.8 and 263.6 ps |
+| insertion delay at SS, TT and FF | registers of each slice, flat | 388.9 to 396.5, 306.1 to 315.1 and 262.9 to 273.3 ps | 387.4 to 395.7, 305.7 to 313.7 and 263.0 to 271.6 ps |
+| top's port registers against each copy's flat mean, SS, TT and FF | | 12.9, 7.6 and 15.3 ps | 13.1, 5.1 and 8.0 ps |
+| slack at 1.2 GHz, setup at SS, func and shift | top | +155.0 and +333.5 ps | +148.4 and +249.8 ps |
+| slack at 1.3 GHz, setup at SS, func and shift | top | +107.3 and +269.4 ps | +84.3 and +185.7 ps |
+| slack, hold at SS and FF | top | +24.1 and +5.2 ps | +28.5 and +5.4 ps |
+| slack at 1.2 GHz, setup at SS, func and shift | flat | +91.7 and +324.7 ps | +91.7 and +249.7 ps |
+| slack at 1.3 GHz, setup at SS, func and shift | flat | +27.6 and +260.6 ps | +27.6 and +185.6 ps |
+| slack, hold at SS and FF | flat | +16.2 and +5.1 ps | +17.4 and +5.4 ps |
+| hop paths short of the output hold budget at FF, early arrival, both grades | flat (func, shift) | 0 and 0 | 1 and 1 |
+| hop paths over the output setup budget at SS, late arrival, 1.3 GHz | flat (func, shift) | 8 and 8 | 3 and 3 |
+| port skew, lookup clock | top | 7.4 ps | 9.5 ps |
+| SLVT share | top | 10.5% | 9.0% |
+| SLVT share | whole design | 14.2% | 14.1% |
+
+The top's worst setup path at 1.3 GHz is the corner hop into `u_slice3`, and
+the one hop path short of the slice's output hold budget (by 0.4 ps at FF, at
+the launching register's early arrival) is on that hop too, out of `u_slice2`.
+It meets flat timing by 78.6 ps, and no hop path within its budgets fails flat.
 
 ## Release 1.4
 
@@ -440,28 +525,29 @@ drop rows alone.
 
 ## Targets
 
-The table gives release 1.3's figures at 1.2 GHz; release 1.4's, at both grades, are in its
-section above.
+The table gives release 1.5's figures, from its release run; where the two
+speed grades differ, the 1.2 GHz figure comes first and the 1.3 GHz one after
+it.
 
-| target | specification | measured in release 1.3 | from |
+| target | specification | measured in release 1.5 | from |
 |---|---|---|---|
 | throughput | at least 1.984 lookups a clock | 2.000 | bench run `workload` |
 | latency | at most 116 clocks, the same for every lookup | 108 (min 108, max 108) | all twelve bench runs |
-| lookup clock, slice, routed | 833 ps at SS, 25 ps uncertainty, 5% OCV | setup +36.7 ps (func) and +27.4 ps (shift) at SS, hold +8.4 ps at SS and +5.2 ps at FF | slice sign-off |
-| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +133.9 ps (func) and +298.0 ps (shift) at SS, hold +36.1 ps at SS and +5.7 ps at FF | top sign-off |
-| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +43.6 ps (func) and +292.0 ps (shift) at SS, hold +34.4 ps at SS and +5.3 ps at FF, 0 hop paths within budgets fail, none short of or over a slice budget | `make kamsack_lpm.flat-timing` |
+| lookup clock, slice, routed | 833 ps (769 ps) at SS, 25 ps uncertainty, 5% OCV | setup +32.1 ps (+12.1 ps) in func and in shift at SS, hold +5.2 ps at SS and at FF | slice sign-off |
+| lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +148.4 ps (+84.3 ps) in func and +249.8 ps (+185.7 ps) in shift at SS, hold +28.5 ps at SS and +5.4 ps at FF | top sign-off |
+| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +91.7 ps (+27.6 ps) in func and +249.7 ps (+185.6 ps) in shift at SS, hold +17.4 ps at SS and +5.4 ps at FF; 0 hop paths within budgets fail; 1 hop path short of an output hold budget, and 3 at 1.3 GHz over an output setup budget (open) | `make kamsack_lpm.flat-timing-grades` |
 | port budgets | keys 330 ps, results 415 ps, AHB-Lite 1.0 ns | met, counted from the mean clock arrival | top sign-off |
-| port skew | 5% of the period (41.7 ps) | slice 15.9 ps, top 14.6 ps (`lookup_clk`) and 2.0 ps (`fabric_clk`) | both sign-off runs |
-| SLVT share | at most 25% of cells | slice 12.8%, top 5.5%, whole design 12.4% | `make design.slvt` |
+| port skew | 5% of the period (41.7 ps, 38.5 ps) | slice 21.4 ps, top 9.5 ps (`lookup_clk`) and 3.8 ps (`fabric_clk`) | both sign-off runs |
+| SLVT share | at most 25% of cells | slice 14.4%, top 9.0%, whole design 14.1% | `make design.slvt` |
 | slice outline | rectangular, 53% utilization | 155.952 x 174.96 um, 54.3% routed | slice sign-off |
 | die | L, bounding box 2:1, notch 40% x 45% | 853.2 x 426.6 um, notch 341.28 x 191.97 um | top sign-off (goal), notch check |
 | channels between slices | at most 12 um | 10.8 um | top floorplan note |
-| static IR drop, slice | 1% of the 3%, at 2.5 mW a SRAM | 0.20% VDD, 0.19% VSS at the Liberty power, an upper bound | slice sign-off |
-| static IR drop, top | 2% of the 3%, at 2.5 mW a SRAM | project check 1.24% VDD and 1.15% VSS, and 1.60% and 1.48% at the Liberty power, sign-off 5.05% and 4.62% at the Liberty power (open, `tool:`) | `make kamsack_lpm.ir-share-spec` and `make kamsack_lpm.ir-share` in the release run, top sign-off |
-| static IR drop, worst slice point, both levels | 3% | 1.44% VDD and 1.34% VSS with the top share at 2.5 mW, 1.79% and 1.67% at the Liberty power | sum of the two rows above |
-| DRC | clean (no class beyond a stock block's) | 0 router and 0 deck violations at both levels | both sign-off runs |
+| static IR drop, slice | 1% of the 3%, at 2.5 mW a SRAM | 0.28% VDD, 0.23% VSS (0.30% and 0.25%) at the Liberty power, an upper bound | slice sign-off |
+| static IR drop, top | 2% of the 3%, at 2.5 mW a SRAM | project check 1.26% VDD and 1.16% VSS at the slices, and 1.72% and 1.60% at the 1.3 GHz Liberty power (66.6 mW a slice); sign-off 5.05% and 4.61% (5.43% and 4.96%) at the Liberty power (open, `tool:`) | `make kamsack_lpm.ir-share-spec` and `make kamsack_lpm.ir-share` in the release run, top sign-off |
+| static IR drop, worst slice point, both levels | 3% | 1.54% VDD and 1.39% VSS with the top share at 2.5 mW a SRAM and the slice's own drop at 1.2 GHz; 2.02% and 1.85% at the 1.3 GHz Liberty power at both levels | sum of the two rows above |
+| DRC | clean (no class beyond a stock block's) | 0 router and 0 deck violations at both levels, on the sampled windows | both sign-off runs |
 | LVS | clean | pass at both levels | both sign-off runs |
-| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,238 and 6,239, final 20,649 and 10,420 standard cells, whole design 175,612 and 128 SRAMs | sign-off, `make design.slvt` |
+| cells | slice about 25,000, top 12,000 (estimates) | synthesized 17,300 and 6,338, final 20,782 and 10,954 standard cells, whole design 177,210 and 128 SRAMs | sign-off, `make design.slvt` |
 | RTL coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.3% | both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, top 100% and 95% | both sign-off runs |
 
@@ -472,23 +558,25 @@ The drop rows are on the conservative side. Sign-off takes the SRAMs' power
 from the macro's Liberty view, 3.36 mW a macro at 1.2 GHz, which is 53.8 of the
 slice's 62.0 mW in the workload, where the specification fixes 2.5 mW. The top
 share was also computed at 2.5 mW a macro, with each slice at its cells'
-8.25 mW plus 16 x 2.5 mW. The slice's drop comes only from sign-off,
+8.51 mW at 1.3 GHz plus 16 x 2.5 mW. The slice's drop comes only from sign-off,
 which reads the macros' power from Liberty and cannot be given a lower figure,
-so its 0.20% stands as an upper bound.
+so its 0.28% stands as an upper bound.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL of both
-levels with the hit mask, the self-checking testbench (twelve runs at both
-levels, locked) with the clock gate check beside it, both levels from synthesis
-to GDS, the slice's sign-off, flat timing across both levels with no hop path
-short of or over a slice budget, the slice port budgets, the hand-off set with
+levels with the hit mask and release 1.5's reset change, the self-checking
+testbench (twelve runs at both levels, with its stimulus and models locked)
+with the clock gate check beside it, both levels from synthesis to GDS, the
+slice's sign-off, flat timing across both levels with no hop path that keeps
+its slice budgets failing flat, the slice port budgets, the hand-off set with
 the L outline, pin tables and spare lists, the integration note, and release
-1.3's recovery: hold repaired at its cause with no spare chain at 5 ps at either
-level, the top's post-tree setup repair no longer padding hold, the slice's
-clock tree sized from its loads (2.20 mW of clock power against 2.74 mW), and
-spare groups of their own within 30 um of each lane's result and key port
-registers.
+1.3's recovery: hold repaired at its cause (in release 1.5's run, 3 of the
+slice's 574 hold chains and 1 of the top's 169 would keep 5 ps without their
+buffers), the top's post-tree setup repair no longer padding hold, the slice's
+clock tree sized from its loads (2.20 mW of clock power against 2.74 mW in
+release 1.3's run), and spare groups of their own within 30 um of each lane's
+result and key port registers.
 
 The bench checks the mask where it matters: in the `errors` run, 131 results in
 lane 0 and 144 in lane 1 whose record met an uncorrectable word below a level
@@ -501,25 +589,26 @@ read-data bit stuck at zero fails the `nibble` and `rewrite` runs. Bank 1 of
 level 0 is read by no lookup, since the root is addressed by the first nibble
 alone, and the other tables' reads are not counted (test plan, Not checked).
 
-Release 1.4 closes the 1.3 GHz grade at both levels and flat, on release 1.3's
-outline and RTL, with the slice signed off at both grades in the release run,
-the top's tree balanced to the slices at SS and FF, the keys' extra hold at
-6 ps, and one extraction in the flow's final timing report.
+Release 1.4 closed the 1.3 GHz grade at both levels and flat, on release 1.3's
+outline and RTL, with the top's tree balanced to the slices at SS and FF and
+the keys' extra hold at 6 ps. Release 1.5 closes two close reset pulses: the
+reset exchange keeps each request up until its echo returns, the key port waits
+for the last pulse's forwarded reset, and the bench's `lookup_reset` run checks
+both. On release 1.5's layout the top's port registers lie within 13.1, 5.1
+and 8.0 ps of every slice copy's flat mean at SS, TT and FF, and the slice holds
+762 hold buffers and the top 316, 291 of them on the key inputs.
 
-Open:
+Open, at the commit that the figures of release 1.5 come from:
 
-* The top's port registers lie 15.3 ps from `u_slice7`'s mean at FF, 0.3 ps
-  beyond the 15 ps asked (12.9 ps at SS, 7.6 ps at TT).
-* Eight hop paths at 1.3 GHz end over a slice's output budget at the late
-  arrival (release 1.4, above), though none fails flat.
+* One hop path is 0.4 ps short of the slice's output hold budget at FF, read at
+  the launching register's early arrival, at both grades: the corner hop from
+  `u_slice2` into `u_slice3/in_write_word[50]`. It meets flat timing by
+  78.6 ps.
+* Three hop paths at 1.3 GHz end over a slice's output setup budget at the late
+  arrival: one on the corner hop out of `u_slice2` (-4.5 ps) and two out of
+  `u_slice7` (-0.9 ps). None fails flat.
 * The top's two drop rows (`tool:`), above. Measured again in this release's
   run; the check still draws each slice's current at its straps' midpoints.
-* The slice holds 982 hold buffers against the 800 that the recovery asked for.
-  938 of them sit on the 441 hop outputs, which are now held to the output hold
-  budget as flat timing reads it. Without their chains they would keep
-  -12.4 ps on average at FF against the 5 ps margin, and a buffer gives about
-  13 ps there, so most outputs take two (run record of release 1.3, Hold
-  buffers).
 * DRC at both levels runs on the windows that the command samples
   (58 of 288 windows of the slice, 740 of 3,698 of the top), not on the whole layout.
 * Six clock-gate mutants survive in sign-off's mutant checks, five in the
@@ -527,11 +616,6 @@ Open:
   beside the bench (`make clock-gates`). No mutant that sign-off draws lands in
   the two gates of the hit mask, which is why the mask's mutants are planted as
   faults.
-* The keys' 30 ps of extra hold in the flow's constraints is needed at SS only,
-  where the top's tree, balanced to the slices' timing views, puts the top's
-  registers 20 to 33 ps after the slices' registers flat. At FF it costs key
-  buffers that the FF reading alone would not need (430 of the top's 432 hold
-  buffers sit on the keys). The top's tree was not changed.
 * The metal-only rules of `flow/eco.mk` have no change at this commit. Their RTL
   and reference netlist steps were run on a probe patch; their layout steps last
   ran as release 1.2's hit mask at 23ae13f.
@@ -541,9 +625,15 @@ Open:
 ## RTL and metal-only changes
 
 `rtl/` is the RTL of commit 653760e, which releases 1.0 to 1.2 were built from,
-with release 1.2's hit mask folded in: `eco/hit_mask/lpm_egress.patch` applied
-as it stands and nothing else (run record of release 1.3, The RTL change). The
-reason for the change is release 1.2's (specification, Lookup step). `make
+with release 1.2's hit mask folded in (`eco/hit_mask/lpm_egress.patch` applied
+as it stands, run record of release 1.3, The RTL change) and release 1.5's
+reset change in `rtl/lpm_reset_bridge.v` and `rtl/lpm_egress.v` (commit
+00fafa3, run record of release 1.5). The hit mask's reason is release 1.2's
+(specification, Lookup step), the reset change's is a failing test of two
+close reset pulses (specification, Resets). The reset change adds 25
+registers to the top (the two settle shift registers and the 4-bit count, less
+the wait flag), so the top was laid out again by release 1.4's flow rather
+than changed in metal. `make
 rtl.hit-mask` checks that the patch comes off `rtl/` cleanly and does not apply
 again, and refuses a copy of `rtl/` without the mask. The bench and both design
 files read release 1.2's expectations (`tests/cases/release_1_2/`), the model's
@@ -565,9 +655,10 @@ folder of its own (`eco.layout`), a sign-off configuration
 against the routed top and goals of its own (`eco.signoff`), and the
 base-layer check and the DRC of the changed region (`kamsack_lpm.base-check`,
 `kamsack_lpm.eco-drc`). The spares near each lane's port registers are listed
-in the hand-off set. At this commit there is no such change; the rules' RTL
-and reference netlist steps were run on a probe patch, and their layout steps
-last ran as release 1.2's hit mask at 23ae13f.
+in the hand-off set. At this commit there is no such change, and release
+1.5's layout needs none; the rules' RTL and reference netlist steps were run
+on a probe patch, and their layout steps last ran as release 1.2's hit mask at
+23ae13f.
 
 ## Documents
 
@@ -594,8 +685,8 @@ It runs the testbench at both levels with the lock check, the check that
 coverage, the slice's flow through placement with its layout, floorplan and
 SLVT checks and their faults and the equivalence proof, and the early
 sign-off of both levels. It passed from a clean checkout with an empty home folder and a cleared
-environment at commit fd0e148, release 1.4's documents, in 26.9 minutes (1,613 s,
-with the top's two sign-off runs beside it).
+environment at commit c5f69a0, release 1.5's release commit, in 16.2 minutes (972 s,
+with two of the slice's sign-off runs beside it).
 
     make signoff                 # both levels, both sign-off runs, every own check, the hand-off set
     make signoff-release         # the command's release run of the slice and of the top
