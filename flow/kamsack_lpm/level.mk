@@ -77,14 +77,67 @@ kamsack_lpm_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p'
 kamsack_lpm_TOP_LAYER := M7
 kamsack_lpm_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(kamsack_lpm_KIT_MACRO_LEFS) $(kamsack_lpm_SLICE_LEF)
 
-$(kamsack_lpm_DIR)/route.inputs: FORCE
-	$(call digest,$@,flow/eco_hold.tcl flow/extract_spef.tcl flow/via_resistance.tcl $(HOLD_REPAIR_TCL),$(call hold_margin,kamsack_lpm))
+# HOP HOLD AFTER ROUTING
+# After the hold rounds the routed top is timed flat at FF in both modes, as the flat
+# timing reads it, and a slice output short of the slice's output hold budget gets a heavier
+# buffer as its top load (flow/kamsack_lpm/eco_hop_hold.tcl), at most three rounds. The margin
+# is what the sizing aims for over the budget in the slice's fast view.
+kamsack_lpm_HOP_HOLD_DIR := $(kamsack_lpm_DIR)/hop_hold
+kamsack_lpm_HOP_HOLD_MARGIN := 1
+kamsack_lpm_HOP_HOLD_FILES := flow/kamsack_lpm/eco_hop_hold.tcl scripts/hop_hold_parts.tcl scripts/slice_budgets.tcl \
+  flow/write_netlist.tcl
+kamsack_lpm_HOP_HOLD_VIEWS := $(addprefix $(SLICE_VIEWS)/lpm_slice.,sdc v spef)
+kamsack_lpm_HOP_HOLD_FAST_LIBS = $(subst _SS_,_FF_,$(KIT_SS_LIBS)) $(kamsack_lpm_KIT_MACRO_LIBS) $(kamsack_lpm_SLICE_FAST_LIB)
+kamsack_lpm_HOP_HOLD_PARTS = LOOKUP_GRADE=1300 LIBS='$(kamsack_lpm_HOP_HOLD_FAST_LIBS)' TOP=kamsack_lpm SLICE=lpm_slice \
+  CLOCK=lookup_clk SDC=$(kamsack_lpm_SDC) BUDGETS=$(kamsack_lpm_HOP_HOLD_DIR)/budgets.txt CORNER=fast MODE=$(1) \
+  TOP_NETLIST=$(kamsack_lpm_HOP_HOLD_DIR)/route.v TOP_SPEF=$(kamsack_lpm_HOP_HOLD_DIR)/route.spef \
+  SLICE_NETLIST=$(SLICE_VIEWS)/lpm_slice.v SLICE_SPEF=$(SLICE_VIEWS)/lpm_slice.spef \
+  PARTS=$(kamsack_lpm_HOP_HOLD_DIR)/parts_$(2)_$(1).txt REPORT=$(kamsack_lpm_HOP_HOLD_DIR)/hop_hold_$(2)_$(1).txt \
+  $(LAYOUT_RUN) scripts/hop_hold_parts.tcl > $(kamsack_lpm_HOP_HOLD_DIR)/hop_hold_$(2)_$(1).log 2>&1 \
+  || { tail -5 $(kamsack_lpm_HOP_HOLD_DIR)/hop_hold_$(2)_$(1).log; exit 1; }
 
-$(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb $(kamsack_lpm_DIR)/route.inputs
-	rm -f $(kamsack_lpm_DIR)/5_2_* $(kamsack_lpm_DIR)/5_3_* $@
+define hop_hold_eco
+	rm -rf $(kamsack_lpm_HOP_HOLD_DIR) && mkdir -p $(kamsack_lpm_HOP_HOLD_DIR)
+	$(foreach mode,func shift,LOOKUP_GRADE=1300 LIBS='$(KIT_SS_LIBS) $(kamsack_lpm_KIT_MACRO_LIBS)' SLICE=lpm_slice \
+	  NETLIST=$(SLICE_VIEWS)/lpm_slice.v SDC=$(SLICE_VIEWS)/lpm_slice.sdc MODE=$(mode) \
+	  BUDGETS=$(kamsack_lpm_HOP_HOLD_DIR)/budgets.$(mode) $(LAYOUT_RUN) scripts/slice_budgets.tcl \
+	  > $(kamsack_lpm_HOP_HOLD_DIR)/budgets_$(mode).log 2>&1 || { tail -3 $(kamsack_lpm_HOP_HOLD_DIR)/budgets_$(mode).log; exit 1; };)
+	cat $(kamsack_lpm_HOP_HOLD_DIR)/budgets.func $(kamsack_lpm_HOP_HOLD_DIR)/budgets.shift > $(kamsack_lpm_HOP_HOLD_DIR)/budgets.txt
+	for round in 1 2 3; do \
+	  DATABASE=$(kamsack_lpm_DIR)/5_route.odb DEF=$(kamsack_lpm_HOP_HOLD_DIR)/route.def \
+	    $(LAYOUT_RUN) flow/write_def.tcl > $(kamsack_lpm_HOP_HOLD_DIR)/write_def.log 2>&1 \
+	    || { tail -20 $(kamsack_lpm_HOP_HOLD_DIR)/write_def.log; exit 1; }; \
+	  DATABASE=$(kamsack_lpm_DIR)/5_route.odb NETLIST=$(kamsack_lpm_HOP_HOLD_DIR)/route.v \
+	    $(LAYOUT_RUN) flow/write_netlist.tcl > $(kamsack_lpm_HOP_HOLD_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(kamsack_lpm_HOP_HOLD_DIR)/write_netlist.log; exit 1; }; \
+	  $(call extract_spef,kamsack_lpm,$(kamsack_lpm_HOP_HOLD_DIR)/route.def,$(kamsack_lpm_HOP_HOLD_DIR)/route.spef); \
+	  $(call kamsack_lpm_HOP_HOLD_PARTS,func,$${round}); \
+	  $(call kamsack_lpm_HOP_HOLD_PARTS,shift,$${round}); \
+	  FAST_LIBS='$(kamsack_lpm_ECO_FAST_LIBS)' ROUND=$$round DATABASE=$(kamsack_lpm_DIR)/5_route.odb \
+	    SPEF=$(kamsack_lpm_HOP_HOLD_DIR)/route.spef SDC=$(kamsack_lpm_SDC) RC_TCL=$(KIT_RC) \
+	    PARTS='$(kamsack_lpm_HOP_HOLD_DIR)/parts_'$$round'_func.txt $(kamsack_lpm_HOP_HOLD_DIR)/parts_'$$round'_shift.txt' \
+	    OUTPUT=$(kamsack_lpm_HOP_HOLD_DIR)/5_route_eco.odb DONT_USE_CELLS='$(kamsack_lpm_DONT_USE)' \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(kamsack_lpm_TOP_LAYER) FILL_CELLS='$(KIT_FILL_CELLS)' \
+	    ECO_HOP_HOLD_MARGIN=$(kamsack_lpm_HOP_HOLD_MARGIN) REPORT=$(kamsack_lpm_DIR)/reports/eco_hop_hold.txt \
+	    DRC_REPORT=$(kamsack_lpm_DIR)/reports/eco_hop_hold_drc.rpt \
+	    $(LAYOUT_RUN) flow/kamsack_lpm/eco_hop_hold.tcl > $(kamsack_lpm_DIR)/logs/eco_hop_hold_$$round.log 2>&1 \
+	    || { tail -20 $(kamsack_lpm_DIR)/logs/eco_hop_hold_$$round.log; exit 1; }; \
+	  if [ ! -f $(kamsack_lpm_HOP_HOLD_DIR)/5_route_eco.odb ]; then break; fi; \
+	  mv $(kamsack_lpm_HOP_HOLD_DIR)/5_route_eco.odb $(kamsack_lpm_DIR)/5_route.odb; \
+	done
+	cat $(kamsack_lpm_DIR)/reports/eco_hop_hold.txt
+endef
+
+$(kamsack_lpm_DIR)/route.inputs: FORCE
+	$(call digest,$@,flow/eco_hold.tcl flow/extract_spef.tcl flow/via_resistance.tcl $(HOLD_REPAIR_TCL) \
+	  $(kamsack_lpm_HOP_HOLD_FILES),$(call hold_margin,kamsack_lpm) $(kamsack_lpm_HOP_HOLD_MARGIN))
+
+$(kamsack_lpm_DIR)/5_route.odb: $(kamsack_lpm_DIR)/5_1_grt.odb $(kamsack_lpm_DIR)/route.inputs $(kamsack_lpm_HOP_HOLD_VIEWS)
+	rm -f $(kamsack_lpm_DIR)/5_2_* $(kamsack_lpm_DIR)/5_3_* $@ $(kamsack_lpm_DIR)/reports/eco_hop_hold.txt
 	$(call layout_flow,kamsack_lpm) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(kamsack_lpm_DIR)/logs/route.log 2>&1 || { tail -40 $(kamsack_lpm_DIR)/logs/route.log; exit 1; }
 	$(call eco_hold,kamsack_lpm)
+	$(call hop_hold_eco)
 
 # FINAL LAYOUT AND GDS
 # The final report writes the database, DEF and netlist, and the SPEF is extracted again as
