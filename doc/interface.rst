@@ -376,7 +376,8 @@ in their clock domain, with both clocks running. Each must be held low for at
 least two cycles of its clock. At power-up both must be held low together for
 at least 16 cycles of each clock, so that the exchange between the domains
 (below) starts from a known state. Below, edge 0 is the first rising edge of
-the clock at which the reset pin is sampled high.
+the clock at which the reset pin is sampled high. After several pulses it is
+that of the last pulse.
 
 Lookup reset (``lookup_rst_n`` alone):
 
@@ -417,10 +418,12 @@ so the FIFO pointers never disagree. ``READY`` rises after it ends. Each
 domain starts its request only when its reset has ended, so after a fabric
 reset ``READY`` reads 0 in every read whose address phase is sampled up to
 edge 6, however long the reset was. It reads 1 again from edge 13 at the
-latest. In a lookup reset ``READY`` reads 0 at the latest from the fifth
-``fabric_clk`` edge after the ``lookup_clk`` edge at which the pin is first
-sampled low, and 1 again at the latest from the eleventh ``fabric_clk`` edge
-after edge 0.
+latest, or from edge 22 if the pin was also low within the 19 cycles before
+the last pulse. In a lookup reset ``READY`` reads 0 at the latest from the
+fifth ``fabric_clk`` edge after the ``lookup_clk`` edge at which the pin is
+first sampled low, and 1 again at the latest from the eleventh ``fabric_clk``
+edge after edge 0, or from the nineteenth if the pin was also low within the
+43 ``lookup_clk`` cycles before the last pulse.
 
 With ``test_mode`` high the synchronizers are bypassed and each reset pin acts
 directly on its domain.
