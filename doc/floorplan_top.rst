@@ -299,6 +299,20 @@ just outside the slice edge after global placement, kept from the repairs'
 buffer removal, so that every copy's outputs see the light load their 1.3 GHz
 budget takes (``flow/kamsack_lpm/global_place.tcl``).
 
+After the routed hold rounds (below) the top is timed flat at FF in both
+modes, and a slice output that falls short of the slice's 40 ps output hold
+budget, read at its launching register's early arrival, gets a heavier buffer
+as its top load (``flow/kamsack_lpm/eco_hop_hold.tcl``). The slice's own hold
+repair assumed 1 fF on each hop output, and an output whose buffer stands next
+to its pin can see less. The stage swaps the buffer for the smallest one of the
+same threshold voltage that slows the pin, in the slice's fast view, by the
+shortfall and 1 ps more. The new buffer is legalized with every other cell
+locked, its two nets are routed again, and the layout is timed flat again.
+In release 1.6 the stage resized one buffer. The load of
+``u_slice2/out_best0[7]`` was a BUFx2 one micron from the pin, 0.9 fF with its
+wire, and became a BUFx12f of 3.3 fF, which took the output from 0.4 ps short
+of the budget to 0.8 ps inside it.
+
 The repairs after placement, after the tree and on global routes fix setup
 only, with 10 ps of margin and hold released (see the slice floorplan note, Hold
 repair). Hold is repaired after detailed routing alone, to 5 ps, in the same

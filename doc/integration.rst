@@ -241,8 +241,8 @@ written from the slice's constraints by ``make kamsack_lpm.budgets``
 
 The flat timing of both levels (``make kamsack_lpm.flat-timing``, extracted
 parasitics, one session per corner) holds each hop path to these
-budgets at every instance. In release 1.3 no hop path within its budgets
-failed flat, and the worst hops were:
+budgets at every instance. In release 1.6 no hop path within its budgets
+fails flat at either grade, and the worst hops at 1.2 GHz are:
 
 .. list-table::
    :header-rows: 1
@@ -252,29 +252,32 @@ failed flat, and the worst hops were:
      - hold at SS
      - hold at FF
    * - top to ``u_slice0``
-     - +240.8 ps
-     - +78.1 ps
-     - +5.7 ps
+     - +243.5 ps
+     - +51.5 ps
+     - +5.4 ps
    * - between neighbours in a row (worst)
-     - +416.1 ps
-     - +83.8 ps
-     - +25.4 ps
+     - +410.8 ps
+     - +87.6 ps
+     - +24.3 ps
    * - ``u_slice2`` to ``u_slice3`` (the corner)
-     - +156.3 ps
-     - +142.1 ps
-     - +64.5 ps
+     - +148.6 ps
+     - +178.6 ps
+     - +78.6 ps
    * - ``u_slice7`` to top
-     - +190.6 ps
-     - +198.7 ps
-     - +123.6 ps
+     - +168.6 ps
+     - +261.1 ps
+     - +126.4 ps
 
 Read with the launching register's clock at its early arrival at FF, as flat
-timing reads it, every hop output of every copy now meets the 40 ps output hold
-budget, by at least 1.3 ps, in both modes, and none is over its setup budget at
-SS. In release 1.2, 117 hop paths in each mode fell up to 7.6 ps short of that
-hold budget. The slice's flow now holds its hop outputs to the budget as flat
-timing reads it (run record of release 1.3, Hop outputs and key inputs). The
-full table, per instance and mode, is ``flat_timing/hops.txt``.
+timing reads it, every hop output of every copy meets the 40 ps output hold
+budget in both modes, by at least 0.5 ps. At 1.2 GHz none is over its setup
+budget at SS. At 1.3 GHz three are, read at the launching register's late
+arrival: one on the corner hop by 4.5 ps and two out of ``u_slice7`` by 0.9 ps,
+and all three pass flat. The slice's flow holds its hop outputs to the hold
+budget as flat timing reads it (run record of release 1.3, Hop outputs and key
+inputs), and the top's flow gives an output that still falls short a heavier
+top buffer (top floorplan note, Clock). The full table, per instance and mode,
+is ``flat_timing/hops.txt``.
 
 Scan
 ----
