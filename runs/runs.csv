@@ -71,3 +71,8 @@ release 1.5 from a clean checkout at c5f69a0 (release) at 1.2 GHz,lpm_slice,sign
 release 1.5 from a clean checkout at c5f69a0 (release) at 1.3 GHz,lpm_slice,sign-off (PASS),12.1,0.0,5.2,,passed (sampled windows),27285 core (54.3% utilization),release_1_5.rst
 release 1.5 from a clean checkout at c5f69a0 (release) at 1.2 GHz,kamsack_lpm,sign-off (OPEN: ir),148.4,0.0,5.4,,passed (sampled windows),361215 core (60.9% utilization),release_1_5.rst
 release 1.5 from a clean checkout at c5f69a0 (release) at 1.3 GHz,kamsack_lpm,sign-off (OPEN: ir),84.3,0.0,5.4,,passed (sampled windows),361215 core (60.9% utilization),release_1_5.rst
+release 1.6 trial build (working checkout; its layouts equal the release's),kamsack_lpm,hop hold stage and flat timing at 1.2 GHz,91.7,0.0,5.4,,0 router violations in the stage,361215 core (60.9% utilization),release_1_6.rst
+release 1.6 from a clean checkout at 9e45ac8 (release) at 1.2 GHz,lpm_slice,sign-off (PASS),32.1,0.0,5.2,,passed (sampled windows),27285 core (54.3% utilization),release_1_6.rst
+release 1.6 from a clean checkout at 9e45ac8 (release) at 1.3 GHz,lpm_slice,sign-off (PASS),12.1,0.0,5.2,,passed (sampled windows),27285 core (54.3% utilization),release_1_6.rst
+release 1.6 from a clean checkout at 9e45ac8 (release) at 1.2 GHz,kamsack_lpm,sign-off (OPEN: ir),148.4,0.0,5.4,,passed (sampled windows),361215 core (60.9% utilization),release_1_6.rst
+release 1.6 from a clean checkout at 9e45ac8 (release) at 1.3 GHz,kamsack_lpm,sign-off (OPEN: ir),84.3,0.0,5.4,,passed (sampled windows),361215 core (60.9% utilization),release_1_6.rst
