@@ -13,7 +13,76 @@ to the ingress parser.
 
 ![routed top with its eight slices](doc/kamsack_lpm_routed.png)
 
-The picture is release 1.5's top, from its release run.
+The picture is release 1.6's top, from its release run.
+
+## Release 1.6
+
+Release 1.6 mends one hop path of release 1.5's top. The corner hop output
+`u_slice2/out_best0[7]` fell 0.4 ps short of the slice's 40 ps output hold
+budget at FF, read at the launching register's early arrival. Its top load was
+a buffer one micron from the pin, 0.9 fF with its wire, lighter than the 1 fF
+that the slice's own hold repair assumes on its hop outputs. The top's flow now
+times the routed top flat at FF after its hold rounds and gives an output that
+falls short a heavier buffer (`flow/kamsack_lpm/eco_hop_hold.tcl`). Here it
+resized that one buffer from a BUFx2 to a BUFx12f and routed its two nets again
+(run record "Release 1.6: the corner hop's output hold"). The RTL, the slices,
+the constraints, the budgets, the limits and both speed grades are release
+1.5's, and the top's layout is release 1.5's but for that cell, its two nets
+and the fillers around it. The interface note now also bounds when `READY`
+rises after reset pulses that come close together.
+
+The release run is commit 9e45ac8, from a clean checkout with an empty build
+folder, `make signoff` with eight threads (06:56:44 to 08:19:33 UTC, 1 h
+23 min, every step ended with exit 0), then `make signoff-release.lpm_slice`
+and `make signoff-release.lpm_slice_1300`. Its layouts are byte for byte those
+of the trial build in which the stage was first run. What it gave:
+
+* `lpm_slice` and `lpm_slice_1300`: SIGNOFF PASS, 29 checks passed each, the
+  record check among them, and SIGNOFF PASS in the command's release run of
+  each. The slice's layout is release 1.5's, byte for byte.
+* `kamsack_lpm` and `kamsack_lpm_1300`: SIGNOFF OPEN on the two drop rows of
+  `signoff/pending` alone (`tool:`; 5.05% and 4.61% at 1.2 GHz, 5.43% and
+  4.96% at 1.3 GHz, as in releases 1.4 and 1.5), with 30 and 29 checks passed,
+  the record check among them, and the three planted hit-mask faults refused
+  at 1.2 GHz. Sign-off's equivalence check proves the routed top equal to
+  `rtl/`.
+* Flat timing at both grades: no hop path short of an output hold budget, in
+  func or in shift, and no hop path within its budgets failing flat. The three
+  1.3 GHz hop paths over an output setup budget are those of release 1.5.
+* Every other step of `make signoff` passed: port skew at both levels, the hop
+  hold parts, the hop allowance check, the four-state simulations and scan
+  shift simulations on both routed netlists, SLVT, the SLVT share by stage,
+  both floorplan checks, the clock gate check, the clock depth and hold buffer
+  reports, both spare lists, and the hand-off set with each grade's
+  constraints. `make kamsack_lpm.ir-share` read 1.72% on VDD and 1.60% on VSS
+  at the slices at the 1.3 GHz workload power (66.6 mW a slice), and `make
+  kamsack_lpm.ir-share-spec`, at 2.5 mW a SRAM, 1.26% and 1.16%, against the
+  top's 2%.
+
+Excerpts of the reports are in the run record of release 1.6, Release run.
+
+### Release 1.5 beside release 1.6
+
+Printed by `make release-table` from the two release runs' builds, both
+grades. Every row not shown reads the same in both releases, the slice's
+figures, cell counts, power, insertion delays and port skew among them.
+
+| figure | level | release 1.5 | release 1.6 |
+|---|---|---|---|
+| hop paths short of the output hold budget at FF, early arrival, 1.2 and 1.3 GHz | flat (func, shift) | 1 and 1 at each grade | 0 and 0 at each grade |
+| hop paths over the output setup budget at SS, late arrival, 1.3 GHz | flat (func, shift) | 3 and 3 | 3 and 3 |
+| slack at 1.2 GHz, setup at SS, func and shift | top | +148.4 and +249.8 ps | +148.4 and +249.8 ps |
+| slack at 1.3 GHz, setup at SS, func and shift | top | +84.3 and +185.7 ps | +84.3 and +185.7 ps |
+| slack, hold at SS and FF | top | +28.5 and +5.4 ps | +28.5 and +5.4 ps |
+| slack at 1.2 GHz, setup at SS, func and shift | flat | +91.7 and +249.7 ps | +91.7 and +249.7 ps |
+| slack at 1.3 GHz, setup at SS, func and shift | flat | +27.6 and +185.6 ps | +27.6 and +185.6 ps |
+| slack, hold at SS and FF | flat | +17.4 and +5.4 ps | +17.4 and +5.4 ps |
+| standard cells, final | top | 10,954 | 10,954 |
+| workload power at TT, 1.2 and 1.3 GHz | whole design | 501.8 and 539.7 mW | 501.8 and 539.7 mW |
+
+The corner hop's launch margin at FF went from -0.4 to +0.8 ps. The output's
+own setup margin at SS at 1.3 GHz went from +62.2 to +56.7 ps, well above the
+hop's worst (-4.5 ps, at `u_slice3/in_key1[56]`, as before).
 
 ## Release 1.5
 
@@ -525,17 +594,17 @@ drop rows alone.
 
 ## Targets
 
-The table gives release 1.5's figures, from its release run; where the two
+The table gives release 1.6's figures, from its release run; where the two
 speed grades differ, the 1.2 GHz figure comes first and the 1.3 GHz one after
 it.
 
-| target | specification | measured in release 1.5 | from |
+| target | specification | measured in release 1.6 | from |
 |---|---|---|---|
 | throughput | at least 1.984 lookups a clock | 2.000 | bench run `workload` |
 | latency | at most 116 clocks, the same for every lookup | 108 (min 108, max 108) | all twelve bench runs |
 | lookup clock, slice, routed | 833 ps (769 ps) at SS, 25 ps uncertainty, 5% OCV | setup +32.1 ps (+12.1 ps) in func and in shift at SS, hold +5.2 ps at SS and at FF | slice sign-off |
 | lookup and fabric clocks, top on the slice views | as above, and fabric 2 ns with 60 ps | setup +148.4 ps (+84.3 ps) in func and +249.8 ps (+185.7 ps) in shift at SS, hold +28.5 ps at SS and +5.4 ps at FF | top sign-off |
-| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +91.7 ps (+27.6 ps) in func and +249.7 ps (+185.6 ps) in shift at SS, hold +17.4 ps at SS and +5.4 ps at FF; 0 hop paths within budgets fail; 1 hop path short of an output hold budget, and 3 at 1.3 GHz over an output setup budget (open) | `make kamsack_lpm.flat-timing-grades` |
+| flat timing, both levels, extracted | targets met, and no hop within its budgets fails flat | setup +91.7 ps (+27.6 ps) in func and +249.7 ps (+185.6 ps) in shift at SS, hold +17.4 ps at SS and +5.4 ps at FF; 0 hop paths within budgets fail and 0 short of an output hold budget; 3 at 1.3 GHz over an output setup budget (open) | `make kamsack_lpm.flat-timing-grades` |
 | port budgets | keys 330 ps, results 415 ps, AHB-Lite 1.0 ns | met, counted from the mean clock arrival | top sign-off |
 | port skew | 5% of the period (41.7 ps, 38.5 ps) | slice 21.4 ps, top 9.5 ps (`lookup_clk`) and 3.8 ps (`fabric_clk`) | both sign-off runs |
 | SLVT share | at most 25% of cells | slice 14.4%, top 9.0%, whole design 14.1% | `make design.slvt` |
@@ -571,7 +640,7 @@ with the clock gate check beside it, both levels from synthesis to GDS, the
 slice's sign-off, flat timing across both levels with no hop path that keeps
 its slice budgets failing flat, the slice port budgets, the hand-off set with
 the L outline, pin tables and spare lists, the integration note, and release
-1.3's recovery: hold repaired at its cause (in release 1.5's run, 3 of the
+1.3's recovery: hold repaired at its cause (in release 1.6's run, 3 of the
 slice's 574 hold chains and 1 of the top's 169 would keep 5 ps without their
 buffers), the top's post-tree setup repair no longer padding hold, the slice's
 clock tree sized from its loads (2.20 mW of clock power against 2.74 mW in
@@ -594,16 +663,14 @@ outline and RTL, with the top's tree balanced to the slices at SS and FF and
 the keys' extra hold at 6 ps. Release 1.5 closes two close reset pulses: the
 reset exchange keeps each request up until its echo returns, the key port waits
 for the last pulse's forwarded reset, and the bench's `lookup_reset` run checks
-both. On release 1.5's layout the top's port registers lie within 13.1, 5.1
-and 8.0 ps of every slice copy's flat mean at SS, TT and FF, and the slice holds
-762 hold buffers and the top 316, 291 of them on the key inputs.
+both. Release 1.6 closes the last hop output short of the slice's output hold
+budget: every hop output of every copy now meets it at FF in both modes, at
+both grades. On release 1.6's layout the top's port registers lie within 13.1,
+5.1 and 8.0 ps of every slice copy's flat mean at SS, TT and FF, and the slice
+holds 762 hold buffers and the top 316, 291 of them on the key inputs.
 
-Open, at the commit that the figures of release 1.5 come from:
+Open, at the commit that the figures of release 1.6 come from:
 
-* One hop path is 0.4 ps short of the slice's output hold budget at FF, read at
-  the launching register's early arrival, at both grades: the corner hop from
-  `u_slice2` into `u_slice3/in_write_word[50]`. It meets flat timing by
-  78.6 ps.
 * Three hop paths at 1.3 GHz end over a slice's output setup budget at the late
   arrival: one on the corner hop out of `u_slice2` (-4.5 ps) and two out of
   `u_slice7` (-0.9 ps). None fails flat.
@@ -656,9 +723,11 @@ against the routed top and goals of its own (`eco.signoff`), and the
 base-layer check and the DRC of the changed region (`kamsack_lpm.base-check`,
 `kamsack_lpm.eco-drc`). The spares near each lane's port registers are listed
 in the hand-off set. At this commit there is no such change, and release
-1.5's layout needs none; the rules' RTL and reference netlist steps were run
+1.6's layout needs none; the rules' RTL and reference netlist steps were run
 on a probe patch, and their layout steps last ran as release 1.2's hit mask at
-23ae13f.
+23ae13f. Release 1.6's resized buffer is made by a stage of the top's own flow
+(`flow/kamsack_lpm/eco_hop_hold.tcl`, top floorplan note, Clock), which runs in
+every build of the top, not by these rules.
 
 ## Documents
 
