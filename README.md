@@ -754,10 +754,8 @@ It runs the testbench at both levels with the lock check, the check that
 coverage, the slice's flow through placement with its layout, floorplan and
 SLVT checks and their faults and the equivalence proof, and the early
 sign-off of both levels. It passed from a clean checkout with an empty home
-folder and a cleared environment at commit c5f69a0, release 1.5's release
-commit, in 16.2 minutes (972 s, with two of the slice's sign-off runs beside
-it), and at commit 92caf16, release 1.5's documents, in 8.2 minutes (489 s,
-alone on the machine).
+folder and a cleared environment at commit 9de0f73, release 1.6's documents
+on its release commit 9e45ac8, in 7.1 minutes (423 s, alone on the machine).
 
     make signoff                 # both levels, both sign-off runs, every own check, the hand-off set
     make signoff-release         # the command's release run of the slice and of the top
