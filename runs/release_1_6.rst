@@ -61,8 +61,9 @@ On release 1.5's routed top the stage gave::
     round 2: 0 slice outputs short of the output hold budget
     no change, the routed database is kept
 
-The BUFx4f (+0.53 fF) and BUFx6f (+0.79 fF) gave 0.86 and 1.29 ps in the view, short of the
-1.39 ps asked, so the stage took the BUFx12f. Legalized one row lower, 1.6 um to the west, it
+The smaller candidates read 0.14 to 1.02 ps in the view (BUFx4f 0.65 ps, BUFx6f 1.02 ps, BUFx10
+and BUFx12 0.98 and 0.97 ps, read again in a scratch session), short of the 1.39 ps asked, so the
+stage took the BUFx12f, whose input is about twice theirs. Legalized one row lower, 1.6 um to the west, it
 leaves the pin 0.59 fF of wire and 2.18 to 2.71 fF of input. The router reported no violation.
 Against release 1.5's final DEF the only changes are that cell, its two nets and the fillers
 where it stood and where it went (three taken out, four put in).
