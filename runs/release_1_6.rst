@@ -31,8 +31,8 @@ The clock part is not the cause. ``u_slice2``'s registers sit later in the top's
 ``u_slice1``'s, so the derate spread (half) is 0.45 ps wider, but release 1.4's top gives the same
 output an early part of -17.083 ps against -17.045 ps here, and met the budget.
 
-The load is. Every other copy's ``out_best0[7]`` drives 1.37 fF of wire and the next slice's pin
-(0.87 to 1.00 fF). On the corner hop each output drives a top buffer, and a timing repair before
+The load is. In ``u_slice0``, ``u_slice1`` and ``u_slice3`` to ``u_slice6``, ``out_best0[7]`` drives
+1.36 to 1.37 fF of wire and the next slice's pin (0.87 to 1.00 fF). On the corner hop each output drives a top buffer, and a timing repair before
 routing in release 1.5's layout had put a BUFx2 (LVT) one micron from ``u_slice2``'s pin, with 0.29 fF of
 wire and 0.47 to 0.60 fF of input: 0.9 fF in all, less than the 1 fF that the slice's own hold
 repair assumes on its hop outputs (``set_load -min 1`` in the flow's mode of the slice
