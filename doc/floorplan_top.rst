@@ -310,7 +310,7 @@ shortfall and 1 ps more. The new buffer is legalized with every other cell
 locked, its two nets are routed again, and the layout is timed flat again.
 In release 1.6 the stage resized one buffer. The load of
 ``u_slice2/out_best0[7]`` was a BUFx2 one micron from the pin, 0.9 fF with its
-wire, and became a BUFx12f of 3.3 fF, which took the output from 0.4 ps short
+wire, and became a BUFx12f, 2.8 to 3.3 fF with its wire, which took the output from 0.4 ps short
 of the budget to 0.8 ps inside it.
 
 The repairs after placement, after the tree and on global routes fix setup
