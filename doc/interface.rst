@@ -401,7 +401,9 @@ Fabric reset (``fabric_rst_n`` alone):
 * The AHB slave, the staging registers and the write side of the FIFO are
   reset. While the fabric domain is in reset the slave takes no transfer and
   drives ``ahb_readyout`` high, ``ahb_resp`` low and ``ahb_rdata`` zero.
-  The first address phase taken is the one sampled at edge 2.
+  After each pulse, the first address phase taken is the one sampled at that
+  pulse's edge 2, two edges after the first at which the pin is sampled high
+  after that pulse.
 * The lookup side can still write the FIFO's entries until the exchange
   (below) reaches it, after the pin has risen. The FIFO is then emptied on
   both sides, and so is the counter read handshake. A counter read that the
